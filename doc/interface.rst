@@ -1,0 +1,575 @@
+Carnation-CP interface
+======================
+
+This is what the fetch unit, the state-bus consumers, the AHB-Lite master, the
+power controller and the firmware see of the command processor. Everything a
+testbench needs to check the block from its ports is stated here. The
+floorplan, clocking and unit structure are in the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 12 56
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 909 ps
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``fabric_clk``
+     - in
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - async
+     - fabric reset, active low
+   * - ``cmd_valid``, ``cmd_data[127:0]``, ``cmd_tag[1:0]``
+     - in
+     - core
+     - command beat from the fetch unit
+   * - ``cmd_ready``
+     - out
+     - core
+     - beat accepted when ``cmd_valid`` and ``cmd_ready`` are both high
+   * - ``fetch_req_valid``, ``fetch_req_addr[47:2]``, ``fetch_req_dwords[19:0]``, ``fetch_req_tag[1:0]``
+     - out
+     - core
+     - fetch request, held until accepted
+   * - ``fetch_req_ready``
+     - in
+     - core
+     - request accepted when valid and ready are both high
+   * - ``sbN_valid``, ``sbN_offset[11:0]``, ``sbN_data[31:0]``, ``sbN_context[3:0]``
+     - out
+     - core
+     - one register write on state bus N (0 to 9), one cycle per write
+   * - ``sbN_credit``
+     - in
+     - core
+     - one credit returned per cycle that it is high
+   * - ``evt_pulse[15:0]``
+     - in
+     - core
+     - one increment of event counter N per cycle that bit N is high
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - fabric
+     - level interrupt, ``IRQ_STATUS & IRQ_ENABLE`` not zero
+   * - ``pwr_off_req``, ``pwr_rail_good``
+     - in
+     - async
+     - power controller's request and rail status
+   * - ``pwr_off_ack``, ``pwr_wake_req``
+     - out
+     - fabric
+     - power-off acknowledge and wake request
+   * - ``pwr_sw_rst_n``
+     - out
+     - fabric
+     - low while the switched domain is held in reset
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
+     - in
+     -
+     - scan controls and chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     -
+     - chain outputs
+
+Every output comes from a flop and, for outputs of the switched domain, its
+isolation clamp. Inputs other than the clocks, resets and the power handshake
+are sampled on the rising edge of their clock.
+
+Resets and the neighbours
+-------------------------
+
+The fetch unit and the state-bus consumers must be reset whenever
+``core_rst_n`` is low or ``pwr_sw_rst_n`` is low. Both ends of the credit and
+tag protocols then restart together: the consumers are empty, the fetch unit
+has no request open, and the command processor counts no credit outstanding.
+The power controller must restart its handshake (``pwr_off_req`` low) when
+``fabric_rst_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` and 3 ``fabric_clk`` periods
+     - resets the switched domain. ``cmd_ready``, ``fetch_req_valid`` and
+       every ``sbN_valid`` are low from the first ``core_clk`` edge of the
+       reset until the shadow clear has finished (256 cycles after release).
+       An AHB access to a switched address that is in flight, or starts while
+       the reset is asserted, ends with ERROR. Always-on registers keep their
+       values.
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` periods
+     - resets the always-on domain. Isolation and the switched reset come up
+       asserted, so the switched domain restarts with it, ``pwr_sw_rst_n``
+       falls, ``CTRL.ENGINE_HALT`` is 1 and firmware must be loaded again. The
+       sequencer then powers the domain up if ``pwr_rail_good`` is high and
+       ``pwr_off_req`` is low.
+   * - switched reset (internal)
+     - 16 ``fabric_clk`` periods, applied by the sequencer
+     - the same effect as ``core_rst_n`` on the switched domain, and
+       ``pwr_sw_rst_n`` is low for the whole time
+
+No port accepts a transfer while the logic behind it is in reset:
+``cmd_ready`` is low, credits are ignored, and ``ahb_hreadyout`` stays high
+with ERROR for switched addresses. ``core_clk`` and ``fabric_clk`` must both
+run during any reset. The power-up sequence also needs ``core_clk`` running
+at a period of 2.5 ns or less, so that 16 fabric cycles hold at least 16 core
+cycles of reset.
+
+Command input and fetch requests
+--------------------------------
+
+A fetch request asks for ``fetch_req_dwords`` dwords (1 to 1,048,575) starting
+at dword address ``fetch_req_addr``. The fetch unit answers with
+``ceil(dwords / 4)`` beats carrying ``fetch_req_tag``, in request order. Dword
+``k`` of the request is in ``cmd_data[32*(k%4)+31 : 32*(k%4)]`` of beat
+``k/4``. In the last beat, slots past the request's end are ignored.
+
+``fetch_req_valid`` stays high, with the request stable, until the cycle of
+the transfer, and falls in the next cycle unless a new request follows. The
+command processor never requests zero dwords.
+
+Each stream has a tag. A jump to an indirect buffer or a return from one opens
+a new stream: its request carries the next tag (modulo 4), and from the cycle
+in which that request's ``fetch_req_valid`` rises, beats with any other tag are
+accepted and dropped. The same request flushes every beat of the old stream
+that the command processor holds. A request that continues the current stream
+(more of the ring after a doorbell) keeps the tag and flushes nothing.
+
+``cmd_ready`` is a register. It is high only while at least three entries of
+the 128-entry stream buffer are free, counting the port register and the beat
+being accepted.
+
+Packets
+-------
+
+A packet is a 32-bit header followed by its payload dwords.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - type [31:30]
+     - name
+     - fields
+   * - 0
+     - range write
+     - [29:16] count N, 1 to 16,383; [15:12] zero; [11:0] base offset. The
+       N payload dwords go to registers base to base + N - 1.
+   * - 1
+     - opcode packet
+     - [29:16] payload count N, 0 to 15; [7:0] opcode. The header and payload
+       go to the engine.
+   * - 2
+     - filler
+     - [29:16] count N, 0 to 16,383, of payload dwords that are skipped
+   * - 3
+     - reserved
+     - none
+
+A stream error stops the decoder and sets ``IRQ_STATUS.STREAM_ERROR``. It is
+raised by a reserved type, a range write with a count of zero or with base
+plus count above 4,096, an opcode packet with more than 15 payload dwords, or
+any count larger than the dwords left in the stream. Nothing of the faulty
+packet is written. Writing ``CORE_CONTROL.FLUSH`` clears the error, the stream
+path and the engine.
+
+A range write of N dwords takes N cycles of the decoder: the header is
+consumed in the same cycle as the first payload dword. Its writes leave in
+order. Each write goes to the shadow and, through the address map, to at most
+one state bus.
+
+State buses
+-----------
+
+Each write of a range is looked up in the address map. The lowest-numbered
+enabled entry whose base is at or below the offset and whose limit is at or
+above it selects the bus. A write that no entry covers updates the shadow
+only.
+
+Bus N carries a write in every cycle in which ``sbN_valid`` is high, with the
+offset, data and current context. Writes to one bus leave in the order of the
+stream. Writes to different buses are not ordered with each other.
+
+The command processor counts outstanding writes on each bus from zero after
+reset. It sends only while that count is below ``CREDIT_LIMIT[N]``, and each
+cycle with ``sbN_credit`` high takes one off. A limit of zero holds the bus. A
+credit in the same cycle as a write leaves the count unchanged. A credit that
+arrives with no write outstanding, or during reset, is ignored.
+
+The first write of a beat that reaches an idle path leaves 5 cycles after the
+beat is accepted. Every write of such a beat leaves within 9 cycles when its
+bus has credit and its queue is empty. Each queue holds ``QUEUE_DEPTH``
+writes, so a range write of that many dwords to one stalled bus is taken in
+without ``cmd_ready`` falling. Sustained range writes leave at one write per
+cycle.
+
+Events
+------
+
+Counter N (64 bits) adds 1 in the cycle after each cycle in which
+``evt_pulse[N]`` is high. A preload writes ``EVT_LO[N]`` (staged) and then
+``EVT_HI[N]``, which loads all 64 bits at once. A pulse in the cycle of the
+load is lost, and pulses between the two writes count on the old value. A
+read of ``EVT_LO[N]`` returns the live low word and latches the high word for
+the next ``EVT_HI[N]`` read, so a carry between the two reads is not seen. The
+engine and AHB have separate latches. Pulses that arrive while the domain is
+off or in reset are lost.
+
+AHB-Lite
+--------
+
+The slave takes 32-bit transfers (``ahb_hsize`` = 2) with ``ahb_haddr[1:0]``
+zero. Other sizes, unmapped addresses, and switched addresses while the
+switched domain is not ready end with a two-cycle ERROR response. IDLE and
+BUSY transfers get a zero-wait OKAY.
+
+Always-on registers answer with no wait state, except a read whose address
+phase falls in the data phase of a write, which gets one wait state so that it
+returns the written value. Switched addresses cross to ``core_clk`` one
+transfer at a time. ``ahb_hreadyout`` is low until the answer has come back,
+and a second access waits in its address phase meanwhile. A switched access
+ends with ERROR when the switched domain is isolated, in reset or committed to
+power-off, or when a core reset overlapped it; a write that ends with ERROR
+may or may not have taken effect.
+
+Always-on registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x43500001
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - [0] ``ENGINE_HALT``, reset 1, and set again at every power-off
+   * - 0x0008
+     - ``POWER_STATUS``
+     - R
+     - [2:0] sequencer state (0 on, 1 draining, 2 off, 3 reset hold, 4 waking),
+       [3] isolated, [4] switched reset, [5] core ready, [6] core idle
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - R, W1C
+     - [0] ``STREAM_ERROR``, [1] ``ENGINE_ERROR``, [2] ``STACK_ERROR``
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - the same bits, reset 0
+   * - 0x0014
+     - ``DOORBELL``
+     - RW
+     - [19:0] ring write pointer in dwords. A write sets the doorbell pending.
+   * - 0x0018
+     - ``DOORBELL_STATUS``
+     - R
+     - [0] pending
+
+A doorbell stays pending until the core has taken its write pointer. A write
+to ``DOORBELL`` while one is pending is kept and passed on after the first, so
+the core always sees the latest pointer.
+
+Switched registers
+~~~~~~~~~~~~~~~~~~
+
+These live in the switched domain. Their contents are lost at power-off and
+must be written again after every power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x1000
+     - ``RING_BASE_LO``
+     - RW
+     - ring byte address [31:2]
+   * - 0x1004
+     - ``RING_BASE_HI``
+     - RW
+     - [15:0] ring byte address [47:32]
+   * - 0x1008
+     - ``RING_SIZE``
+     - RW
+     - [19:0] ring size in dwords
+   * - 0x100C
+     - ``RING_RPTR``
+     - R
+     - [19:0] next ring dword that will be requested
+   * - 0x1010
+     - ``CORE_CONTROL``
+     - W
+     - [0] ``FLUSH``: empties the stream path, clears the return stack and
+       the stream error, and restarts the engine at address 0
+   * - 0x1014
+     - ``CORE_STATUS``
+     - R
+     - [0] idle, [1] stream error, [2] engine error, [3] stack error,
+       [5:4] return-stack depth, [15:8] engine error code
+   * - 0x1100 + 4i
+     - ``MAP[i]``, i < 24
+     - RW
+     - [31] enable, [27:24] bus (0 to 9), [23:12] limit, [11:0] base; reset 0
+   * - 0x1200 + 4n
+     - ``CREDIT_LIMIT[n]``, n < 10
+     - RW
+     - [5:0] credits, reset 0
+   * - 0x1300 + 8n
+     - ``EVT_LO[n]``, n < 16
+     - RW
+     - see Events
+   * - 0x1304 + 8n
+     - ``EVT_HI[n]``
+     - RW
+     - see Events
+   * - 0x2000 to 0x3FFF
+     - firmware
+     - RW
+     - row (addr - 0x2000) / 8. The low word is staged and the high word's
+       write stores the whole row. Only while the engine is halted, else ERROR.
+   * - 0x4000 to 0x47FF
+     - scratch
+     - RW
+     - word (addr - 0x4000) / 4. Only while the engine is halted, else ERROR.
+   * - 0x8000 to 0xBFFF
+     - shadow
+     - R
+     - context register (addr - 0x8000) / 4
+
+A map or credit-limit write takes effect for writes that reach the map stage
+after it. Writes already past that stage keep their bus, so the order of a map
+change against writes in flight is free.
+
+Doorbell and ring
+-----------------
+
+The ring holds ``RING_SIZE`` dwords from ``RING_BASE``. Software appends
+packets and writes the new write pointer to ``DOORBELL``. The core then
+requests the dwords from ``RING_RPTR`` up to the write pointer, as one request
+or, where they wrap, two. Doorbells must fall on packet boundaries. A doorbell
+that arrives while an indirect buffer runs is taken at once, and its dwords are
+requested when the ring resumes.
+
+Microcode engine
+----------------
+
+The engine is an RV32I core (no ``FENCE``, ``ECALL``, ``EBREAK`` or CSR
+instructions) that starts at instruction address 0 whenever
+``CTRL.ENGINE_HALT`` falls, after a flush, and after a switched reset.
+Instruction memory is the 8 KB firmware and is not readable as data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 46
+
+   * - address
+     - name
+     - access
+     - meaning
+   * - 0x00000000 to 0x000007FF
+     - scratch
+     - RW
+     - 2 KB, byte, halfword and word accesses
+   * - 0xFFFFF800
+     - ``PKT_STATUS``
+     - R
+     - [4:0] dwords in the packet FIFO
+   * - 0xFFFFF804
+     - ``PKT_POP``
+     - R
+     - next packet dword; the load waits while the FIFO is empty
+   * - 0xFFFFF808
+     - ``RELEASE``
+     - W
+     - [13:0] dwords to skip; lets the decoder continue after the packet
+   * - 0xFFFFF80C
+     - ``CONTEXT``
+     - RW
+     - [3:0] context sent with later register writes
+   * - 0xFFFFF810
+     - ``SHADOW_INDEX``
+     - W
+     - [11:0] shadow register for the next ``SHADOW_DATA`` read
+   * - 0xFFFFF814
+     - ``SHADOW_DATA``
+     - R
+     - the register's value; the load waits until it is valid
+   * - 0xFFFFF818, 0xFFFFF81C
+     - ``FENCE_LO``, ``FENCE_HI``
+     - W
+     - 64-bit fence value
+   * - 0xFFFFF820
+     - ``FENCE_WAIT``
+     - W
+     - [3:0] counter; the store waits until that counter is at or above the
+       fence value
+   * - 0xFFFFF824, 0xFFFFF828
+     - ``IB_ADDR_LO``, ``IB_ADDR_HI``
+     - W
+     - indirect buffer byte address [31:2] and [47:32]
+   * - 0xFFFFF82C
+     - ``IB_JUMP``
+     - W
+     - [19:0] dwords; jumps to the indirect buffer
+   * - 0xFFFFF830
+     - ``ERROR``
+     - W
+     - [7:0] code; sets the engine error
+   * - 0xFFFFF840 + 8n
+     - ``EVT_LO[n]``
+     - R
+     - live low word; latches the high word
+   * - 0xFFFFF844 + 8n
+     - ``EVT_HI[n]``
+     - R
+     - latched high word
+
+The decoder stops behind every opcode packet until ``RELEASE`` is written.
+Other accesses to unmapped addresses read 0 and are otherwise ignored.
+
+A shadow read returns the value after every register write that the splitter
+issued before the load. If the splitter writes the same bank in that cycle,
+the write goes first and the read retries in the next cycle. After a switched
+reset, shadow reads wait until the 256-cycle clear has finished, and every
+register reads 0.
+
+An ``IB_JUMP`` write saves the current stream (its next dword address and
+dwords left) on the two-level return stack and requests the buffer with a new
+tag. A jump with no dwords left behind it replaces the current stream and
+saves nothing. At the buffer's last dword the stack is popped, entries with no
+dwords left are skipped, and the return request resumes the saved stream with
+a new tag. A jump that would need a third level sets
+``IRQ_STATUS.STACK_ERROR`` and is not taken.
+
+Firmware opcodes
+----------------
+
+The hardware does not read opcodes. The firmware in this repository handles
+these, and treats any other as an error (``ERROR`` code 1, skip 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - opcode
+     - name
+     - payload
+   * - 0x01
+     - ``SET_CONTEXT``
+     - [3:0] context
+   * - 0x02
+     - ``COND_EXEC``
+     - offset [11:0] and function [18:16] (0 equal, 1 not equal, 2 below,
+       3 at or above, unsigned); reference value; dwords to skip when false
+   * - 0x03
+     - ``WAIT_FENCE``
+     - counter [3:0]; value low; value high
+   * - 0x04
+     - ``INDIRECT``
+     - byte address [31:0]; byte address [47:32]; dwords
+
+Power handshake
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - what happens
+   * - 1
+     - The controller raises ``pwr_off_req``. The core keeps working and
+       serving doorbells.
+   * - 2
+     - Once the core reports idle (every stage, buffer, queue and FIFO empty,
+       every credit back, no packet running, no requested or stacked dwords
+       left), no doorbell is pending and no AHB transfer is in flight, the
+       sequencer commits. It raises isolation, asserts the switched reset and
+       ``pwr_sw_rst_n``, sets ``CTRL.ENGINE_HALT`` and raises ``pwr_off_ack``.
+       If ``pwr_off_req`` falls before the commit, nothing happens.
+   * - 3
+     - The controller may switch the rail off and on. A doorbell at or after
+       the commit raises ``pwr_wake_req`` until the domain is on again.
+   * - 4
+     - With the rail restored, the controller raises ``pwr_rail_good`` and
+       drops ``pwr_off_req``. The sequencer holds the switched reset for 16
+       fabric cycles more, releases it, waits until the core reports ready,
+       then drops isolation and ``pwr_off_ack``.
+   * - 5
+     - Software loads the firmware and the switched registers, and clears
+       ``CTRL.ENGINE_HALT``.
+
+While isolated, every ``sbN_valid``, ``cmd_ready`` and ``fetch_req_valid`` and
+all data outputs of the switched domain read 0. The core holds them at 0 until
+it has seen isolation drop through its synchronizer.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - meeting
+     - outcome
+   * - engine shadow read and splitter write to one bank in one cycle
+     - the write goes first, the read retries next cycle and returns the
+       written value if the register is the same
+   * - AHB firmware or scratch access while the engine runs
+     - ERROR, nothing written
+   * - AHB map or credit-limit write while writes are in flight
+     - order free: writes past the map stage keep their old bus and limit
+   * - credit pulse during reset
+     - ignored
+   * - beats of the old stream in flight across a jump or return
+     - dropped at the port by tag, and flushed if already taken
+   * - doorbell against power-off
+     - before the commit it is served and delays the commit; at or after it
+       raises ``pwr_wake_req`` and is served after the power-up
+   * - counter preload against ``evt_pulse``
+     - a pulse in the load cycle is lost; pulses between the two writes count
+       on the old value
+   * - two AHB accesses during a bridge transfer
+     - the second waits in its address phase until the first ends
+   * - AHB read directly after a write to the same always-on register
+     - one wait state, and the written value is returned
+   * - ``core_rst_n`` during an AHB switched access
+     - ERROR; a write may or may not have taken effect

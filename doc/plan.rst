@@ -1,0 +1,284 @@
+Carnation-CP plan
+=================
+
+Carnation-CP is the command processor of the GPU's graphics front end. It
+takes the command stream from the fetch unit as 128-bit beats, splits
+register-range packets into single register writes and sends them on ten
+credit-based state buses. Opcode packets go to a small RV32I microcode engine,
+which runs conditional execution against a shadow of the context registers,
+fence waits against sixteen event counters, and jumps to indirect buffers. An
+always-on part keeps the AHB-Lite register file, the doorbell, the power
+sequencer and the isolation clamps alive while the switched rail is off.
+
+The block is one flat level, ``carnation_cp``, in ASAP7. The core clock runs at
+1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C. What the neighbours see at
+the ports and registers is in the interface document; this plan covers how the
+block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 10 26
+
+   * - instance
+     - module
+     - domain
+     - owner of registers
+   * - ``u_sw``
+     - ``cp_core``, everything below
+     - PD_SW
+     -
+   * - ``u_sw.u_stream``
+     - ``cp_stream_buffer``, two ``cp_sram_2p_128x64``
+     - PD_SW
+     -
+   * - ``u_sw.u_align``, ``u_sw.u_decode``
+     - ``cp_aligner``, ``cp_decoder``
+     - PD_SW
+     -
+   * - ``u_sw.u_split``, ``u_sw.u_map``
+     - ``cp_splitter``, ``cp_addr_map``
+     - PD_SW
+     - ``MAP``, ``CREDIT_LIMIT``
+   * - ``u_sw.u_queue[0..9]``
+     - ``cp_sb_queue``
+     - PD_SW
+     -
+   * - ``u_sw.u_shadow``
+     - ``cp_shadow``, sixteen ``cp_sram_1p_256x32``
+     - PD_SW
+     - shadow window
+   * - ``u_sw.u_engine``
+     - ``cp_engine``, four ``cp_sram_1p_256x64``, two ``cp_sram_2p_128x64``
+     - PD_SW
+     - firmware, scratch
+   * - ``u_sw.u_events``
+     - ``cp_event_unit``
+     - PD_SW
+     - ``EVT_LO``, ``EVT_HI``
+   * - ``u_sw.u_fetch``
+     - ``cp_fetch_ctrl`` with the return stack
+     - PD_SW
+     - ``RING_*``
+   * - ``u_sw.u_bridge``
+     - ``cp_bridge_core``
+     - PD_SW
+     - ``CORE_CONTROL``, ``CORE_STATUS``
+   * - ``u_aon``
+     - ``cp_aon`` with ``cp_ahb_regs``, ``cp_doorbell``, ``cp_power_seq``,
+       ``cp_isolation``
+     - PD_AON
+     - always-on registers
+
+SRAMs, clock gates, synchronizers and clamps sit behind the wrappers
+``cp_sram_1p_256x64``, ``cp_sram_1p_256x32``, ``cp_sram_2p_128x64``,
+``cp_clock_gate``, ``cp_sync``, ``cp_reset_sync``, ``cp_clamp_lo`` and
+``cp_clamp_hi``. Every other module is plain RTL, one per file under
+``rtl/``.
+
+Data path
+---------
+
+A beat is taken into the port register and written into the stream buffer, a
+128-entry FIFO of two 128x64 register files side by side. When the FIFO is
+empty the aligner takes the beat straight from the port register, which saves
+the macro's write and read. ``cmd_ready`` is computed from a reservation count
+that includes the port register and the beat being accepted, and is raised
+only while three or more entries are free.
+
+The aligner keeps a window of two consecutive dwords. It knows how many dwords
+each beat carries from a four-entry queue of request lengths that fetch control
+fills as it sends requests, so a short last beat of one request is followed
+directly by the first dword of the next.
+
+The decoder reads the header in the first slot of the window. A header and its
+first payload dword are consumed in one cycle, so a range write of N dwords
+takes N cycles. The decoder and splitter are one stage, whose output register
+holds one write (offset, data, context). The same register writes the shadow
+bank ``offset[3:0]`` at row ``offset[11:4]`` in the next cycle.
+
+The map stage compares the offset with the 24 base and limit pairs, picks the
+lowest matching entry, and checks the chosen queue's reservation count against
+``QUEUE_DEPTH``, all in one cycle. Its output register then broadcasts the
+write to the ten queues with a one-hot select. Stages pass backpressure through
+registers, with a two-entry skid buffer behind each, so no ready signal
+crosses more than one stage in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 10
+
+   * - stage
+     - register
+     - cycle
+   * - input
+     - port register
+     - 1
+   * - align
+     - two-dword window, from the port register when the buffer is empty
+     - 2
+   * - decode and split
+     - offset, data, context
+     - 3
+   * - map
+     - bus select and reservation
+     - 4
+   * - output
+     - queue entry, or the ``sbN_`` flops directly when the queue is empty
+     - 5
+
+A beat that reaches an idle path has its first write on the bus 5 cycles after
+it is accepted, and its fourth 8 cycles after, inside the bound of 9.
+
+Each queue holds ``QUEUE_DEPTH`` entries of 48 bits in flops, each entry
+written through its own clock gate. It counts outstanding credits from zero
+and sends its head while the count is below the bus's limit.
+
+Unit interfaces
+---------------
+
+All units of the switched domain run on ``core_clk`` and use one synchronous,
+active-low reset ``rst_n`` from the core's reset synchronizer. The register
+bus from the bridge reaches every unit that owns switched registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - signal
+     - from
+     - meaning
+   * - ``reg_req``
+     - bridge
+     - one-cycle request; address, direction and data are stable until the ack
+   * - ``reg_write``, ``reg_addr[15:2]``, ``reg_wdata[31:0]``
+     - bridge
+     - the access
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata[31:0]``
+     - owner
+     - one-cycle answer, at least one cycle after the request; read data and
+       error are zero outside the ack cycle, so the core ORs the answers
+
+The engine and the stream path meet here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - signal
+     - from
+     - meaning
+   * - ``pkt_valid``, ``pkt_data[31:0]``, ``pkt_ready``
+     - decoder
+     - packet dwords into the engine's 16-dword FIFO
+   * - ``rel_valid``, ``rel_skip[13:0]``
+     - engine
+     - one-cycle release of the held decoder
+   * - ``context[3:0]``
+     - engine
+     - current context for the splitter
+   * - ``shd_req``, ``shd_index[11:0]``, ``shd_ack``, ``shd_data[31:0]``
+     - engine, shadow
+     - shadow read; the request is held until the one-cycle ack
+   * - ``evt_req``, ``evt_index[3:0]``, ``evt_high``, ``evt_ack``, ``evt_data[31:0]``
+     - engine, events
+     - counter read, the same handshake
+   * - ``fence_valid``, ``fence_index[3:0]``, ``fence_value[63:0]``, ``fence_met``
+     - engine, events
+     - fence compare, ``fence_met`` registered
+   * - ``ib_valid``, ``ib_addr[47:2]``, ``ib_dwords[19:0]``
+     - engine
+     - one-cycle indirect-buffer jump
+   * - ``flush``
+     - bridge
+     - one-cycle flush of the stream path and the engine
+
+The always-on part and the core exchange these. Signals from the core pass the
+clamps in ``cp_isolation``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - signal
+     - from
+     - meaning
+   * - ``sw_rst_n``
+     - AON
+     - switched reset, asynchronous into the core's reset synchronizer
+   * - ``iso_hold``
+     - AON
+     - outputs held at clamp values; synchronized in the core
+   * - ``engine_halt``
+     - AON
+     - ``CTRL.ENGINE_HALT``; synchronized in the core
+   * - ``db_pending``, ``db_wptr[19:0]``
+     - AON
+     - doorbell; the pointer is stable while pending is high
+   * - ``db_ack``
+     - core
+     - level; raised once the pointer is taken, dropped after pending falls
+   * - ``br_req``, ``br_write``, ``br_addr[15:2]``, ``br_wdata[31:0]``
+     - AON
+     - bridge request, four-phase; the fields are stable while it is high
+   * - ``br_ack``, ``br_err``, ``br_rdata[31:0]``
+     - core
+     - bridge answer; the fields are stable while the ack is high
+   * - ``core_idle``
+     - core
+     - registered idle of every stage (OR clamp, reads idle while off)
+   * - ``core_ready``
+     - core
+     - reset released and shadow clear done (AND clamp)
+   * - ``core_error[2:0]``
+     - core
+     - stream, engine and stack errors, sticky until a flush (AND clamp)
+
+Microcode engine
+----------------
+
+The engine is a five-stage RV32I pipeline (fetch, decode, execute, memory,
+write-back) with full forwarding and a one-cycle load-use stall. Firmware lives
+in four 256x64 macros, two instructions a row. The fetch address comes
+straight from the PC flop and a taken branch writes the PC at the end of
+execute, so the loop through the macros is flop, wire, macro setup. Read data
+is registered before decode. Scratch is two 128x64 register files, with the
+store's byte enables driving the bit mask in groups of eight.
+
+Memory-mapped accesses that wait (``PKT_POP``, ``SHADOW_DATA``,
+``FENCE_WAIT``) hold the memory stage and everything behind it.
+
+Always-on control
+-----------------
+
+``cp_aon`` runs on ``fabric_clk``. Its AHB-Lite slave decodes the address
+phase, answers always-on registers from flops, and starts a bridge transfer
+for switched addresses. The four-phase handshake uses two-flop synchronizers
+on both sides. The core side accepts a request only after it has seen the
+request low, so a request left high across a core reset is never taken twice.
+
+The sequencer follows the power handshake of the interface document. There is
+no separate quiesce state in the core. The core keeps taking beats, doorbells
+and AHB accesses while ``pwr_off_req`` is high, and the sequencer commits only
+in a cycle where the synchronized idle bit is set, no doorbell is pending or
+being acknowledged, and no bridge transfer is in flight. Every source of new
+work reaches the core through the doorbell or the bridge, which the sequencer
+sees directly, so the idle bit cannot go stale between the sample and the
+commit.
+
+Two clamp enables are used. ``iso_status`` clamps the status signals into the
+always-on logic and is active from the commit until the switched reset has
+been held for 16 fabric cycles. ``iso_port`` clamps the outputs at the ports
+and is active from the commit until the core reports ready.
+
+Test
+----
+
+Sixteen scan chains: two in PD_AON on ``fabric_clk`` and fourteen in PD_SW on
+``core_clk``. ASAP7's scan flops have no reset, so every flop but the reset
+synchronizers and the data synchronizers is reset synchronously. The
+synchronizers keep their asynchronous reset and stay off the chains. In scan
+mode the isolation enables and the switched reset are forced inactive, and the
+core's synchronized reset is replaced by ``core_rst_n``.
