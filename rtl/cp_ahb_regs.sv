@@ -1,0 +1,276 @@
+// AHB-Lite slave with the always-on registers and the fabric side of the bridge.
+// The address phase is decoded straight from the bus, so an always-on read has
+// its data and ahb_hreadyout in flops for the first data cycle. A read right
+// after a write gets one wait state and then sees the written value. Switched
+// addresses run one four-phase transfer to the core with ahb_hreadyout low,
+// and end with ERROR if the core was reset at any point of the transfer.
+module cp_ahb_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // AHB-Lite slave
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_irq,
+
+  // doorbell
+  output logic        doorbell_write,
+  input  logic [19:0] doorbell_value,
+  input  logic        doorbell_waiting,
+
+  // sequencer
+  input  logic [6:0]  power_status,
+  input  logic        commit,
+  input  logic        switched_open,
+  input  logic        core_in_reset,
+  output logic        engine_halt,
+
+  // core errors, already clamped
+  input  logic [2:0]  core_error,
+
+  // bridge, answer already clamped
+  output logic        br_req,
+  output logic        br_write,
+  output logic [15:2] br_addr,
+  output logic [31:0] br_wdata,
+  input  logic        br_ack,
+  input  logic        br_err,
+  input  logic [31:0] br_rdata,
+  output logic        bridge_busy
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4350_0001;
+
+  localparam logic [2:0] REG_ID = 3'd0;
+  localparam logic [2:0] REG_CTRL = 3'd1;
+  localparam logic [2:0] REG_POWER_STATUS = 3'd2;
+  localparam logic [2:0] REG_IRQ_STATUS = 3'd3;
+  localparam logic [2:0] REG_IRQ_ENABLE = 3'd4;
+  localparam logic [2:0] REG_DOORBELL = 3'd5;
+  localparam logic [2:0] REG_DOORBELL_STATUS = 3'd6;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_WRITE,
+    PHASE_READ_WAIT,
+    PHASE_ERROR,
+    PHASE_BRIDGE_CAPTURE,
+    PHASE_BRIDGE_REQUEST,
+    PHASE_BRIDGE_RELEASE,
+    PHASE_BRIDGE_DONE
+  } phase_t;
+
+  phase_t      phase;
+  logic [2:0]  register_index;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_enable;
+  logic [2:0]  error_sync;
+  logic [2:0]  error_previous;
+  logic        ack_sync;
+  logic        bridge_error;
+
+  logic        transfer;
+  logic        size_error;
+  logic        switched;
+  logic        aon_mapped;
+  logic [2:0]  address_index;
+  logic        aon_write;
+  logic [31:0] read_data;
+  logic [31:0] wait_read_data;
+
+  // synchronizers
+  cp_sync #(
+    .WIDTH       (4),
+    .RESET_VALUE (4'b0000)
+  ) u_sync_status (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in ({core_error, br_ack}),
+    .sync_out ({error_sync, ack_sync})
+  );
+
+  // address phase decode
+  assign transfer = ahb_hsel && ahb_hready && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11));
+  assign size_error = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00);
+  assign switched = (ahb_haddr[15:12] != 4'd0);
+  assign address_index = ahb_haddr[4:2];
+  assign aon_mapped = (ahb_haddr[11:5] == 7'd0) && (address_index <= REG_DOORBELL_STATUS);
+
+  // read data
+  function automatic logic [31:0] register_value(input logic [2:0] index);
+    case (index)
+      REG_ID: register_value = ID_VALUE;
+      REG_CTRL: register_value = {31'd0, engine_halt};
+      REG_POWER_STATUS: register_value = {25'd0, power_status};
+      REG_IRQ_STATUS: register_value = {29'd0, irq_status};
+      REG_IRQ_ENABLE: register_value = {29'd0, irq_enable};
+      REG_DOORBELL: register_value = {12'd0, doorbell_value};
+      REG_DOORBELL_STATUS: register_value = {31'd0, doorbell_waiting};
+      default: register_value = '0;
+    endcase
+  endfunction
+
+  assign read_data = register_value(address_index);
+  assign wait_read_data = register_value(register_index);
+
+  // transfer phases
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      register_index <= '0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+      ahb_hrdata <= '0;
+      br_req <= 1'b0;
+      br_write <= 1'b0;
+      br_addr <= '0;
+      br_wdata <= '0;
+      bridge_error <= 1'b0;
+    end else begin
+      case (phase)
+        PHASE_READ_WAIT: begin
+          ahb_hrdata <= wait_read_data;
+          ahb_hreadyout <= 1'b1;
+          phase <= PHASE_IDLE;
+        end
+
+        PHASE_ERROR: begin
+          ahb_hreadyout <= 1'b1;
+          phase <= PHASE_IDLE;
+        end
+
+        // write data is on the bus in the first data cycle
+        PHASE_BRIDGE_CAPTURE: begin
+          br_wdata <= ahb_hwdata;
+          br_req <= 1'b1;
+          phase <= PHASE_BRIDGE_REQUEST;
+        end
+
+        // The answer fields are stable while the ack is high, and the ack
+        // has passed two flops here, so they are taken without a synchronizer.
+        PHASE_BRIDGE_REQUEST: begin
+          if (core_in_reset) begin
+            br_req <= 1'b0;
+            bridge_error <= 1'b1;
+            phase <= PHASE_BRIDGE_RELEASE;
+          end else if (ack_sync) begin
+            br_req <= 1'b0;
+            bridge_error <= bridge_error || br_err;
+            ahb_hrdata <= br_write ? '0 : br_rdata;
+            phase <= PHASE_BRIDGE_RELEASE;
+          end
+        end
+
+        PHASE_BRIDGE_RELEASE: begin
+          if (core_in_reset) begin
+            bridge_error <= 1'b1;
+          end
+          if (!ack_sync) begin
+            phase <= PHASE_BRIDGE_DONE;
+          end
+        end
+
+        // One cycle more lets a core reset that raced the ack through its
+        // own synchronizer before the transfer is answered.
+        PHASE_BRIDGE_DONE: begin
+          if (bridge_error || core_in_reset) begin
+            ahb_hresp <= 1'b1;
+            ahb_hrdata <= '0;
+            phase <= PHASE_ERROR;
+          end else begin
+            ahb_hreadyout <= 1'b1;
+            phase <= PHASE_IDLE;
+          end
+        end
+
+        // data phase finishing in this cycle, new address phase possible
+        default: begin
+          if (!transfer) begin
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+            ahb_hrdata <= '0;
+            phase <= PHASE_IDLE;
+          end else if (size_error || (!switched && !aon_mapped) || (switched && !switched_open)) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b1;
+            ahb_hrdata <= '0;
+            phase <= PHASE_ERROR;
+          end else if (switched) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
+            br_write <= ahb_hwrite;
+            br_addr <= ahb_haddr[15:2];
+            bridge_error <= 1'b0;
+            phase <= PHASE_BRIDGE_CAPTURE;
+          end else if (ahb_hwrite) begin
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+            ahb_hrdata <= '0;
+            register_index <= address_index;
+            phase <= PHASE_WRITE;
+          end else if (phase == PHASE_WRITE) begin
+            ahb_hreadyout <= 1'b0;
+            ahb_hresp <= 1'b0;
+            register_index <= address_index;
+            phase <= PHASE_READ_WAIT;
+          end else begin
+            ahb_hreadyout <= 1'b1;
+            ahb_hresp <= 1'b0;
+            ahb_hrdata <= read_data;
+            phase <= PHASE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign bridge_busy = (phase == PHASE_BRIDGE_CAPTURE) || (phase == PHASE_BRIDGE_REQUEST) || (phase == PHASE_BRIDGE_RELEASE) || (phase == PHASE_BRIDGE_DONE);
+
+  // always-on register writes
+  assign aon_write = (phase == PHASE_WRITE);
+  assign doorbell_write = aon_write && (register_index == REG_DOORBELL);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_halt <= 1'b1;
+      irq_enable <= '0;
+    end else begin
+      if (aon_write && (register_index == REG_CTRL)) begin
+        engine_halt <= ahb_hwdata[0];
+      end
+      if (commit) begin
+        engine_halt <= 1'b1;
+      end
+      if (aon_write && (register_index == REG_IRQ_ENABLE)) begin
+        irq_enable <= ahb_hwdata[2:0];
+      end
+    end
+  end
+
+  // Errors are sticky in the core until a flush, so the status bits are set
+  // on the rising edge only. A clear before the flush then stays cleared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_previous <= '0;
+      irq_status <= '0;
+      ahb_irq <= 1'b0;
+    end else begin
+      error_previous <= error_sync;
+      if (aon_write && (register_index == REG_IRQ_STATUS)) begin
+        irq_status <= (irq_status & ~ahb_hwdata[2:0]) | (error_sync & ~error_previous);
+      end else begin
+        irq_status <= irq_status | (error_sync & ~error_previous);
+      end
+      ahb_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+endmodule
