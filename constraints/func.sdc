@@ -1,0 +1,121 @@
+# Carnation-CP functional mode (times in ps, loads in fF)
+
+# Clocks
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Test controls
+# Scan is off in functional operation. The layout flow takes this back so that
+# shift paths get their hold repair.
+set_case_analysis 0 [get_ports scan_mode]
+# Shift enable held low, as above
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Command input
+set cmd_in [get_ports {cmd_valid cmd_data[*] cmd_tag[*]}]
+set_input_delay {*}$core -max 360 $cmd_in
+set_input_delay {*}$core -min 0 $cmd_in
+set_output_delay {*}$core -max 360 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# Fetch requests
+set fetch_out [get_ports {fetch_req_valid fetch_req_addr[*] fetch_req_dwords[*] fetch_req_tag[*]}]
+set_input_delay {*}$core -max 360 [get_ports fetch_req_ready]
+set_input_delay {*}$core -min 0 [get_ports fetch_req_ready]
+set_output_delay {*}$core -max 360 $fetch_out
+set_output_delay {*}$core -min 0 $fetch_out
+
+# State buses
+set bus_out [get_ports {sb*_valid sb*_offset[*] sb*_data[*] sb*_context[*]}]
+set_input_delay {*}$core -max 500 [get_ports sb*_credit]
+set_input_delay {*}$core -min 0 [get_ports sb*_credit]
+set_output_delay {*}$core -max 500 $bus_out
+set_output_delay {*}$core -min 0 $bus_out
+
+# Events
+set_input_delay {*}$core -max 450 [get_ports evt_pulse[*]]
+set_input_delay {*}$core -min 0 [get_ports evt_pulse[*]]
+
+# AHB-Lite slave
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+set_input_delay {*}$fabric -max 1100 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max 1100 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# Power controller outputs, given the fabric budget of the AHB port
+set power_out [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
+set_output_delay {*}$fabric -max 1100 $power_out
+set_output_delay {*}$fabric -min 0 $power_out
+
+# Scan ports
+# Chains 0 and 1 run on fabric_clk, chains 2 to 15 on core_clk.
+set fabric_scan_in [get_ports {scan_in[0] scan_in[1]}]
+set fabric_scan_out [get_ports {scan_out[0] scan_out[1]}]
+set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$fabric -max 1100 $fabric_scan_in
+set_input_delay {*}$fabric -min 0 $fabric_scan_in
+set_output_delay {*}$fabric -max 1100 $fabric_scan_out
+set_output_delay {*}$fabric -min 0 $fabric_scan_out
+set_input_delay {*}$core -max 360 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 360 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# The shift enable reaches both domains
+set_input_delay {*}$core -max 360 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$fabric -max 1100 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_mode}]
+
+# Crossings between the clocks
+# The clocks are asynchronous and every crossing passes a two-flop synchronizer
+# or a handshake that holds its data, so only a bound of one core period
+# applies, which keeps the skew of a bus under the faster sampling clock.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# Same bound for the way back
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# Resets and power handshake
+# The resets assert asynchronously and are released by the reset
+# synchronizers, so the ports need a bound of one period of the clock they
+# reach and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous input, bounded above
+set_false_path -hold -from [get_ports core_rst_n]
+# Bound of one fabric period into the always-on reset synchronizer
+set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
+# Asynchronous input, bounded above
+set_false_path -hold -from [get_ports fabric_rst_n]
+# The power controller is asynchronous and its inputs pass two-flop
+# synchronizers in the always-on domain
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_rail_good}]
+# Asynchronous inputs, bounded above
+set_false_path -hold -from [get_ports {pwr_off_req pwr_rail_good}]
