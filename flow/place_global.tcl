@@ -1,0 +1,17 @@
+# Global placement, timing driven, ahead of scan stitching
+
+source flow/settings.tcl
+load_design
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+set before [cell_names]
+global_placement -timing_driven -routability_driven -density 0.65
+join_domains $before
+
+estimate_parasitics -placement
+report_tns > $::env(STAGE_REPORTS)/place_global_timing.txt
+report_wns >> $::env(STAGE_REPORTS)/place_global_timing.txt
+
+write_db $::env(STAGE_OUT)

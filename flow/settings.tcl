@@ -1,0 +1,130 @@
+# Libraries, views and design loading for every layout stage
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set macros $::env(MACROS)
+set python python3
+
+# Views
+# LVT and SLVT are the mapped flavours. RVT holds only the clamp and clock gate
+# cells that the RTL instantiates.
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L SL R} {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [lmap macro $macros {string cat $lef_dir/$macro.lef}]
+
+# Liberty of one corner
+# The SRAMs have only a typical view, which serves every corner. The SDC
+# derates those instances by 10%.
+proc corner_libs {kit_corner} {
+  global lib_dir macros
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_*.lib*]]
+  }
+  lappend files $lib_dir/asap7sc7p5t_SIMPLE_RVT_${kit_corner}_nldm_211120.lib.gz
+  lappend files $lib_dir/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
+  foreach macro $macros {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+set lib_files [corner_libs SS]
+
+# Cells kept out of repair
+# The same set as synthesis, less the scan flops, which may be sized once the
+# swap has put them in.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  ICG* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*
+  *_ASAP7_75t_R
+}
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# Design and constraints
+# Stages after the floorplan time both corners, slow for setup and fast for
+# hold. The flow takes the functional mode with the scan controls free, so
+# that shift paths are repaired for hold along with the rest. Reports read
+# each mode as written.
+proc load_design {{scan_free 1}} {
+  global dont_use platform_dir
+  define_corners ss ff
+  foreach {corner kit_corner} {ss SS ff FF} {
+    foreach file [corner_libs $kit_corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::env(STAGE_IN)
+  read_sdc $::env(STAGE_SDC)
+  if {$scan_free} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_dont_use $dont_use
+  source $platform_dir/setRC.tcl
+}
+
+# Cells that repair adds belong to no domain. Each new cell joins the
+# always-on group of its driver, or for a port's net that of its loads, so it
+# is legalized inside that fence. The rest stay switched.
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc join_domains {before} {
+  set block [ord::get_db_block]
+  set added [lmap inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set inst
+  }]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $added {
+      if {[$inst getGroup] ne "NULL"} continue
+      set net [input_net $inst]
+      if {$net eq "NULL"} continue
+      set group NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set group [[$iterm getInst] getGroup]
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getInst] getGroup] ne "NULL"} {
+            set group [[$iterm getInst] getGroup]
+          }
+        }
+      }
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "join_domains: [llength $added] new cells, $joined always-on"
+}
+
+file mkdir $::env(STAGE_REPORTS)
