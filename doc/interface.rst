@@ -135,10 +135,12 @@ The power controller must restart its handshake (``pwr_off_req`` low) when
      - the same effect as ``core_rst_n`` on the switched domain, and
        ``pwr_sw_rst_n`` is low for the whole time
 
-No port accepts a transfer while the logic behind it is in reset:
-``cmd_ready`` is low, credits are ignored, and ``ahb_hreadyout`` stays high
-with ERROR for switched addresses. ``core_clk`` and ``fabric_clk`` must both
-run during any reset. The power-up sequence also needs ``core_clk`` running
+Both reset ports are asserted asynchronously and must be released
+synchronously to their own clock. The always-on logic takes a transfer in the
+first ``fabric_clk`` cycle after ``fabric_rst_n`` rises. No port accepts a
+transfer while the logic behind it is in reset: ``cmd_ready`` is low, credits
+and event pulses are ignored, and switched AHB addresses end with ERROR.
+``core_clk`` and ``fabric_clk`` must both run during any reset. The power-up sequence also needs ``core_clk`` running
 at a period of 2.5 ns or less, so that 16 fabric cycles hold at least 16 core
 cycles of reset.
 
@@ -251,8 +253,9 @@ switched domain is not ready end with a two-cycle ERROR response. IDLE and
 BUSY transfers get a zero-wait OKAY.
 
 Always-on registers answer with no wait state, except a read whose address
-phase falls in the data phase of a write, which gets one wait state so that it
-returns the written value. Switched addresses cross to ``core_clk`` one
+phase falls in the data phase of a write (to any address), which gets one wait
+state so that it returns the written value. An ERROR response is two cycles,
+with ``ahb_hreadyout`` low in the first. Switched addresses cross to ``core_clk`` one
 transfer at a time. ``ahb_hreadyout`` is low until the answer has come back,
 and a second access waits in its address phase meanwhile. A switched access
 ends with ERROR when the switched domain is isolated, in reset or committed to
@@ -332,13 +335,20 @@ must be written again after every power-up.
      - [19:0] ring size in dwords
    * - 0x100C
      - ``RING_RPTR``
-     - R
-     - [19:0] next ring dword that will be requested
+     - RW
+     - [19:0] next ring dword that will be requested; written only while the
+       ring is disabled, to resume a ring after power-up
+   * - 0x1018
+     - ``RING_CONTROL``
+     - RW
+     - [0] ``ENABLE``, reset 0. Doorbells are taken only while it is 1.
    * - 0x1010
      - ``CORE_CONTROL``
      - W
-     - [0] ``FLUSH``: empties the stream path, clears the return stack and
-       the stream error, and restarts the engine at address 0
+     - [0] ``FLUSH``: empties the stream path, drops every requested beat
+       still to come, clears the return stack and the errors, disables the
+       ring, and restarts the engine at address 0. Writes already in the
+       state-bus queues still leave, and credits are kept.
    * - 0x1014
      - ``CORE_STATUS``
      - R
@@ -351,7 +361,8 @@ must be written again after every power-up.
    * - 0x1200 + 4n
      - ``CREDIT_LIMIT[n]``, n < 10
      - RW
-     - [5:0] credits, reset 0
+     - [5:0] credits, reset 0. Checked when a write leaves the queue, so a
+       change applies from the next write sent.
    * - 0x1300 + 8n
      - ``EVT_LO[n]``, n < 16
      - RW
@@ -374,19 +385,31 @@ must be written again after every power-up.
      - R
      - context register (addr - 0x8000) / 4
 
-A map or credit-limit write takes effect for writes that reach the map stage
-after it. Writes already past that stage keep their bus, so the order of a map
-change against writes in flight is free.
+A map write takes effect for writes that reach the map stage after it.
+Writes already past that stage keep their bus, so the order of a map change
+against writes in flight is free. The ring registers must be written only while
+``RING_CONTROL.ENABLE`` is 0. Reads of write-only registers return 0, and
+writes to read-only registers are ignored.
 
 Doorbell and ring
 -----------------
 
-The ring holds ``RING_SIZE`` dwords from ``RING_BASE``. Software appends
-packets and writes the new write pointer to ``DOORBELL``. The core then
-requests the dwords from ``RING_RPTR`` up to the write pointer, as one request
-or, where they wrap, two. Doorbells must fall on packet boundaries. A doorbell
-that arrives while an indirect buffer runs is taken at once, and its dwords are
-requested when the ring resumes.
+The ring holds ``RING_SIZE`` dwords from ``RING_BASE``, of which at most
+``RING_SIZE`` - 1 may hold packets not yet read. Software appends packets and
+writes the new write pointer to ``DOORBELL``. While ``RING_CONTROL.ENABLE`` is
+1 the core takes the pointer and requests the dwords from ``RING_RPTR`` up to
+it, as one request or, where they wrap, two. Doorbells must fall on packet
+boundaries. A doorbell that arrives while an indirect buffer runs is taken at
+once, and its dwords are requested when the ring resumes.
+
+The switched registers, the ring's among them, are lost at every power-off and
+core reset, while a pending doorbell is kept. After a power-up, software writes
+the ring registers, sets ``RING_RPTR`` to the last write pointer that it had
+rung before the power-off (the commit needs every rung dword to have been
+read), and then sets ``RING_CONTROL.ENABLE``.
+
+Fetch control sends a request only while the aligner's four-entry queue of
+request lengths has room for it, a wrapped ring request counting as two.
 
 Microcode engine
 ----------------
@@ -471,13 +494,20 @@ the write goes first and the read retries in the next cycle. After a switched
 reset, shadow reads wait until the 256-cycle clear has finished, and every
 register reads 0.
 
-An ``IB_JUMP`` write saves the current stream (its next dword address and
-dwords left) on the two-level return stack and requests the buffer with a new
-tag. A jump with no dwords left behind it replaces the current stream and
-saves nothing. At the buffer's last dword the stack is popped, entries with no
-dwords left are skipped, and the return request resumes the saved stream with
-a new tag. A jump that would need a third level sets
-``IRQ_STATUS.STACK_ERROR`` and is not taken.
+The ring is the bottom level and is never stacked. A jump from the ring
+rewinds ``RING_RPTR`` to the dword after the jump packet and requests the
+buffer with a new tag. A jump from an indirect buffer saves that buffer's next
+dword address and dwords left on the return stack first. A jump with no dwords
+left behind it replaces the current buffer and saves nothing. A jump that would
+need a third buffer level (ring, buffer 1, buffer 2, then a jump from buffer 2
+that has dwords left) sets ``IRQ_STATUS.STACK_ERROR`` and is not taken.
+
+At a buffer's last dword the stack is popped, skipping entries with no dwords
+left, and the return request resumes the saved buffer with a new tag. With the
+stack empty the ring resumes from ``RING_RPTR`` up to the latest write pointer,
+with a new tag, if any dword is left. No request ever asks for zero dwords,
+and an ``IB_JUMP`` of zero dwords does nothing. ``CORE_STATUS`` reports the
+buffer depth: 0 on the ring, 1 or 2 in a buffer.
 
 Firmware opcodes
 ----------------
@@ -520,22 +550,29 @@ Power handshake
        serving doorbells.
    * - 2
      - Once the core reports idle (every stage, buffer, queue and FIFO empty,
-       every credit back, no packet running, no requested or stacked dwords
-       left), no doorbell is pending and no AHB transfer is in flight, the
-       sequencer commits. It raises isolation, asserts the switched reset and
+       every credit back, no packet running, no request waiting, every rung
+       ring dword requested and every requested or stacked dword read), no
+       doorbell is pending, kept or being acknowledged and no AHB transfer is
+       in flight, the sequencer commits. It raises isolation, asserts the switched reset and
        ``pwr_sw_rst_n``, sets ``CTRL.ENGINE_HALT`` and raises ``pwr_off_ack``.
-       If ``pwr_off_req`` falls before the commit, nothing happens.
+       If ``pwr_off_req`` falls before the commit, nothing happens. The
+       sequencer's set of ``ENGINE_HALT`` wins over an AHB write in the same
+       cycle, and the bit reads 1 in every state but on.
    * - 3
-     - The controller may switch the rail off and on. A doorbell at or after
-       the commit raises ``pwr_wake_req`` until the domain is on again.
+     - The controller may switch the rail off and on. A doorbell pending at
+       or after the commit raises ``pwr_wake_req`` until the domain is on
+       again.
    * - 4
      - With the rail restored, the controller raises ``pwr_rail_good`` and
        drops ``pwr_off_req``. The sequencer holds the switched reset for 16
        fabric cycles more, releases it, waits until the core reports ready,
        then drops isolation and ``pwr_off_ack``.
    * - 5
-     - Software loads the firmware and the switched registers, and clears
-       ``CTRL.ENGINE_HALT``.
+     - Software loads the firmware and the switched registers, enables the
+       ring, and clears ``CTRL.ENGINE_HALT``.
+
+The controller raises ``pwr_off_req`` only while ``pwr_off_ack`` is low, and
+lowers it only after ``pwr_off_ack`` has risen or to withdraw a request.
 
 While isolated, every ``sbN_valid``, ``cmd_ready`` and ``fetch_req_valid`` and
 all data outputs of the switched domain read 0. The core holds them at 0 until
@@ -550,13 +587,23 @@ Ordering where requests meet
 
    * - meeting
      - outcome
-   * - engine shadow read and splitter write to one bank in one cycle
+   * - engine or AHB shadow read and splitter write to one bank in one cycle
      - the write goes first, the read retries next cycle and returns the
        written value if the register is the same
    * - AHB firmware or scratch access while the engine runs
      - ERROR, nothing written
-   * - AHB map or credit-limit write while writes are in flight
-     - order free: writes past the map stage keep their old bus and limit
+   * - AHB map write while writes are in flight
+     - order free: writes past the map stage keep their old bus
+   * - AHB credit-limit write while writes are queued
+     - applies from the next write sent
+   * - core error and an AHB write-1-to-clear of its ``IRQ_STATUS`` bit
+     - the bit is set on a new error, and a set wins over a clear in the same
+       cycle; a core error that stays asserted does not set it again
+   * - ``CTRL`` write and the commit in one cycle
+     - the commit's set of ``ENGINE_HALT`` wins
+   * - ``FLUSH`` with requested beats still to come
+     - those beats are counted and dropped, and idle stays low until the last
+       has arrived
    * - credit pulse during reset
      - ignored
    * - beats of the old stream in flight across a jump or return

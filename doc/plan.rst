@@ -259,6 +259,11 @@ for switched addresses. The four-phase handshake uses two-flop synchronizers
 on both sides. The core side accepts a request only after it has seen the
 request low, so a request left high across a core reset is never taken twice.
 
+The doorbell keeps a pending pointer and a newer one written meanwhile. The
+core takes a pointer only while the ring is enabled, and lowers its idle bit
+in the same registered cycle in which it raises ``db_ack``. The sequencer
+counts a kept pointer as pending.
+
 The sequencer follows the power handshake of the interface document. There is
 no separate quiesce state in the core. The core keeps taking beats, doorbells
 and AHB accesses while ``pwr_off_req`` is high, and the sequencer commits only
@@ -269,9 +274,23 @@ sees directly, so the idle bit cannot go stale between the sample and the
 commit.
 
 Two clamp enables are used. ``iso_status`` clamps the status signals into the
-always-on logic and is active from the commit until the switched reset has
-been held for 16 fabric cycles. ``iso_port`` clamps the outputs at the ports
-and is active from the commit until the core reports ready.
+always-on logic. It is active from the commit until the switched reset has
+been held for 16 fabric cycles after the synchronized ``pwr_rail_good`` rose,
+so no X from an unpowered core reaches the sequencer. ``iso_port`` clamps the
+outputs at the ports and is active from the commit until the core reports
+ready. The core's synchronizer of ``iso_hold`` resets to held, so a core reset
+alone also holds the outputs at 0 until the always-on side releases them.
+
+The sequencer learns of a core reset in two ways. ``core_ready`` falls with
+it, and a flag set asynchronously by ``core_rst_n`` marks every bridge
+transfer that the reset overlapped, so an acknowledge caught just before the
+core's flops were reset still ends with ERROR.
+
+The AHB slave uses ``fabric_rst_n`` directly as a synchronous reset, because
+the port is released synchronously and a transfer may start in the first
+cycle after it. Only the isolation and switched-reset flops take it
+asynchronously, through a reset synchronizer, so they assert at once even
+without a clock edge.
 
 Test
 ----

@@ -1,0 +1,307 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a concrete failing case. The plan was fixed as the table says, and the
+last column names the testbench run or flow run that shows the fix. Testbench
+runs are named by their plusargs (``test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The ring has 40 beats buffered past a jump packet. The buffer stores
+       no tag, so those dwords are decoded as the start of the indirect buffer
+       and again after the return, and while ``fetch_req_ready`` is low the
+       old tag still matches at the port.
+     - serious
+     - Every jump and return request flushes the port register, buffer,
+       aligner and decoder, and the accepted tag changes when the request's
+       ``fetch_req_valid`` rises. A continuation of the same stream keeps its
+       tag and flushes nothing.
+     - ``test=opcodes``: jump with a full buffer of prefetched ring beats, and
+       a jump while ``fetch_req_ready`` is held low
+   * - DR-2
+     - A buffer that ends with a jump saves a stream with 0 dwords left. The
+       pop then sends a 0-dword return, nothing arrives and the ring never
+       resumes. Three tail jumps also raise a false third-level error.
+     - serious
+     - A jump with nothing left behind it replaces the current stream, pops
+       skip empty entries, and no request asks for zero dwords.
+     - ``test=opcodes``: tail-jump chain ring, 1, 2, 3, and a true third
+       level that raises the stack error
+   * - DR-3
+     - A 1-dword write sits in the decode, split and map stages while the
+       buffer, queues and engine read idle, and the sequencer cuts power under
+       it. An AHB read that starts after the decision hangs, and a doorbell
+       written between decision and acknowledge raises no wake request.
+     - serious
+     - One registered idle bit that covers every stage, skid buffer, FIFO,
+       queue, credit, the fetch control and the bridge; ERROR for switched
+       accesses from the commit on; a pending doorbell flag that holds
+       ``pwr_wake_req``.
+     - ``test=power``: power-off requested in each cycle of a short range
+       write's pipeline, with an AHB access and a doorbell at the commit
+   * - DR-4
+     - The engine was to be held in reset during the firmware load, yet every
+       switched access during the switched reset ends with ERROR, so firmware
+       could not be loaded.
+     - serious
+     - ``CTRL.ENGINE_HALT`` in the always-on domain resets to 1 and is set at
+       every commit. The bridge opens once the switched reset is released and
+       the shadow cleared.
+     - ``test=power``: no fetch request or state-bus write between power-up
+       and the end of the firmware load
+   * - DR-5
+     - A consumer holds 3 of 4 entries when the core resets alone. A credit
+       counter reloaded to 4 lets 7 entries go to 4 places, the fetch unit
+       keeps an old tag, and an AHB read completes OKAY with reset data.
+     - serious
+     - Consumers and the fetch unit share the core's reset, credits count
+       outstanding from zero, and a bridge transfer that overlapped a core
+       reset ends with ERROR.
+     - ``test=resets``: ``core_rst_n`` alone in mid-traffic, and in each cycle
+       of a bridge transfer
+   * - DR-6
+     - With the rail off, a fabric reset that brings isolation up inactive
+       lets X reach the outputs, and ``pwr_off_ack`` falls while
+       ``pwr_off_req`` is still high.
+     - serious
+     - Isolation and the switched reset come from flops that reset active, so
+       a fabric reset restarts the switched domain.
+     - ``test=resets``: ``fabric_rst_n`` alone with the rail on and off, and
+       in each cycle of a bridge transfer
+   * - DR-7
+     - With three entries free and a beat every cycle, a ready registered from
+       a count of two admits a beat that lands at minus one free.
+     - serious
+     - The port register and the accepted beat count as reserved, and ready
+       is raised only at three free entries or more.
+     - ``test=stall``: buffer filled with the read side stalled and
+       ``cmd_valid`` high every cycle, every beat scoreboarded
+   * - DR-8
+     - A fully registered AHB slave returns stale read data or adds a wait
+       state to IDLE transfers, and a registered ``fetch_req_valid`` lets a
+       request be taken twice.
+     - serious
+     - Inputs reach their first flop through a few gates, outputs still come
+       from flops.
+     - ``test=ahb``: back-to-back reads, writes and IDLE cycles under the
+       protocol monitor; ``test=opcodes``: fetch requests with
+       ``fetch_req_ready`` high and toggling
+   * - DR-9
+     - A row of shadow banks and the engine's six macros do not fit the
+       north-west quarter, and a horizontal channel cannot reach pins on the
+       banks' vertical edges.
+     - serious
+     - The engine alone in the north-west, the shadow as four facing pairs
+       two high in the west half, and the box sized from per-region area.
+     - first placement, per-region utilization
+   * - DR-10
+     - At depth 28 the queues fill a 40 um band to 80%.
+     - serious
+     - The queue band's height comes from the synthesized area.
+     - first placement, queue band utilization and congestion
+   * - DR-11
+     - The eight-stage path sent the fourth write of a beat at cycle 11.
+     - serious
+     - A five-stage path: the aligner reads the port register when the
+       buffer is empty, decode and split share a stage, and an empty queue
+       feeds its output flops.
+     - ``test=latency``: ``FIGURE write_latency_cycles``
+   * - DR-12
+     - Credit counters loaded from a fabric register at reset start at zero
+       on first boot, and a multi-bit register sampled by the core can tear.
+     - minor
+     - Credits count outstanding from zero against limits held in switched
+       registers written over the bridge.
+     - ``test=stall``: limit 0 holds a bus, limit change in traffic
+   * - DR-13
+     - Base 4,090 with a count of 10 wraps to registers 0 to 3, and a count
+       past the stream's end takes payload from the next stream.
+     - minor
+     - Both are stream errors.
+     - ``test=errors``
+   * - DR-14
+     - A stream error or an endless fence keeps the idle bit low, so power-off
+       never completes.
+     - minor
+     - ``CORE_CONTROL.FLUSH`` clears the stream path and the engine.
+     - ``test=errors``: power-off after an error and a flush
+   * - DR-15
+     - A low-word preload, a pulse, then the high word leaves the counter
+       short by 2^32.
+     - minor
+     - The low word is staged and the high-word write loads 64 bits.
+     - ``test=opcodes``: preload with pulses between the writes
+   * - DR-16
+     - ``cmd_ready`` reaches the pin mid-cycle when isolation drops.
+     - minor
+     - The core holds its outputs at the clamp values until it has seen
+       isolation drop through a synchronizer.
+     - ``test=power``
+   * - DR-17
+     - A condition on a register not written since power-up compares against
+       random data.
+     - minor
+     - The sixteen banks are cleared in parallel after every switched reset.
+     - ``test=power``: conditional packet on an unwritten register
+   * - DR-18
+     - Depth 28 gives 45,000 to 57,000 cells, not 80,000.
+     - minor
+     - Depth set from the first synthesis and the planned size corrected.
+     - first synthesis, cell count by module
+   * - DR-19
+     - About 18,000 switched flops need chains of over 1,200, and ASAP7's scan
+       flops have no reset.
+     - minor
+     - Chains of at most about 1,400 flops, synchronous reset everywhere but
+       the synchronizers.
+     - chain report after stitching
+   * - DR-20
+     - M8 is horizontal, so it cannot follow the vertical notch band.
+     - minor
+     - An M9 strap there on a track left free by the switched mesh.
+     - grid check and IR run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A doorbell written during the quiesce is never acknowledged by the
+       quiesced core, and the sequencer waits for it forever.
+     - serious
+     - No quiesce state. The core keeps serving doorbells, and the sequencer
+       commits only with no doorbell pending or being acknowledged.
+     - ``test=power``: doorbell while the power-off is pending
+   * - R2-2
+     - A packet running in the engine is not in the idle bit, and a quiesced
+       core that refuses beats never drains a request already sent.
+     - serious
+     - The idle bit covers a held decoder, the engine's FIFO and waits, and
+       requested or stacked dwords. Beats keep being taken.
+     - ``test=power``: opcode packet running when ``pwr_off_req`` rises
+   * - R2-3
+     - ``fabric_rst_n`` alone restarts the switched domain and its credit
+       counts while the consumers keep theirs.
+     - serious
+     - The output ``pwr_sw_rst_n``, low while the switched domain is in
+       reset, resets the consumers and the fetch unit alongside.
+     - ``test=resets``: ``fabric_rst_n`` alone with a stalled consumer
+   * - R2-4
+     - A read in the data phase of a write to the same register returns the
+       old value.
+     - minor
+     - One wait state for a read whose address phase falls in a write's data
+       phase.
+     - ``test=ahb``: read right after write
+
+Review of the revised plan
+--------------------------
+
+The plan without a quiesce state, with ``pwr_sw_rst_n`` and with two clamp
+enables was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A doorbell kept across a power-off is served at power-up against ring
+       registers that were just reset, requesting from base 0 with size 0.
+     - serious
+     - ``RING_CONTROL.ENABLE`` resets to 0 and doorbells wait for it;
+       ``RING_RPTR`` is writable so software resumes the ring.
+     - ``test=power``: doorbell at the commit, served after reload
+   * - R3-2
+     - A taken pointer whose dwords are not yet requested, or a kept second
+       pointer, reads as idle, and the sequencer commits over them.
+     - serious
+     - Idle covers unrequested ring dwords and a waiting request, falls with
+       ``db_ack``, and a kept pointer counts as pending.
+     - ``test=power``: doorbell while the power-off is pending, with
+       ``fetch_req_ready`` held low
+   * - R3-3
+     - After ``FLUSH`` the rest of a long request arrives with the current tag
+       and is decoded from the middle of a packet.
+     - serious
+     - Fetch control counts the requested beats still to come and the port
+       drops them after a flush.
+     - ``test=errors``: flush during a long request
+   * - R3-4
+     - A ring stacked as (address, dwords left) resumes past its end after a
+       wrap, and a tail jump from the ring loses doorbells rung meanwhile.
+     - serious
+     - The ring is the bottom level, never stacked, and resumes from
+       ``RING_RPTR`` up to the latest pointer, split at the wrap.
+     - ``test=opcodes``: jump from a wrapped ring and a tail jump from the ring
+       with a doorbell during the buffer
+   * - R3-5
+     - Five short requests need five entries in the aligner's four-entry
+       length queue.
+     - serious
+     - Fetch control sends only while the queue has room.
+     - ``test=opcodes``: several short doorbells behind a held decoder
+   * - R3-6
+     - A core reset just after ``br_ack`` rises lets the always-on side take
+       zeroed read data with OKAY.
+     - serious
+     - An asynchronously set flag marks transfers that a core reset overlapped.
+     - ``test=resets``: core reset in each cycle of a bridge transfer
+   * - R3-7
+     - An AHB write in the first cycle after ``fabric_rst_n`` rises is lost
+       behind a reset synchronizer.
+     - serious
+     - The port is released synchronously and the AHB slave uses it directly.
+     - ``test=resets``: access in the first cycle after each reset
+   * - R3-8
+     - A ``CTRL`` write in the commit cycle clears ``ENGINE_HALT`` for the whole
+       off period.
+     - serious
+     - The sequencer wins, and the bit reads 1 in every state but on.
+     - ``test=power``
+   * - R3-9
+     - ``iso_status`` could end before the rail is back.
+     - minor
+     - It ends 16 fabric cycles after the synchronized ``pwr_rail_good`` rose.
+     - ``test=power``
+   * - R3-10
+     - The credit-limit rule differed between the plan and the interface.
+     - minor
+     - The limit is checked when a write leaves the queue.
+     - ``test=stall``: limit change in traffic
+   * - R3-11
+     - Meetings of an error with its clear, of an AHB shadow read with a
+       splitter write, and ring writes while running had no stated outcome.
+     - minor
+     - Stated in the interface document's ordering table.
+     - ``test=ahb``, ``test=errors``
+   * - R3-12
+     - A full ring reads as empty, and a zero-dword jump was undefined.
+     - minor
+     - At most ``RING_SIZE`` - 1 dwords pending; a zero-dword jump does nothing.
+     - ``test=opcodes``
