@@ -54,8 +54,8 @@ set_output_delay {*}$core -max 500 $bus_out
 set_output_delay {*}$core -min 0 $bus_out
 
 # Events
-set_input_delay {*}$core -max 450 [get_ports evt_pulse[*]]
-set_input_delay {*}$core -min 0 [get_ports evt_pulse[*]]
+set_input_delay {*}$core -max 450 [get_ports {evt_pulse[*]}]
+set_input_delay {*}$core -min 0 [get_ports {evt_pulse[*]}]
 
 # AHB-Lite slave
 set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
@@ -64,32 +64,6 @@ set_input_delay {*}$fabric -max 1100 $ahb_in
 set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
-
-# Power controller outputs, given the fabric budget of the AHB port
-set power_out [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
-set_output_delay {*}$fabric -max 1100 $power_out
-set_output_delay {*}$fabric -min 0 $power_out
-
-# Scan ports
-# Chains 0 and 1 run on fabric_clk, chains 2 to 15 on core_clk.
-set fabric_scan_in [get_ports {scan_in[0] scan_in[1]}]
-set fabric_scan_out [get_ports {scan_out[0] scan_out[1]}]
-set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$fabric -max 1100 $fabric_scan_in
-set_input_delay {*}$fabric -min 0 $fabric_scan_in
-set_output_delay {*}$fabric -max 1100 $fabric_scan_out
-set_output_delay {*}$fabric -min 0 $fabric_scan_out
-set_input_delay {*}$core -max 360 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 360 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-
-# The shift enable reaches both domains
-set_input_delay {*}$core -max 360 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$fabric -max 1100 -add_delay [get_ports {scan_en scan_mode}]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_mode}]
 
 # Crossings between the clocks
 # The clocks are asynchronous and every crossing passes a two-flop synchronizer
@@ -119,3 +93,20 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_rail_good}]
 # Asynchronous inputs, bounded above
 set_false_path -hold -from [get_ports {pwr_off_req pwr_rail_good}]
+# The power controller samples the handshake outputs asynchronously, so they
+# are bounded by one fabric period with no hold check.
+set_max_delay 2500 -ignore_clock_latency -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
+# Asynchronous outputs, bounded above
+set_false_path -hold -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
+
+# Scan ports
+# The chains are idle in this mode and the tester is no synchronous
+# neighbour, so the chain ends have a bound of one core period instead of a
+# port budget.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Chain inputs, bounded above
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# Chain outputs, bounded the same way
+set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Chain outputs, bounded above
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,6 +1,13 @@
 # Carnation-CP with the switched domain off (times in ps, loads in fF)
 
 # Clocks
+# The switched rail is off but core_clk keeps running, as it must during any
+# reset, and the switched registers keep their clock so that every register
+# is clocked in every mode.
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
@@ -12,8 +19,8 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Isolation
-# The switched rail is off, so every clamp holds its output: AND clamps pass
-# nothing and OR clamps read 1.
+# Every clamp holds its output while the rail is off: AND clamps pass nothing
+# and OR clamps read 1.
 set_case_analysis 0 [get_pins *u_and/B]
 # OR clamps, as above
 set_case_analysis 1 [get_pins *u_or/B]
@@ -41,20 +48,42 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# Power controller outputs, given the fabric budget of the AHB port
-set power_out [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
-set_output_delay {*}$fabric -max 1100 $power_out
-set_output_delay {*}$fabric -min 0 $power_out
+# Inputs of the switched domain
+# Their neighbours are held in reset while the domain is off, and the
+# budgets hold in functional mode only, so the ports get a bound of one core
+# period and no hold check.
+set core_in [get_ports {cmd_valid cmd_data[*] cmd_tag[*] fetch_req_ready sb*_credit evt_pulse[*]}]
+set_max_delay 909 -ignore_clock_latency -from $core_in
+# Switched inputs, bounded above
+set_false_path -hold -from $core_in
 
-# Scan ports of the always-on chains
-set_input_delay {*}$fabric -max 1100 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0] scan_in[1]}]
-set_output_delay {*}$fabric -max 1100 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[0] scan_out[1]}]
+# Scan ports
+# The chains are idle in this mode, so the chain ends have a bound of one core
+# period instead of a port budget.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Chain inputs, bounded above
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# Chain outputs, bounded the same way
+set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Chain outputs, bounded above
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# Crossings into the switched domain
+# Signals from the switched domain stop at the clamps, so only the way from
+# the always-on side is left. It passes two-flop synchronizers or a handshake
+# that holds its data, and is bounded by one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Resets and power handshake
-# The fabric reset asserts asynchronously and is released by its reset
-# synchronizer, so the port needs a bound of one fabric period and no hold check.
+# The resets assert asynchronously and are released by the reset
+# synchronizers, so the ports need a bound of one period of the clock they
+# reach and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous input, bounded above
+set_false_path -hold -from [get_ports core_rst_n]
+# Bound of one fabric period into the always-on reset synchronizer
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
 # Asynchronous input, bounded above
 set_false_path -hold -from [get_ports fabric_rst_n]
@@ -63,3 +92,8 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_rail_good}]
 # Asynchronous inputs, bounded above
 set_false_path -hold -from [get_ports {pwr_off_req pwr_rail_good}]
+# The power controller samples the handshake outputs asynchronously, so they
+# are bounded by one fabric period with no hold check.
+set_max_delay 2500 -ignore_clock_latency -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
+# Asynchronous outputs, bounded above
+set_false_path -hold -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
