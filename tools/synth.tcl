@@ -15,7 +15,7 @@ set_thread_count $::env(SYNTH_THREADS)
 # gate cells that the RTL instantiates, and is barred from mapping.
 set libs {}
 foreach vt {LVT SLVT} {
-  lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
+  lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 lappend libs $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 lappend libs $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
