@@ -23,7 +23,7 @@ proc corner_libs {kit_corner} {
   global lib_dir macros
   set files {}
   foreach vt {LVT SLVT} {
-    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_*.lib*]]
+    lappend files {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*.lib*]]
   }
   lappend files $lib_dir/asap7sc7p5t_SIMPLE_RVT_${kit_corner}_nldm_211120.lib.gz
   lappend files $lib_dir/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
@@ -65,6 +65,7 @@ proc load_design {{scan_free 1}} {
   read_sdc $::env(STAGE_SDC)
   if {$scan_free} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
   }
   set_dont_use $dont_use
   source $platform_dir/setRC.tcl
