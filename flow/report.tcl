@@ -8,7 +8,7 @@ set reports $::env(STAGE_REPORTS)
 estimate_parasitics -placement
 
 check_setup -verbose > $reports/${mode}_check_setup.txt
-report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} \
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} \
   > $reports/${mode}_setup_paths.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 > $reports/${mode}_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_electrical.txt

@@ -144,7 +144,7 @@ set summary [open $::env(STAGE_REPORTS)/scan_chains.txt w]
 puts $summary [format "%-6s %-10s %-10s %6s" chain domain clock flops]
 foreach {domain clock ports} $chain_sets {
   set parts [split_by_place $flops($domain) [llength $ports]]
-  set parts [lsort -integer -index 1 [lmap part $parts {
+  set parts [lsort -integer -index 0 [lmap part $parts {
     list [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / max(1, [llength $part])}] $part
   }]]
   set ports [lsort -integer -index 1 [lmap index $ports {
@@ -202,6 +202,7 @@ close $table
 # up to the port.
 set buffer_master [$db findMaster $scan_buffer]
 set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 0
 set loads [dict create]
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isOutputSignal]} continue
