@@ -24,7 +24,7 @@ include tools/flow.mk
 -include tools/bench.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
-SETTINGS := flow/settings.tcl $(wildcard flow/*.py)
+SETTINGS := flow/settings.tcl $(wildcard flow/supplies.tcl flow/*.py)
 
 .PHONY: all synth synth_units place report clean $(STAGES) FORCE
 all: place

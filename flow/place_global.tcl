@@ -1,6 +1,7 @@
 # Global placement, timing driven, ahead of scan stitching
 
 source flow/settings.tcl
+source flow/supplies.tcl
 load_design
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -18,4 +19,5 @@ estimate_parasitics -placement
 report_tns > $::env(STAGE_REPORTS)/place_global_timing.txt
 report_wns >> $::env(STAGE_REPORTS)/place_global_timing.txt
 
+connect_supplies
 write_db $::env(STAGE_OUT)

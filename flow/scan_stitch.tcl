@@ -1,6 +1,7 @@
 # Scan chains stitched by location after global placement, and the scan_en tree
 
 source flow/settings.tcl
+source flow/supplies.tcl
 load_design
 
 set db [ord::get_db]
@@ -244,4 +245,5 @@ dict for {domain items} $loads {
 puts $summary "scan_en buffers: $buffers"
 close $summary
 
+connect_supplies
 write_db $::env(STAGE_OUT)

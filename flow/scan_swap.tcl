@@ -1,6 +1,7 @@
 # Scan flops in place of the plain ones, before placement
 
 source flow/settings.tcl
+source flow/supplies.tcl
 load_design
 
 set db [ord::get_db]
@@ -70,4 +71,5 @@ if {$swapped == 0} {
   error "scan swap: no flop swapped"
 }
 
+connect_supplies
 write_db $::env(STAGE_OUT)
