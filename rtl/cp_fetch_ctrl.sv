@@ -1,0 +1,476 @@
+// Fetch control: ring registers, doorbell, fetch requests, stream tags and
+// the two-level return stack. We track the decoder's position as the dwords
+// left in the current stream. A jump saves the stream (for the ring, by
+// rewinding RING_RPTR to the decoder's position) and a return resumes it,
+// each with a new tag. The ring is what runs once the stack is empty.
+module cp_fetch_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_enable,
+
+  // register bus
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:2] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_err,
+  output logic [31:0] reg_rdata,
+
+  // doorbell
+  input  logic        db_pending,
+  input  logic [19:0] db_wptr,
+  output logic        db_ack,
+
+  // fetch requests
+  output logic        fetch_req_valid,
+  output logic [47:2] fetch_req_addr,
+  output logic [19:0] fetch_req_dwords,
+  output logic [1:0]  fetch_req_tag,
+  input  logic        fetch_req_ready,
+
+  // engine and bridge
+  input  logic        ib_valid,
+  input  logic [47:2] ib_addr,
+  input  logic [19:0] ib_dwords,
+  input  logic        flush,
+
+  // stream path
+  output logic [1:0]  accept_tag,
+  output logic        accept_enable,
+  output logic        stream_flush,
+  input  logic        arrive_valid,
+  input  logic [1:0]  arrive_tag,
+  output logic        len_push,
+  output logic [19:0] len_dwords,
+  input  logic        len_ready,
+  input  logic [1:0]  consume,
+  input  logic        decoder_held,
+  output logic        decoder_stall,
+  output logic [19:0] stream_left,
+
+  // status
+  output logic [1:0]  stack_depth,
+  output logic        stack_error,
+  output logic        idle
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DOORBELL,
+    JUMP,
+    RETURN,
+    RING,
+    ISSUE
+  } state_t;
+
+  localparam logic [11:0] RING_PAGE = 12'h100;
+  localparam logic [1:0] REG_BASE_LO = 2'd0;
+  localparam logic [1:0] REG_BASE_HI = 2'd1;
+  localparam logic [1:0] REG_SIZE = 2'd2;
+  localparam logic [1:0] REG_RPTR = 2'd3;
+
+  // Wrapped distance a - b on a ring of the given size
+  function automatic logic [19:0] ring_distance(input logic [19:0] a, input logic [19:0] b, input logic [19:0] size);
+    logic [20:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    ring_distance = difference[20] ? difference[19:0] + size : difference[19:0];
+  endfunction
+
+  state_t      state;
+
+  logic [47:2] ring_base;
+  logic [19:0] ring_size;
+  logic [19:0] ring_rptr;
+  logic [19:0] ring_wptr;
+  logic [19:0] ring_add;
+  logic [19:0] ring_pending;
+  logic [19:0] ring_to_end;
+  logic [19:0] ring_position;
+  logic        ring_wrap;
+
+  logic        doorbell_sync;
+  logic        doorbell_take;
+
+  logic        jump_pending;
+  logic [47:2] jump_addr;
+  logic [19:0] jump_dwords;
+
+  logic        ring_current;
+  logic        ring_tag_open;
+  logic [47:2] stream_end;
+  logic [19:0] stream_left_added;
+
+  logic        stack_ring [2];
+  logic [47:2] stack_end [2];
+  logic [19:0] stack_left [2];
+  logic        top;
+  logic        top_is_buffer;
+  logic        save;
+
+  logic        request_new;
+  logic        request_jump;
+  logic        request_ring;
+  logic        request_wrap;
+  logic [1:0]  next_tag;
+  logic        issue;
+
+  logic [20:0] owed [4];
+  logic [18:0] request_beats;
+  logic        owed_clear;
+  logic        owed_none;
+
+  logic        register_hit;
+  logic [31:0] register_value;
+
+  logic        jump_go;
+  logic        return_go;
+  logic        ring_go;
+
+  // register bus
+  assign register_hit = (reg_addr[15:4] == RING_PAGE);
+
+  always_comb begin
+    case (reg_addr[3:2])
+      REG_BASE_LO: register_value = {ring_base[31:2], 2'b00};
+      REG_BASE_HI: register_value = {16'd0, ring_base[47:32]};
+      REG_SIZE:    register_value = {12'd0, ring_size};
+      REG_RPTR:    register_value = {12'd0, ring_rptr};
+      default:     register_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= reg_req & register_hit;
+      reg_rdata <= (reg_req & register_hit & ~reg_write) ? register_value : 32'd0;
+    end
+  end
+
+  // A write to the read-only RING_RPTR is acknowledged and ignored.
+  assign reg_err = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_base <= '0;
+      ring_size <= 20'd0;
+    end else if (reg_req & reg_write & register_hit) begin
+      if (reg_addr[3:2] == REG_BASE_LO) begin
+        ring_base[31:2] <= reg_wdata[31:2];
+      end
+      if (reg_addr[3:2] == REG_BASE_HI) begin
+        ring_base[47:32] <= reg_wdata[15:0];
+      end
+      if (reg_addr[3:2] == REG_SIZE) begin
+        ring_size <= reg_wdata[19:0];
+      end
+    end
+  end
+
+  // doorbell handshake
+  cp_sync u_doorbell_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (db_pending),
+    .sync_out (doorbell_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      db_ack <= 1'b0;
+    end else if (doorbell_take) begin
+      db_ack <= 1'b1;
+    end else if (~doorbell_sync) begin
+      db_ack <= 1'b0;
+    end
+  end
+
+  // jump request, where an empty buffer is no jump
+  always_ff @(posedge clk) begin
+    if (ib_valid) begin
+      jump_addr <= ib_addr;
+      jump_dwords <= ib_dwords;
+    end
+  end
+
+  assign decoder_stall = jump_pending;
+
+  // Ring arithmetic, registered. Every state that reads it is entered from
+  // IDLE, and the pointers do not move in IDLE, so the values are current.
+  always_ff @(posedge clk) begin
+    ring_pending <= ring_distance(ring_wptr, ring_rptr, ring_size);
+    ring_to_end <= ring_size - ring_rptr;
+    ring_wrap <= (ring_wptr < ring_rptr);
+  end
+
+  // stack top and the next tag
+  assign top = stack_depth[1];
+  assign top_is_buffer = (stack_depth != 2'd0) & ~stack_ring[top];
+  assign save = (stream_left != 20'd0);
+  assign next_tag = accept_tag + 2'd1;
+  assign owed_clear = (owed[next_tag] == 21'd0);
+
+  // what to do next
+  assign jump_go = jump_pending & ~fetch_req_valid;
+  assign return_go = ~ring_current & (stream_left == 20'd0) & ~decoder_held & ~fetch_req_valid;
+  assign doorbell_take = (state == IDLE) & ~jump_go & ~return_go & doorbell_sync & ~db_ack & ~flush;
+  assign ring_go = ring_current & (ring_rptr != ring_wptr) & ~fetch_req_valid;
+  assign issue = (state == ISSUE) & port_enable & (request_new ? owed_clear : len_ready) & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (flush) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (jump_go) begin
+            state <= JUMP;
+          end else if (return_go) begin
+            state <= RETURN;
+          end else if (doorbell_take) begin
+            state <= DOORBELL;
+          end else if (ring_go) begin
+            state <= RING;
+          end
+        end
+        JUMP: begin
+          state <= (save & (stack_depth == 2'd2)) ? IDLE : ISSUE;
+        end
+        RETURN: begin
+          state <= top_is_buffer ? ISSUE : IDLE;
+        end
+        RING: begin
+          state <= ISSUE;
+        end
+        ISSUE: begin
+          if (issue | (request_ring & jump_pending)) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jump_pending <= 1'b0;
+    end else if (flush) begin
+      jump_pending <= 1'b0;
+    end else if (ib_valid & (ib_dwords != 20'd0)) begin
+      jump_pending <= 1'b1;
+    end else if ((state == JUMP) & save & (stack_depth == 2'd2)) begin
+      jump_pending <= 1'b0;
+    end else if (issue & request_jump) begin
+      jump_pending <= 1'b0;
+    end
+  end
+
+  // A third level is refused and the stream goes on after the jump packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stack_error <= 1'b0;
+    end else if (flush) begin
+      stack_error <= 1'b0;
+    end else if ((state == JUMP) & save & (stack_depth == 2'd2)) begin
+      stack_error <= 1'b1;
+    end
+  end
+
+  // return stack
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stack_depth <= 2'd0;
+    end else if (flush) begin
+      stack_depth <= 2'd0;
+    end else if ((state == JUMP) & save & (stack_depth != 2'd2)) begin
+      stack_depth <= stack_depth + 2'd1;
+    end else if ((state == RETURN) & top_is_buffer) begin
+      stack_depth <= stack_depth - 2'd1;
+    end else if (state == RETURN) begin
+      stack_depth <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == JUMP) & save & (stack_depth != 2'd2)) begin
+      stack_ring[stack_depth[0]] <= ring_current;
+      stack_end[stack_depth[0]] <= stream_end;
+      stack_left[stack_depth[0]] <= stream_left;
+    end
+  end
+
+  // current stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_current <= 1'b1;
+      ring_tag_open <= 1'b0;
+    end else if (flush) begin
+      ring_current <= 1'b1;
+      ring_tag_open <= 1'b0;
+    end else if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+      ring_current <= 1'b0;
+      ring_tag_open <= 1'b0;
+    end else if ((state == RETURN) & ~top_is_buffer) begin
+      ring_current <= 1'b1;
+      ring_tag_open <= 1'b0;
+    end else if (issue & request_ring) begin
+      ring_tag_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+      stream_end <= jump_addr + {26'd0, jump_dwords};
+    end else if ((state == RETURN) & top_is_buffer) begin
+      stream_end <= stack_end[top];
+    end
+  end
+
+  // dwords left after the decoder's position
+  assign stream_left_added = ((state == DOORBELL) & ring_current) ? stream_left + ring_add : stream_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_left <= 20'd0;
+    end else if (flush) begin
+      stream_left <= 20'd0;
+    end else if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+      stream_left <= jump_dwords;
+    end else if ((state == RETURN) & top_is_buffer) begin
+      stream_left <= stack_left[top];
+    end else if (state == RETURN) begin
+      stream_left <= ring_pending;
+    end else begin
+      stream_left <= stream_left_added - {18'd0, consume};
+    end
+  end
+
+  // The decoder's ring position, registered a cycle ahead of its use. The
+  // decoder is stalled from the jump request on, so the value is current in
+  // JUMP.
+  always_ff @(posedge clk) begin
+    ring_position <= ring_distance(ring_wptr, stream_left, ring_size);
+  end
+
+  // Ring pointers. A flush drops the dwords of every doorbell taken so far.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_wptr <= 20'd0;
+    end else if (doorbell_take) begin
+      ring_wptr <= db_wptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (doorbell_take) begin
+      ring_add <= ring_distance(db_wptr, ring_wptr, ring_size);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_rptr <= 20'd0;
+    end else if (flush) begin
+      ring_rptr <= ring_wptr;
+    end else if ((state == JUMP) & ring_current & ~(save & (stack_depth == 2'd2))) begin
+      ring_rptr <= ring_position;
+    end else if (issue & request_ring) begin
+      ring_rptr <= request_wrap ? 20'd0 : ring_wptr;
+    end
+  end
+
+  // request preparation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_new <= 1'b0;
+      request_jump <= 1'b0;
+      request_ring <= 1'b0;
+      request_wrap <= 1'b0;
+      fetch_req_addr <= '0;
+      fetch_req_dwords <= 20'd0;
+    end else if (state == JUMP) begin
+      request_new <= 1'b1;
+      request_jump <= 1'b1;
+      request_ring <= 1'b0;
+      request_wrap <= 1'b0;
+      fetch_req_addr <= jump_addr;
+      fetch_req_dwords <= jump_dwords;
+    end else if (state == RETURN) begin
+      request_new <= 1'b1;
+      request_jump <= 1'b0;
+      request_ring <= 1'b0;
+      request_wrap <= 1'b0;
+      fetch_req_addr <= stack_end[top] - {26'd0, stack_left[top]};
+      fetch_req_dwords <= stack_left[top];
+    end else if (state == RING) begin
+      request_new <= ~ring_tag_open;
+      request_jump <= 1'b0;
+      request_ring <= 1'b1;
+      request_wrap <= ring_wrap;
+      fetch_req_addr <= ring_base + {26'd0, ring_rptr};
+      fetch_req_dwords <= ring_wrap ? ring_to_end : ring_pending;
+    end
+  end
+
+  // request port and the tag of the open stream
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_req_valid <= 1'b0;
+      fetch_req_tag <= 2'd0;
+      accept_tag <= 2'd3;
+      accept_enable <= 1'b0;
+      stream_flush <= 1'b0;
+      len_push <= 1'b0;
+    end else begin
+      stream_flush <= flush | (issue & request_new);
+      len_push <= issue;
+      if (issue) begin
+        fetch_req_valid <= 1'b1;
+      end else if (fetch_req_ready) begin
+        fetch_req_valid <= 1'b0;
+      end
+      if (issue) begin
+        fetch_req_tag <= request_new ? next_tag : accept_tag;
+      end
+      if (flush) begin
+        accept_enable <= 1'b0;
+      end else if (issue & request_new) begin
+        accept_tag <= next_tag;
+        accept_enable <= 1'b1;
+      end
+    end
+  end
+
+  assign len_dwords = fetch_req_dwords;
+
+  // Beats still owed by the fetch unit, per tag. A new stream waits until none
+  // of its tag are owed, so a late beat of an old stream is never taken.
+  assign request_beats = {1'b0, fetch_req_dwords[19:2]} + {18'd0, fetch_req_dwords[1:0] != 2'd0};
+
+  for (genvar tag = 0; tag < 4; tag++) begin : g_owed
+    logic owed_add;
+    logic owed_sub;
+    assign owed_add = len_push & (fetch_req_tag == 2'(tag));
+    assign owed_sub = arrive_valid & (arrive_tag == 2'(tag)) & (owed[tag] != 21'd0);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed[tag] <= 21'd0;
+      end else begin
+        owed[tag] <= owed[tag] + (owed_add ? {2'd0, request_beats} : 21'd0) - {20'd0, owed_sub};
+      end
+    end
+  end
+
+  // idle when nothing is requested, owed, stacked or left in the ring
+  assign owed_none = (owed[0] == 21'd0) & (owed[1] == 21'd0) & (owed[2] == 21'd0) & (owed[3] == 21'd0);
+  assign idle = (state == IDLE) & ~fetch_req_valid & ~jump_pending & (stream_left == 20'd0) & (stack_depth == 2'd0) & (ring_rptr == ring_wptr) & ~doorbell_sync & ~db_ack & owed_none;
+
+endmodule
