@@ -346,8 +346,9 @@ must be written again after every power-up.
      - ``CORE_CONTROL``
      - W
      - [0] ``FLUSH``: empties the stream path, drops every requested beat
-       still to come, clears the return stack and the errors, disables the
-       ring, and restarts the engine at address 0. Writes already in the
+       still to come and every ring dword taken so far (``RING_RPTR`` becomes
+       the last doorbell pointer taken), clears the return stack and the
+       errors, disables the ring, and restarts the engine at address 0. Writes already in the
        state-bus queues still leave, and credits are kept.
    * - 0x1014
      - ``CORE_STATUS``

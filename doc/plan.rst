@@ -176,7 +176,7 @@ The engine and the stream path meet here:
    * - ``rel_valid``, ``rel_skip[13:0]``
      - engine
      - one-cycle release of the held decoder
-   * - ``context[3:0]``
+   * - ``current_context[3:0]``
      - engine
      - current context for the splitter
    * - ``shd_req``, ``shd_index[11:0]``, ``shd_ack``, ``shd_data[31:0]``
