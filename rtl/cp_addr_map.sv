@@ -74,6 +74,7 @@ module cp_addr_map
   logic [NUM_BUSES-1:0][NUM_MAP_ENTRIES-1:0] entry_on_bus;
   logic [NUM_BUSES-1:0]                      bus_select;
   logic [NUM_BUSES-1:0]                      room;
+  logic [NUM_MAP_ENTRIES-1:0]                entry_full;
   logic [NUM_BUSES-1:0]                      issue;
   logic                                      blocked;
   logic                                      consume;
@@ -143,13 +144,21 @@ module cp_addr_map
   end
 
   // reservation check
+  // Each entry's full flag comes from flops only, so the check adds one
+  // AND-OR level behind the lowest hit instead of following the bus select.
   always_comb begin
     for (int q = 0; q < NUM_BUSES; q++) begin
       room[q] = reserve_count[q] < RESERVE_WIDTH'(QUEUE_DEPTH);
     end
+    for (int i = 0; i < NUM_MAP_ENTRIES; i++) begin
+      entry_full[i] = 1'b0;
+      for (int q = 0; q < NUM_BUSES; q++) begin
+        entry_full[i] = entry_full[i] || (entry_on_bus[q][i] && !room[q]);
+      end
+    end
   end
 
-  assign blocked = |(bus_select & ~room);
+  assign blocked = |(entry_first & entry_full);
   assign consume = head_valid && !blocked;
   assign issue = head_valid ? (bus_select & room) : '0;
 
