@@ -1,7 +1,7 @@
 # Tool command lines of the flow: gatesyn synthesizes, laypnr places
 
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # Synthesis
 # The SDC sources the sign-off helper for port budgets, so gatesyn may read

@@ -60,6 +60,13 @@ if {$by_unit} {
 read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn times core_rst_n through the scan-mode reset select into every
+# switched register, although case analysis holds scan_mode at 0, and then
+# relaxes all of core_clk for it (FLOW-042). In this mode the port reaches only
+# the reset synchronizer, whose bound layout and sign-off keep, so synthesis
+# leaves the port untimed.
+set_false_path -from [get_ports core_rst_n]
+
 if {$by_unit} {
   synthesize -effort $::env(SYNTH_EFFORT)
   stat > $reports/synth_modules.txt
