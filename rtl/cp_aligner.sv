@@ -10,7 +10,7 @@ module cp_aligner (
   // request lengths from fetch control
   input  logic         len_push,
   input  logic [19:0]  len_dwords,
-  output logic         len_ready,
+  output logic [2:0]   len_free,
 
   // beats from the stream buffer
   input  logic         beat_valid,
@@ -72,8 +72,8 @@ module cp_aligner (
     end
   end
 
-  // length queue
-  assign len_ready = (queue_count + {2'd0, len_push}) < 3'(LENGTHS);
+  // length queue, where free entries count the push of this cycle as taken
+  assign len_free = 3'(LENGTHS) - queue_count - {2'd0, len_push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

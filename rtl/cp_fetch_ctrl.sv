@@ -1,8 +1,9 @@
 // Fetch control: ring registers, doorbell, fetch requests, stream tags and
-// the two-level return stack. We track the decoder's position as the dwords
-// left in the current stream. A jump saves the stream (for the ring, by
-// rewinding RING_RPTR to the decoder's position) and a return resumes it,
-// each with a new tag. The ring is what runs once the stack is empty.
+// the return stack. We track the decoder's position as the dwords left in
+// the current stream. The ring is the bottom level and is never stacked, so a
+// jump from it rewinds RING_RPTR to that position, and the ring resumes from
+// RING_RPTR once the last buffer ends. A jump from a buffer keeps the
+// buffer's rest in the one stack entry.
 module cp_fetch_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,7 +44,7 @@ module cp_fetch_ctrl (
   input  logic [1:0]  arrive_tag,
   output logic        len_push,
   output logic [19:0] len_dwords,
-  input  logic        len_ready,
+  input  logic [2:0]  len_free,
   input  logic [1:0]  consume,
   input  logic        decoder_held,
   output logic        decoder_stall,
@@ -65,6 +66,7 @@ module cp_fetch_ctrl (
   } state_t;
 
   localparam logic [11:0] RING_PAGE = 12'h100;
+  localparam logic [15:0] RING_CONTROL = 16'h1018;
   localparam logic [1:0] REG_BASE_LO = 2'd0;
   localparam logic [1:0] REG_BASE_HI = 2'd1;
   localparam logic [1:0] REG_SIZE = 2'd2;
@@ -88,6 +90,7 @@ module cp_fetch_ctrl (
   logic [19:0] ring_to_end;
   logic [19:0] ring_position;
   logic        ring_wrap;
+  logic        ring_enable;
 
   logic        doorbell_sync;
   logic        doorbell_take;
@@ -101,12 +104,12 @@ module cp_fetch_ctrl (
   logic [47:2] stream_end;
   logic [19:0] stream_left_added;
 
-  logic        stack_ring [2];
-  logic [47:2] stack_end [2];
-  logic [19:0] stack_left [2];
-  logic        top;
-  logic        top_is_buffer;
+  logic [47:2] saved_end;
+  logic [19:0] saved_left;
   logic        save;
+  logic        refuse;
+  logic        jump_take;
+  logic        return_buffer;
 
   logic        request_new;
   logic        request_jump;
@@ -114,13 +117,18 @@ module cp_fetch_ctrl (
   logic        request_wrap;
   logic [1:0]  next_tag;
   logic        issue;
+  logic        length_room;
 
   logic [20:0] owed [4];
   logic [18:0] request_beats;
   logic        owed_clear;
   logic        owed_none;
 
+  logic        page_hit;
+  logic        control_hit;
   logic        register_hit;
+  logic        register_write;
+  logic        pointer_write;
   logic [31:0] register_value;
 
   logic        jump_go;
@@ -128,16 +136,26 @@ module cp_fetch_ctrl (
   logic        ring_go;
 
   // register bus
-  assign register_hit = (reg_addr[15:4] == RING_PAGE);
+  assign page_hit = (reg_addr[15:4] == RING_PAGE);
+  assign control_hit = ({reg_addr, 2'b00} == RING_CONTROL);
+  assign register_hit = page_hit | control_hit;
+  assign register_write = reg_req & reg_write & register_hit;
+
+  // RING_RPTR only moves by a write while the ring is disabled, so the
+  // pointer pair stays consistent with the dwords in flight.
+  assign pointer_write = register_write & page_hit & (reg_addr[3:2] == REG_RPTR) & ~ring_enable;
 
   always_comb begin
-    case (reg_addr[3:2])
-      REG_BASE_LO: register_value = {ring_base[31:2], 2'b00};
-      REG_BASE_HI: register_value = {16'd0, ring_base[47:32]};
-      REG_SIZE:    register_value = {12'd0, ring_size};
-      REG_RPTR:    register_value = {12'd0, ring_rptr};
-      default:     register_value = 32'd0;
-    endcase
+    if (control_hit) begin
+      register_value = {31'd0, ring_enable};
+    end else begin
+      case (reg_addr[3:2])
+        REG_BASE_LO: register_value = {ring_base[31:2], 2'b00};
+        REG_BASE_HI: register_value = {16'd0, ring_base[47:32]};
+        REG_SIZE:    register_value = {12'd0, ring_size};
+        default:     register_value = {12'd0, ring_rptr};
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -150,14 +168,13 @@ module cp_fetch_ctrl (
     end
   end
 
-  // A write to the read-only RING_RPTR is acknowledged and ignored.
   assign reg_err = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_base <= '0;
       ring_size <= 20'd0;
-    end else if (reg_req & reg_write & register_hit) begin
+    end else if (register_write & page_hit) begin
       if (reg_addr[3:2] == REG_BASE_LO) begin
         ring_base[31:2] <= reg_wdata[31:2];
       end
@@ -167,6 +184,17 @@ module cp_fetch_ctrl (
       if (reg_addr[3:2] == REG_SIZE) begin
         ring_size <= reg_wdata[19:0];
       end
+    end
+  end
+
+  // RING_CONTROL, cleared by a flush
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_enable <= 1'b0;
+    end else if (flush) begin
+      ring_enable <= 1'b0;
+    end else if (register_write & control_hit) begin
+      ring_enable <= reg_wdata[0];
     end
   end
 
@@ -199,26 +227,33 @@ module cp_fetch_ctrl (
   assign decoder_stall = jump_pending;
 
   // Ring arithmetic, registered. Every state that reads it is entered from
-  // IDLE, and the pointers do not move in IDLE, so the values are current.
+  // IDLE, and IDLE waits out any cycle with a ring register write, so the
+  // values are current.
   always_ff @(posedge clk) begin
     ring_pending <= ring_distance(ring_wptr, ring_rptr, ring_size);
     ring_to_end <= ring_size - ring_rptr;
-    ring_wrap <= (ring_wptr < ring_rptr);
+    ring_wrap <= (ring_wptr < ring_rptr) & (ring_wptr != 20'd0);
   end
 
-  // stack top and the next tag
-  assign top = stack_depth[1];
-  assign top_is_buffer = (stack_depth != 2'd0) & ~stack_ring[top];
+  // Stack levels: 0 on the ring, 1 and 2 in a buffer. Only a jump from
+  // level 1 with dwords left saves anything, so one entry is enough, and a
+  // saved entry is never empty.
   assign save = (stream_left != 20'd0);
+  assign refuse = (stack_depth == 2'd2) & save;
+  assign jump_take = (state == JUMP) & ~refuse;
+  assign return_buffer = (stack_depth == 2'd2);
   assign next_tag = accept_tag + 2'd1;
   assign owed_clear = (owed[next_tag] == 21'd0);
+
+  // A wrapped ring request needs room for both of its halves.
+  assign length_room = request_wrap ? (len_free >= 3'd2) : (len_free != 3'd0);
 
   // what to do next
   assign jump_go = jump_pending & ~fetch_req_valid;
   assign return_go = ~ring_current & (stream_left == 20'd0) & ~decoder_held & ~fetch_req_valid;
-  assign doorbell_take = (state == IDLE) & ~jump_go & ~return_go & doorbell_sync & ~db_ack & ~flush;
+  assign doorbell_take = (state == IDLE) & ~register_write & ~jump_go & ~return_go & ring_enable & doorbell_sync & ~db_ack & ~flush;
   assign ring_go = ring_current & (ring_rptr != ring_wptr) & ~fetch_req_valid;
-  assign issue = (state == ISSUE) & port_enable & (request_new ? owed_clear : len_ready) & ~flush;
+  assign issue = (state == ISSUE) & port_enable & (request_new ? owed_clear : length_room) & ~flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,7 +263,9 @@ module cp_fetch_ctrl (
     end else begin
       case (state)
         IDLE: begin
-          if (jump_go) begin
+          if (register_write) begin
+            state <= IDLE;
+          end else if (jump_go) begin
             state <= JUMP;
           end else if (return_go) begin
             state <= RETURN;
@@ -239,10 +276,10 @@ module cp_fetch_ctrl (
           end
         end
         JUMP: begin
-          state <= (save & (stack_depth == 2'd2)) ? IDLE : ISSUE;
+          state <= refuse ? IDLE : ISSUE;
         end
         RETURN: begin
-          state <= top_is_buffer ? ISSUE : IDLE;
+          state <= return_buffer ? ISSUE : IDLE;
         end
         RING: begin
           state <= ISSUE;
@@ -266,7 +303,7 @@ module cp_fetch_ctrl (
       jump_pending <= 1'b0;
     end else if (ib_valid & (ib_dwords != 20'd0)) begin
       jump_pending <= 1'b1;
-    end else if ((state == JUMP) & save & (stack_depth == 2'd2)) begin
+    end else if ((state == JUMP) & refuse) begin
       jump_pending <= 1'b0;
     end else if (issue & request_jump) begin
       jump_pending <= 1'b0;
@@ -279,7 +316,7 @@ module cp_fetch_ctrl (
       stack_error <= 1'b0;
     end else if (flush) begin
       stack_error <= 1'b0;
-    end else if ((state == JUMP) & save & (stack_depth == 2'd2)) begin
+    end else if ((state == JUMP) & refuse) begin
       stack_error <= 1'b1;
     end
   end
@@ -290,20 +327,19 @@ module cp_fetch_ctrl (
       stack_depth <= 2'd0;
     end else if (flush) begin
       stack_depth <= 2'd0;
-    end else if ((state == JUMP) & save & (stack_depth != 2'd2)) begin
-      stack_depth <= stack_depth + 2'd1;
-    end else if ((state == RETURN) & top_is_buffer) begin
-      stack_depth <= stack_depth - 2'd1;
+    end else if (jump_take & ring_current) begin
+      stack_depth <= 2'd1;
+    end else if (jump_take & save) begin
+      stack_depth <= 2'd2;
     end else if (state == RETURN) begin
-      stack_depth <= 2'd0;
+      stack_depth <= stack_depth - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((state == JUMP) & save & (stack_depth != 2'd2)) begin
-      stack_ring[stack_depth[0]] <= ring_current;
-      stack_end[stack_depth[0]] <= stream_end;
-      stack_left[stack_depth[0]] <= stream_left;
+    if (jump_take & ~ring_current & save) begin
+      saved_end <= stream_end;
+      saved_left <= stream_left;
     end
   end
 
@@ -315,10 +351,10 @@ module cp_fetch_ctrl (
     end else if (flush) begin
       ring_current <= 1'b1;
       ring_tag_open <= 1'b0;
-    end else if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+    end else if (jump_take) begin
       ring_current <= 1'b0;
       ring_tag_open <= 1'b0;
-    end else if ((state == RETURN) & ~top_is_buffer) begin
+    end else if ((state == RETURN) & ~return_buffer) begin
       ring_current <= 1'b1;
       ring_tag_open <= 1'b0;
     end else if (issue & request_ring) begin
@@ -327,10 +363,10 @@ module cp_fetch_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+    if (jump_take) begin
       stream_end <= jump_addr + {26'd0, jump_dwords};
-    end else if ((state == RETURN) & top_is_buffer) begin
-      stream_end <= stack_end[top];
+    end else if ((state == RETURN) & return_buffer) begin
+      stream_end <= saved_end;
     end
   end
 
@@ -342,10 +378,10 @@ module cp_fetch_ctrl (
       stream_left <= 20'd0;
     end else if (flush) begin
       stream_left <= 20'd0;
-    end else if ((state == JUMP) & ~(save & (stack_depth == 2'd2))) begin
+    end else if (jump_take) begin
       stream_left <= jump_dwords;
-    end else if ((state == RETURN) & top_is_buffer) begin
-      stream_left <= stack_left[top];
+    end else if ((state == RETURN) & return_buffer) begin
+      stream_left <= saved_left;
     end else if (state == RETURN) begin
       stream_left <= ring_pending;
     end else begin
@@ -361,9 +397,13 @@ module cp_fetch_ctrl (
   end
 
   // Ring pointers. A flush drops the dwords of every doorbell taken so far.
+  // A RING_RPTR write moves both pointers, which leaves the ring empty until
+  // the next doorbell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_wptr <= 20'd0;
+    end else if (pointer_write) begin
+      ring_wptr <= reg_wdata[19:0];
     end else if (doorbell_take) begin
       ring_wptr <= db_wptr;
     end
@@ -380,7 +420,9 @@ module cp_fetch_ctrl (
       ring_rptr <= 20'd0;
     end else if (flush) begin
       ring_rptr <= ring_wptr;
-    end else if ((state == JUMP) & ring_current & ~(save & (stack_depth == 2'd2))) begin
+    end else if (pointer_write) begin
+      ring_rptr <= reg_wdata[19:0];
+    end else if (jump_take & ring_current) begin
       ring_rptr <= ring_position;
     end else if (issue & request_ring) begin
       ring_rptr <= request_wrap ? 20'd0 : ring_wptr;
@@ -408,8 +450,8 @@ module cp_fetch_ctrl (
       request_jump <= 1'b0;
       request_ring <= 1'b0;
       request_wrap <= 1'b0;
-      fetch_req_addr <= stack_end[top] - {26'd0, stack_left[top]};
-      fetch_req_dwords <= stack_left[top];
+      fetch_req_addr <= saved_end - {26'd0, saved_left};
+      fetch_req_dwords <= saved_left;
     end else if (state == RING) begin
       request_new <= ~ring_tag_open;
       request_jump <= 1'b0;
@@ -469,8 +511,10 @@ module cp_fetch_ctrl (
     end
   end
 
-  // idle when nothing is requested, owed, stacked or left in the ring
+  // Idle covers taken but unrequested ring dwords through the pointer pair,
+  // and falls with the take itself, so the registered core idle bit falls in
+  // the same cycle that db_ack rises.
   assign owed_none = (owed[0] == 21'd0) & (owed[1] == 21'd0) & (owed[2] == 21'd0) & (owed[3] == 21'd0);
-  assign idle = (state == IDLE) & ~fetch_req_valid & ~jump_pending & (stream_left == 20'd0) & (stack_depth == 2'd0) & (ring_rptr == ring_wptr) & ~doorbell_sync & ~db_ack & owed_none;
+  assign idle = (state == IDLE) & ~doorbell_take & ~db_ack & ~fetch_req_valid & ~jump_pending & (stream_left == 20'd0) & (stack_depth == 2'd0) & (ring_rptr == ring_wptr) & owed_none;
 
 endmodule
