@@ -100,7 +100,7 @@ module cp_core
   logic         beat_take;
   logic         len_push;
   logic [19:0]  len_dwords;
-  logic         len_ready;
+  logic [2:0]   len_free;
   logic [1:0]   window_valid;
   logic [63:0]  window_data;
   logic [1:0]   consume;
@@ -267,7 +267,7 @@ module cp_core
     .stream_flush (stream_flush),
     .len_push     (len_push),
     .len_dwords   (len_dwords),
-    .len_ready    (len_ready),
+    .len_free     (len_free),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
     .beat_take    (beat_take),
@@ -481,7 +481,7 @@ module cp_core
     .arrive_tag       (arrive_tag),
     .len_push         (len_push),
     .len_dwords       (len_dwords),
-    .len_ready        (len_ready),
+    .len_free         (len_free),
     .consume          (consume),
     .decoder_held     (decoder_held),
     .decoder_stall    (decoder_stall),
