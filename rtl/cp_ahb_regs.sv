@@ -1,12 +1,13 @@
 // AHB-Lite slave with the always-on registers and the fabric side of the bridge.
 // The address phase is decoded straight from the bus, so an always-on read has
 // its data and ahb_hreadyout in flops for the first data cycle. A read right
-// after a write gets one wait state and then sees the written value. Switched
+// after any write gets one wait state and then sees the written value. Switched
 // addresses run one four-phase transfer to the core with ahb_hreadyout low,
-// and end with ERROR if the core was reset at any point of the transfer.
+// and end with ERROR if a core reset overlapped any part of the transfer.
 module cp_ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -28,9 +29,8 @@ module cp_ahb_regs (
 
   // sequencer
   input  logic [6:0]  power_status,
-  input  logic        commit,
+  input  logic        force_halt,
   input  logic        switched_open,
-  input  logic        core_in_reset,
   output logic        engine_halt,
 
   // core errors, already clamped
@@ -76,6 +76,9 @@ module cp_ahb_regs (
   logic [2:0]  error_previous;
   logic        ack_sync;
   logic        bridge_error;
+  logic        core_reset_seen;
+  logic        core_reset_sync;
+  logic        write_before;
 
   logic        transfer;
   logic        size_error;
@@ -86,15 +89,27 @@ module cp_ahb_regs (
   logic [31:0] read_data;
   logic [31:0] wait_read_data;
 
+  // core reset marker
+  // A core reset of any length sets this flop at once, and only the gap
+  // between bridge transfers clears it, so a transfer that any core reset
+  // overlapped is seen through the synchronizer before it is answered.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (!bridge_busy) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
+
   // synchronizers
   cp_sync #(
-    .WIDTH       (4),
-    .RESET_VALUE (4'b0000)
+    .WIDTH       (5),
+    .RESET_VALUE (5'b00000)
   ) u_sync_status (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in ({core_error, br_ack}),
-    .sync_out ({error_sync, ack_sync})
+    .async_in ({core_error, br_ack, core_reset_seen}),
+    .sync_out ({error_sync, ack_sync, core_reset_sync})
   );
 
   // address phase decode
@@ -156,32 +171,32 @@ module cp_ahb_regs (
 
         // The answer fields are stable while the ack is high, and the ack
         // has passed two flops here, so they are taken without a synchronizer.
+        // A core reset drops the request at once, because the core will not
+        // take a request again until it has seen it low.
         PHASE_BRIDGE_REQUEST: begin
-          if (core_in_reset) begin
+          if (core_reset_sync) begin
             br_req <= 1'b0;
             bridge_error <= 1'b1;
             phase <= PHASE_BRIDGE_RELEASE;
           end else if (ack_sync) begin
             br_req <= 1'b0;
-            bridge_error <= bridge_error || br_err;
+            bridge_error <= br_err;
             ahb_hrdata <= br_write ? '0 : br_rdata;
             phase <= PHASE_BRIDGE_RELEASE;
           end
         end
 
         PHASE_BRIDGE_RELEASE: begin
-          if (core_in_reset) begin
-            bridge_error <= 1'b1;
-          end
           if (!ack_sync) begin
             phase <= PHASE_BRIDGE_DONE;
           end
         end
 
-        // One cycle more lets a core reset that raced the ack through its
-        // own synchronizer before the transfer is answered.
+        // A core reset that zeroed the answer just after the ack was caught
+        // reaches the marker's synchronizer at most one cycle after the ack
+        // has fallen, so the answer waits here one cycle more.
         PHASE_BRIDGE_DONE: begin
-          if (bridge_error || core_in_reset) begin
+          if (bridge_error || core_reset_sync) begin
             ahb_hresp <= 1'b1;
             ahb_hrdata <= '0;
             phase <= PHASE_ERROR;
@@ -216,7 +231,7 @@ module cp_ahb_regs (
             ahb_hrdata <= '0;
             register_index <= address_index;
             phase <= PHASE_WRITE;
-          end else if (phase == PHASE_WRITE) begin
+          end else if (write_before) begin
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
             register_index <= address_index;
@@ -232,6 +247,16 @@ module cp_ahb_regs (
     end
   end
 
+  // A read in the data phase of any write waits one cycle, so it is timed
+  // the same whatever the write's address and outcome.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_before <= 1'b0;
+    end else if ((phase == PHASE_IDLE) || (phase == PHASE_WRITE)) begin
+      write_before <= transfer && ahb_hwrite;
+    end
+  end
+
   assign bridge_busy = (phase == PHASE_BRIDGE_CAPTURE) || (phase == PHASE_BRIDGE_REQUEST) || (phase == PHASE_BRIDGE_RELEASE) || (phase == PHASE_BRIDGE_DONE);
 
   // always-on register writes
@@ -243,11 +268,12 @@ module cp_ahb_regs (
       engine_halt <= 1'b1;
       irq_enable <= '0;
     end else begin
-      if (aon_write && (register_index == REG_CTRL)) begin
-        engine_halt <= ahb_hwdata[0];
-      end
-      if (commit) begin
+      // The sequencer holds the halt set from the commit until the domain
+      // is on again, and wins over a write in the same cycle.
+      if (force_halt) begin
         engine_halt <= 1'b1;
+      end else if (aon_write && (register_index == REG_CTRL)) begin
+        engine_halt <= ahb_hwdata[0];
       end
       if (aon_write && (register_index == REG_IRQ_ENABLE)) begin
         irq_enable <= ahb_hwdata[2:0];

@@ -1,7 +1,9 @@
 // Always-on control: register file, doorbell, power sequencer and clamps on fabric_clk
 module cp_aon (
   input  logic              fabric_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic              fabric_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic              core_rst_n,
   input  logic              scan_mode,
 
@@ -66,17 +68,12 @@ module cp_aon (
 );
 
   logic        rst_sync_n;
-
-  // Synchronizers take this reset asynchronously, every other flop synchronously.
-  /* verilator lint_off SYNCASYNCNET */
-  logic        rst_n;
-  /* verilator lint_on SYNCASYNCNET */
+  logic        clamp_rst_n;
 
   logic        iso_status;
   logic        iso_port;
-  logic        commit;
+  logic        force_halt;
   logic        switched_open;
-  logic        core_in_reset;
   logic [6:0]  power_status;
 
   logic        doorbell_write;
@@ -93,19 +90,24 @@ module cp_aon (
   logic        clamped_core_ready;
   logic [2:0]  clamped_core_error;
 
-  // reset; scan mode takes the port directly
+  // resets
+  // The port is released synchronously, so every flop takes it directly as a
+  // synchronous reset and a transfer in the first cycle after it is served.
+  // Only the clamp and switched-reset flops need it without a clock edge,
+  // through the reset synchronizer, which scan mode bypasses.
   cp_reset_sync u_reset_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_n),
     .sync_rst_n  (rst_sync_n)
   );
 
-  assign rst_n = scan_mode ? fabric_rst_n : rst_sync_n;
+  assign clamp_rst_n = scan_mode ? fabric_rst_n : rst_sync_n;
 
   // register file and bridge
   cp_ahb_regs u_regs (
     .clk              (fabric_clk),
-    .rst_n            (rst_n),
+    .rst_n            (fabric_rst_n),
+    .core_rst_n       (core_rst_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -121,9 +123,8 @@ module cp_aon (
     .doorbell_value   (doorbell_value),
     .doorbell_waiting (doorbell_waiting),
     .power_status     (power_status),
-    .commit           (commit),
+    .force_halt       (force_halt),
     .switched_open    (switched_open),
-    .core_in_reset    (core_in_reset),
     .engine_halt      (engine_halt),
     .core_error       (clamped_core_error),
     .br_req           (br_req),
@@ -139,7 +140,7 @@ module cp_aon (
   // doorbell
   cp_doorbell u_doorbell (
     .clk            (fabric_clk),
-    .rst_n          (rst_n),
+    .rst_n          (fabric_rst_n),
     .write          (doorbell_write),
     .write_data     (ahb_hwdata[19:0]),
     .doorbell_value (doorbell_value),
@@ -153,7 +154,8 @@ module cp_aon (
   // power sequencer
   cp_power_seq u_power (
     .clk              (fabric_clk),
-    .rst_n            (rst_n),
+    .rst_n            (fabric_rst_n),
+    .clamp_rst_n      (clamp_rst_n),
     .scan_mode        (scan_mode),
     .pwr_off_req      (pwr_off_req),
     .pwr_rail_good    (pwr_rail_good),
@@ -165,9 +167,8 @@ module cp_aon (
     .doorbell_busy    (doorbell_busy),
     .doorbell_waiting (doorbell_waiting),
     .bridge_busy      (bridge_busy),
-    .commit           (commit),
+    .force_halt       (force_halt),
     .switched_open    (switched_open),
-    .core_in_reset    (core_in_reset),
     .iso_status       (iso_status),
     .iso_port         (iso_port),
     .sw_rst_n         (sw_rst_n),

@@ -1,8 +1,9 @@
 // Doorbell towards the core.
-// A DOORBELL write is queued and passed on as db_pending with a stable
-// db_wptr. Only the core's db_ack clears the pending flag, and a write that
-// arrives meanwhile stays queued until the ack has dropped, so the core always
-// ends up with the latest pointer.
+// A DOORBELL write is kept and passed on as db_pending with a stable db_wptr.
+// Only the core's db_ack clears the pending flag, and a newer write that
+// arrives meanwhile is kept until the ack has dropped, so the core always ends
+// up with the latest pointer. A kept pointer counts as pending for the
+// sequencer, both to hold off the commit and to ask for a wake-up.
 module cp_doorbell (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,7 +23,7 @@ module cp_doorbell (
   output logic        busy
 );
 
-  logic queued;
+  logic kept;
   logic ack_sync;
 
   cp_sync #(
@@ -38,27 +39,27 @@ module cp_doorbell (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       doorbell_value <= '0;
-      queued <= 1'b0;
+      kept <= 1'b0;
       db_pending <= 1'b0;
       db_wptr <= '0;
     end else begin
-      // hand the queued pointer over once the last handshake is closed
-      if (queued && !db_pending && !ack_sync) begin
+      // hand the kept pointer over once the last handshake is closed
+      if (kept && !db_pending && !ack_sync) begin
         db_pending <= 1'b1;
         db_wptr <= doorbell_value;
-        queued <= 1'b0;
+        kept <= 1'b0;
       end else if (db_pending && ack_sync) begin
         db_pending <= 1'b0;
       end
 
       if (write) begin
         doorbell_value <= write_data;
-        queued <= 1'b1;
+        kept <= 1'b1;
       end
     end
   end
 
-  assign waiting = queued || db_pending;
-  assign busy = queued || db_pending || ack_sync;
+  assign waiting = kept || db_pending;
+  assign busy = kept || db_pending || ack_sync;
 
 endmodule

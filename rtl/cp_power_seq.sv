@@ -8,6 +8,7 @@
 module cp_power_seq (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       clamp_rst_n,
   input  logic       scan_mode,
 
   // power controller
@@ -27,9 +28,8 @@ module cp_power_seq (
   input  logic       bridge_busy,
 
   // controls
-  output logic       commit,
+  output logic       force_halt,
   output logic       switched_open,
-  output logic       core_in_reset,
   output logic       iso_status,
   output logic       iso_port,
   output logic       sw_rst_n,
@@ -55,6 +55,10 @@ module cp_power_seq (
   logic       core_idle_sync;
   logic       core_ready_sync;
   logic       domain_up;
+  logic       commit;
+  logic       power_lost;
+  logic       hold_done;
+  logic       wake_done;
 
   // synchronizers
   cp_sync #(
@@ -77,20 +81,25 @@ module cp_power_seq (
     .sync_out ({core_rst_sync_n, core_idle_sync, core_ready_sync})
   );
 
-  // commit and bridge gating
+  // transitions
+  // A rail that fails or a new request before the domain is up sends the
+  // sequence back to off with the reset asserted again.
   assign domain_up = (state == STATE_ON) || (state == STATE_DRAINING);
   assign commit = (state == STATE_DRAINING) && off_req_sync && core_idle_sync && !doorbell_busy && !bridge_busy;
+  assign power_lost = ((state == STATE_RESET_HOLD) || (state == STATE_WAKING)) && (!rail_good_sync || off_req_sync);
+  assign hold_done = (state == STATE_RESET_HOLD) && !power_lost && (hold_count == 4'd15);
+  assign wake_done = (state == STATE_WAKING) && !power_lost && core_ready_sync;
+
+  // The engine keeps running while draining, because the core must finish
+  // its work before the commit.
+  assign force_halt = !domain_up || commit;
   assign switched_open = domain_up && !commit && core_ready_sync && core_rst_sync_n;
-  assign core_in_reset = !core_rst_sync_n;
 
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_OFF;
       hold_count <= '0;
-      iso_status_q <= 1'b1;
-      iso_port_q <= 1'b1;
-      sw_reset_q <= 1'b1;
       pwr_off_ack <= 1'b1;
       pwr_wake_req <= 1'b0;
     end else begin
@@ -108,13 +117,12 @@ module cp_power_seq (
             state <= STATE_ON;
           end else if (commit) begin
             state <= STATE_OFF;
-            iso_status_q <= 1'b1;
-            iso_port_q <= 1'b1;
-            sw_reset_q <= 1'b1;
             pwr_off_ack <= 1'b1;
           end
         end
 
+        // The hold counts from the first cycle in which the synchronized
+        // rail is good with the request low.
         STATE_OFF: begin
           hold_count <= '0;
           if (rail_good_sync && !off_req_sync) begin
@@ -122,27 +130,20 @@ module cp_power_seq (
           end
         end
 
-        // A rail that fails or a new request before the domain is up
-        // sends the sequence back to off with the reset asserted again.
         STATE_RESET_HOLD: begin
           hold_count <= hold_count + 4'd1;
-          if (!rail_good_sync || off_req_sync) begin
+          if (power_lost) begin
             state <= STATE_OFF;
-          end else if (hold_count == 4'd15) begin
+          end else if (hold_done) begin
             state <= STATE_WAKING;
-            sw_reset_q <= 1'b0;
-            iso_status_q <= 1'b0;
           end
         end
 
         STATE_WAKING: begin
-          if (!rail_good_sync || off_req_sync) begin
+          if (power_lost) begin
             state <= STATE_OFF;
-            sw_reset_q <= 1'b1;
-            iso_status_q <= 1'b1;
-          end else if (core_ready_sync) begin
+          end else if (wake_done) begin
             state <= STATE_ON;
-            iso_port_q <= 1'b0;
             pwr_off_ack <= 1'b0;
           end
         end
@@ -151,6 +152,26 @@ module cp_power_seq (
           state <= STATE_OFF;
         end
       endcase
+    end
+  end
+
+  // isolation and switched reset
+  // These flops assert as soon as the fabric reset does, without waiting for
+  // a clock edge, and are released two cycles after it by the synchronizer.
+  always_ff @(posedge clk or negedge clamp_rst_n) begin
+    if (!clamp_rst_n) begin
+      iso_status_q <= 1'b1;
+      iso_port_q <= 1'b1;
+      sw_reset_q <= 1'b1;
+    end else if (commit || power_lost) begin
+      iso_status_q <= 1'b1;
+      iso_port_q <= 1'b1;
+      sw_reset_q <= 1'b1;
+    end else if (hold_done) begin
+      iso_status_q <= 1'b0;
+      sw_reset_q <= 1'b0;
+    end else if (wake_done) begin
+      iso_port_q <= 1'b0;
     end
   end
 
