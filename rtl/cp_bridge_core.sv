@@ -84,7 +84,7 @@ module cp_bridge_core (
 
   // address map of the switched registers
   assign address = {br_addr, 2'b00};
-  assign ring_register = (address[15:4] == 12'h100);
+  assign ring_register = (address[15:4] == 12'h100) || (address == 16'h1018);
   assign core_control = (address == 16'h1010);
   assign core_status = (address == 16'h1014);
   assign map_register = (address[15:8] == 8'h11) && (address[7:2] < 6'd24);
