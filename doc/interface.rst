@@ -558,7 +558,7 @@ Power handshake
        ``pwr_sw_rst_n``, sets ``CTRL.ENGINE_HALT`` and raises ``pwr_off_ack``.
        If ``pwr_off_req`` falls before the commit, nothing happens. The
        sequencer's set of ``ENGINE_HALT`` wins over an AHB write in the same
-       cycle, and the bit reads 1 in every state but on.
+       cycle, and the bit reads 1 in every state but on and draining, since the core finishes its work before the commit.
    * - 3
      - The controller may switch the rail off and on. A doorbell pending at
        or after the commit raises ``pwr_wake_req`` until the domain is on
