@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+"""Holds a placed carnation_cp DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+from pins import edge_of
+
+TOLERANCE = 0.08
+CHAIN_FLOPS = 1400 * 1.05
+EDGE_SLACK = 0.35
+SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read_sizes(platform):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform, "lef", "*.lef")):
+        macro = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                    macro = None
+    return sizes
+
+
+def read_geometry(path):
+    geometry = {"region": {}}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0] in ("port", "track"):
+                continue
+            if words[0] == "region":
+                geometry["region"].setdefault(words[1], []).append([float(w) for w in words[2:6]])
+            else:
+                geometry[words[0]] = [float(word) for word in words[1:]]
+    return geometry
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "regions": {}, "groups": {}, "routed_layers": set()}
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section("COMPONENTS"), re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        design["components"][name.replace("\\", "")] = (
+            master, place and (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)))
+    for match in re.finditer(r"-\s+(\S+)\s+\+ NET(.*?);", section("PINS"), re.S):
+        name, rest = match.groups()
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        if layer and place:
+            x, y = int(place.group(1)), int(place.group(2))
+            box = [(x + int(layer.group(2))) / units, (y + int(layer.group(3))) / units,
+                   (x + int(layer.group(4))) / units, (y + int(layer.group(5))) / units]
+            design["pins"][name.replace("\\", "")] = (layer.group(1), box)
+        else:
+            design["pins"][name.replace("\\", "")] = (None, None)
+    for match in re.finditer(r"-\s+(\S+)((?:\s+\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", section("REGIONS")):
+        numbers = [int(n) / units for n in re.findall(r"-?\d+", match.group(2))]
+        design["regions"][match.group(1)] = [numbers[i:i + 4] for i in range(0, len(numbers), 4)]
+    for match in re.finditer(r"-\s+(\S+)(.*?)\+ REGION (\S+)", section("GROUPS"), re.S):
+        members = [name.replace("\\", "") for name in match.group(2).split()]
+        design["groups"][match.group(1)] = (match.group(3), members)
+    for match in re.finditer(r"(?:ROUTED|NEW) (M\d+)", section("NETS")):
+        design["routed_layers"].add(match.group(1))
+    return design
+
+
+def overlap(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(0.0, width) * max(0.0, height)
+
+
+def inside(a, boxes, slack=1e-3):
+    return any(a[0] >= b[0] - slack and a[1] >= b[1] - slack and a[2] <= b[2] + slack
+               and a[3] <= b[3] + slack for b in boxes)
+
+
+def box_area(boxes):
+    return sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def judge(self, name, faults, note=""):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}: {len(faults)} fault(s){'; ' + note if note else ''}")
+            for fault in faults[:10]:
+                print(f"     {fault}")
+        else:
+            self.passed += 1
+            print(f"pass {name}{': ' + note if note else ''}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--geometry", required=True, help="floorplan_geometry.txt of the floorplan stage")
+    parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)),
+                        help="folder of the flow's scripts")
+    parser.add_argument("--chains", help="scan_chains.txt of the stitch stage, where it exists")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.platform)
+    if not sizes:
+        sys.exit(f"check_floorplan: no LEF sizes under {args.platform}")
+    geometry = read_geometry(args.geometry)
+    design = read_def(args.def_file)
+    if not design["components"] or not design["pins"] or not design["regions"]:
+        sys.exit("check_floorplan: the DEF has no components, pins or regions")
+    checks = Checks()
+
+    boxes = {}
+    unplaced = []
+    for name, (master, place) in design["components"].items():
+        if master not in sizes:
+            sys.exit(f"check_floorplan: no LEF size for {master}")
+        if not place:
+            unplaced.append(name)
+            continue
+        width, height = sizes[master]
+        if place[2] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = [place[0], place[1], place[0] + width, place[1] + height]
+    checks.judge("placed", unplaced)
+    macros = {name: design["components"][name] for name in boxes
+              if design["components"][name][0].startswith("fake")}
+
+    # Utilization by region
+    target = geometry["target"][0]
+    regions = dict(geometry["region"])
+    aon = {name: boxes_ for name, boxes_ in design["regions"].items() if name.startswith("AON_")}
+    regions["aon"] = aon.pop("AON_WEST")
+    regions["bands"] = [box for boxes_ in aon.values() for box in boxes_]
+    die = geometry["die"]
+    notch = [geometry["notch"][0], geometry["notch"][1], die[2], die[3]]
+    counted = {name: box for name, box in boxes.items()
+               if not PHYSICAL.match(design["components"][name][0])}
+    faults = []
+    notes = []
+    for region, region_boxes in regions.items():
+        used = sum(overlap(box, region_box) for box in counted.values() for region_box in region_boxes)
+        share = used / box_area(region_boxes)
+        notes.append(f"{region} {100 * share:.1f}%")
+        low = 0.0 if region in ("aon", "bands") else target - TOLERANCE
+        if not low <= share <= target + TOLERANCE:
+            faults.append(f"{region} at {100 * share:.1f}%, target {100 * target:.0f}% +- {100 * TOLERANCE:.0f}")
+    l_area = (die[2] - die[0]) * (die[3] - die[1]) - overlap(notch, die)
+    core = geometry["core"]
+    core_l = [core[0], core[1], core[2], core[3]]
+    l_core_area = (core_l[2] - core_l[0]) * (core_l[3] - core_l[1]) - overlap(notch, core_l)
+    share = sum(overlap(box, core_l) - overlap(box, notch) for box in counted.values()) / l_core_area
+    notes.append(f"L {100 * share:.1f}%")
+    if abs(share - target) > TOLERANCE:
+        faults.append(f"L at {100 * share:.1f}%")
+    checks.judge("utilization", faults, ", ".join(notes))
+
+    # Keep-outs: the notch, the always-on fences, the SRAM halos
+    faults = [f"{name} in the notch" for name, box in boxes.items() if overlap(box, notch) > 0]
+    members = {}
+    for group, (region, names) in design["groups"].items():
+        for name in names:
+            members[name] = region
+            if name in boxes and not inside(boxes[name], design["regions"][region]):
+                faults.append(f"{name} outside its region {region}")
+    aon_boxes = [box for name, b in design["regions"].items() if name.startswith("AON_") for box in b]
+    for name, box in counted.items():
+        if name not in members and name not in macros and any(overlap(box, a) > 1e-6 for a in aon_boxes):
+            faults.append(f"{name} of the switched domain inside an always-on region")
+    halo_x, halo_y = geometry["halo"]
+    for macro in macros:
+        m = boxes[macro]
+        keep = [m[0] - halo_x + 0.01, m[1] - halo_y + 0.01, m[2] + halo_x - 0.01, m[3] + halo_y - 0.01]
+        for name, box in counted.items():
+            if name != macro and overlap(box, keep) > 1e-6 and name not in macros:
+                faults.append(f"{name} inside the halo of {macro}")
+    checks.judge("keep-outs", faults)
+
+    # Pin sides
+    faults = []
+    notch_x, notch_y = geometry["notch"]
+    bus_span = {}
+    for name, (layer, box) in design["pins"].items():
+        if name in ("VDD_SW", "VDD_AON", "VSS"):
+            continue
+        if box is None:
+            faults.append(f"{name} not placed")
+            continue
+        edge = edge_of(name)
+        ok = {
+            "west": box[0] <= die[0] + EDGE_SLACK,
+            "south": box[1] <= die[1] + EDGE_SLACK,
+            "notch_h": abs(box[3] - notch_y) <= EDGE_SLACK and box[0] >= notch_x,
+            "notch_v": abs(box[2] - notch_x) <= EDGE_SLACK and box[1] >= notch_y,
+            "corner": abs(box[0] - notch_x) + abs(box[3] - notch_y) <= 2.0,
+        }[edge]
+        if not ok:
+            faults.append(f"{name} at {box[0]:.2f} {box[1]:.2f}, not on the {edge} edge")
+        if edge == "south":
+            bus = int(name[2])
+            low, high = bus_span.get(bus, (box[0], box[2]))
+            bus_span[bus] = (min(low, box[0]), max(high, box[2]))
+    for bus in sorted(bus_span)[:-1]:
+        if bus + 1 in bus_span and bus_span[bus][1] >= bus_span[bus + 1][0]:
+            faults.append(f"state bus {bus} is not west of bus {bus + 1}")
+    checks.judge("pin sides", faults)
+
+    # Macro orientation: R0 or MY only, so the M4 pins stay on a vertical edge
+    faults = [f"{name} is {design['components'][name][1][2]}" for name in macros
+              if design["components"][name][1][2] not in ("N", "FN")]
+    checks.judge("macro orientation", faults, f"{len(macros)} macros")
+
+    # Routing layers: signals on M1 to M7 only
+    faults = [f"pin {name} on {layer}" for name, (layer, _) in design["pins"].items()
+              if layer and layer not in SIGNAL_LAYERS and name not in ("VDD_SW", "VDD_AON", "VSS")]
+    faults += [f"signal wires on {layer}" for layer in design["routed_layers"] - SIGNAL_LAYERS]
+    scripts = glob.glob(os.path.join(args.flow, "*.tcl"))
+    settings = 0
+    for path in scripts:
+        for match in re.finditer(r"set_routing_layers(.*)", open(path).read()):
+            settings += 1
+            for low, high in re.findall(r"-(?:signal|clock)\s+(M\d)-(M\d)", match.group(1)):
+                if high not in SIGNAL_LAYERS or low not in SIGNAL_LAYERS:
+                    faults.append(f"{os.path.basename(path)} routes on {low}-{high}")
+    if settings == 0:
+        faults.append(f"no set_routing_layers in {args.flow}")
+    checks.judge("routing layers", faults)
+
+    # Scan chains, where the stitch stage has run
+    if args.chains:
+        if not os.path.exists(args.chains):
+            sys.exit(f"check_floorplan: no chain report {args.chains}")
+        rows = []
+        for line in open(args.chains).read().splitlines()[1:]:
+            if re.match(r"scan_en buffers: \d+$", line) or not line.strip():
+                continue
+            rows.append(line.split())
+        faults = []
+        if len(rows) != 16:
+            faults.append(f"{len(rows)} chains, 16 planned")
+        for row in rows:
+            if len(row) != 4:
+                sys.exit(f"check_floorplan: unread chain line {' '.join(row)}")
+            chain, domain, clock, flops = row
+            if int(flops) > CHAIN_FLOPS:
+                faults.append(f"chain {chain} holds {flops} flops, over about 1400")
+            expected = ("fabric_clk" if int(chain) < 2 else "core_clk")
+            if clock != expected:
+                faults.append(f"chain {chain} on {clock}, not {expected}")
+        checks.judge("scan chains", faults, f"{len(rows)} chains, longest "
+                     f"{max(int(row[3]) for row in rows) if rows else 0}")
+
+    print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")
+    sys.exit(1 if checks.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
