@@ -9,6 +9,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 TOP := carnation_cp
 BUILD ?= build/$(TOP)
