@@ -30,6 +30,7 @@ proc snap {value step} {
 # Floorplan targets
 
 set utilization 0.62
+set cell_growth 1.19
 set site_width 0.054
 set row_height 0.27
 set band_rows 8
@@ -86,13 +87,114 @@ if {[llength $band_insts(AON_SOUTH)] == 0 || [llength $band_insts(AON_NOTCH_V)] 
   error "floorplan: no clamps found on the state-bus or fetch-request outputs"
 }
 
-# Area of each region's contents
+# Domains and units of the unnamed cells
+#
+# Synthesis is flat, so only registers, clamps and macros keep their module's
+# name, and two thirds of the cells are named by number. An unnamed cell
+# belongs to the always-on domain when it lies in the fan-in of an always-on
+# cell and nothing switched drives its cone; the data side of each clamp is
+# switched and stays so. An always-on cell whose loads are all in one band
+# goes to that band. Every other unnamed cell takes the unit that most of its
+# neighbours belong to, over nets of 40 pins or fewer, so that each region is
+# sized for the logic that is placed in it.
 
-proc area_class {name} {
+set fanout_limit 40
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  set driver ""
+  foreach iterm $iterms {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  set driver_of([$net getName]) $driver
+  if {[llength $iterms] <= $fanout_limit} {
+    set pins_of([$net getName]) [lmap iterm $iterms {[$iterm getInst] getName}]
+  }
+}
+
+proc named {name} {
+  return [regexp {^u_(aon|sw)[./]} $name]
+}
+
+proc drivers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && $::driver_of([$net getName]) ne ""} {
+      lappend found $::driver_of([$net getName])
+    }
+  }
+  return $found
+}
+
+# A cone is always-on when none of its drivers, back to the named cells and
+# the ports, is switched.
+proc aon_cone {name} {
+  if {[info exists ::cone($name)]} {
+    return $::cone($name)
+  }
+  if {[named $name]} {
+    return [regexp {^u_aon[./]} $name]
+  }
+  set ::cone($name) 1
+  foreach driver [drivers [$::block findInst $name]] {
+    if {![aon_cone $driver]} {
+      set ::cone($name) 0
+      break
+    }
+  }
+  return $::cone($name)
+}
+
+set aon_extra 0
+set mixed 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_aon[./]} [$inst getName]]} {
+    lappend pending [$inst getName]
+  }
+}
+while {[llength $pending] > 0} {
+  set name [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach driver [drivers [$block findInst $name]] {
+    if {[named $driver] || [info exists aon_cell($driver)]} {
+      continue
+    }
+    if {[aon_cone $driver]} {
+      set aon_cell($driver) 1
+      incr aon_extra
+      lappend pending $driver
+    } elseif {![regexp {^u_aon[./]u_iso[./]} $name]} {
+      incr mixed
+    }
+  }
+}
+puts "floorplan: $aon_extra unnamed cells join the always-on domain, $mixed switched drivers of always-on logic"
+
+foreach name [array names aon_cell] {
+  set bands {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      set load_name [[$load getInst] getName]
+      if {$load_name eq $name} continue
+      lappend bands [expr {[info exists in_band($load_name)] ? $in_band($load_name) : "AON_WEST"}]
+    }
+  }
+  set bands [lsort -unique $bands]
+  if {[llength $bands] == 1 && [lindex $bands 0] ne "AON_WEST"} {
+    set in_band($name) [lindex $bands 0]
+  }
+}
+
+proc named_class {name} {
   if {[info exists ::in_band($name)]} {
     return band
   }
-  if {[regexp {^u_aon[./]} $name]} {
+  if {[regexp {^u_aon[./]} $name] || [info exists ::aon_cell($name)]} {
     return aon
   }
   if {[regexp {^u_sw[./]u_queue} $name]} {
@@ -104,8 +206,64 @@ proc area_class {name} {
   if {[regexp {^u_sw[./]u_(engine|events|bridge|fetch)[./]} $name]} {
     return engine
   }
-  return stream
+  if {[regexp {^u_sw[./]} $name]} {
+    return stream
+  }
+  return ""
 }
+
+set unlabelled {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set unit($name) [named_class $name]
+  if {$unit($name) eq ""} {
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [info exists pins_of([$net getName])]} {
+        lappend neighbours {*}$pins_of([$net getName])
+      }
+    }
+    set neighbours_of($name) $neighbours
+    lappend unlabelled $name
+  }
+}
+for {set round 0} {$round < 100 && [llength $unlabelled] > 0} {incr round} {
+  set labels {}
+  set left {}
+  foreach name $unlabelled {
+    array unset votes
+    foreach neighbour $neighbours_of($name) {
+      set label $unit($neighbour)
+      if {$label ne "" && $label ne "band" && $label ne "aon"} {
+        incr votes($label)
+      }
+    }
+    if {[array size votes] == 0} {
+      lappend left $name
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
+    lappend labels $name $best
+  }
+  if {[llength $labels] == 0} {
+    break
+  }
+  foreach {name label} $labels {
+    set unit($name) $label
+  }
+  set unlabelled $left
+}
+foreach name $unlabelled {
+  set unit($name) stream
+}
+puts "floorplan: unnamed cells assigned to units in $round rounds, [llength $unlabelled] left to the stream region"
+
+# Area of each region's contents
+#
+# Scan flops, the scan_en tree and repair were measured to add 19% to the
+# standard-cell area between here and detailed placement, so each switched
+# region is sized for that grown area at the target.
 
 foreach class {band aon queues shadow engine stream} {
   set area($class) 0.0
@@ -115,7 +273,7 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set inst_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set class [area_class [$inst getName]]
+  set class $unit([$inst getName])
   set area($class) [expr {$area($class) + $inst_area}]
   if {[$master isBlock]} {
     set macro_area($class) [expr {$macro_area($class) + $inst_area}]
@@ -125,22 +283,27 @@ foreach inst [$block getInsts] {
 set total_area 0.0
 foreach class [array names area] {
   set total_area [expr {$total_area + $area($class)}]
-  puts [format "floorplan: %-7s %9.1f um2 (macros %8.1f)" $class $area($class) $macro_area($class)]
+  set placed_area($class) [expr {$macro_area($class) \
+    + $cell_growth * ($area($class) - $macro_area($class))}]
+  puts [format "floorplan: %-7s %9.1f um2 (macros %8.1f), %9.1f um2 once placed" \
+    $class $area($class) $macro_area($class) $placed_area($class)]
 }
 
 # Outline from the area sums
 #
 # The aspect ratio of the bounding box is fixed, and the notch's lower edge is
 # at half height. The west band keeps at least 5.4 um, room for a grid and a
-# clock tree of its own. The west band, the queue band and the notch's west edge are
-# solved so that the always-on band, the queue band and the west half each
-# hold their contents at the target utilization, and the core height is then
-# found by bisection so that the south-east quarter does too.
+# clock tree of its own. The west band, the queue band and the notch's west
+# edge are solved so that the always-on band, the queue band and the west
+# half each hold their placed contents at the target utilization, and the
+# core height is then found by bisection so that the south-east quarter does
+# too.
 
 proc outline {height} {
-  upvar #0 area area utilization u band_height hb notch_band_width wv domain_gap gap aspect aspect
+  upvar #0 placed_area area utilization u band_height hb notch_band_width wv domain_gap gap \
+    aspect aspect
   set width [expr {$aspect * $height}]
-  set west [expr {max($::west_least, $area(aon) / ($::target * $height))}]
+  set west [expr {max($::west_least, $area(aon) / ($u * $height))}]
   set queue [expr {$area(queues) / ($u * ($width - $west - $gap))}]
   set queue_top [expr {$hb + $queue}]
   set notch_y [expr {$height / 2.0}]
@@ -149,12 +312,6 @@ proc outline {height} {
   set south_east [expr {($width - $notch_x) * ($notch_y - $hb - $queue_top)}]
   return [list $width $west $queue_top $notch_x $notch_y \
     [expr {$south_east - $area(stream) / $u}]]
-}
-
-proc l_utilization {height} {
-  lassign [outline $height] width west queue_top notch_x notch_y
-  set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-  return [expr {$::total_area / $l_area}]
 }
 
 proc core_height {} {
@@ -171,17 +328,9 @@ proc core_height {} {
   return $high
 }
 
-# The always-on bands are sized by rows and by the least west band, so they
-# run emptier than the target. The switched regions are filled a little more,
-# until the L as a whole is at the target.
 set target $utilization
-for {set step 0} {$step < 20} {incr step} {
-  set core_height [core_height]
-  set utilization [expr {$utilization * $target / [l_utilization $core_height]}]
-}
 set core_height [core_height]
 lassign [outline $core_height] core_width west_width queue_top notch_x notch_y
-puts [format "floorplan: switched regions sized at %.1f%%" [expr {100 * $utilization}]]
 
 set pair_height [expr {2 * $row_height}]
 set core_height [snap $core_height $pair_height]
@@ -284,7 +433,7 @@ foreach inst [$block getInsts] {
   if {[info exists in_band($name)]} {
     $group($in_band($name)) addInst $inst
     incr aon_count
-  } elseif {[regexp {^u_aon[./]} $name]} {
+  } elseif {[regexp {^u_aon[./]} $name] || [info exists aon_cell($name)]} {
     $group(AON_WEST) addInst $inst
     incr aon_count
   }
@@ -442,12 +591,17 @@ set region_area(shadow_engine) [expr {[box_area $switched_west $queue_top $notch
   - [box_area $switched_east_high $notch_band_bottom $notch_x $core_height]}]
 set region_area(stream) [box_area $notch_x $queue_top $core_width $notch_band_bottom]
 set area(shadow_engine) [expr {$area(shadow) + $area(engine)}]
+set placed_area(shadow_engine) [expr {$placed_area(shadow) + $placed_area(engine)}]
 set l_area [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core_height - $notch_y)}]
+set placed_total 0.0
 foreach class {aon band queues shadow_engine stream} {
-  puts [format "floorplan: region %-13s %9.1f um2 at %5.1f%%" $class $region_area($class) \
-    [expr {100.0 * $area($class) / $region_area($class)}]]
+  puts [format "floorplan: region %-13s %9.1f um2 at %5.1f%%, %5.1f%% once placed" $class \
+    $region_area($class) [expr {100.0 * $area($class) / $region_area($class)}] \
+    [expr {100.0 * $placed_area($class) / $region_area($class)}]]
+  set placed_total [expr {$placed_total + $placed_area($class)}]
 }
-puts [format "floorplan: L %.1f um2 at %.1f%%" $l_area [expr {100.0 * $total_area / $l_area}]]
+puts [format "floorplan: L %.1f um2 at %.1f%%, %.1f%% once placed" $l_area \
+  [expr {100.0 * $total_area / $l_area}] [expr {100.0 * $placed_total / $l_area}]]
 
 # Pins
 
