@@ -11,10 +11,10 @@ read_sdc $::env(STAGE_SDC)
 source $platform_dir/setRC.tcl
 set reports $::env(STAGE_REPORTS)
 
-# The platform gives M8 and M9 no resistance. These are the extraction
-# rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform gives M8 and M9 no resistance. Sign-off takes 0.01 for both,
+# a little above the extraction rules' 8.4e-3 and 8.9e-3, and so do we.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
 
 # Cells added since the grid was built
 connect_supplies
@@ -46,13 +46,12 @@ report_power > $reports/ir_power.txt
 
 set supply 0.7
 set limit_pct 2.4
-set fragment [open $reports/power_sources.toml]
+set fragment [open [file join [file dirname $::env(STAGE_IN)] power_sources.toml]]
 set text [read $fragment]
 close $fragment
 
-set summary [open $reports/ir_summary.txt w]
-set failed 0
-foreach net {VDD_SW VDD_AON VSS} {
+proc analyze {net case} {
+  global reports supply limit_pct text
   if {![regexp "sources\\.$net = \\\[(\[^\n\]*)\\\]" $text -> points]} {
     error "ir: no sources for $net in power_sources.toml"
   }
@@ -63,27 +62,42 @@ foreach net {VDD_SW VDD_AON VSS} {
   }
   close $vsrc
 
-  set report [with_output_to_variable output {
+  with_output_to_variable report {
     analyze_power_grid -net $net -vsrc $reports/ir_$net.vsrc \
-      -voltage_file $reports/ir_$net.voltage.csv
-  }]
-  puts $output
-  if {![regexp {Worstcase IR drop:\s+([0-9.eE+-]+)\s*(m?V)} $output -> drop unit]} {
+      -voltage_file $reports/ir_${net}_$case.voltage.csv
+  }
+  puts $report
+  if {![regexp {Worstcase IR drop:\s+([0-9.eE+-]+)\s*(m?V)} $report -> drop unit]} {
     error "ir: no worst-case drop in the report for $net"
+  }
+  if {![regexp {Total power\s*:\s+([0-9.eE+-]+)} $report -> watts]} {
+    error "ir: no total power in the report for $net"
   }
   if {$unit eq "V"} {
     set drop [expr {$drop * 1000.0}]
   }
   set pct [expr {100.0 * $drop / ($supply * 1000.0)}]
-  set verdict [expr {$pct <= $limit_pct ? "meets" : "misses"}]
-  if {$pct > $limit_pct} {
-    incr failed
+  return [format "%-8s %-8s %6.1f mW  worst drop %6.2f mV  %5.2f%%  %s %.1f%%" $net $case \
+    [expr {1000.0 * $watts}] $drop $pct [expr {$pct <= $limit_pct ? "meets" : "misses"}] $limit_pct]
+}
+
+set summary [open $reports/ir_summary.txt w]
+foreach net {VDD_SW VDD_AON VSS} {
+  puts $summary [analyze $net estimate]
+}
+
+# The SRAMs alone, every other cell at no power
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![info exists macro_watts([[$inst getMaster] getName])]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
   }
-  puts $summary [format "%-8s worst drop %6.2f mV  %5.2f%% of %.2f V  %s %.1f%%" \
-    $net $drop $pct $supply $verdict $limit_pct]
+}
+foreach net {VDD_SW VSS} {
+  puts $summary [analyze $net sram]
 }
 close $summary
 puts [exec cat $reports/ir_summary.txt]
+set failed [regexp -all {estimate .* misses} [exec cat $reports/ir_summary.txt]]
 if {$failed} {
-  puts "ir: $failed rail(s) over the limit"
+  puts "ir: $failed rail(s) over the limit at the estimated activity"
 }

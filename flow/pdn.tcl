@@ -35,47 +35,39 @@ lassign [region_box AON_NOTCH_V] notch_v_x0 notch_v_y0 notch_v_x1 notch_v_y1
 
 # Mesh pitches
 #
-# M8 and M9 straps are 1.6 um wide, and each net repeats every 10.8 um. The
-# three always-on straps run in the middle of gaps of the switched mesh, so
-# the offsets of the switched mesh follow from them. An offset is the distance
-# from the grid's corner to a strap's centre line. The strap along the
-# vertical notch band is 0.8 um wide, so it keeps 1.2 um from the notch.
+# M8 and M9 carry VDD_SW and VSS in 1.6 um straps, 2.7 um apart, so each net
+# repeats every 5.4 um and three straps of a net lie under every 16 um bump
+# pad. An offset is the distance from the grid's corner to a strap's centre
+# line. The always-on straps that cross the switched core (M8 along the two
+# horizontal bands, M9 along the vertical one) take the place of the
+# switched straps that would overlap them, and keep the wide-metal spacing of
+# 1.0 um from the rest.
 
 set mesh_width 1.6
-set mesh_pitch 10.8
-set half_pitch [expr {$mesh_pitch / 2}]
-
-proc gap_offset {centre origin least} {
-  set offset [expr {fmod($centre - $origin - $::half_pitch / 2, $::half_pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $::half_pitch}]
-  }
-  while {$offset < $least} {
-    set offset [expr {$offset + $::half_pitch}]
-  }
-  return $offset
-}
+set mesh_pitch 5.4
+set aon_width 2.0
+set wide_space 1.0
+set m8_offset 1.35
+set m9_offset 1.35
 
 set south_strap_y [expr {($south_y0 + $south_y1) / 2}]
 set notch_h_strap_y [expr {($notch_h_y0 + $notch_h_y1) / 2}]
 set notch_v_strap_x [expr {$notch_v_x0 + 0.6}]
-set m8_offset [gap_offset $notch_h_strap_y $core_y0 \
-  [expr {$south_strap_y - $core_y0 + 2 * $mesh_width}]]
-set m9_offset [gap_offset $notch_v_strap_x $core_x0 \
-  [expr {$west_x1 - $core_x0 + $mesh_width}]]
+lassign [list [um [$core xMax]] [um [$core yMax]]] core_x1 core_y1
 
 # Switched grid
 #
 # The switched straps must stay out of the always-on regions. They are
 # blocked there while this grid is built: M6 and M7 over every band, M5 over
-# the vertical bands, and M8 and M9 over the west band. Elsewhere the
-# gaps above keep them clear, and the switched M5 straps cross the horizontal
-# bands, where their VSS straps serve the always-on rows too. The blockages
-# stop half a row short of horizontal edges, so the switched straps still
-# reach the VSS rail on the boundary.
+# the vertical bands, M8 over the west and vertical bands, and M9 over the
+# west band. The switched M5 straps cross the horizontal bands, where their
+# VSS straps serve the always-on rows too. The blockages stop half a row
+# short of horizontal edges, so the switched straps still reach the VSS rail
+# on the boundary.
 #
 # M7 carries short straps under the M9 straps only, because M6 and M8 run in
-# the same direction.
+# the same direction. The M5 pairs repeat every 2.7 um: at 5.4 um the thin
+# M1 and M2 rails between them set the worst drop, beside the scratch SRAMs.
 
 set_voltage_domain -name CORE -power VDD_SW -ground VSS
 foreach region $aon_regions {
@@ -89,7 +81,7 @@ foreach region $aon_regions {
   lassign [region_box $region] x0 y0 x1 y1
   set layers {M6 M7}
   if {$region eq "AON_NOTCH_V"} {
-    set layers {M5 M6 M7}
+    set layers {M5 M6 M7 M8}
   } elseif {$region eq "AON_WEST"} {
     set layers {M5 M6 M7 M8 M9}
   }
@@ -99,11 +91,19 @@ foreach region $aon_regions {
       [expr {$x1 + $keep_out}] [expr {$y1 - $half_row}]]]
   }
 }
+set aon_clear [expr {$aon_width / 2 + $wide_space}]
+foreach y [list $south_strap_y $notch_h_strap_y] {
+  lappend blocked [create_obstruction -layer M8 -region [list \
+    $core_x0 [expr {$y - $aon_clear}] $core_x1 [expr {$y + $aon_clear}]]]
+}
+lappend blocked [create_obstruction -layer M9 -region [list \
+  [expr {$notch_v_strap_x - 0.4 - $wide_space}] [expr {$notch_h_strap_y - $aon_clear}] \
+  [expr {$notch_v_strap_x + 0.4 + $wide_space}] $core_y1]]
 
 define_pdn_grid -name switched -voltage_domains CORE -pins M9
 add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid switched -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid switched -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+add_pdn_stripe -grid switched -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 \
   -nets {VDD_SW VSS}
 add_pdn_stripe -grid switched -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -nets {VDD_SW VSS}
@@ -132,31 +132,32 @@ foreach obstruction $blocked {
 # Always-on straps across the switched core
 #
 # pdngen drops straps that nothing joins yet and cuts new ones where they
-# cross other nets' wires, so these three are drawn as wires here and the
-# always-on grids below join them through vias. The vertical band's rails
-# draw through its M5 straps from the horizontal band's strap, and the M9
-# strap along it is joined to that strap only.
+# cross other nets' wires, so the two M8 straps are drawn as wires here and
+# the always-on grids below join them through vias. They are as wide
+# as M8 allows, since the south band's clamps draw their current along 200 um
+# of it from the west bumps.
 
 set vdd_aon [$block findNet VDD_AON]
 set aon_wire [odb::dbSWire_create $vdd_aon ROUTED]
-proc aon_strap {layer x0 y0 x1 y1} {
-  odb::dbSBox_create $::aon_wire [[ord::get_db_tech] findLayer $layer] \
+proc strap {wire layer x0 y0 x1 y1} {
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer $layer] \
     [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
     [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] STRIPE
 }
-set half_mesh [expr {$mesh_width / 2}]
+set half_aon [expr {$aon_width / 2}]
 foreach y [list $south_strap_y $notch_h_strap_y] {
-  aon_strap M8 $west_x0 [expr {$y - $half_mesh}] $notch_h_x1 [expr {$y + $half_mesh}]
+  strap $aon_wire M8 $west_x0 [expr {$y - $half_aon}] $notch_h_x1 [expr {$y + $half_aon}]
 }
-aon_strap M9 [expr {$notch_v_strap_x - 0.4}] [expr {$notch_h_strap_y - $half_mesh}] \
-  [expr {$notch_v_strap_x + 0.4}] $notch_v_y1
 
 # Always-on grids
 #
 # Built second, on the wires that are there. The west band has a mesh of its
-# own under its bumps. The bands have rails and M5 straps, half a pitch from
-# the switched M5 straps that cross them, and meet the three always-on straps
-# through vias. Where a grid's own strap lies on one of them, the two merge.
+# own under its bump. Its M8 straps lie on the lines of the switched M8
+# straps, VDD_AON in place of VDD_SW, so that its VSS straps can be joined to
+# the switched VSS mesh below. The bands have rails and M5 straps, half a
+# pitch from the switched M5 straps that cross them, and meet the always-on
+# straps through vias. Where a grid's own strap lies on one of them, the two
+# merge.
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD_SW -ground VSS
@@ -166,8 +167,8 @@ foreach region $aon_regions {
 define_pdn_grid -existing
 
 proc m5_offset {region_x0} {
-  set offset [expr {fmod(3.0 - ($region_x0 - $::core_x0), 5.4)}]
-  return [expr {$offset < 0 ? $offset + 5.4 : $offset}]
+  set offset [expr {fmod(1.65 - ($region_x0 - $::core_x0), 2.7)}]
+  return [expr {$offset < 0 ? $offset + 2.7 : $offset}]
 }
 
 foreach region $aon_regions {
@@ -182,12 +183,11 @@ set west_width [expr {$west_x1 - $west_x0}]
 set west_mesh [expr {min($mesh_width, floor(($west_width / 2 - 0.2) * 50) / 50)}]
 add_pdn_stripe -grid AON_WEST -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid AON_WEST -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid AON_WEST -layer M7 -width 0.544 -pitch 100 \
-  -offset [expr {$west_width / 2}] -nets VDD_AON
-add_pdn_stripe -grid AON_WEST -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 4.0 \
-  -nets VDD_AON
+add_pdn_stripe -grid AON_WEST -layer M7 -width 0.544 -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid AON_WEST -layer M8 -width $mesh_width -pitch $mesh_pitch \
+  -offset [expr {$m8_offset + $mesh_pitch / 2 + $core_y0 - $west_y0}]
 foreach y [list $south_strap_y $notch_h_strap_y] {
-  add_pdn_stripe -grid AON_WEST -layer M8 -width $mesh_width -pitch 1000 -number_of_straps 1 \
+  add_pdn_stripe -grid AON_WEST -layer M8 -width $aon_width -pitch 1000 -number_of_straps 1 \
     -offset [expr {$y - $west_y0}] -nets VDD_AON
 }
 add_pdn_stripe -grid AON_WEST -layer M9 -width $west_mesh -pitch 100 \
@@ -197,41 +197,94 @@ add_pdn_connect -grid AON_WEST -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid AON_WEST -layers {M7 M8}
 add_pdn_connect -grid AON_WEST -layers {M8 M9} -cut_pitch 0.114
 
+# The horizontal bands also get two M6 straps beside the M8 strap, joined to
+# it through short M7 straps between the M5 straps.
 foreach {region x0} [list AON_SOUTH $south_x0 AON_NOTCH_H $notch_h_x0] {
   add_pdn_stripe -grid $region -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
     -offset [m5_offset $x0] -starts_with POWER
-  add_pdn_connect -grid $region -layers {M5 M8}
+  foreach offset {0.6 1.56} {
+    add_pdn_stripe -grid $region -layer M6 -width 0.544 -pitch 100 -number_of_straps 1 \
+      -offset $offset -nets VDD_AON
+  }
+  add_pdn_stripe -grid $region -layer M7 -width 0.544 -pitch 5.4 \
+    -offset [expr {[m5_offset $x0] + 2.7}] -nets VDD_AON
+  add_pdn_connect -grid $region -layers {M5 M6}
+  add_pdn_connect -grid $region -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $region -layers {M7 M8}
 }
 
+# The vertical band reaches its M9 strap through M6, M7 and M8 straps of its
+# own, one M8 strap every 5.4 um along the band. Its VSS has only the M5
+# strap down to the horizontal band, so that strap is as wide as the band
+# allows.
+set notch_v_m7 [expr {$notch_v_strap_x - $notch_v_x0}]
 add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.12 -pitch 100 -offset 0.5 -nets VDD_AON
-add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.12 -pitch 100 -offset 1.5 -nets VSS
+add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.696 -pitch 100 -offset 1.4 -nets VSS
+add_pdn_stripe -grid AON_NOTCH_V -layer M6 -width 0.288 -pitch 5.4 -offset 2.7 -nets VDD_AON
+add_pdn_stripe -grid AON_NOTCH_V -layer M7 -width 0.544 -pitch 100 -offset $notch_v_m7 \
+  -nets VDD_AON
+add_pdn_stripe -grid AON_NOTCH_V -layer M8 -width 1.2 -pitch 5.4 -offset 2.7 -nets VDD_AON
+add_pdn_stripe -grid AON_NOTCH_V -layer M9 -width 0.8 -pitch 100 -offset 0.6 -nets VDD_AON
+add_pdn_connect -grid AON_NOTCH_V -layers {M5 M6}
+add_pdn_connect -grid AON_NOTCH_V -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid AON_NOTCH_V -layers {M7 M8}
+add_pdn_connect -grid AON_NOTCH_V -layers {M8 M9} -cut_pitch 0.114
 add_pdn_connect -grid AON_NOTCH_V -layers {M5 M8}
 pdngen
 
-# Vias of the vertical notch band's M9 strap
+# Joins by query
 #
-# pdngen would not join this strap, so its vias to the horizontal band's M8
-# strap are placed here as an array of the technology's single-cut vias, at
-# the cut pitch that sign-off needs.
+# pdngen joins the vertical band's M9 strap to the M8 strap of the horizontal
+# band, and to M8 pieces of its own along the band, which is counted here.
+# The west band's VSS straps stop short of the switched VSS straps on the
+# same line, and a piece of M8 joins each pair.
 
-proc via_array {via x0 y0 x1 y1 pitch} {
-  set tech_via [[ord::get_db_tech] findVia $via]
-  set margin 0.06
-  set columns [expr {max(1, int(($x1 - $x0 - 2 * $margin) / $pitch) + 1)}]
-  set rows [expr {max(1, int(($y1 - $y0 - 2 * $margin) / $pitch) + 1)}]
-  set x_start [expr {($x0 + $x1 - ($columns - 1) * $pitch) / 2}]
-  set y_start [expr {($y0 + $y1 - ($rows - 1) * $pitch) / 2}]
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      odb::dbSBox_create $::aon_wire $tech_via \
-        [expr {round(($x_start + $column * $pitch) * $::dbu)}] \
-        [expr {round(($y_start + $row * $pitch) * $::dbu)}] STRIPE
+proc boxes_on {net layer} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer} {
+        lappend boxes [list [um [$sbox xMin]] [um [$sbox yMin]] [um [$sbox xMax]] [um [$sbox yMax]]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set notch_v_vias 0
+foreach swire [$vdd_aon getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"
+      && [string match via8_9* [[$sbox getBlockVia] getName]]
+      && [um [$sbox xMin]] >= $notch_v_x0 && [um [$sbox xMax]] <= $notch_v_x1} {
+      incr notch_v_vias
     }
   }
 }
+if {$notch_v_vias < 2} {
+  error "pdn: the vertical band's M9 strap has $notch_v_vias vias to M8"
+}
+puts "pdn: vertical band strap joined to M8 at $notch_v_vias places"
 
-via_array VIA89 [expr {$notch_v_strap_x - 0.4}] [expr {$notch_h_strap_y - $half_mesh}] \
-  [expr {$notch_v_strap_x + 0.4}] [expr {$notch_h_strap_y + $half_mesh}] 0.114
+set vss_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+set bridges 0
+set vss_m8 [boxes_on VSS M8]
+foreach band $vss_m8 {
+  lassign $band bx0 by0 bx1 by1
+  if {$bx1 > $west_x1 + 0.01} continue
+  foreach strap $vss_m8 {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {abs($sy0 - $by0) < 0.001 && abs($sy1 - $by1) < 0.001 && $sx0 > $bx1 \
+      && $sx0 < $west_x1 + $keep_out + $mesh_pitch} {
+      strap $vss_wire M8 [expr {$bx1 - 0.5}] $by0 [expr {$sx0 + 0.5}] $by1
+      incr bridges
+    }
+  }
+}
+if {$bridges < 2} {
+  error "pdn: only $bridges M8 joins between the west band's VSS and the switched VSS"
+}
+puts "pdn: west band VSS joined to the switched mesh on $bridges M8 straps"
 
 # Checks: every net joined, and every cell on a supply
 
@@ -244,11 +297,14 @@ foreach net {VDD_SW VDD_AON VSS} {
 #
 # The array has a 50 um pitch. Its west column stands over the west band and
 # feeds VDD_AON; the rest alternate VDD_SW and VSS, and none stands over the
-# notch. Each bump feeds the M9 straps of its net under its 16 um pad, and
-# those points are written as sign-off's power sources.
+# notch. A bump feeds its net over the whole 16 um pad, so the feed points are
+# every 2 um along each M9 strap of the net under the pad. They are written
+# beside the stage's database as the [power] sources of the sign-off
+# configuration.
 
 set bump_pitch 50.0
 set pad_half 8.0
+set feed_step 2.0
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
@@ -256,17 +312,19 @@ set bump_rows [expr {int($die_height / $bump_pitch)}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_x0 [expr {($west_x0 + $west_x1) / 2}]
 
-proc m9_straps {net y} {
-  set straps {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9" \
-        && [um [$sbox yMin]] <= $y && [um [$sbox yMax]] >= $y} {
-        lappend straps [expr {([um [$sbox xMin]] + [um [$sbox xMax]]) / 2}]
+proc pad_points {net x y} {
+  set points {}
+  foreach box [boxes_on $net M9] {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $x - $::pad_half || $x1 > $x + $::pad_half} continue
+    for {set step 0} {$step * $::feed_step <= 2 * $::pad_half} {incr step} {
+      set feed_y [expr {$y - $::pad_half + $step * $::feed_step}]
+      if {$feed_y >= $y0 && $feed_y <= $y1} {
+        lappend points [list [expr {($x0 + $x1) / 2}] $feed_y]
       }
     }
   }
-  return [lsort -real -unique $straps]
+  return [lsort -unique $points]
 }
 
 array set sources {VDD_SW {} VDD_AON {} VSS {}}
@@ -285,17 +343,11 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column}
     } else {
       set net VSS
     }
-    set straps [m9_straps $net $y]
-    set under [lmap strap $straps {
-      if {abs($strap - $x) > $pad_half} continue
-      set strap
-    }]
-    if {[llength $under] == 0} {
+    set points [pad_points $net $x $y]
+    if {[llength $points] == 0} {
       error [format "pdn: no %s strap under the bump at %.1f %.1f" $net $x $y]
     }
-    foreach strap $under {
-      lappend sources($net) [list $strap $y]
-    }
+    lappend sources($net) {*}$points
     incr bumps($net)
   }
 }
@@ -303,7 +355,7 @@ if {$bumps(VDD_AON) < 2} {
   error "pdn: $bumps(VDD_AON) VDD_AON bumps, at least two are needed"
 }
 
-set fragment [open $::env(STAGE_REPORTS)/power_sources.toml w]
+set fragment [open [file join [file dirname $::env(STAGE_OUT)] power_sources.toml] w]
 puts $fragment "\[power\]"
 foreach net {VDD_SW VDD_AON VSS} {
   set points [lmap point $sources($net) {
