@@ -97,9 +97,7 @@ module carnation_cp (
   // test
   input  logic         scan_en,
   input  logic         scan_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -131,6 +129,7 @@ module carnation_cp (
   logic [9:0][11:0]  sw_sb_offset;
   logic [9:0][31:0]  sw_sb_data;
   logic [9:0][3:0]   sw_sb_context;
+  logic [15:2]       sw_scan_out;
 
   // state buses as arrays
   logic [9:0]        sb_valid;
@@ -145,6 +144,8 @@ module carnation_cp (
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
+    .scan_in          (scan_in[15:2]),
+    .scan_out         (sw_scan_out),
     .sw_rst_n         (sw_rst_n),
     .iso_hold         (iso_hold),
     .engine_halt      (engine_halt),
@@ -184,6 +185,9 @@ module carnation_cp (
     .fabric_rst_n        (fabric_rst_n),
     .core_rst_n          (core_rst_n),
     .scan_mode           (scan_mode),
+    .scan_in             (scan_in[1:0]),
+    .sw_scan_out         (sw_scan_out),
+    .scan_out            (scan_out),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
@@ -236,9 +240,6 @@ module carnation_cp (
   );
 
   assign pwr_sw_rst_n = sw_rst_n;
-
-  // Chains are stitched in the layout, which replaces this tie.
-  assign scan_out = '0;
 
   // state bus ports
   assign sb0_valid = sb_valid[0];

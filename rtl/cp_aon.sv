@@ -7,6 +7,13 @@ module cp_aon (
   input  logic              core_rst_n,
   input  logic              scan_mode,
 
+  // scan chains 0 and 1 here, and the clamped ends of chains 2 to 15
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]        scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:2]       sw_scan_out,
+  output logic [15:0]       scan_out,
+
   // AHB-Lite slave
   input  logic              ahb_hsel,
   input  logic [15:0]       ahb_haddr,
@@ -212,7 +219,12 @@ module cp_aon (
     .sb_valid            (sb_valid),
     .sb_offset           (sb_offset),
     .sb_data             (sb_data),
-    .sb_context          (sb_context)
+    .sb_context          (sb_context),
+    .sw_scan_out         (sw_scan_out),
+    .scan_out            (scan_out[15:2])
   );
+
+  // The layout stitches the chains and replaces this tie.
+  assign scan_out[1:0] = '0;
 
 endmodule

@@ -34,7 +34,9 @@ module cp_bridge_core (
   input  logic        core_idle,
   input  logic [2:0]  core_error,
   input  logic [1:0]  stack_depth,
-  input  logic [7:0]  engine_error_code
+  input  logic [7:0]  engine_error_code,
+
+  output logic        idle
 );
 
   typedef enum logic [1:0] {
@@ -140,6 +142,9 @@ module cp_bridge_core (
       endcase
     end
   end
+
+  // A transfer is in flight from its acceptance until the request has dropped
+  assign idle = (state == STATE_IDLE);
 
   // Request and answer fields carry no reset, because each is written
   // before the strobe that qualifies it.

@@ -10,6 +10,10 @@ module cp_core
   input  logic                       core_rst_n,
   input  logic                       scan_en,
   input  logic                       scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0]                scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [13:0]                scan_out,
 
   // always-on control
   input  logic                       sw_rst_n,
@@ -62,6 +66,7 @@ module cp_core
 
   // port gate
   logic port_open;
+  logic port_open_next;
 
   // register bus
   logic        reg_req;
@@ -89,7 +94,6 @@ module cp_core
 
   // stream path
   logic         port_cmd_valid;
-  logic         stream_cmd_ready;
   logic [1:0]   accept_tag;
   logic         accept_enable;
   logic         stream_flush;
@@ -128,12 +132,6 @@ module cp_core
   logic [NUM_BUSES-1:0]      queue_sent;
   logic [NUM_BUSES-1:0][5:0] credit_limit;
 
-  // queue outputs before the port gate
-  logic [NUM_BUSES-1:0]       queue_valid;
-  logic [NUM_BUSES-1:0][11:0] queue_offset;
-  logic [NUM_BUSES-1:0][31:0] queue_data;
-  logic [NUM_BUSES-1:0][3:0]  queue_context;
-
   // engine
   logic        flush;
   logic        pkt_valid;
@@ -160,11 +158,7 @@ module cp_core
   logic [19:0] ib_dwords;
   logic [7:0]  engine_error_code;
 
-  // fetch outputs before the port gate
-  logic        fetch_valid;
-  logic [47:2] fetch_addr;
-  logic [19:0] fetch_dwords;
-  logic [1:0]  fetch_tag;
+  // fetch handshake input behind the port gate
   logic        port_fetch_ready;
 
   // status
@@ -182,6 +176,7 @@ module cp_core
   logic                 shadow_idle;
   logic                 engine_idle;
   logic                 fetch_idle;
+  logic                 bridge_idle;
 
   // reset synchronizer
   // Scan mode takes the reset straight from core_rst_n, because the
@@ -207,6 +202,10 @@ module cp_core
   );
 
   // ready, port gate and idle
+  // The event unit has no part in idle. Its counters are lost at power-off,
+  // and its answers are covered by the bridge and the engine.
+  assign port_open_next = clear_done && !iso_hold_sync;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
@@ -214,27 +213,22 @@ module cp_core
       core_idle <= 1'b0;
     end else begin
       core_ready <= clear_done;
-      port_open <= clear_done && !iso_hold_sync;
-      core_idle <= stream_idle && align_idle && decode_idle && split_idle && map_idle && (&queue_idle) && shadow_idle && engine_idle && fetch_idle;
+      port_open <= port_open_next;
+      core_idle <= stream_idle && align_idle && decode_idle && split_idle && map_idle && (&queue_idle) && shadow_idle && engine_idle && fetch_idle && bridge_idle;
     end
   end
 
   assign core_error = {stack_error, engine_error, stream_error};
 
   // ports, held at 0 while closed
-  // The inputs of each handshake are gated with the same flop as its
-  // outputs, so no transfer is seen on one side only.
+  // The units load their port flops with 0 unless port_open_next is set, so
+  // nothing sits between those flops and the clamps. The handshake inputs are
+  // gated with port_open, so no transfer is seen on one side only.
   assign port_cmd_valid = cmd_valid && port_open;
-  assign cmd_ready = stream_cmd_ready && port_open;
   assign port_fetch_ready = fetch_req_ready && port_open;
-  assign fetch_req_valid = fetch_valid && port_open;
-  assign fetch_req_addr = port_open ? fetch_addr : '0;
-  assign fetch_req_dwords = port_open ? fetch_dwords : '0;
-  assign fetch_req_tag = port_open ? fetch_tag : '0;
-  assign sb_valid = port_open ? queue_valid : '0;
-  assign sb_offset = port_open ? queue_offset : '0;
-  assign sb_data = port_open ? queue_data : '0;
-  assign sb_context = port_open ? queue_context : '0;
+
+  // The layout stitches the chains and replaces this tie.
+  assign scan_out = '0;
 
   // register bus answers
   assign reg_ack = map_ack || shadow_ack || engine_ack || events_ack || fetch_ack;
@@ -245,11 +239,11 @@ module cp_core
   cp_stream_buffer u_stream (
     .clk           (core_clk),
     .rst_n         (rst_n),
-    .port_enable   (port_open),
+    .port_enable   (port_open_next),
     .cmd_valid     (port_cmd_valid),
     .cmd_data      (cmd_data),
     .cmd_tag       (cmd_tag),
-    .cmd_ready     (stream_cmd_ready),
+    .cmd_ready     (cmd_ready),
     .accept_tag    (accept_tag),
     .accept_enable (accept_enable),
     .stream_flush  (stream_flush),
@@ -350,17 +344,17 @@ module cp_core
       .clk          (core_clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .hold         (!port_open),
+      .hold         (!port_open_next),
       .in_valid     (map_valid[n]),
       .in_offset    (map_offset),
       .in_data      (map_data),
       .in_context   (map_context),
       .credit_limit (credit_limit[n]),
       .entry_sent   (queue_sent[n]),
-      .sb_valid     (queue_valid[n]),
-      .sb_offset    (queue_offset[n]),
-      .sb_data      (queue_data[n]),
-      .sb_context   (queue_context[n]),
+      .sb_valid     (sb_valid[n]),
+      .sb_offset    (sb_offset[n]),
+      .sb_data      (sb_data[n]),
+      .sb_context   (sb_context[n]),
       .sb_credit    (sb_credit[n]),
       .idle         (queue_idle[n])
     );
@@ -454,7 +448,7 @@ module cp_core
   cp_fetch_ctrl u_fetch (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .port_enable      (port_open),
+    .port_enable      (port_open_next),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -465,10 +459,10 @@ module cp_core
     .db_pending       (db_pending),
     .db_wptr          (db_wptr),
     .db_ack           (db_ack),
-    .fetch_req_valid  (fetch_valid),
-    .fetch_req_addr   (fetch_addr),
-    .fetch_req_dwords (fetch_dwords),
-    .fetch_req_tag    (fetch_tag),
+    .fetch_req_valid  (fetch_req_valid),
+    .fetch_req_addr   (fetch_req_addr),
+    .fetch_req_dwords (fetch_req_dwords),
+    .fetch_req_tag    (fetch_req_tag),
     .fetch_req_ready  (port_fetch_ready),
     .ib_valid         (ib_valid),
     .ib_addr          (ib_addr),
@@ -514,7 +508,8 @@ module cp_core
     .core_idle         (core_idle),
     .core_error        (core_error),
     .stack_depth       (stack_depth),
-    .engine_error_code (engine_error_code)
+    .engine_error_code (engine_error_code),
+    .idle              (bridge_idle)
   );
 
 endmodule

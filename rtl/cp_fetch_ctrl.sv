@@ -93,6 +93,9 @@ module cp_fetch_ctrl (
   logic        ring_enable;
 
   logic        doorbell_sync;
+  logic        doorbell_capture;
+  logic        doorbell_captured;
+  logic [19:0] doorbell_wptr;
   logic        doorbell_take;
 
   logic        jump_pending;
@@ -115,6 +118,12 @@ module cp_fetch_ctrl (
   logic        request_jump;
   logic        request_ring;
   logic        request_wrap;
+  logic        request_valid;
+  logic        request_valid_next;
+  logic [47:2] request_addr;
+  logic [19:0] request_dwords;
+  logic [1:0]  request_tag;
+  logic [1:0]  request_tag_next;
   logic [1:0]  next_tag;
   logic        issue;
   logic        length_room;
@@ -206,6 +215,26 @@ module cp_fetch_ctrl (
     .sync_out (doorbell_sync)
   );
 
+  // The pointer is stable while db_pending is high, so it is captured once,
+  // when the synchronized pending is first seen, and only the copy is used.
+  assign doorbell_capture = doorbell_sync & ~doorbell_captured & ~db_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      doorbell_captured <= 1'b0;
+    end else if (doorbell_take) begin
+      doorbell_captured <= 1'b0;
+    end else if (doorbell_capture) begin
+      doorbell_captured <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (doorbell_capture) begin
+      doorbell_wptr <= db_wptr;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       db_ack <= 1'b0;
@@ -249,10 +278,10 @@ module cp_fetch_ctrl (
   assign length_room = request_wrap ? (len_free >= 3'd2) : (len_free != 3'd0);
 
   // what to do next
-  assign jump_go = jump_pending & ~fetch_req_valid;
-  assign return_go = ~ring_current & (stream_left == 20'd0) & ~decoder_held & ~fetch_req_valid;
-  assign doorbell_take = (state == IDLE) & ~register_write & ~jump_go & ~return_go & ring_enable & doorbell_sync & ~db_ack & ~flush;
-  assign ring_go = ring_current & (ring_rptr != ring_wptr) & ~fetch_req_valid;
+  assign jump_go = jump_pending & ~request_valid;
+  assign return_go = ~ring_current & (stream_left == 20'd0) & ~decoder_held & ~request_valid;
+  assign doorbell_take = (state == IDLE) & ~register_write & ~jump_go & ~return_go & ring_enable & doorbell_captured & ~flush;
+  assign ring_go = ring_current & (ring_rptr != ring_wptr) & ~request_valid;
   assign issue = (state == ISSUE) & port_enable & (request_new ? owed_clear : length_room) & ~flush;
 
   always_ff @(posedge clk) begin
@@ -405,13 +434,13 @@ module cp_fetch_ctrl (
     end else if (pointer_write) begin
       ring_wptr <= reg_wdata[19:0];
     end else if (doorbell_take) begin
-      ring_wptr <= db_wptr;
+      ring_wptr <= doorbell_wptr;
     end
   end
 
   always_ff @(posedge clk) begin
     if (doorbell_take) begin
-      ring_add <= ring_distance(db_wptr, ring_wptr, ring_size);
+      ring_add <= ring_distance(doorbell_wptr, ring_wptr, ring_size);
     end
   end
 
@@ -436,37 +465,40 @@ module cp_fetch_ctrl (
       request_jump <= 1'b0;
       request_ring <= 1'b0;
       request_wrap <= 1'b0;
-      fetch_req_addr <= '0;
-      fetch_req_dwords <= 20'd0;
+      request_addr <= '0;
+      request_dwords <= 20'd0;
     end else if (state == JUMP) begin
       request_new <= 1'b1;
       request_jump <= 1'b1;
       request_ring <= 1'b0;
       request_wrap <= 1'b0;
-      fetch_req_addr <= jump_addr;
-      fetch_req_dwords <= jump_dwords;
+      request_addr <= jump_addr;
+      request_dwords <= jump_dwords;
     end else if (state == RETURN) begin
       request_new <= 1'b1;
       request_jump <= 1'b0;
       request_ring <= 1'b0;
       request_wrap <= 1'b0;
-      fetch_req_addr <= saved_end - {26'd0, saved_left};
-      fetch_req_dwords <= saved_left;
+      request_addr <= saved_end - {26'd0, saved_left};
+      request_dwords <= saved_left;
     end else if (state == RING) begin
       request_new <= ~ring_tag_open;
       request_jump <= 1'b0;
       request_ring <= 1'b1;
       request_wrap <= ring_wrap;
-      fetch_req_addr <= ring_base + {26'd0, ring_rptr};
-      fetch_req_dwords <= ring_wrap ? ring_to_end : ring_pending;
+      request_addr <= ring_base + {26'd0, ring_rptr};
+      request_dwords <= ring_wrap ? ring_to_end : ring_pending;
     end
   end
 
-  // request port and the tag of the open stream
+  // waiting request and the tag of the open stream
+  assign request_valid_next = issue | (request_valid & ~fetch_req_ready);
+  assign request_tag_next = issue ? (request_new ? next_tag : accept_tag) : request_tag;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_req_valid <= 1'b0;
-      fetch_req_tag <= 2'd0;
+      request_valid <= 1'b0;
+      request_tag <= 2'd0;
       accept_tag <= 2'd3;
       accept_enable <= 1'b0;
       stream_flush <= 1'b0;
@@ -474,14 +506,8 @@ module cp_fetch_ctrl (
     end else begin
       stream_flush <= flush | (issue & request_new);
       len_push <= issue;
-      if (issue) begin
-        fetch_req_valid <= 1'b1;
-      end else if (fetch_req_ready) begin
-        fetch_req_valid <= 1'b0;
-      end
-      if (issue) begin
-        fetch_req_tag <= request_new ? next_tag : accept_tag;
-      end
+      request_valid <= request_valid_next;
+      request_tag <= request_tag_next;
       if (flush) begin
         accept_enable <= 1'b0;
       end else if (issue & request_new) begin
@@ -491,16 +517,33 @@ module cp_fetch_ctrl (
     end
   end
 
-  assign len_dwords = fetch_req_dwords;
+  // Request port flops, loaded at 0 while the port is closed, so nothing sits
+  // between them and the clamps. A waiting request stays in the request
+  // registers and shows again once the port opens.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_enable) begin
+      fetch_req_valid <= 1'b0;
+      fetch_req_addr <= '0;
+      fetch_req_dwords <= 20'd0;
+      fetch_req_tag <= 2'd0;
+    end else begin
+      fetch_req_valid <= request_valid_next;
+      fetch_req_addr <= request_addr;
+      fetch_req_dwords <= request_dwords;
+      fetch_req_tag <= request_tag_next;
+    end
+  end
+
+  assign len_dwords = request_dwords;
 
   // Beats still owed by the fetch unit, per tag. A new stream waits until none
   // of its tag are owed, so a late beat of an old stream is never taken.
-  assign request_beats = {1'b0, fetch_req_dwords[19:2]} + {18'd0, fetch_req_dwords[1:0] != 2'd0};
+  assign request_beats = {1'b0, request_dwords[19:2]} + {18'd0, request_dwords[1:0] != 2'd0};
 
   for (genvar tag = 0; tag < 4; tag++) begin : g_owed
     logic owed_add;
     logic owed_sub;
-    assign owed_add = len_push & (fetch_req_tag == 2'(tag));
+    assign owed_add = len_push & (request_tag == 2'(tag));
     assign owed_sub = arrive_valid & (arrive_tag == 2'(tag)) & (owed[tag] != 21'd0);
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -515,6 +558,6 @@ module cp_fetch_ctrl (
   // and falls with the take itself, so the registered core idle bit falls in
   // the same cycle that db_ack rises.
   assign owed_none = (owed[0] == 21'd0) & (owed[1] == 21'd0) & (owed[2] == 21'd0) & (owed[3] == 21'd0);
-  assign idle = (state == IDLE) & ~doorbell_take & ~db_ack & ~fetch_req_valid & ~jump_pending & (stream_left == 20'd0) & (stack_depth == 2'd0) & (ring_rptr == ring_wptr) & owed_none;
+  assign idle = (state == IDLE) & ~doorbell_take & ~db_ack & ~request_valid & ~jump_pending & (stream_left == 20'd0) & (stack_depth == 2'd0) & (ring_rptr == ring_wptr) & owed_none;
 
 endmodule

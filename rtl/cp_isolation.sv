@@ -37,7 +37,11 @@ module cp_isolation (
   output logic [9:0]        sb_valid,
   output logic [9:0][11:0]  sb_offset,
   output logic [9:0][31:0]  sb_data,
-  output logic [9:0][3:0]   sb_context
+  output logic [9:0][3:0]   sb_context,
+
+  // ends of the switched scan chains 2 to 15
+  input  logic [15:2]       sw_scan_out,
+  output logic [15:2]       scan_out
 );
 
   logic status_pass;
@@ -169,6 +173,17 @@ module cp_isolation (
         .data_out (sb_context[bus][bit_index])
       );
     end
+  end
+
+  // scan chains
+  // Scan mode forces the port enable to pass, so the chains shift. The layout
+  // joins each chain's last flop to the data pin of its clamp.
+  for (genvar chain = 2; chain < 16; chain++) begin : u_clamp_scan_out
+    cp_clamp_lo u_clamp (
+      .data_in  (sw_scan_out[chain]),
+      .pass     (port_pass),
+      .data_out (scan_out[chain])
+    );
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // Writes from the map stage wait in QUEUE_DEPTH flop entries, each written
 // through its own clock gate, and leave from the sb_ output flops while the
 // outstanding count is below the bus's credit limit. An empty queue loads the
-// output flops straight from the map stage, so it adds no cycle.
+// output flops straight from the map stage, so it adds no cycle. While hold
+// is set nothing is sent and every output flop is loaded with 0.
 module cp_sb_queue
   import cp_pkg::*;
 (
@@ -135,7 +136,9 @@ module cp_sb_queue
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!rst_n || hold) begin
+      {sb_context, sb_offset, sb_data} <= '0;
+    end else if (pop) begin
       {sb_context, sb_offset, sb_data} <= head;
     end else if (direct) begin
       {sb_context, sb_offset, sb_data} <= incoming;
