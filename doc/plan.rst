@@ -86,22 +86,42 @@ A beat is taken into the port register and written into the stream buffer, a
 empty the aligner takes the beat straight from the port register, which saves
 the macro's write and read. ``cmd_ready`` is computed from a reservation count
 that includes the port register and the beat being accepted, and is raised
-only while three or more entries are free.
+only while the FIFO, the port register and that beat together hold at most 125
+beats. A two-entry queue sits behind the macro outputs, so the read side can
+stall without losing a word that the macro has already read.
 
-The aligner keeps a window of two consecutive dwords. It knows how many dwords
-each beat carries from a four-entry queue of request lengths that fetch control
-fills as it sends requests, so a short last beat of one request is followed
-directly by the first dword of the next.
+The port drops beats whose tag is not the open stream's. Fetch control also
+counts, per tag, the beats that the fetch unit still owes. A new stream waits
+until none of its tag is owed, so a late beat of an old stream is never taken
+under a tag that came round again, and after a flush every owed beat is
+dropped.
+
+The aligner keeps a six-dword buffer and presents a window of two consecutive
+dwords. It knows how many dwords each beat carries from a four-entry queue of
+request lengths that fetch control fills as it sends requests, so a short last
+beat of one request is followed directly by the first dword of the next. Fetch
+control sends a continuation request only while that queue has room, two
+entries for the first half of a wrapped ring request. The decoder's consume
+count selects one of three precomputed shifts, which keeps that path short.
 
 The decoder reads the header in the first slot of the window. A header and its
 first payload dword are consumed in one cycle, so a range write of N dwords
-takes N cycles. The decoder and splitter are one stage, whose output register
-holds one write (offset, data, context). The same register writes the shadow
-bank ``offset[3:0]`` at row ``offset[11:4]`` in the next cycle.
+takes N cycles. Fillers are skipped at two dwords a cycle. The decoder and
+splitter are one stage, whose output register holds one write (offset, data,
+context), with one skid entry so the ready signals into the stage come from
+flops. The same register writes the shadow bank ``offset[3:0]`` at row
+``offset[11:4]`` in the next cycle. A stopped decoder is not idle, so after a
+stream error the core reports busy until a flush.
 
 The map stage compares the offset with the 24 base and limit pairs, picks the
 lowest matching entry, and checks the chosen queue's reservation count against
-``QUEUE_DEPTH``, all in one cycle. Its output register then broadcasts the
+``QUEUE_DEPTH``, all in one cycle. A two-entry hold buffer sits in front of the
+lookup, and the splitter's register feeds the lookup directly while it is
+empty, which keeps the latency. An entry whose bus field is 10 to 15 still
+matches but routes the write to the shadow only. A reservation covers the map
+register, the queue entries and the output flops, and is released in the cycle
+the write is on the bus. The map takes no write before the shadow clear has
+finished, so the clear never meets a write. Its output register then broadcasts the
 write to the ten queues with a one-hot select. Stages pass backpressure through
 registers, with a two-entry skid buffer behind each, so no ready signal
 crosses more than one stage in a cycle.
@@ -134,7 +154,31 @@ it is accepted, and its fourth 8 cycles after, inside the bound of 9.
 
 Each queue holds ``QUEUE_DEPTH`` entries of 48 bits in flops, each entry
 written through its own clock gate. It counts outstanding credits from zero
-and sends its head while the count is below the bus's limit.
+and sends its head while the count is below the bus's limit. ``sbN_credit`` is
+registered at the port and applied a cycle later, so a bus runs at full rate
+only when its ``CREDIT_LIMIT`` is at least the consumer's credit round trip
+plus two.
+
+Every port output is driven straight by a flop, through its clamp. While the
+port is closed (shadow clear not finished, or isolation not yet seen to drop)
+those flops load 0, and the handshake inputs are ignored, so no transfer
+completes on one side only. A fetch request waiting when the port closes is
+kept and shown again when it reopens. The output data flops are reset, so no
+port is unknown after reset.
+
+Shadow reads from the engine and from AHB share one read sequence, AHB first.
+A read is answered 3 cycles after its request when nothing is in the way. It
+waits only for splitter writes that were already presented when it started, so
+later writes cannot hold it back, but a long run of writes to the same bank
+delays it for as long as the run lasts.
+
+Fetch control starts with tag 0 after reset. It captures the doorbell pointer
+into a core register in the cycle the synchronized pending flag is first seen,
+and uses only that copy, so the crossing is a held word qualified by the
+synchronizer. A return is made only while the decoder is not held, so an
+``INDIRECT`` that is a buffer's last packet is a true tail jump. The firmware
+writes ``IB_JUMP`` before ``RELEASE``, and the decoder stays stalled from the
+jump until its request has gone out.
 
 Unit interfaces
 ---------------
@@ -248,7 +292,20 @@ is registered before decode. Scratch is two 128x64 register files, with the
 store's byte enables driving the bit mask in groups of eight.
 
 Memory-mapped accesses that wait (``PKT_POP``, ``SHADOW_DATA``,
-``FENCE_WAIT``) hold the memory stage and everything behind it.
+``FENCE_WAIT``) hold the memory stage and everything behind it. A fetch takes
+two cycles (macro read from the PC flop, then the instruction register), so a
+taken branch costs three. While halted the PC flop holds the AHB row address,
+so the macro address never passes a multiplexer. The PC covers the 8 KB
+firmware and wraps there. Instructions outside RV32I's base set run as no-ops,
+and misaligned accesses are aligned down. Scratch is read and written at the
+end of execute. A store of any size to a register of the window writes the
+whole register.
+
+The firmware pops a packet's payload into scratch before acting on it. It
+releases errors with a skip of 0 and reports code 1 for an unknown opcode, 2
+for a short payload and 3 for a ``COND_EXEC`` function above 3. From the last
+payload dword to the release it takes about 35 cycles for ``SET_CONTEXT``, 65
+for ``COND_EXEC`` and 60 for ``INDIRECT``.
 
 Always-on control
 -----------------
@@ -272,6 +329,14 @@ being acknowledged, and no bridge transfer is in flight. Every source of new
 work reaches the core through the doorbell or the bridge, which the sequencer
 sees directly, so the idle bit cannot go stale between the sample and the
 commit.
+
+Any address with ``ahb_haddr[15:12]`` not zero goes to the bridge, which
+checks it against the switched map and answers unmapped ones with ERROR
+itself, as it answers ``CORE_CONTROL`` and ``CORE_STATUS``. A bridge transfer
+is answered only after the full return to zero of the handshake. There is no
+time-out, so a stopped ``core_clk`` without a reset would hang a switched
+access. The switched domain is open to AHB in the on and draining states with
+the synchronized ``core_ready`` high.
 
 Two clamp enables are used. ``iso_status`` clamps the status signals into the
 always-on logic. It is active from the commit until the switched reset has
