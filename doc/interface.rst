@@ -241,8 +241,10 @@ Counter N (64 bits) adds 1 in the cycle after each cycle in which
 load is lost, and pulses between the two writes count on the old value. A
 read of ``EVT_LO[N]`` returns the live low word and latches the high word for
 the next ``EVT_HI[N]`` read, so a carry between the two reads is not seen. The
-engine and AHB have separate latches. Pulses that arrive while the domain is
-off or in reset are lost.
+engine and AHB have separate latches. One staging register serves every
+counter, so the two writes of a preload must follow each other with no other
+``EVT_LO`` write between them. Pulses that arrive while the domain is off or in
+reset are lost.
 
 AHB-Lite
 --------
