@@ -132,7 +132,7 @@ class CommandProcessor:
         self.wptr_taken = 0
         self.events = [0] * NUM_EVENTS
         self.event_latch = [0] * NUM_EVENTS
-        self.event_staged = [0] * NUM_EVENTS
+        self.event_staged = 0
         self.stream = None
         self.stack = []
         self.depth = 0
@@ -196,9 +196,10 @@ class CommandProcessor:
         elif EVT_BASE <= address < EVT_BASE + 8 * NUM_EVENTS:
             counter = (address - EVT_BASE) // 8
             if address & 4:
-                self.events[counter] = (data << 32) | self.event_staged[counter]
+                self.events[counter] = (data << 32) | self.event_staged
             else:
-                self.event_staged[counter] = data
+                # One staging register serves every counter
+                self.event_staged = data
 
     def read_register(self, address):
         if address == ID:
@@ -383,7 +384,8 @@ class CommandProcessor:
             raise ModelError("a register write before the context is set after a flush")
         self.shadow[offset] = data
         bus = self.lookup(offset)
-        if bus is not None:
+        # An entry with a bus number of 10 to 15 matches but sends to the shadow only
+        if bus is not None and bus < NUM_BUSES:
             self.writes.append(Write(bus, self.context, offset, data, source))
 
     def run(self):

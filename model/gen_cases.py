@@ -93,12 +93,15 @@ def indirect(byte_address, dwords):
 
 
 # Default address map: ten windows of 256 registers, buses in a shuffled
-# order, a shadowed duplicate, a disabled entry and two extra windows
+# order, a shadowed duplicate, a disabled entry, two extra windows and two
+# shadow-only entries, one of them in front of a window
 DEFAULT_MAP = [(True, (7 * i + 3) % 10, 256 * i + 255, 256 * i) for i in range(10)] + [
     (True, 0, 0x2FF, 0x200),
     (False, 1, 0xAFF, 0xA00),
     (True, 9, 0xB7F, 0xB00),
-] + [(False, 0, 0, 0)] * 10 + [(True, 5, 0xF0F, 0xF00)]
+    (True, 12, 0xD0F, 0xD00),
+    (True, 15, 0xF03, 0xF00),
+] + [(False, 0, 0, 0)] * 8 + [(True, 5, 0xF0F, 0xF00)]
 
 
 def window(bus):
@@ -407,7 +410,10 @@ def case_opcodes():
     words = set_context(3) + range_write(window(0), case.data(5))
     words += set_context(9) + range_write(window(1), case.data(3))
     words += set_context(15) + range_write(window(2) + 17, case.data(2)) + set_context(0)
+    words += range_write(0xD02, case.data(3)) + range_write(0xF02, case.data(4))
     case.submit(words)
+    case.read(cp.SHADOW_BASE + 4 * 0xD03)
+    case.read(cp.SHADOW_BASE + 4 * 0xF03)
 
     # Conditional execution, each function true and false, with gaps between beats
     case.fetch_mode(latency=4, gap=GAP_RANDOM | 3)
@@ -548,6 +554,8 @@ def case_errors():
         case.hold(300)
         case.irq(1)
         case.read(cp.CORE_STATUS, 0xFF3E)
+        # A stopped decoder is not idle
+        case.op(OP_READ, cp.CORE_STATUS, 0x2, 0x3, RESP_OKAY)
         case.read(cp.IRQ_STATUS)
         case.flush()
         case.write(cp.IRQ_STATUS, cp.STREAM_ERROR)
@@ -574,11 +582,14 @@ def case_errors():
     case.write(cp.IRQ_STATUS, cp.STREAM_ERROR)
     case.irq(0)
     case.submit(set_context(1) + range_write(window(5) + 20, case.data(4)))
-    # Leave an error and flush it, for the power-off that follows
+    # An error left in place holds off the power-off until the flush
     case.submit(range_write(window(6), case.data(2)) + [(3 << 30)], wait=False)
     case.wait_writes()
     case.irq(1)
-    case.flush()
+    case.section()
+    # Only the flush and always-on registers here: the commit may follow the flush at once
+    case.op(OP_WAIT_FETCH_IDLE)
+    case.write(cp.CORE_CONTROL, 1)
     case.write(cp.IRQ_STATUS, 0x7)
     case.irq(0)
     return case

@@ -724,7 +724,7 @@ module carnation_cp_tb;
 
   always @(posedge pwr_off_ack) begin
     if (armed && expect_no_ack) begin
-      fail("power-off acknowledged after pwr_off_req was withdrawn");
+      fail("power-off acknowledged while the core had work or a stream error, or after the request was withdrawn");
     end
     if (armed && ack_after_writes && writes_seen < write_count) begin
       fail($sformatf("power-off acknowledged with %0d of %0d writes out, while an opcode packet was running", writes_seen, write_count));
@@ -1259,6 +1259,7 @@ module carnation_cp_tb;
 
   // Finish a power-off that pwr_off_req has started: rail off, rail on, release
   task automatic complete_power_cycle(input int off_cycles);
+    int cycles;
     wait_ack(1'b1, 40000);
     @(posedge fabric_clk);
     pwr_rail_good <= 1'b0;
@@ -1271,6 +1272,18 @@ module carnation_cp_tb;
     pwr_rail_good <= 1'b1;
     wait_fabric(3);
     pwr_off_req <= 1'b0;
+
+    // A switched access in the first cycle after the switched reset ends
+    cycles = 0;
+    while (pwr_sw_rst_n !== 1'b1) begin
+      @(posedge fabric_clk);
+      cycles++;
+      if (cycles > 200) begin
+        fail("switched reset never released after the rail came back");
+      end
+    end
+    ahb_read_check(ADDR_MAP, 32'h0, 32'h0, 1);
+    ahb_read_check(ADDR_ID, 32'h4350_0001);
     wait_ack(1'b0, 4000);
     wait_fabric(2);
     if (pwr_wake_req !== 1'b0) begin
@@ -1634,8 +1647,18 @@ module carnation_cp_tb;
 
   task automatic run_errors();
     start_clean();
-    run_case("errors");
-    power_cycle();
+    load_case("errors");
+    run_script();
+
+    // Power-off with a stream error in place waits for the flush
+    @(posedge fabric_clk);
+    pwr_off_req <= 1'b1;
+    expect_no_ack = 1'b1;
+    wait_fabric(300);
+    expect_no_ack = 1'b0;
+    run_script();
+    finish_case();
+    complete_power_cycle(40);
     run_case("probe");
   endtask
 
@@ -1647,7 +1670,7 @@ module carnation_cp_tb;
 
   initial begin
     longint watchdog_ns;
-    watchdog_ns = 3_000_000;
+    watchdog_ns = 1_000_000;
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     fail("watchdog expired");
