@@ -9,7 +9,10 @@ import sys
 
 from pins import edge_of
 
-TOLERANCE = 0.08
+REGION_TOLERANCE = 0.05
+L_TOLERANCE = 0.02
+PLACED_CEILING = 0.80
+SWITCHED_REGIONS = ("queues", "west", "stream")
 CHAIN_FLOPS = 1400 * 1.05
 EDGE_SLACK = 0.35
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -32,7 +35,7 @@ def read_sizes(platform):
 
 
 def read_geometry(path):
-    geometry = {"region": {}}
+    geometry = {"region": {}, "area": {}}
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -40,6 +43,8 @@ def read_geometry(path):
                 continue
             if words[0] == "region":
                 geometry["region"].setdefault(words[1], []).append([float(w) for w in words[2:6]])
+            elif words[0] == "area":
+                geometry["area"][words[1]] = float(words[2])
             else:
                 geometry[words[0]] = [float(word) for word in words[1:]]
     return geometry
@@ -147,7 +152,7 @@ def main():
     macros = {name: design["components"][name] for name in boxes
               if design["components"][name][0].startswith("fake")}
 
-    # Utilization by region
+    # Regions of the floorplan
     target = geometry["target"][0]
     regions = dict(geometry["region"])
     aon = {name: boxes_ for name, boxes_ in design["regions"].items() if name.startswith("AON_")}
@@ -155,26 +160,45 @@ def main():
     regions["bands"] = [box for boxes_ in aon.values() for box in boxes_]
     die = geometry["die"]
     notch = [geometry["notch"][0], geometry["notch"][1], die[2], die[3]]
+    core = geometry["core"]
+    l_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(notch, core)
+    region_area = {region: box_area(region_boxes) for region, region_boxes in regions.items()}
+    region_area["L"] = l_area
+    missing = [region for region in region_area if region not in geometry["area"]]
+    if missing or any(region not in regions for region in SWITCHED_REGIONS):
+        sys.exit(f"check_floorplan: the geometry lacks the area or boxes of {', '.join(missing) or 'a region'}")
+
+    # Starting utilization: the synthesized area of each region's contents
+    # over the region's area at the floorplan
+    faults = []
+    notes = []
+    for region in ("aon", "bands") + SWITCHED_REGIONS + ("L",):
+        share = geometry["area"][region] / region_area[region]
+        notes.append(f"{region} {100 * share:.1f}%")
+        tolerance = L_TOLERANCE if region == "L" else REGION_TOLERANCE
+        if region not in ("aon", "bands") and abs(share - target) > tolerance:
+            faults.append(f"{region} starts at {100 * share:.1f}%, target "
+                          f"{100 * target:.0f}% +- {100 * tolerance:.0f}")
+    checks.judge("starting utilization", faults, ", ".join(notes))
+
+    # Placed utilization
+    # Scan flops, the scan_en tree and repair fill each region beyond its
+    # start, which is expected. A region fails only above 80%, because the
+    # clock tree, hold repair and the router's pin access still need free
+    # sites there.
     counted = {name: box for name, box in boxes.items()
                if not PHYSICAL.match(design["components"][name][0])}
     faults = []
     notes = []
     for region, region_boxes in regions.items():
         used = sum(overlap(box, region_box) for box in counted.values() for region_box in region_boxes)
-        share = used / box_area(region_boxes)
+        share = used / region_area[region]
         notes.append(f"{region} {100 * share:.1f}%")
-        low = 0.0 if region in ("aon", "bands") else target - TOLERANCE
-        if not low <= share <= target + TOLERANCE:
-            faults.append(f"{region} at {100 * share:.1f}%, target {100 * target:.0f}% +- {100 * TOLERANCE:.0f}")
-    l_area = (die[2] - die[0]) * (die[3] - die[1]) - overlap(notch, die)
-    core = geometry["core"]
-    core_l = [core[0], core[1], core[2], core[3]]
-    l_core_area = (core_l[2] - core_l[0]) * (core_l[3] - core_l[1]) - overlap(notch, core_l)
-    share = sum(overlap(box, core_l) - overlap(box, notch) for box in counted.values()) / l_core_area
+        if share > PLACED_CEILING:
+            faults.append(f"{region} placed at {100 * share:.1f}%, over {100 * PLACED_CEILING:.0f}%")
+    share = sum(overlap(box, core) - overlap(box, notch) for box in counted.values()) / l_area
     notes.append(f"L {100 * share:.1f}%")
-    if abs(share - target) > TOLERANCE:
-        faults.append(f"L at {100 * share:.1f}%")
-    checks.judge("utilization", faults, ", ".join(notes))
+    checks.judge("placed utilization", faults, ", ".join(notes))
 
     # Keep-outs: the notch, the always-on fences, the SRAM halos
     faults = [f"{name} in the notch" for name, box in boxes.items() if overlap(box, notch) > 0]

@@ -30,7 +30,6 @@ proc snap {value step} {
 # Floorplan targets
 
 set utilization 0.62
-set cell_growth 1.19
 set site_width 0.054
 set row_height 0.27
 set band_rows 8
@@ -260,10 +259,6 @@ foreach name $unlabelled {
 puts "floorplan: unnamed cells assigned to units in $round rounds, [llength $unlabelled] left to the stream region"
 
 # Area of each region's contents
-#
-# Scan flops, the scan_en tree and repair were measured to add 19% to the
-# standard-cell area between here and detailed placement, so each switched
-# region is sized for that grown area at the target.
 
 foreach class {band aon queues shadow engine stream} {
   set area($class) 0.0
@@ -283,25 +278,23 @@ foreach inst [$block getInsts] {
 set total_area 0.0
 foreach class [array names area] {
   set total_area [expr {$total_area + $area($class)}]
-  set placed_area($class) [expr {$macro_area($class) \
-    + $cell_growth * ($area($class) - $macro_area($class))}]
-  puts [format "floorplan: %-7s %9.1f um2 (macros %8.1f), %9.1f um2 once placed" \
-    $class $area($class) $macro_area($class) $placed_area($class)]
+  puts [format "floorplan: %-7s %9.1f um2 (macros %8.1f)" $class $area($class) $macro_area($class)]
 }
 
 # Outline from the area sums
 #
 # The aspect ratio of the bounding box is fixed, and the notch's lower edge is
 # at half height. The west band keeps at least 5.4 um, room for a grid and a
-# clock tree of its own. The west band, the queue band and the notch's west
-# edge are solved so that the always-on band, the queue band and the west
-# half each hold their placed contents at the target utilization, and the
-# core height is then found by bisection so that the south-east quarter does
-# too.
+# clock tree of its own. For a given utilization of the switched regions, the
+# west band, the queue band and the notch's west edge are solved so that the
+# always-on band, the queue band and the west half each hold their contents
+# at it, and the core height is then found by bisection so that the
+# south-east quarter does too. The always-on regions are nearly empty, so the
+# switched regions run somewhat above the target while the whole L holds it,
+# and their common utilization is found by a second bisection.
 
-proc outline {height} {
-  upvar #0 placed_area area utilization u band_height hb notch_band_width wv domain_gap gap \
-    aspect aspect
+proc outline {height u} {
+  upvar #0 area area band_height hb notch_band_width wv domain_gap gap aspect aspect
   set width [expr {$aspect * $height}]
   set west [expr {max($::west_least, $area(aon) / ($u * $height))}]
   set queue [expr {$area(queues) / ($u * ($width - $west - $gap))}]
@@ -314,12 +307,12 @@ proc outline {height} {
     [expr {$south_east - $area(stream) / $u}]]
 }
 
-proc core_height {} {
+proc core_height {u} {
   set low 40.0
   set high 2000.0
   for {set step 0} {$step < 60} {incr step} {
     set middle [expr {($low + $high) / 2.0}]
-    if {[lindex [outline $middle] end] < 0} {
+    if {[lindex [outline $middle $u] end] < 0} {
       set low $middle
     } else {
       set high $middle
@@ -328,9 +321,28 @@ proc core_height {} {
   return $high
 }
 
-set target $utilization
-set core_height [core_height]
-lassign [outline $core_height] core_width west_width queue_top notch_x notch_y
+proc l_utilization {u} {
+  set height [core_height $u]
+  lassign [outline $height $u] width west queue_top notch_x notch_y
+  set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+  return [expr {$::total_area / $l_area}]
+}
+
+set low $utilization
+set high 0.9
+for {set step 0} {$step < 40} {incr step} {
+  set switched_utilization [expr {($low + $high) / 2.0}]
+  if {[l_utilization $switched_utilization] < $utilization} {
+    set low $switched_utilization
+  } else {
+    set high $switched_utilization
+  }
+}
+set switched_utilization $high
+set core_height [core_height $switched_utilization]
+lassign [outline $core_height $switched_utilization] core_width west_width queue_top notch_x notch_y
+puts [format "floorplan: switched regions sized at %.1f%% for the L at %.1f%%" \
+  [expr {100.0 * $switched_utilization}] [expr {100.0 * $utilization}]]
 
 set pair_height [expr {2 * $row_height}]
 set core_height [snap $core_height $pair_height]
@@ -578,30 +590,29 @@ foreach box $soft_blockages {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Region utilization at the target
+# Starting utilization by region
 
 proc box_area {x0 y0 x1 y1} {
   return [expr {($x1 - $x0) * ($y1 - $y0)}]
 }
 set region_area(aon) [box_area 0 0 $west_width $core_height]
-set region_area(band) [expr {[box_area {*}[dict get $aon_boxes AON_SOUTH]] \
+set region_area(bands) [expr {[box_area {*}[dict get $aon_boxes AON_SOUTH]] \
   + [box_area {*}[dict get $aon_boxes AON_NOTCH_H]] + [box_area {*}[dict get $aon_boxes AON_NOTCH_V]]}]
 set region_area(queues) [box_area $switched_west $band_height $core_width $queue_top]
-set region_area(shadow_engine) [expr {[box_area $switched_west $queue_top $notch_x $core_height] \
+set region_area(west) [expr {[box_area $switched_west $queue_top $notch_x $core_height] \
   - [box_area $switched_east_high $notch_band_bottom $notch_x $core_height]}]
 set region_area(stream) [box_area $notch_x $queue_top $core_width $notch_band_bottom]
-set area(shadow_engine) [expr {$area(shadow) + $area(engine)}]
-set placed_area(shadow_engine) [expr {$placed_area(shadow) + $placed_area(engine)}]
-set l_area [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core_height - $notch_y)}]
-set placed_total 0.0
-foreach class {aon band queues shadow_engine stream} {
-  puts [format "floorplan: region %-13s %9.1f um2 at %5.1f%%, %5.1f%% once placed" $class \
-    $region_area($class) [expr {100.0 * $area($class) / $region_area($class)}] \
-    [expr {100.0 * $placed_area($class) / $region_area($class)}]]
-  set placed_total [expr {$placed_total + $placed_area($class)}]
+set region_area(L) [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core_height - $notch_y)}]
+set contents(aon) $area(aon)
+set contents(bands) $area(band)
+set contents(queues) $area(queues)
+set contents(west) [expr {$area(shadow) + $area(engine)}]
+set contents(stream) $area(stream)
+set contents(L) $total_area
+foreach region {aon bands queues west stream L} {
+  puts [format "floorplan: region %-6s %9.1f um2 of %9.1f um2, %5.1f%%" $region \
+    $contents($region) $region_area($region) [expr {100.0 * $contents($region) / $region_area($region)}]]
 }
-puts [format "floorplan: L %.1f um2 at %.1f%%, %.1f%% once placed" $l_area \
-  [expr {100.0 * $total_area / $l_area}] [expr {100.0 * $placed_total / $l_area}]]
 
 # Pins
 
@@ -611,7 +622,10 @@ puts $geometry "die 0 0 $die_width $die_height"
 puts $geometry "core [die_box 0 0 $core_width $core_height]"
 puts $geometry "notch [expr {$core_margin + $notch_x}] [expr {$core_margin + $notch_y}]"
 puts $geometry "west_band [expr {$core_margin + $west_width}]"
-puts $geometry "target $target"
+puts $geometry "target $utilization"
+foreach region {aon bands queues west stream L} {
+  puts $geometry "area $region $contents($region)"
+}
 puts $geometry "halo $halo_x $halo_y"
 puts $geometry "region queues [die_box $switched_west $band_height $core_width $queue_top]"
 puts $geometry "region west [die_box $switched_west $queue_top $notch_x $notch_band_bottom]"

@@ -17,7 +17,7 @@ def read_geometry(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "region":
+            if words[0] in ("region", "area"):
                 continue
             if words[0] == "port":
                 geometry["ports"].append(words[1])
