@@ -295,12 +295,12 @@ foreach net {VDD_SW VDD_AON VSS} {
 
 # Bumps
 #
-# The array has a 50 um pitch. Its west column stands over the west band and
-# feeds VDD_AON; the rest alternate VDD_SW and VSS, and none stands over the
-# notch. A bump feeds its net over the whole 16 um pad, so the feed points are
-# every 2 um along each M9 strap of the net under the pad. They are written
-# beside the stage's database as the [power] sources of the sign-off
-# configuration.
+# The array has a 50 um pitch and as many rows as fit with their pads on the
+# die. Its west column stands over the west band and feeds VDD_AON; the rest
+# alternate VDD_SW and VSS, and none stands over the notch. A bump feeds its
+# net over the whole 16 um pad, so the feed points are every 2 um along each
+# M9 strap of the net under the pad. They are written beside the stage's
+# database as the [power] sources of the sign-off configuration.
 
 set bump_pitch 50.0
 set pad_half 8.0
@@ -308,7 +308,7 @@ set feed_step 2.0
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_rows [expr {int(($die_height - 2 * $pad_half) / $bump_pitch) + 1}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_x0 [expr {($west_x0 + $west_x1) / 2}]
 
