@@ -42,6 +42,7 @@ OP_ARM_POWER_OFF = 0x15
 OP_WAIT_FETCH_IDLE = 0x16
 OP_DEPTH = 0x17
 OP_RESUME_RING = 0x18
+OP_POKE = 0x19
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -119,7 +120,11 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.random = random.Random(seed)
+        # The model reads the memory as it stands; the image holds the first
+        # contents, and ring dwords written again later reach the bench by script
         self.memory = {}
+        self.image = {}
+        self.appended = set()
         self.next_free = 0
         self.model = cp.CommandProcessor(self.memory)
         self.script = []
@@ -137,6 +142,7 @@ class Case:
         assert self.next_free <= MEMORY_DWORDS, "memory window full"
         for k in range(dwords):
             self.memory[first + MEMORY_BASE_DW + k] = 0xDEAD0000 | (k & 0xFFFF)
+            self.image[first + MEMORY_BASE_DW + k] = 0xDEAD0000 | (k & 0xFFFF)
         return first
 
     def byte_address(self, index):
@@ -145,6 +151,7 @@ class Case:
     def place(self, index, words):
         for k, word in enumerate(words):
             self.memory[MEMORY_BASE_DW + index + k] = word & 0xFFFFFFFF
+            self.image[MEMORY_BASE_DW + index + k] = word & 0xFFFFFFFF
 
     def buffer(self, words):
         """An indirect buffer holding words; returns (byte address, dwords)."""
@@ -244,7 +251,13 @@ class Case:
     def append(self, words):
         """Put words into the ring at the write pointer, wrapping."""
         for word in words:
-            self.memory[MEMORY_BASE_DW + self.ring + self.wptr] = word & 0xFFFFFFFF
+            index = self.ring + self.wptr
+            self.memory[MEMORY_BASE_DW + index] = word & 0xFFFFFFFF
+            if index in self.appended:
+                self.op(OP_POKE, 0, index, word & 0xFFFFFFFF)
+            else:
+                self.image[MEMORY_BASE_DW + index] = word & 0xFFFFFFFF
+                self.appended.add(index)
             self.wptr = (self.wptr + 1) % self.ring_size
 
     def doorbell(self):
@@ -288,11 +301,11 @@ class Case:
     def memory_lines(self):
         lines = []
         last = None
-        for address in sorted(self.memory):
+        for address in sorted(self.image):
             index = address - MEMORY_BASE_DW
             if last is None or index != last + 1:
                 lines.append("@%x" % index)
-            lines.append("%08x" % self.memory[address])
+            lines.append("%08x" % self.image[address])
             last = index
         return lines
 
@@ -525,6 +538,28 @@ def case_opcodes():
     case.write(cp.IRQ_STATUS, cp.STACK_ERROR)
     case.irq(0)
 
+    # A doorbell taken while a buffer waits on a fence is requested when the ring resumes
+    address, size = case.buffer(range_write(window(4) + 220, case.data(2)) + wait_fence(6, 1)
+                                + range_write(window(4) + 224, case.data(3)))
+    case.submit(set_context(10) + indirect(address, size) + range_write(window(5) + 220, case.data(2)),
+                wait=False)
+    case.wait_writes()
+    case.append(range_write(window(5) + 230, case.data(4)))
+    case.doorbell()
+    case.hold(200)
+    case.read(cp.DOORBELL_STATUS)
+    case.read(cp.CORE_STATUS, 0xFF3E)
+    case.pulse(6, 1)
+    case.wait_done()
+
+    # A doorbell rung while the ring is disabled waits for the enable
+    case.write(cp.RING_CONTROL, 0)
+    case.submit(range_write(window(6) + 230, case.data(3)), wait=False)
+    case.hold(200)
+    case.read(cp.DOORBELL_STATUS)
+    case.write(cp.RING_CONTROL, 1)
+    case.wait_done()
+
     # An opcode the firmware does not know
     case.submit(set_context(2) + range_write(window(3), case.data(1)) + opcode(0x7E, [1, 2]))
     case.irq(1)
@@ -680,7 +715,8 @@ def case_bridge():
 
 def case_credits_events():
     case = Case("credits_events", 12)
-    case.bring_up(latency=3)
+    # A small ring, so the longer packets wrap and take two requests
+    case.bring_up(ring_dwords=240, latency=3)
 
     # A limit of zero holds one bus while the next one flows
     case.credit_limit(6, 0)

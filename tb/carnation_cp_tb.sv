@@ -28,6 +28,7 @@ module carnation_cp_tb;
   localparam logic [7:0] OP_WAIT_FETCH_IDLE = 8'h16;
   localparam logic [7:0] OP_DEPTH           = 8'h17;
   localparam logic [7:0] OP_RESUME_RING     = 8'h18;
+  localparam logic [7:0] OP_POKE            = 8'h19;
 
   localparam logic [45:0] MEMORY_BASE = 46'h168F_0000_0000;
   localparam int MEMORY_DWORDS = 65536;
@@ -199,7 +200,6 @@ module carnation_cp_tb;
   longint core_cycle = 0;
   longint fabric_cycle = 0;
   realtime last_core_edge = 0.0;
-  realtime last_fabric_edge = 0.0;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -208,7 +208,6 @@ module carnation_cp_tb;
 
   always @(posedge fabric_clk) begin
     fabric_cycle <= fabric_cycle + 1;
-    last_fabric_edge = $realtime;
   end
 
   // Checks stay off until the first reset has acted, since a random start
@@ -276,7 +275,6 @@ module carnation_cp_tb;
     script_pc = 0;
     script_ended = 1'b0;
     abort_case = 1'b0;
-    tag_learn = 1'b1;
     case_active = 1'b1;
   endtask
 
@@ -330,7 +328,6 @@ module carnation_cp_tb;
   int  pending_tail = 0;
   int  beat_index = 0;
   int  gap_left = 0;
-  bit  tag_learn = 1'b1;
   logic [1:0] tag_base = '0;
   logic [1:0] last_accepted_tag = '0;
   int  hold_left = 0;
@@ -416,7 +413,7 @@ module carnation_cp_tb;
 
       // Ready policy
       case (fetch_ready_mode)
-        1: fetch_req_ready <= 1'($urandom_range(1, 0));
+        1: fetch_req_ready <= $urandom_range(1, 0) == 1;
         2: begin
           if (fetch_req_valid === 1'b1 && !fetch_req_ready && fetch_req_tag != last_accepted_tag && !hold_done) begin
             if (hold_left == 0) begin
@@ -437,6 +434,9 @@ module carnation_cp_tb;
 
       // Beats
       accepted = cmd_valid && cmd_ready === 1'b1;
+      if (accepted && verbose) begin
+        $display("%0.3f ns: beat tag %0d data %032x", $realtime, cmd_tag, cmd_data);
+      end
       if (accepted) begin
         for (int slot = 0; slot < 4; slot++) begin
           int k;
@@ -687,8 +687,9 @@ module carnation_cp_tb;
         end
       end
     end
-    if (armed && pwr_off_ack === 1'b1 && !switched_outputs_zero()) begin
-      fail("switched-domain output away from its clamp value while powered off");
+    // Isolation covers the whole switched reset, at power-up and after a fabric reset
+    if (armed && (pwr_off_ack === 1'b1 || pwr_sw_rst_n === 1'b0) && !switched_outputs_zero()) begin
+      fail("switched-domain output away from its clamp value while powered off or in the switched reset");
     end
     if (armed && no_traffic && (fetch_req_valid !== 1'b0 || sb_valid !== '0)) begin
       fail("fetch request or state-bus write between power-up and the end of the firmware load");
@@ -1039,6 +1040,7 @@ module carnation_cp_tb;
             @(posedge core_clk);
             cycles++;
             if (cycles > int'(c)) begin
+              report_state();
               fail($sformatf("case %s: waited for %0d writes, saw %0d", case_name, b, writes_seen));
             end
           end
@@ -1126,6 +1128,7 @@ module carnation_cp_tb;
           ahb_access(1'b0, ADDR_DOORBELL_STATUS, 32'h0, response, value);
           ahb_write(ADDR_RING_RPTR, value[0] ? b : c);
         end
+        OP_POKE: memory[b[15:0]] = c;
         OP_DEPTH: begin
           if (a != QUEUE_DEPTH) begin
             fail($sformatf("case %s was generated for QUEUE_DEPTH %0d, the RTL has %0d; rerun the generator", case_name, a, QUEUE_DEPTH));
