@@ -5,7 +5,7 @@ module carnation_cp_tb;
 
   import cp_pkg::*;
 
-  // Script operations, shared with model/gen_cases.py
+  // Script operations, as model/gen_cases.py writes them
   localparam logic [7:0] OP_END             = 8'h00;
   localparam logic [7:0] OP_WRITE           = 8'h01;
   localparam logic [7:0] OP_READ            = 8'h02;
@@ -29,6 +29,7 @@ module carnation_cp_tb;
   localparam logic [7:0] OP_DEPTH           = 8'h17;
   localparam logic [7:0] OP_RESUME_RING     = 8'h18;
   localparam logic [7:0] OP_POKE            = 8'h19;
+  localparam logic [7:0] OP_STALL_SEEN      = 8'h1A;
 
   localparam logic [45:0] MEMORY_BASE = 46'h168F_0000_0000;
   localparam int MEMORY_DWORDS = 65536;
@@ -334,6 +335,7 @@ module carnation_cp_tb;
   bit  hold_done = 1'b0;
   bit  previous_request_waiting = 1'b0;
   logic [67:0] previous_request = '0;
+  int  stalled_beats = 0;
   int  power_off_delay = 0;
   bit  power_off_armed = 1'b0;
   int  power_off_countdown = -1;
@@ -434,6 +436,9 @@ module carnation_cp_tb;
 
       // Beats
       accepted = cmd_valid && cmd_ready === 1'b1;
+      if (cmd_valid && cmd_ready === 1'b0) begin
+        stalled_beats++;
+      end
       if (accepted && verbose) begin
         $display("%0.3f ns: beat tag %0d data %032x", $realtime, cmd_tag, cmd_data);
       end
@@ -1129,6 +1134,12 @@ module carnation_cp_tb;
           ahb_write(ADDR_RING_RPTR, value[0] ? b : c);
         end
         OP_POKE: memory[b[15:0]] = c;
+        OP_STALL_SEEN: begin
+          if (a[0] && stalled_beats == 0) begin
+            fail($sformatf("case %s: the stream buffer never filled, cmd_ready stayed high", case_name));
+          end
+          stalled_beats = 0;
+        end
         OP_DEPTH: begin
           if (a != QUEUE_DEPTH) begin
             fail($sformatf("case %s was generated for QUEUE_DEPTH %0d, the RTL has %0d; rerun the generator", case_name, a, QUEUE_DEPTH));
@@ -1266,6 +1277,11 @@ module carnation_cp_tb;
     wait_ack(1'b1, 40000);
     @(posedge fabric_clk);
     pwr_rail_good <= 1'b0;
+
+    // Off: isolated, in the switched reset, halted, switched addresses refused
+    ahb_read_check(ADDR_POWER_STATUS, 32'h1A, 32'h1F);
+    ahb_read_check(ADDR_CTRL, 32'h1);
+    ahb_read_check(ADDR_MAP, 32'h0, 32'h0, 1);
     for (int k = 0; k < off_cycles; k++) begin
       @(posedge fabric_clk);
       if (pwr_wake_req === 1'b1 && k > 4) begin
@@ -1387,6 +1403,17 @@ module carnation_cp_tb;
     if (ahb_read_data[(first + 1) % 256] != 32'h4350_0001 || ahb_read_data[(first + 9) % 256] != 32'h6) begin
       fail("read after an ERROR response returned the wrong value");
     end
+
+    // The refused firmware write left the row as loaded; scratch works while halted
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_read_check(16'h2000, firmware[0][31:0]);
+    ahb_read_check(16'h2004, firmware[0][63:32]);
+    ahb_read_check(16'h2000 + 16'(8 * (firmware_rows - 1)) + 16'h4, firmware[firmware_rows - 1][63:32]);
+    ahb_write(16'h47FC, 32'h5A5A_0FF0);
+    ahb_write(16'h4000, 32'hA5A5_F00F);
+    ahb_read_check(16'h47FC, 32'h5A5A_0FF0);
+    ahb_read_check(16'h4000, 32'hA5A5_F00F);
+    ahb_write(ADDR_CTRL, 32'h0);
 
     // Writes to read-only registers are ignored, write-only registers read 0
     ahb_write(ADDR_ID, 32'h1234_5678);
@@ -1521,16 +1548,16 @@ module carnation_cp_tb;
       end
     end
 
-    // A fabric reset in each fabric cycle of a bridge read
-    for (int k = 0; k < 12; k++) begin
-      int seq;
-      bit ended;
-      run_case("bridge");
-      @(posedge fabric_clk);
-      seq = ahb_push(HTRANS_NONSEQ, 1'b0, ADDR_MAP + 16'd12, 32'h0);
-      wait_fabric(k + 1);
-      #0.3;
-      fabric_reset(10.0);
+    // A fabric reset in each fabric cycle of a bridge read, and of a bridge write
+    for (int write = 0; write < 2; write++) begin
+      for (int k = 0; k < 12; k++) begin
+        run_case("bridge");
+        @(posedge fabric_clk);
+        void'(ahb_push(HTRANS_NONSEQ, write[0], ADDR_MAP + 16'd12, 32'h8654_3210));
+        wait_fabric(k + 1);
+        #0.3;
+        fabric_reset(10.0);
+      end
     end
     run_case("probe");
   endtask
