@@ -1,7 +1,15 @@
 # Carnation-CP build
 #
-#   make synth      synthesized netlist
-#   make place      everything through detailed placement and its reports
+#   make synth           synthesized netlist
+#   make place           everything through detailed placement and its reports
+#   make final           clock trees, routing, fill, and the final DEF and netlist
+#   make gds             the merged GDS
+#   make report_routed   routed timing of every mode, with routing figures
+#   make check_flow      the routed reports held to signoff/pending
+#   make equiv           the final netlist proved equal to the RTL
+#   make early           sign-off's early checks on the placed DEF
+#   make ir picture check_floorplan
+#   make ci              the test run of continuous integration
 #
 # Each stage keeps a signature of its inputs' content in $(BUILD)/STAGE.sig and
 # runs again only when that signature changes.
@@ -24,14 +32,18 @@ MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 include tools/flow.mk
 -include tools/bench.mk
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail
-SETTINGS := flow/settings.tcl $(wildcard flow/supplies.tcl flow/*.py)
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
+SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py,$(wildcard flow/supplies.tcl flow/*.py))
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
-.PHONY: all synth synth_units place report clean $(STAGES) FORCE
-all: place
+.PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
+	ir picture check_floorplan ci clean $(STAGES) FORCE
+all: gds report_routed
 synth: $(BUILD)/synth.v
 place: $(BUILD)/report.done
 report: $(BUILD)/report.done
+report_routed: $(BUILD)/report_routed.done
+gds: $(BUILD)/final.gds
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
 
 # Signatures
@@ -116,19 +128,120 @@ $(BUILD)/place_detail.sig: $(BUILD)/scan_stitch.odb FORCE
 $(BUILD)/place_detail.odb: $(BUILD)/place_detail.sig
 	$(call layout,place_detail,STAGE_IN=$(BUILD)/scan_stitch.odb STAGE_OUT_DEF=$(BUILD)/place_detail.def)
 
-$(BUILD)/report.sig: $(BUILD)/place_detail.odb FORCE
-	$(call signature,report,$< $(SDC_FUNC) constraints/shift.sdc constraints/off.sdc flow/report.tcl $(SETTINGS))
+# Clock trees and routing
+# Stages after the tree read the constraints with propagated clocks.
+$(BUILD)/cts.sig: $(BUILD)/place_detail.odb FORCE
+	$(call signature,cts,$< $(SDC_FUNC) flow/cts.tcl $(SETTINGS))
 
+$(BUILD)/cts.odb: $(BUILD)/cts.sig
+	$(call layout,cts,STAGE_IN=$(BUILD)/place_detail.odb)
+
+$(BUILD)/route_global.sig: $(BUILD)/cts.odb FORCE
+	$(call signature,route_global,$< $(SDC_FUNC) flow/route_global.tcl $(SETTINGS))
+
+$(BUILD)/route_global.odb: $(BUILD)/route_global.sig
+	$(call layout,route_global,STAGE_IN=$(BUILD)/cts.odb STAGE_CLOCKS=propagated)
+
+$(BUILD)/route_detail.sig: $(BUILD)/route_global.odb FORCE
+	$(call signature,route_detail,$< $(SDC_FUNC) flow/route_detail.tcl $(SETTINGS))
+
+$(BUILD)/route_detail.odb: $(BUILD)/route_detail.sig
+	$(call layout,route_detail,STAGE_IN=$(BUILD)/route_global.odb STAGE_CLOCKS=propagated)
+
+# Fill and the final views
+$(BUILD)/final.sig: $(BUILD)/route_detail.odb FORCE
+	$(call signature,final,$< $(SDC_FUNC) flow/final.tcl $(SETTINGS))
+
+$(BUILD)/final.odb: $(BUILD)/final.sig
+	$(call layout,final,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated \
+		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
+		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb
+
+# GDS
+# The SRAMs' views have no layout, so only their cells may stay empty.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	@echo "gds: $(LOGS)/gds.log"
+	@$(PYTHON_EXE) flow/gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+		$(foreach vt,L SL R,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--allow-empty 'fake.*' -o $(BUILD)/final.part.gds > $(LOGS)/gds.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/gds.log; rm -f $(BUILD)/final.part.gds; exit 1; }
+	@mv $(BUILD)/final.part.gds $@
+
+# Timing reports
 # One session for each mode, each with its own constraints as written
+# $(call report_modes,STAGE,DATABASE,VARIABLES)
+define report_modes
+	$(foreach mode,func shift off,
+	$(call run_layout,report,STAGE_IN=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) STAGE_SDC=constraints/$(mode).sdc $(3))
+	@mv $(LOGS)/report.log $(LOGS)/report_$(1)_$(mode).log)
+endef
+
+$(BUILD)/report.sig: $(BUILD)/place_detail.odb FORCE
+	$(call signature,report,$< $(MODE_SDCS) flow/report.tcl $(SETTINGS))
+
 $(BUILD)/report.done: $(BUILD)/report.sig
-	$(call run_layout,report,STAGE_IN=$(BUILD)/place_detail.odb REPORT_MODE=func STAGE_SDC=constraints/func.sdc)
-	@mv $(LOGS)/report.log $(LOGS)/report_func.log
-	$(call run_layout,report,STAGE_IN=$(BUILD)/place_detail.odb REPORT_MODE=shift STAGE_SDC=constraints/shift.sdc)
-	@mv $(LOGS)/report.log $(LOGS)/report_shift.log
-	$(call run_layout,report,STAGE_IN=$(BUILD)/place_detail.odb REPORT_MODE=off STAGE_SDC=constraints/off.sdc)
-	@mv $(LOGS)/report.log $(LOGS)/report_off.log
-	@cat $(REPORTS)/{func,shift,off}_summary.txt | tee $(REPORTS)/summary.txt
+	$(call report_modes,placed,$(BUILD)/place_detail.odb)
+	@cat $(REPORTS)/placed_{func,shift,off}_summary.txt | tee $(REPORTS)/summary.txt
 	@cp $< $@
+
+$(BUILD)/report_routed.sig: $(BUILD)/final.odb FORCE
+	$(call signature,report_routed,$< $(MODE_SDCS) flow/report.tcl $(SETTINGS))
+
+$(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
+	$(call report_modes,routed,$(BUILD)/final.odb,STAGE_CLOCKS=propagated)
+	@{ cat $(REPORTS)/routed_{func,shift,off}_summary.txt; \
+	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/final_figures.txt; } \
+	   | tee $(REPORTS)/routed_summary.txt
+	@cp $< $@
+
+# Checks
+check_flow: $(BUILD)/report_routed.done
+	python3 flow/check_flow.py --reports $(REPORTS) --pending signoff/pending --design $(TOP)
+
+equiv: $(BUILD)/final_check.v $(BUILD)/synth.v
+	@echo "equiv: $(LOGS)/equiv.log"
+	@mkdir -p $(LOGS)
+	@$(call CHECK_EQUIVALENCE,$(BUILD)/final_check.v) > $(LOGS)/equiv.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/equiv.log; exit 1; }
+	@tail -n 3 $(LOGS)/equiv.log
+
+SIGNOFF_THREADS ?= 4
+
+early: $(BUILD)/place_detail.odb
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --early $(BUILD)/place_detail.def --out build/signoff_early
+
+# Views of the other scripts, on the final design unless VIEW names a stage
+VIEW ?= final
+FLOORPLAN_VIEW ?= place_detail
+
+ir: $(BUILD)/$(VIEW).odb
+	$(call run_layout,ir,STAGE_IN=$(BUILD)/$(VIEW).odb)
+
+picture: $(BUILD)/$(VIEW).odb
+	@mkdir -p $(REPORTS)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen \
+		STAGE_IN_DEF=$(BUILD)/$(VIEW).def STAGE_OUT=$(REPORTS)/$(VIEW).png \
+		openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }
+	@test -s $(REPORTS)/$(VIEW).png && echo "picture: $(REPORTS)/$(VIEW).png"
+
+check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
+	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def \
+		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
+
+# Continuous integration
+# Every step must pass, in this order.
+ci:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci
+	$(MAKE) --no-print-directory check_flow
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check_floorplan
 
 clean:
 	rm -rf $(BUILD)

@@ -48,13 +48,38 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set scan_buffer BUFx4_ASAP7_75t_L
 
+# Routing layers
+# M8 and M9 carry the supplies alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock trees
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. The tree
+# is built at the slow corner, where the same slew limit leaves a margin.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_slew 60
+set clock_max_skew 40
+
+# Timing repair after the tree
+set hold_margin 10
+set setup_nearly_met -45
+
+# Fill
+# Decap cells are left out, because added after routing they can break
+# spacing to the wires.
+set fill_cells {}
+foreach vt {L SL R} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Design and constraints
 # Stages after the floorplan time both corners, slow for setup and fast for
 # hold. The flow takes the functional mode with the scan controls free, so
 # that shift paths are repaired for hold along with the rest. Reports read
 # each mode as written.
 proc load_design {{scan_free 1}} {
-  global dont_use platform_dir
+  global dont_use
   define_corners ss ff
   foreach {corner kit_corner} {ss SS ff FF} {
     foreach file [corner_libs $kit_corner] {
@@ -62,13 +87,30 @@ proc load_design {{scan_free 1}} {
     }
   }
   read_db $::env(STAGE_IN)
+  set ::clock_tree_built [expr {[info exists ::env(STAGE_CLOCKS)] && $::env(STAGE_CLOCKS) eq "propagated"}]
+  read_constraints $scan_free
+  set_dont_use $dont_use
+  set_wire_values
+}
+
+# The port budgets follow the mean clock arrival once the tree is built, so
+# the constraints are read again after the tree.
+proc read_constraints {{scan_free 1}} {
   read_sdc $::env(STAGE_SDC)
   if {$scan_free} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
   }
-  set_dont_use $dont_use
-  source $platform_dir/setRC.tcl
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M7, so clock wires take the values of M5.
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
 }
 
 # Cells that repair adds belong to no domain. Each new cell joins the
