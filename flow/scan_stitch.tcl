@@ -178,20 +178,40 @@ foreach {domain clock ports} $chain_sets {
       incr position
     }
 
-    # The port's tie cell goes, and the port joins the last flop's output
+    # End of the chain
+    # A switched chain ends on the data pin of its clamp, which drives the
+    # port, and an always-on chain on the port itself. The tie that the RTL
+    # left there goes.
     set out_bterm [$block findBTerm scan_out\[$index\]]
-    set old [$out_bterm getNet]
+    set out_net [$out_bterm getNet]
+    set clamp NULL
+    if {$out_net ne "NULL" && [driver_of $out_net] ne "NULL"} {
+      set clamp [[driver_of $out_net] getInst]
+      if {![string match AND2* [[$clamp getMaster] getName]]} {
+        set clamp NULL
+      }
+    }
+    if {$domain eq "sw"} {
+      if {$clamp eq "NULL"} {
+        error "scan stitch: scan_out\[$index\] is driven by no clamp"
+      }
+      set end [$clamp findITerm A]
+    } else {
+      set end $out_bterm
+    }
+    set old [$end getNet]
     if {$old ne "NULL"} {
       set driver [driver_of $old]
-      if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      $end disconnect
+      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]
+          && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         odb::dbInst_destroy [$driver getInst]
       }
-      $out_bterm disconnect
       if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
       }
     }
-    $out_bterm connect $previous
+    $end connect $previous
     puts $summary [format "%-6d %-10s %-10s %6d" $index $domain $clock [llength $chain]]
   }
 }
