@@ -673,13 +673,21 @@ module carnation_cp_tb;
         && fetch_req_tag === '0 && sb_valid === '0 && sb_offset === '0 && sb_data === '0 && sb_context === '0;
   endfunction
 
+  // Outputs are sampled at the edge and judged a picosecond later, once a
+  // reset asserted in the same time step has been recorded
   always @(posedge core_clk) begin
-    if (!core_rst_n || pwr_sw_rst_n === 1'b0) begin
-      if (in_reset_edge && (cmd_ready !== 1'b0 || fetch_req_valid !== 1'b0 || sb_valid !== '0)) begin
-        fail($sformatf("not low during a reset: cmd_ready %b fetch_req_valid %b sb_valid %b", cmd_ready, fetch_req_valid, sb_valid));
+    realtime edge_time;
+    logic [11:0] outputs;
+    bit in_reset;
+    edge_time = $realtime;
+    outputs = {cmd_ready, fetch_req_valid, sb_valid};
+    #0.001;
+    in_reset = !core_rst_n || pwr_sw_rst_n === 1'b0;
+    if (in_reset) begin
+      if (in_reset_edge && outputs !== '0) begin
+        fail($sformatf("not low during a reset: cmd_ready %b fetch_req_valid %b sb_valid %b", outputs[11], outputs[10], outputs[9:0]));
       end
-      // An edge in the same time step as the assertion is not the first edge of the reset
-      if ($realtime > reset_fall_time) begin
+      if (reset_fall_time < edge_time) begin
         in_reset_edge = 1'b1;
       end
       quiet_after_reset = 256;
@@ -687,11 +695,14 @@ module carnation_cp_tb;
       in_reset_edge = 1'b0;
       if (quiet_after_reset > 0) begin
         quiet_after_reset--;
-        if (cmd_ready !== 1'b0 || fetch_req_valid !== 1'b0 || sb_valid !== '0) begin
-          fail($sformatf("within 256 cycles of a reset release: cmd_ready %b fetch_req_valid %b sb_valid %b", cmd_ready, fetch_req_valid, sb_valid));
+        if (outputs !== '0) begin
+          fail($sformatf("within 256 cycles of a reset release: cmd_ready %b fetch_req_valid %b sb_valid %b", outputs[11], outputs[10], outputs[9:0]));
         end
       end
     end
+  end
+
+  always @(posedge core_clk) begin
     // Isolation covers the whole switched reset, at power-up and after a fabric reset
     if (armed && (pwr_off_ack === 1'b1 || pwr_sw_rst_n === 1'b0) && !switched_outputs_zero()) begin
       fail("switched-domain output away from its clamp value while powered off or in the switched reset");
@@ -752,6 +763,7 @@ module carnation_cp_tb;
   int      ahb_pushed = 0;
   int      ahb_completed = 0;
   bit      ahb_response [0:255];
+  longint  ahb_end_cycle [0:255];
   logic [31:0] ahb_read_data [0:255];
   bit      ahb_address_valid = 1'b0;
   int      ahb_address_seq = 0;
@@ -779,6 +791,7 @@ module carnation_cp_tb;
           $display("%0.3f ns: AHB transfer %0d ends %s 0x%08x", $realtime, ahb_data_seq, ahb_hresp ? "ERROR" : "OKAY", ahb_hrdata);
         end
         ahb_response[ahb_data_seq[7:0]] = ahb_hresp;
+        ahb_end_cycle[ahb_data_seq[7:0]] = fabric_cycle;
         ahb_read_data[ahb_data_seq[7:0]] = ahb_hrdata;
         ahb_completed++;
       end
@@ -1526,6 +1539,7 @@ module carnation_cp_tb;
         int seq;
         bit ended;
         longint asserted;
+        longint overlap;
         run_case("bridge");
         @(posedge fabric_clk);
         seq = ahb_push(HTRANS_NONSEQ, write[0], ADDR_MAP + 16'd12, 32'h8654_3210);
@@ -1536,14 +1550,20 @@ module carnation_cp_tb;
           core_reset(core_minimum);
           ahb_wait(seq, ended);
         join
+        // The response of the edge after the assertion may already be on its way
+        overlap = ahb_end_cycle[seq[7:0]] - asserted;
+        if (verbose) begin
+          $display("bridge %s with a core reset %0d cycles in: %s after %0d more cycles", write ? "write" : "read", k,
+                   ahb_response[seq[7:0]] ? "ERROR" : "OKAY", overlap);
+        end
         if (!ended) begin
           fail("bridge transfer dropped by a core reset");
         end
         if (!write && !ahb_response[seq[7:0]] && ahb_read_data[seq[7:0]] != 32'h8512_3456) begin
           fail($sformatf("read across a core reset ended with OKAY and 0x%08x", ahb_read_data[seq[7:0]]));
         end
-        if (!ahb_response[seq[7:0]] && fabric_cycle - asserted > 3) begin
-          fail($sformatf("transfer overlapped by a core reset %0d fabric cycles before its end ended with OKAY", fabric_cycle - asserted));
+        if (!ahb_response[seq[7:0]] && overlap > 2) begin
+          fail($sformatf("transfer overlapped by a core reset %0d fabric cycles before its end ended with OKAY", overlap));
         end
       end
     end
