@@ -517,6 +517,8 @@ module carnation_cp_tb;
   int  measure_to = -1;
   longint measure_from_cycle = 0;
   longint measure_to_cycle = 0;
+  realtime measure_from_ns = 0.0;
+  realtime measure_to_ns = 0.0;
 
   initial begin
     for (int b = 0; b < 10; b++) begin
@@ -587,9 +589,11 @@ module carnation_cp_tb;
 
     if (writes_seen == measure_from) begin
       measure_from_cycle = core_cycle;
+      measure_from_ns = $realtime;
     end
     if (writes_seen == measure_to) begin
       measure_to_cycle = core_cycle;
+      measure_to_ns = $realtime;
     end
   endtask
 
@@ -1174,6 +1178,8 @@ module carnation_cp_tb;
       cycles = measure_to_cycle - measure_from_cycle;
       rate = cycles > 0 ? (longint'(measure_to - measure_from) * 1000) / cycles : 0;
       $display("FIGURE writes_per_kcycle %0d", rate);
+      $display("FIGURE steady_from_ns %0d", longint'(measure_from_ns));
+      $display("FIGURE steady_to_ns %0d", longint'(measure_to_ns));
       $display("steady state: %0d writes in %0d cycles", measure_to - measure_from, cycles);
       measure_to = -1;
       if (rate < 1000) begin
