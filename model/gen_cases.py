@@ -271,8 +271,9 @@ class Case:
         if wait:
             self.wait_done()
 
-    def flush(self):
-        self.op(OP_WAIT_FETCH_IDLE)
+    def flush(self, drained=True):
+        if drained:
+            self.op(OP_WAIT_FETCH_IDLE)
         self.write(cp.CORE_CONTROL, 1)
         self.read(cp.RING_CONTROL)
         self.read(cp.RING_RPTR)
@@ -427,9 +428,15 @@ def case_opcodes():
     words += set_context(9) + range_write(window(1), case.data(3))
     words += set_context(15) + range_write(window(2) + 17, case.data(2)) + set_context(0)
     words += range_write(0xD02, case.data(3)) + range_write(0xF02, case.data(4))
+    words += range_write(4090, case.data(6)) + filler(0) + range_write(4095, case.data(1))
+    words += filler(101) + range_write(window(3) + 200, case.data(2))
     case.submit(words)
-    case.read(cp.SHADOW_BASE + 4 * 0xD03)
-    case.read(cp.SHADOW_BASE + 4 * 0xF03)
+    for offset in (0xD03, 0xF03, 4090, 4095):
+        case.read(cp.SHADOW_BASE + 4 * offset)
+
+    # A doorbell that adds nothing asks for nothing
+    case.doorbell()
+    case.hold(100)
 
     # Conditional execution, each function true and false, with gaps between beats
     case.fetch_mode(latency=4, gap=GAP_RANDOM | 3)
@@ -633,8 +640,44 @@ def case_errors():
     case.write(cp.IRQ_STATUS, cp.STREAM_ERROR)
     case.irq(0)
     case.submit(set_context(1) + range_write(window(5) + 20, case.data(4)))
+
+    # Flush while the fetch unit still owes most of a long request
+    case.fetch_mode(latency=20, gap=2)
+    words = set_context(2) + range_write(window(7), case.data(2)) + [(3 << 30)]
+    for j in range(20):
+        words += range_write(window(j % 10) + 40, case.data(40))
+    case.submit(words, wait=False)
+    case.wait_writes()
+    case.irq(1)
+    case.flush(drained=False)
+    case.write(cp.IRQ_STATUS, cp.STREAM_ERROR)
+    case.submit(set_context(3) + range_write(window(8) + 40, case.data(5)))
+    case.fetch_mode()
+
+    # A fence that is never met is cleared by a flush
+    case.submit(set_context(4) + range_write(window(9), case.data(1)) + wait_fence(9, 1 << 40)
+                + range_write(window(9) + 2, case.data(2)), wait=False)
+    case.wait_writes()
+    case.hold(300)
+    case.flush()
+    case.submit(set_context(5) + range_write(window(9) + 8, case.data(3)))
+
+    # With the interrupt masked the status bit still sets
+    case.write(cp.IRQ_ENABLE, 0)
+    case.submit(set_context(6) + range_write(window(0) + 90, case.data(2)) + [(3 << 30) | 7], wait=False)
+    case.wait_writes()
+    case.hold(200)
+    case.irq(0)
+    case.read(cp.IRQ_STATUS)
+    case.write(cp.IRQ_ENABLE, cp.STREAM_ERROR)
+    case.irq(1)
+    case.flush()
+    case.write(cp.IRQ_STATUS, cp.STREAM_ERROR)
+    case.irq(0)
+    case.write(cp.IRQ_ENABLE, 0x7)
+
     # An error left in place holds off the power-off until the flush
-    case.submit(range_write(window(6), case.data(2)) + [(3 << 30)], wait=False)
+    case.submit(set_context(7) + range_write(window(6), case.data(2)) + [(3 << 30)], wait=False)
     case.wait_writes()
     case.irq(1)
     case.section()
@@ -766,6 +809,10 @@ def case_credits_events():
     case.hold(300)
     case.consumer(7, CONSUMER_FIXED, 2)
     case.wait_done()
+
+    # A map entry moved to another bus between doorbells
+    case.write(cp.MAP_BASE + 4 * 3, (1 << 31) | (9 << 24) | (0x3FF << 12) | 0x300)
+    case.submit(range_write(0x3F0, case.data(4)) + range_write(0x310, case.data(2)))
 
     # Counter preload with pulses between the two writes
     case.write(cp.EVT_BASE + 8 * 5, 0xFFFFFFFF)
