@@ -1,11 +1,4 @@
-"""Carnation-CP reference model, written from the interface specification.
-
-The model is functional: it follows the packet stream in order and records
-what the ports must show (state-bus writes per bus in stream order, fetch
-requests in request order) and what the registers must read back. It has no
-notion of cycles. Where the hardware may stall (a fence that is not met, a
-stream that has run dry) the model stops and resumes on the next call.
-"""
+"""Carnation-CP reference model, written from the interface specification."""
 
 NUM_BUSES = 10
 NUM_MAP_ENTRIES = 24
@@ -33,8 +26,6 @@ RING_CONTROL = 0x1018
 MAP_BASE = 0x1100
 CREDIT_LIMIT_BASE = 0x1200
 EVT_BASE = 0x1300
-FIRMWARE_BASE = 0x2000
-SCRATCH_BASE = 0x4000
 SHADOW_BASE = 0x8000
 
 ID_VALUE = 0x43500001
@@ -103,7 +94,11 @@ class FetchRequest:
 
 
 class CommandProcessor:
-    """State of the block as software and the neighbours see it."""
+    """State of the block as software and the neighbours see it.
+
+    The model has no notion of cycles. Where the hardware would wait (a fence
+    not met, a stream run dry) it stops, and the next call carries on.
+    """
 
     def __init__(self, memory):
         self.memory = memory
@@ -144,15 +139,6 @@ class CommandProcessor:
         self.engine_code = 0
         self.fence = None
         self.context_known = True
-
-    def reset_fabric(self):
-        """Always-on reset: the switched domain restarts with it."""
-        self.ctrl_halt = 1
-        self.irq_status = 0
-        self.irq_enable = 0
-        self.doorbell_wptr = 0
-        self.doorbell_pending = False
-        self.reset_switched()
 
     def power_cycle(self):
         self.ctrl_halt = 1
@@ -475,7 +461,3 @@ class CommandProcessor:
     def need(payload, count):
         if len(payload) < count:
             raise ModelError("an opcode packet shorter than its firmware handler reads")
-
-    def idle(self):
-        return (self.stream is None or self.stream.left() == 0) and self.fence is None \
-            and self.depth == 0
