@@ -1625,6 +1625,8 @@ module carnation_cp_tb;
       pwr_off_req <= 1'b1;
       wait_fabric(j);
       run_script();
+      // A halt clear right behind the doorbell meets the commit; the commit's set wins
+      ahb_write(ADDR_CTRL, 32'h0);
       wait_ack(1'b1, 40000);
       wait_fabric(4);
       if (pwr_wake_req !== (fetches_seen == 0)) begin
