@@ -40,7 +40,8 @@ $(BENCH_DIR)/verilator/carnation_cp_tb: $(BENCH_SOURCES)
 bench-verilator: $(addprefix verilator-,$(BENCH_RUNS))
 
 $(addprefix verilator-,$(BENCH_RUNS)): verilator-%: $(BENCH_DIR)/verilator/carnation_cp_tb $(BENCH_DATA)
-	@$< +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$*.log 2>&1; status=$$?; \
+	@if $< +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$*.log 2>&1; \
+	  then status=0; else status=$$?; fi; \
 	  grep -v '^\s*$$' $(BENCH_DIR)/verilator/$*.log | grep -v '^- ' | tail -n 1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ] \
 	  && echo "verilator $*: pass" \
 	  || { echo "verilator $*: FAIL"; grep -m 3 -E 'BENCH FAIL|%Error' $(BENCH_DIR)/verilator/$*.log; exit 1; }
@@ -49,9 +50,10 @@ $(addprefix verilator-,$(BENCH_RUNS)): verilator-%: $(BENCH_DIR)/verilator/carna
 
 $(addprefix poppy-,$(BENCH_RUNS)): poppy-%: $(BENCH_DIR)/files.f
 	@mkdir -p $(BENCH_DIR)/poppy
-	@poppy sim -f $(BENCH_DIR)/files.f --top carnation_cp_tb --seed $(BENCH_SEED) \
+	@if poppy sim -f $(BENCH_DIR)/files.f --top carnation_cp_tb --seed $(BENCH_SEED) \
 	  --threads $(BENCH_THREADS) $(POPPY_START_$*) \
-	  +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$*.log 2>&1; status=$$?; \
+	  +test=$* +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$*.log 2>&1; \
+	  then status=0; else status=$$?; fi; \
 	  grep -v '^\s*$$' $(BENCH_DIR)/poppy/$*.log | tail -n 1 | grep -qx 'BENCH PASS' && [ $$status -eq 0 ] \
 	  && echo "poppy $*: pass" \
 	  || { echo "poppy $*: FAIL"; grep -m 3 -E 'BENCH FAIL|rror' $(BENCH_DIR)/poppy/$*.log; exit 1; }
