@@ -836,6 +836,57 @@ def case_credits_events():
     return case
 
 
+def case_mixed():
+    """Random packet streams under random consumer and fetch timing."""
+    case = Case("mixed", 14)
+    rng = case.random
+    case.bring_up(ring_dwords=2048, limit=8)
+    for bus in range(cp.NUM_BUSES):
+        case.credit_limit(bus, rng.choice((1, 2, 3, 5, 8, 16, 40)))
+        case.consumer(bus, CONSUMER_RANDOM, rng.randrange(1, 9))
+    case.fetch_mode(ready=READY_TOGGLE, latency=5, gap=GAP_RANDOM | 2)
+    for counter in range(4):
+        case.pulse(counter, 10 + counter)
+    written = [0x123]
+
+    def packet(depth):
+        choice = rng.random()
+        if choice < 0.5:
+            base = rng.randrange(4096)
+            count = rng.randrange(1, min(48, 4096 - base) + 1)
+            written.extend(range(base, base + count))
+            return range_write(base, case.data(count))
+        if choice < 0.6:
+            return filler(rng.randrange(9))
+        if choice < 0.7:
+            return set_context(rng.randrange(16))
+        if choice < 0.8:
+            follower = packet(depth)
+            offset = rng.choice(written[-20:])
+            reference = case.model.shadow[offset] + rng.choice((-1, 0, 1))
+            return cond_exec(offset, rng.randrange(4), reference & 0xFFFFFFFF, len(follower)) + follower
+        if choice < 0.87:
+            counter = rng.randrange(4)
+            return wait_fence(counter, rng.randrange(case.model.events[counter] + 1))
+        if depth < 2:
+            body = []
+            for _ in range(rng.randrange(1, 6)):
+                body += packet(depth + 1)
+            address, size = case.buffer(body)
+            return indirect(address, size)
+        return filler(1)
+
+    for _ in range(12):
+        words = []
+        for _ in range(rng.randrange(10, 30)):
+            words += packet(0)
+        case.submit(words)
+    for offset in rng.sample(written, 24):
+        case.read(cp.SHADOW_BASE + 4 * offset)
+    case.read(cp.CORE_STATUS, 0xFF3E)
+    return case
+
+
 CASES = [
     case_workload,
     case_latency,
@@ -849,6 +900,7 @@ CASES = [
     case_fence_power,
     case_bridge,
     case_credits_events,
+    case_mixed,
 ]
 
 

@@ -1746,6 +1746,8 @@ module carnation_cp_tb;
       "backpressure": begin
         start_clean();
         run_case("backpressure");
+        core_reset(20.0);
+        run_case("mixed");
       end
       "opcodes": begin
         start_clean();
