@@ -1466,6 +1466,10 @@ module carnation_cp_tb;
     #(30.0 * core_period_ns);
     @(posedge core_clk);
     core_rst_n <= 1'b1;
+    // Credits in the first cycles after the release have nothing to return
+    for (int b = 0; b < 10; b++) begin
+      spurious[b] = 2;
+    end
     @(posedge core_clk);
     credit_during_reset = 1'b0;
     // First fabric cycle after the release
