@@ -430,6 +430,12 @@ def case_opcodes():
     for offset in (0xD03, 0xF03, 4090, 4095):
         case.read(cp.SHADOW_BASE + 4 * offset)
 
+    # Every bank of the first and last shadow rows, and a row in the middle
+    case.submit(range_write(0x000, case.data(16)) + range_write(0x7F0, case.data(16))
+                + range_write(0xFF0, case.data(6)))
+    for offset in list(range(0x000, 0x010)) + list(range(0x7F0, 0x800)) + list(range(0xFF0, 0x1000)):
+        case.read(cp.SHADOW_BASE + 4 * offset)
+
     # A doorbell that adds nothing asks for nothing
     case.doorbell()
     case.hold(100)
@@ -858,13 +864,16 @@ def case_mixed():
             return range_write(base, case.data(count))
         if choice < 0.6:
             return filler(rng.randrange(9))
+        # Opcode packets may carry payload beyond what their handler reads
+        extra = [rng.getrandbits(32) | 0x8000 for _ in range(rng.choice((0, 0, 1, 12)))]
         if choice < 0.7:
-            return set_context(rng.randrange(16))
+            return opcode(cp.OP_SET_CONTEXT, [rng.randrange(16)] + extra)
         if choice < 0.8:
             follower = packet(depth)
             offset = rng.choice(written[-20:])
-            reference = case.model.shadow[offset] + rng.choice((-1, 0, 1))
-            return cond_exec(offset, rng.randrange(4), reference & 0xFFFFFFFF, len(follower)) + follower
+            reference = case.model.shadow[offset] + rng.choice((-1, 0, 1, 0x8000))
+            payload = [(rng.randrange(4) << 16) | offset, reference & 0xFFFFFFFF, len(follower)]
+            return opcode(cp.OP_COND_EXEC, payload + extra) + follower
         if choice < 0.87:
             counter = rng.randrange(4)
             return wait_fence(counter, rng.randrange(case.model.events[counter] + 1))

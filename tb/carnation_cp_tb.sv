@@ -224,6 +224,8 @@ module carnation_cp_tb;
   logic [127:0] script [0:MAX_SCRIPT-1];
   logic [63:0]  firmware [0:FIRMWARE_ROWS-1];
   longint       accept_cycle [0:MEMORY_DWORDS-1];
+  int           accept_beat [0:MEMORY_DWORDS-1];
+  logic [1:0]   accept_slot [0:MEMORY_DWORDS-1];
   int           next_same_bus [0:MAX_WRITES];
   int           firmware_rows = 0;
 
@@ -336,6 +338,8 @@ module carnation_cp_tb;
   bit  previous_request_waiting = 1'b0;
   logic [67:0] previous_request = '0;
   int  stalled_beats = 0;
+  int  beats_accepted = 0;
+  int  offer_junk = 0;
   int  power_off_delay = 0;
   bit  power_off_armed = 1'b0;
   int  power_off_countdown = -1;
@@ -434,7 +438,16 @@ module carnation_cp_tb;
         default: fetch_req_ready <= 1'b1;
       endcase
 
-      // Beats
+      // Beats, or junk offered to a closed port
+      if (offer_junk > 0) begin
+        offer_junk--;
+        if (cmd_valid && cmd_ready !== 1'b0) begin
+          fail("a beat offered during the shadow clear was taken");
+        end
+        cmd_valid <= offer_junk > 0;
+        cmd_data <= {$urandom, $urandom, $urandom, $urandom};
+        cmd_tag <= 2'($urandom_range(3, 0));
+      end else begin
       accepted = cmd_valid && cmd_ready === 1'b1;
       if (cmd_valid && cmd_ready === 1'b0) begin
         stalled_beats++;
@@ -448,9 +461,12 @@ module carnation_cp_tb;
           k = beat_index * 4 + slot;
           if (k < pending_dwords[pending_head[7:0]]) begin
             accept_cycle[int'(pending_addr[pending_head[7:0]] - MEMORY_BASE) + k] = core_cycle;
+            accept_beat[int'(pending_addr[pending_head[7:0]] - MEMORY_BASE) + k] = beats_accepted;
+            accept_slot[int'(pending_addr[pending_head[7:0]] - MEMORY_BASE) + k] = 2'(slot);
           end
         end
         beat_index++;
+        beats_accepted++;
         if (beat_index * 4 >= pending_dwords[pending_head[7:0]]) begin
           beat_index = 0;
           pending_head = (pending_head + 1) % 256;
@@ -492,6 +508,7 @@ module carnation_cp_tb;
           cmd_valid <= 1'b0;
         end
       end
+      end
     end
   end
 
@@ -513,6 +530,7 @@ module carnation_cp_tb;
   bit  check_latency = 1'b0;
   longint worst_latency = 0;
   longint best_latency = 1000;
+  int  last_beat_written = -1;
   int  measure_from = -1;
   int  measure_to = -1;
   longint measure_from_cycle = 0;
@@ -570,6 +588,13 @@ module carnation_cp_tb;
         end
         if (latency < best_latency) begin
           best_latency = latency;
+        end
+        // The first write of a beat that starts with its payload leaves exactly 5 cycles after it
+        if (accept_beat[int'(entry[95:64])] != last_beat_written) begin
+          last_beat_written = accept_beat[int'(entry[95:64])];
+          if (accept_slot[int'(entry[95:64])] <= 2'd1 && latency != 5) begin
+            fail($sformatf("first write of a beat on an idle path left %0d cycles after the beat, not 5", latency));
+          end
         end
       end
       bus_next[b] = next_same_bus[bus_next[b]];
@@ -722,6 +747,20 @@ module carnation_cp_tb;
     end
     if (power_off_countdown >= 0) begin
       power_off_countdown--;
+    end
+  end
+
+  // The switched reset lasts at least 16 fabric cycles
+  int switched_reset_cycles = 0;
+
+  always @(posedge fabric_clk) begin
+    if (pwr_sw_rst_n === 1'b0) begin
+      switched_reset_cycles++;
+    end else begin
+      if (armed && switched_reset_cycles > 0 && switched_reset_cycles < 16 && fabric_rst_n) begin
+        fail($sformatf("switched reset released after %0d fabric cycles", switched_reset_cycles));
+      end
+      switched_reset_cycles = 0;
     end
   end
 
@@ -1297,8 +1336,11 @@ module carnation_cp_tb;
     @(posedge fabric_clk);
     pwr_rail_good <= 1'b0;
 
-    // Off: isolated, in the switched reset, halted, switched addresses refused
-    ahb_read_check(ADDR_POWER_STATUS, 32'h1A, 32'h1F);
+    // Off: isolated, in the switched reset, halted, switched addresses refused.
+    // Core idle reads 1 and core ready 0 through their clamps, once the
+    // status has passed its synchronizer.
+    wait_fabric(4);
+    ahb_read_check(ADDR_POWER_STATUS, 32'h5A, 32'h7F);
     ahb_read_check(ADDR_CTRL, 32'h1);
     ahb_read_check(ADDR_MAP, 32'h0, 32'h0, 1);
     for (int k = 0; k < off_cycles; k++) begin
@@ -1428,6 +1470,14 @@ module carnation_cp_tb;
     ahb_read_check(16'h2000, firmware[0][31:0]);
     ahb_read_check(16'h2004, firmware[0][63:32]);
     ahb_read_check(16'h2000 + 16'(8 * (firmware_rows - 1)) + 16'h4, firmware[firmware_rows - 1][63:32]);
+    // A high-word write stores the row with the low word staged last, even for another row
+    ahb_write(16'h2000 + 16'(8 * 1020), 32'h1111_2222);
+    ahb_write(16'h2000 + 16'(8 * 1020) + 16'h4, 32'h3333_4444);
+    ahb_write(16'h2000 + 16'(8 * 1021) + 16'h4, 32'h5555_6666);
+    ahb_read_check(16'h2000 + 16'(8 * 1020), 32'h1111_2222);
+    ahb_read_check(16'h2000 + 16'(8 * 1020) + 16'h4, 32'h3333_4444);
+    ahb_read_check(16'h2000 + 16'(8 * 1021), 32'h1111_2222);
+    ahb_read_check(16'h2000 + 16'(8 * 1021) + 16'h4, 32'h5555_6666);
     ahb_write(16'h47FC, 32'h5A5A_0FF0);
     ahb_write(16'h4000, 32'hA5A5_F00F);
     ahb_read_check(16'h47FC, 32'h5A5A_0FF0);
@@ -1466,10 +1516,12 @@ module carnation_cp_tb;
     #(30.0 * core_period_ns);
     @(posedge core_clk);
     core_rst_n <= 1'b1;
-    // Credits in the first cycles after the release have nothing to return
+    // Credits in the first cycles after the release have nothing to return, and
+    // beats offered while cmd_ready is low during the shadow clear are not taken
     for (int b = 0; b < 10; b++) begin
       spurious[b] = 2;
     end
+    offer_junk = 200;
     @(posedge core_clk);
     credit_during_reset = 1'b0;
     // First fabric cycle after the release
