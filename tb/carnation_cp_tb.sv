@@ -750,17 +750,30 @@ module carnation_cp_tb;
     end
   end
 
-  // The switched reset lasts at least 16 fabric cycles
-  int switched_reset_cycles = 0;
+  // The switched reset is held 16 fabric cycles once the rail is back and the
+  // request withdrawn, plus the two-flop synchronizers in front of the
+  // sequencer, and the fabric reset's own synchronizer after a fabric reset
+  int restored_cycles = 0;
+  bit restored_after_fabric_reset = 1'b0;
 
   always @(posedge fabric_clk) begin
-    if (pwr_sw_rst_n === 1'b0) begin
-      switched_reset_cycles++;
-    end else begin
-      if (armed && switched_reset_cycles > 0 && switched_reset_cycles < 16 && fabric_rst_n) begin
-        fail($sformatf("switched reset released after %0d fabric cycles", switched_reset_cycles));
+    if (!fabric_rst_n) begin
+      restored_after_fabric_reset = 1'b1;
+      restored_cycles = 0;
+    end else if (pwr_sw_rst_n === 1'b0) begin
+      if (pwr_rail_good && !pwr_off_req) begin
+        restored_cycles++;
       end
-      switched_reset_cycles = 0;
+    end else begin
+      if (verbose && restored_cycles > 0) begin
+        $display("%0.3f ns: switched reset released %0d fabric cycles after the rail was restored", $realtime, restored_cycles);
+      end
+      if (armed && restored_cycles > 0
+          && (restored_cycles < 16 || restored_cycles > (restored_after_fabric_reset ? 22 : 20))) begin
+        fail($sformatf("switched reset released %0d fabric cycles after the rail was restored, not 16", restored_cycles));
+      end
+      restored_cycles = 0;
+      restored_after_fabric_reset = 1'b0;
     end
   end
 
