@@ -455,6 +455,14 @@ def case_opcodes():
     words += range_write(window(7), case.data(3))
     words += range_write(target, [56]) + cond_exec(target, 0, 55, 4)
     words += range_write(window(7) + 8, case.data(3))
+    # Back-to-back conditions with long payloads, where bit 15 of the reference decides
+    words = range_write(window(4) + 60, [0x0001_8001])
+    for k in range(8):
+        follower = range_write(window(4) + 61 + k, case.data(1))
+        reference = 0x0001_8001 if k % 2 == 0 else 0x0001_0001
+        words += opcode(cp.OP_COND_EXEC, [window(4) + 60, reference, len(follower)] + [0xFFFF_FFFF] * 12)
+        words += follower
+    words += range_write(window(4) + 70, case.data(2))
     # Unmapped register as the condition
     words += range_write(UNMAPPED + 5, [0x80000000]) + cond_exec(UNMAPPED + 5, 2, 0x80000000, 2)
     words += filler(1) + range_write(window(8), case.data(2))

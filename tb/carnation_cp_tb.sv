@@ -215,6 +215,11 @@ module carnation_cp_tb;
   // state may show anything on the outputs before that
   bit armed = 1'b0;
   wire neighbours_in_reset = !core_rst_n || !pwr_sw_rst_n;
+  realtime reset_fall_time = 0.0;
+
+  always @(negedge core_rst_n or negedge pwr_sw_rst_n) begin
+    reset_fall_time = $realtime;
+  end
 
   // Case data
 
@@ -340,6 +345,7 @@ module carnation_cp_tb;
   int  stalled_beats = 0;
   int  beats_accepted = 0;
   int  offer_junk = 0;
+  bit  fetch_in_reset = 1'b0;
   int  power_off_delay = 0;
   bit  power_off_armed = 1'b0;
   int  power_off_countdown = -1;
@@ -389,8 +395,16 @@ module carnation_cp_tb;
       hold_left = 0;
       hold_done = 1'b0;
       previous_request_waiting = 1'b0;
-      cmd_valid <= 1'b0;
+      cmd_valid <= offer_junk > 0;
+      cmd_data <= {$urandom, $urandom, $urandom, $urandom};
+      cmd_tag <= 2'($urandom_range(3, 0));
+      // cmd_ready seen at the reset's first edge is still the value from before it
+      if (fetch_in_reset && cmd_valid && cmd_ready === 1'b1) begin
+        fail("a beat offered during a reset was taken");
+      end
+      fetch_in_reset = $realtime > reset_fall_time;
     end else if (armed) begin
+      fetch_in_reset = 1'b0;
       // Request side
       if (fetch_req_valid === 1'b1) begin
         if (previous_request_waiting && previous_request != {fetch_req_addr, fetch_req_dwords, fetch_req_tag}) begin
@@ -686,11 +700,6 @@ module carnation_cp_tb;
   // Output rules: clamps, resets and edges
 
   int quiet_after_reset = 0;
-  realtime reset_fall_time = 0.0;
-
-  always @(negedge core_rst_n or negedge pwr_sw_rst_n) begin
-    reset_fall_time = $realtime;
-  end
   bit in_reset_edge = 1'b0;
   bit ready_check = 1'b0;
   bit no_traffic = 1'b0;
@@ -751,8 +760,9 @@ module carnation_cp_tb;
   end
 
   // The switched reset is held 16 fabric cycles once the rail is back and the
-  // request withdrawn, plus the two-flop synchronizers in front of the
-  // sequencer, and the fabric reset's own synchronizer after a fabric reset
+  // request withdrawn. The asynchronous inputs need at least a two-flop
+  // synchronizer in front of the sequencer, so 18 cycles at the pins is the
+  // least, and the fabric reset's own synchronizer adds to it after a fabric reset.
   int restored_cycles = 0;
   bit restored_after_fabric_reset = 1'b0;
 
@@ -769,7 +779,7 @@ module carnation_cp_tb;
         $display("%0.3f ns: switched reset released %0d fabric cycles after the rail was restored", $realtime, restored_cycles);
       end
       if (armed && restored_cycles > 0
-          && (restored_cycles < 16 || restored_cycles > (restored_after_fabric_reset ? 22 : 20))) begin
+          && (restored_cycles < 18 || restored_cycles > (restored_after_fabric_reset ? 22 : 20))) begin
         fail($sformatf("switched reset released %0d fabric cycles after the rail was restored, not 16", restored_cycles));
       end
       restored_cycles = 0;
@@ -1526,6 +1536,7 @@ module carnation_cp_tb;
     #0.4;
     core_rst_n = 1'b0;
     abandon_case();
+    offer_junk = 1000;
     #(30.0 * core_period_ns);
     @(posedge core_clk);
     core_rst_n <= 1'b1;
