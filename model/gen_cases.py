@@ -586,6 +586,14 @@ def case_opcodes():
     case.write(cp.RING_CONTROL, 1)
     case.wait_done()
 
+    # Packets that arrive while the engine is halted wait for it
+    case.write(cp.CTRL, 1)
+    case.submit(set_context(5) + range_write(window(1) + 230, case.data(2))
+                + cond_exec(window(1) + 230, 1, 0, 0) + range_write(window(1) + 232, case.data(2)), wait=False)
+    case.hold(300)
+    case.write(cp.CTRL, 0)
+    case.wait_done()
+
     # An opcode the firmware does not know
     case.submit(set_context(2) + range_write(window(3), case.data(1)) + opcode(0x7E, [1, 2]))
     case.irq(1)
