@@ -50,8 +50,9 @@ First review
        queue, credit, the fetch control and the bridge; ERROR for switched
        accesses from the commit on; a pending doorbell flag that holds
        ``pwr_wake_req``.
-     - ``test=power``: power-off requested in each cycle of a short range
-       write's pipeline, with an AHB access and a doorbell at the commit
+     - ``test=power_handshake``: power-off requested in each cycle of a short
+       range write's pipeline, an AHB access and a doorbell in each cycle
+       around the commit
    * - DR-4
      - The engine was to be held in reset during the firmware load, yet every
        switched access during the switched reset ends with ERROR, so firmware
@@ -60,8 +61,8 @@ First review
      - ``CTRL.ENGINE_HALT`` in the always-on domain resets to 1 and is set at
        every commit. The bridge opens once the switched reset is released and
        the shadow cleared.
-     - ``test=power``: no fetch request or state-bus write between power-up
-       and the end of the firmware load
+     - ``test=power_cycle``: no fetch request or state-bus write between
+       power-up and the end of the firmware load
    * - DR-5
      - A consumer holds 3 of 4 entries when the core resets alone. A credit
        counter reloaded to 4 lets 7 entries go to 4 places, the fetch unit
@@ -70,8 +71,8 @@ First review
      - Consumers and the fetch unit share the core's reset, credits count
        outstanding from zero, and a bridge transfer that overlapped a core
        reset ends with ERROR.
-     - ``test=resets``: ``core_rst_n`` alone in mid-traffic, and in each cycle
-       of a bridge transfer
+     - ``test=resets_traffic``: ``core_rst_n`` alone in mid-traffic with the
+       consumers reset alongside, and in each cycle of a bridge read and write
    * - DR-6
      - With the rail off, a fabric reset that brings isolation up inactive
        lets X reach the outputs, and ``pwr_off_ack`` falls while
@@ -79,15 +80,15 @@ First review
      - serious
      - Isolation and the switched reset come from flops that reset active, so
        a fabric reset restarts the switched domain.
-     - ``test=resets``: ``fabric_rst_n`` alone with the rail on and off, and
-       in each cycle of a bridge transfer
+     - ``test=power_handshake``: ``fabric_rst_n`` alone with the rail on and
+       off; ``test=resets_traffic``: in each cycle of a bridge transfer
    * - DR-7
      - With three entries free and a beat every cycle, a ready registered from
        a count of two admits a beat that lands at minus one free.
      - serious
      - The port register and the accepted beat count as reserved, and ready
        is raised only at three free entries or more.
-     - ``test=stall``: buffer filled with the read side stalled and
+     - ``test=backpressure``: buffer filled with the read side stalled and
        ``cmd_valid`` high every cycle, every beat scoreboarded
    * - DR-8
      - A fully registered AHB slave returns stale read data or adds a wait
@@ -125,7 +126,7 @@ First review
      - minor
      - Credits count outstanding from zero against limits held in switched
        registers written over the bridge.
-     - ``test=stall``: limit 0 holds a bus, limit change in traffic
+     - ``test=credits_events``: limit 0 holds a bus, limit change in traffic
    * - DR-13
      - Base 4,090 with a count of 10 wraps to registers 0 to 3, and a count
        past the stream's end takes payload from the next stream.
@@ -137,25 +138,25 @@ First review
        never completes.
      - minor
      - ``CORE_CONTROL.FLUSH`` clears the stream path and the engine.
-     - ``test=errors``: power-off after an error and a flush
+     - ``test=power_handshake``: power-off after an error and a flush
    * - DR-15
      - A low-word preload, a pulse, then the high word leaves the counter
        short by 2^32.
      - minor
      - The low word is staged and the high-word write loads 64 bits.
-     - ``test=opcodes``: preload with pulses between the writes
+     - ``test=credits_events``: preload with pulses between the writes
    * - DR-16
      - ``cmd_ready`` reaches the pin mid-cycle when isolation drops.
      - minor
      - The core holds its outputs at the clamp values until it has seen
        isolation drop through a synchronizer.
-     - ``test=power``
+     - ``test=power_cycle``
    * - DR-17
      - A condition on a register not written since power-up compares against
        random data.
      - minor
      - The sixteen banks are cleared in parallel after every switched reset.
-     - ``test=power``: conditional packet on an unwritten register
+     - ``test=power_cycle``: conditional packet on an unwritten register
    * - DR-18
      - Depth 28 gives 45,000 to 57,000 cells, not 80,000.
      - minor
@@ -192,21 +193,23 @@ Second review
      - serious
      - No quiesce state. The core keeps serving doorbells, and the sequencer
        commits only with no doorbell pending or being acknowledged.
-     - ``test=power``: doorbell while the power-off is pending
+     - ``test=power_handshake``: doorbell in each cycle around the commit
    * - R2-2
      - A packet running in the engine is not in the idle bit, and a quiesced
        core that refuses beats never drains a request already sent.
      - serious
      - The idle bit covers a held decoder, the engine's FIFO and waits, and
        requested or stacked dwords. Beats keep being taken.
-     - ``test=power``: opcode packet running when ``pwr_off_req`` rises
+     - ``test=power_handshake``: opcode packet running when ``pwr_off_req``
+       rises
    * - R2-3
      - ``fabric_rst_n`` alone restarts the switched domain and its credit
        counts while the consumers keep theirs.
      - serious
      - The output ``pwr_sw_rst_n``, low while the switched domain is in
        reset, resets the consumers and the fetch unit alongside.
-     - ``test=resets``: ``fabric_rst_n`` alone with a stalled consumer
+     - ``test=resets_traffic``: ``fabric_rst_n`` in mid-traffic, consumers
+       reset by ``pwr_sw_rst_n``
    * - R2-4
      - A read in the data phase of a write to the same register returns the
        old value.
@@ -236,64 +239,68 @@ enables was reviewed again in the same way.
      - serious
      - ``RING_CONTROL.ENABLE`` resets to 0 and doorbells wait for it;
        ``RING_RPTR`` is writable so software resumes the ring.
-     - ``test=power``: doorbell at the commit, served after reload
+     - ``test=power_handshake``: doorbell at the commit, served after reload
    * - R3-2
      - A taken pointer whose dwords are not yet requested, or a kept second
        pointer, reads as idle, and the sequencer commits over them.
      - serious
      - Idle covers unrequested ring dwords and a waiting request, falls with
        ``db_ack``, and a kept pointer counts as pending.
-     - ``test=power``: doorbell while the power-off is pending, with
-       ``fetch_req_ready`` held low
+     - ``test=power_handshake``: doorbell in each cycle around the commit;
+       ``test=backpressure``: random fetch timing (the idle bit with a request
+       held at the port is not a directed case)
    * - R3-3
      - After ``FLUSH`` the rest of a long request arrives with the current tag
        and is decoded from the middle of a packet.
      - serious
      - Fetch control counts the requested beats still to come and the port
        drops them after a flush.
-     - ``test=errors``: flush during a long request
+     - ``test=errors``: a flush with beats still owed
    * - R3-4
      - A ring stacked as (address, dwords left) resumes past its end after a
        wrap, and a tail jump from the ring loses doorbells rung meanwhile.
      - serious
      - The ring is the bottom level, never stacked, and resumes from
        ``RING_RPTR`` up to the latest pointer, split at the wrap.
-     - ``test=opcodes``: jump from a wrapped ring and a tail jump from the ring
-       with a doorbell during the buffer
+     - ``test=opcodes``, and ``test=credits_events`` with a small ring that
+       wraps
    * - R3-5
      - Five short requests need five entries in the aligner's four-entry
        length queue.
      - serious
      - Fetch control sends only while the queue has room.
-     - ``test=opcodes``: several short doorbells behind a held decoder
+     - ``test=backpressure``: random streams with short ring requests under
+       random fetch timing (not a directed case)
    * - R3-6
      - A core reset just after ``br_ack`` rises lets the always-on side take
        zeroed read data with OKAY.
      - serious
      - An asynchronously set flag marks transfers that a core reset overlapped.
-     - ``test=resets``: core reset in each cycle of a bridge transfer
+     - ``test=resets_traffic``: core reset in each fabric cycle of a bridge
+       read and write
    * - R3-7
      - An AHB write in the first cycle after ``fabric_rst_n`` rises is lost
        behind a reset synchronizer.
      - serious
      - The port is released synchronously and the AHB slave uses it directly.
-     - ``test=resets``: access in the first cycle after each reset
+     - ``test=resets_traffic``: access in the first fabric cycle after the
+       release
    * - R3-8
      - A ``CTRL`` write in the commit cycle clears ``ENGINE_HALT`` for the whole
        off period.
      - serious
      - The sequencer wins, and the bit reads 1 in every state but on.
-     - ``test=power``
+     - ``test=power_handshake``: a halt clear meeting the commit
    * - R3-9
      - ``iso_status`` could end before the rail is back.
      - minor
      - It ends 16 fabric cycles after the synchronized ``pwr_rail_good`` rose.
-     - ``test=power``
+     - ``test=power_cycle``: switched-reset hold measured at the pins
    * - R3-10
      - The credit-limit rule differed between the plan and the interface.
      - minor
      - The limit is checked when a write leaves the queue.
-     - ``test=stall``: limit change in traffic
+     - ``test=credits_events``: limit change in traffic
    * - R3-11
      - Meetings of an error with its clear, of an AHB shadow read with a
        splitter write, and ring writes while running had no stated outcome.
