@@ -144,6 +144,12 @@ and event pulses are ignored, and switched AHB addresses end with ERROR.
 at a period of 2.5 ns or less, so that 16 fabric cycles hold at least 16 core
 cycles of reset.
 
+After a core reset alone, ``cmd_ready`` rises on the 259th ``core_clk`` edge,
+counting as the first the edge that first samples ``core_rst_n`` high.
+``pwr_sw_rst_n`` rises on the 19th ``fabric_clk`` edge, counting as the first
+the edge that first samples ``fabric_rst_n`` and ``pwr_rail_good`` high and
+``pwr_off_req`` low, after a power-off and after a fabric reset alike.
+
 Command input and fetch requests
 --------------------------------
 

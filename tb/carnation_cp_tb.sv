@@ -740,6 +740,46 @@ module carnation_cp_tb;
     end
   end
 
+  // After a core reset alone, cmd_ready rises on the 259th core_clk edge from
+  // the first one that samples core_rst_n high, so 259 edges still see it low.
+  // The release is judged a picosecond after the edge, because a release
+  // driven at the edge itself is not sampled by it, whatever order the
+  // simulator runs the processes in. A switched reset, a fabric reset or a
+  // power-off anywhere in the window hands the timing to the sequencer, and
+  // the count is dropped.
+  localparam int READY_EDGES = 259;
+  int ready_edges = -1;
+  realtime core_release_time = 0.0;
+
+  always @(posedge core_rst_n) begin
+    core_release_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    realtime edge_time;
+    bit ready;
+    edge_time = $realtime;
+    ready = cmd_ready === 1'b1;
+    #0.001;
+    if (!fabric_rst_n || pwr_sw_rst_n !== 1'b1 || pwr_off_ack !== 1'b0) begin
+      ready_edges = -1;
+    end else if (!core_rst_n || core_release_time >= edge_time) begin
+      ready_edges = 0;
+    end else if (ready_edges >= 0) begin
+      if (ready) begin
+        if (verbose) begin
+          $display("%0.3f ns: cmd_ready rose %0d core cycles after a core reset", $realtime, ready_edges);
+        end
+        if (armed && ready_edges != READY_EDGES) begin
+          fail($sformatf("cmd_ready rose %0d core cycles after a core reset, not %0d", ready_edges, READY_EDGES));
+        end
+        ready_edges = -1;
+      end else begin
+        ready_edges++;
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     // Isolation covers the whole switched reset, at power-up and after a fabric reset
     if (armed && (pwr_off_ack === 1'b1 || pwr_sw_rst_n === 1'b0) && !switched_outputs_zero()) begin
@@ -759,31 +799,27 @@ module carnation_cp_tb;
     end
   end
 
-  // The switched reset is held 16 fabric cycles once the rail is back and the
-  // request withdrawn. The asynchronous inputs need at least a two-flop
-  // synchronizer in front of the sequencer, so 18 cycles at the pins is the
-  // least, and the fabric reset's own synchronizer adds to it after a fabric reset.
+  // pwr_sw_rst_n rises on the 19th fabric_clk edge from the first one that
+  // samples fabric_rst_n and the rail good high and the request low, which is
+  // the 16-cycle hold behind the two-flop synchronizer. The count is of the
+  // edges that still see it low, and restarts if the rail or the request changes.
+  localparam int RESTORED_EDGES = 19;
   int restored_cycles = 0;
-  bit restored_after_fabric_reset = 1'b0;
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
-      restored_after_fabric_reset = 1'b1;
       restored_cycles = 0;
     end else if (pwr_sw_rst_n === 1'b0) begin
-      if (pwr_rail_good && !pwr_off_req) begin
-        restored_cycles++;
-      end
+      restored_cycles = pwr_rail_good && !pwr_off_req ? restored_cycles + 1 : 0;
     end else begin
       if (verbose && restored_cycles > 0) begin
         $display("%0.3f ns: switched reset released %0d fabric cycles after the rail was restored", $realtime, restored_cycles);
       end
-      if (armed && restored_cycles > 0
-          && (restored_cycles < 18 || restored_cycles > (restored_after_fabric_reset ? 22 : 20))) begin
-        fail($sformatf("switched reset released %0d fabric cycles after the rail was restored, not 16", restored_cycles));
+      if (armed && restored_cycles > 0 && restored_cycles != RESTORED_EDGES) begin
+        fail($sformatf("switched reset released after %0d fabric edges with the rail restored, not %0d",
+                       restored_cycles, RESTORED_EDGES));
       end
       restored_cycles = 0;
-      restored_after_fabric_reset = 1'b0;
     end
   end
 
