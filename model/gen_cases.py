@@ -95,6 +95,68 @@ def indirect(byte_address, dwords):
     return opcode(cp.OP_INDIRECT, [byte_address & 0xFFFFFFFF, byte_address >> 32, dwords])
 
 
+# Engine programs written by a case in place of the firmware
+
+FIRMWARE_BASE = 0x2000
+SCRATCH_BASE = 0x4000
+ENGINE_REGISTERS = -2048
+PKT_STATUS = 0x00
+PKT_POP = 0x04
+RELEASE = 0x08
+ERROR = 0x30
+
+ZERO, S0, T1, T2, T3, T4, A3 = 0, 8, 6, 7, 28, 29, 13
+
+
+def addi(rd, rs1, imm):
+    return ((imm & 0xFFF) << 20) | (rs1 << 15) | (rd << 7) | 0x13
+
+
+def lw(rd, rs1, imm):
+    return ((imm & 0xFFF) << 20) | (rs1 << 15) | (2 << 12) | (rd << 7) | 0x03
+
+
+def sw(rs2, rs1, imm):
+    imm &= 0xFFF
+    return ((imm >> 5) << 25) | (rs2 << 20) | (rs1 << 15) | (2 << 12) | ((imm & 0x1F) << 7) | 0x23
+
+
+def bne(rs1, rs2, offset):
+    imm = offset & 0x1FFF
+    return (((imm >> 12) & 1) << 31) | (((imm >> 5) & 0x3F) << 25) | (rs2 << 20) | (rs1 << 15) \
+        | (1 << 12) | (((imm >> 1) & 0xF) << 8) | (((imm >> 11) & 1) << 7) | 0x63
+
+
+def jal(rd, offset):
+    imm = offset & 0x1FFFFF
+    return (((imm >> 20) & 1) << 31) | (((imm >> 1) & 0x3FF) << 21) | (((imm >> 11) & 1) << 20) \
+        | (((imm >> 12) & 0xFF) << 12) | (rd << 7) | 0x6F
+
+
+def skid_program(dwords, code):
+    """Release packets unread until the packet FIFO holds 16 dwords, then copy
+    the given number of dwords into scratch, releasing after each, and report
+    the code as an engine error."""
+    return [
+        addi(S0, ZERO, ENGINE_REGISTERS),
+        addi(T4, ZERO, 16),
+        sw(ZERO, S0, RELEASE),              # fill
+        lw(T3, S0, PKT_STATUS),
+        bne(T3, T4, -8),
+        addi(T1, ZERO, 0),
+        addi(T2, ZERO, 4 * dwords),
+        lw(T3, S0, PKT_POP),                # copy
+        sw(T3, T1, 0),
+        sw(ZERO, S0, RELEASE),
+        addi(T1, T1, 4),
+        bne(T1, T2, -16),
+        addi(A3, ZERO, code),
+        sw(A3, S0, ERROR),
+        jal(ZERO, 0),
+        addi(ZERO, ZERO, 0),
+    ]
+
+
 # Default address map: ten windows of 256 registers, buses in a shuffled
 # order, a shadowed duplicate, a disabled entry, two extra windows and two
 # shadow-only entries, one of them in front of a window
@@ -436,6 +498,28 @@ def case_opcodes():
     for offset in list(range(0x000, 0x010)) + list(range(0x7F0, 0x800)) + list(range(0xFF0, 0x1000)):
         case.read(cp.SHADOW_BASE + 4 * offset)
 
+    # Shadow reads while shadow-only writes alternate banks 15 and 0 at one a
+    # cycle, so a read of bank 0 always launches just ahead of a write to
+    # another row of its bank. Every register is read more than once, because
+    # a read must leave its register as it was.
+    watched = [(0xE00, 0x600D_F00D), (0xE02, 0x0BAD_CAFE), (0xE31, 0x1234_5678)]
+    words = []
+    for offset, value in watched:
+        words += range_write(offset, [value])
+    case.submit(words)
+    words = range_write(window(8) + 20, case.data(2))
+    for j in range(400):
+        words += range_write(0xC0F + 16 * (j % 15), case.data(2))
+    first = len(case.model.writes)
+    case.submit(words, wait=False)
+    case.op(OP_WAIT_WRITES, 0, first + 2, 4000)
+    for _ in range(4):
+        for offset, _value in watched:
+            case.read(cp.SHADOW_BASE + 4 * offset)
+    case.wait_done()
+    for offset, _value in watched:
+        case.read(cp.SHADOW_BASE + 4 * offset)
+
     # A doorbell that adds nothing asks for nothing
     case.doorbell()
     case.hold(100)
@@ -456,7 +540,7 @@ def case_opcodes():
     words += range_write(target, [56]) + cond_exec(target, 0, 55, 4)
     words += range_write(window(7) + 8, case.data(3))
     # Back-to-back conditions with long payloads, where bit 15 of the reference decides
-    words = range_write(window(4) + 60, [0x0001_8001])
+    words += range_write(window(4) + 60, [0x0001_8001])
     for k in range(8):
         follower = range_write(window(4) + 61 + k, case.data(1))
         reference = 0x0001_8001 if k % 2 == 0 else 0x0001_0001
@@ -603,6 +687,33 @@ def case_opcodes():
     case.write(cp.IRQ_STATUS, cp.ENGINE_ERROR)
     case.irq(0)
     case.submit(set_context(8) + range_write(window(3) + 1, case.data(2)))
+
+    # Packet dwords through the decoder's skid entry. A test program fills the
+    # engine's packet FIFO so that the decoder holds dwords in its output
+    # register and skid entry, then copies every dword to scratch, which is
+    # read back with the engine halted. Most dwords have bit 15 set.
+    words = []
+    for _ in range(24):
+        words += opcode(cp.OP_SET_CONTEXT, [case.random.getrandbits(32) | 0x8000 for _ in range(3)])
+    code = 0x5A
+    program = skid_program(len(words), code)
+    case.write(cp.CTRL, 1)
+    for row in range(0, len(program), 2):
+        case.op(OP_WRITE, FIRMWARE_BASE + 4 * row, program[row], RESP_OKAY)
+        case.op(OP_WRITE, FIRMWARE_BASE + 4 * row + 4, program[row + 1], RESP_OKAY)
+    case.submit(words, wait=False)
+    case.hold(200)
+    case.write(cp.CTRL, 0)
+    case.op(OP_POLL, cp.CORE_STATUS, (code << 8) | 0x4, 0xFF04, 400)
+    case.write(cp.CTRL, 1)
+    for index, word in enumerate(words):
+        case.op(OP_READ, SCRATCH_BASE + 4 * index, word, 0xFFFFFFFF, RESP_OKAY)
+    case.op(OP_LOAD_FW)
+    case.flush()
+    case.write(cp.IRQ_STATUS, cp.ENGINE_ERROR)
+    case.irq(0)
+    case.write(cp.CTRL, 0)
+    case.submit(set_context(9) + range_write(window(2) + 40, case.data(3)))
     return case
 
 
