@@ -57,7 +57,9 @@ if {$by_unit} {
   set_keep_hierarchy -all
 }
 
-read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
+# Reads past the end of an array take a fixed value, which the word-level
+# reference of the equivalence check needs.
+read_rtl -top $top -ignore_assertions -undefined fixed {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # gatesyn times core_rst_n through the scan-mode reset select into every
@@ -109,7 +111,7 @@ if {$by_unit} {
   exit
 }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES) -words $::env(SYNTH_WORDS)
 
 report_results
 report_results > $reports/synth_results.txt
