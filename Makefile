@@ -203,7 +203,9 @@ $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 check_flow: $(BUILD)/report_routed.done
 	python3 flow/check_flow.py --reports $(REPORTS) --pending signoff/pending --design $(TOP)
 
-equiv: $(BUILD)/final_check.v $(BUILD)/synth.v
+$(BUILD)/synth_words.v: $(BUILD)/synth.v
+
+equiv: $(BUILD)/final_check.v $(BUILD)/synth_words.v
 	@echo "equiv: $(LOGS)/equiv.log"
 	@mkdir -p $(LOGS)
 	@$(call CHECK_EQUIVALENCE,$(BUILD)/final_check.v) > $(LOGS)/equiv.log 2>&1 \
