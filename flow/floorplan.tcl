@@ -504,31 +504,58 @@ proc channel_width {master} {
 
 set soft_blockages {}
 
+# The macros' pins are 24 nm squares on M4 along one vertical edge, with
+# centres 12 nm above a multiple of 48 nm, and the M4 and M5 tracks are 48 nm
+# apart at a 12 nm offset. The router reaches the pins only when they lie on
+# M4 tracks, so each group's origin moves down to a multiple of 48 nm. With an
+# M5 track at an R0 macro's pin inner edge, the router drops its via there and
+# the via's M4 enclosure breaks the end-of-line rule against the macro's own
+# supply straps 24 nm further in (seen on the scratch register files), so the
+# group also moves left until the R0 pins' outer edge sits 20 nm to the right
+# of a track. Pairs are widened to a whole number of pitches, so one shift
+# serves the whole group and neighbouring pairs keep abutting exactly.
 proc place_pairs {insts x y rows} {
+  set pitch 48
   set master [[lindex $insts 0] getMaster]
   set width [um [$master getWidth]]
   set height [um [$master getHeight]]
   set channel [channel_width $master]
+  set pair_nm [expr {round((2 * $width + $channel) * 1000)}]
+  set channel [expr {$channel + (($pitch - ($pair_nm % $pitch)) % $pitch) / 1000.0}]
   set pair_width [expr {2 * $width + $channel}]
+
+  # Stacked macros keep four pitches apart: abutting, the wire to a lower
+  # bank's top pin was too close to the upper bank's obstruction
+  set stack_gap [expr {4 * $pitch / 1000.0}]
+
+  set origin_x [expr {round(($::core_margin + $x) * 1000)}]
+  set origin_y [expr {round(($::core_margin + $y) * 1000)}]
+  set first_r0 [expr {$origin_x + round(($width + $channel) * 1000)}]
+  set shift_x [expr {($first_r0 - 32) % $pitch}]
+  set shift_y [expr {$origin_y % $pitch}]
+  set origin_x [expr {($origin_x - $shift_x) / 1000.0}]
+  set origin_y [expr {($origin_y - $shift_y) / 1000.0}]
+
   set index 0
   foreach inst $insts {
-    set left [expr {$x + ($index / (2 * $rows)) * $pair_width}]
-    set bottom [expr {$y + (($index / 2) % $rows) * $height}]
+    set left [expr {($index / (2 * $rows)) * $pair_width}]
+    set bottom [expr {(($index / 2) % $rows) * ($height + $stack_gap)}]
     if {$index % 2 == 0} {
       set orient MY
-      lappend ::soft_blockages [list [expr {$left + $width}] $bottom \
-        [expr {$left + $width + $channel}] [expr {$bottom + $height}]]
+      lappend ::soft_blockages [list [expr {$x + $left + $width}] [expr {$y + $bottom}] \
+        [expr {$x + $left + $width + $channel}] [expr {$y + $bottom + $height}]]
     } else {
       set orient R0
       set left [expr {$left + $width + $channel}]
     }
     place_macro -macro_name [$inst getName] -orientation $orient -exact \
-      -location [list [expr {$::core_margin + $left}] [expr {$::core_margin + $bottom}]]
+      -location [list [format %.3f [expr {$origin_x + $left}]] [format %.3f [expr {$origin_y + $bottom}]]]
     $inst setPlacementStatus FIRM
     incr index
   }
   set pairs [expr {($index + 2 * $rows - 1) / (2 * $rows)}]
-  return [list [expr {$pairs * $pair_width}] [expr {$rows * $height}]]
+  # One pitch more, since the next group's own shift may move it left
+  return [list [expr {$pairs * $pair_width + $pitch / 1000.0}] [expr {$rows * ($height + $stack_gap)}]]
 }
 
 proc require {insts count what} {

@@ -1,11 +1,19 @@
-include = "signoff/carnation_cp.limits.toml"
+include = ["signoff/carnation_cp.limits.toml", "signoff/carnation_cp.sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/carnation_cp"
+
 [files]
-synth = "build/carnation_cp/synth.v"
-def = "build/carnation_cp/final.def"
-gds = "build/carnation_cp/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# The bump feed points are written by the power-grid stage
+[[rebuilt]]
+committed = "signoff/carnation_cp.sources.toml"
+built = "$build/power_sources.toml"
 
 [[mode]]
 name = "func"
