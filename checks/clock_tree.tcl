@@ -1,0 +1,185 @@
+# Clock insertion delay and skew at every register and macro clock pin, at both corners
+
+source flow/settings.tcl
+load_design 0
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+set report_file $::env(STAGE_REPORTS)/clock_tree.txt
+set pins_file $::env(STAGE_REPORTS)/clock_tree_pins.tsv
+set corners {ss ff}
+set clocks {core_clk fabric_clk}
+
+# Interfaces with port budgets, as the functional SDC groups them
+set interfaces {
+  command     core_clk   {cmd_valid cmd_data[*] cmd_tag[*] cmd_ready}
+  fetch       core_clk   {fetch_req_valid fetch_req_addr[*] fetch_req_dwords[*] fetch_req_tag[*] fetch_req_ready}
+  state_buses core_clk   {sb*_valid sb*_offset[*] sb*_data[*] sb*_context[*] sb*_credit}
+  events      core_clk   {evt_pulse[*]}
+  ahb         fabric_clk {ahb_*}
+}
+
+# Clock slew
+# Only a transition limit in the constraints would bound the slew in the
+# clock tree, and this check measures none, so such a limit stops it.
+foreach sdc [glob constraints/*.sdc] {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*set_max_transition} $text]} {
+    error "clock_tree: $sdc sets a transition limit, which this check does not measure on the clock tree"
+  }
+}
+
+# Latency of the rising edge at a clock pin, midway between early and late
+proc latency {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "clock_tree: no rising arrival of $clock at [get_full_name $pin] ($corner): $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  list [lindex $sorted 0] [lindex $sorted end] $mean
+}
+
+# Sinks of each clock
+# Registers and macros are kept apart. A macro's write clock launches
+# nothing, so the macros' clock pins are found from the clocks reaching them.
+# Falling-edge registers are not expected in this design.
+foreach clock $clocks {
+  set clock_object [get_clocks $clock]
+  set period($clock) [get_property $clock_object period]
+  if {[llength [all_registers -clock $clock_object -fall_clock $clock -edge_triggered]] > 0} {
+    error "clock_tree: $clock has falling-edge registers, which this check does not measure"
+  }
+  set registers($clock) {}
+  set macro_pins($clock) {}
+  foreach pin [all_registers -clock $clock_object -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ni $macros} {
+      lappend registers($clock) $pin
+      set clock_pin_of([get_full_name $cell]) $pin
+      set clock_of([get_full_name $cell]) $clock
+    }
+  }
+  if {[llength $registers($clock)] == 0} {
+    error "clock_tree: no registers on $clock"
+  }
+}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] ni $macros} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} continue
+    foreach clock [get_property $pin clocks] {
+      lappend macro_pins([get_name $clock]) $pin
+    }
+  }
+}
+
+# Latencies
+foreach clock $clocks {
+  foreach corner $corners {
+    foreach pin [concat $registers($clock) $macro_pins($clock)] {
+      set arrival($corner,[get_full_name $pin]) [latency $pin $corner $clock]
+    }
+  }
+}
+
+set table [open $pins_file w]
+puts $table "clock\tkind\tpin\t[join $corners \t]"
+foreach clock $clocks {
+  foreach kind {register macro} pins [list $registers($clock) $macro_pins($clock)] {
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      puts $table [join [list $clock $kind $name {*}[lmap corner $corners {format %.1f $arrival($corner,$name)}]] \t]
+    }
+  }
+}
+close $table
+
+# Registers on port paths
+# An input's registers are those its paths end at, an output's those its
+# paths start from, counting only registers of the interface's clock.
+foreach {interface clock patterns} $interfaces {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs] + [llength $outputs] == 0} {
+    error "clock_tree: no ports of interface $interface"
+  }
+  set found [dict create]
+  set pins {}
+  if {[llength $inputs]} {
+    lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+  }
+  if {[llength $outputs]} {
+    lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+  }
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[info exists clock_of($cell)] && $clock_of($cell) eq $clock} {
+      dict set found $cell $clock_pin_of($cell)
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "clock_tree: no registers found on the ports of interface $interface"
+  }
+  set port_registers($interface) [dict values $found]
+}
+
+# Report
+set report [open $report_file w]
+set failures {}
+puts $report "Clock tree at the final stage, latencies midway between early and late (ps), each pin in [file tail $pins_file]"
+# A port register may sit 5% of the period from its clock's mean arrival, and
+# never less than 30 ps, which is the sign-off's bound on ASAP7.
+foreach clock $clocks {
+  set limit [expr {max(0.05 * $period($clock), 30.0)}]
+  foreach corner $corners {
+    set values [lmap pin $registers($clock) {set arrival($corner,[get_full_name $pin])}]
+    lassign [summary $values] low high mean
+    puts $report ""
+    puts $report [format "%s %s  period %.0f  registers %d  insertion min %.1f  max %.1f  mean %.1f  skew %.1f" \
+      $clock $corner $period($clock) [llength $values] $low $high $mean [expr {$high - $low}]]
+
+    foreach pin $macro_pins($clock) {
+      set name [get_full_name $pin]
+      puts $report [format "  macro %-60s %7.1f  from mean %+7.1f" $name $arrival($corner,$name) \
+        [expr {$arrival($corner,$name) - $mean}]]
+    }
+
+    foreach {interface interface_clock patterns} $interfaces {
+      if {$interface_clock ne $clock} continue
+      set worst 0.0
+      set worst_pin ""
+      foreach pin $port_registers($interface) {
+        set name [get_full_name $pin]
+        set offset [expr {$arrival($corner,$name) - $mean}]
+        if {abs($offset) >= abs($worst)} {
+          set worst $offset
+          set worst_pin $name
+        }
+      }
+      set verdict [expr {abs($worst) <= $limit ? "pass" : "FAIL"}]
+      puts $report [format "  ports %-12s registers %5d  worst from mean %+7.1f  limit %.1f  %s  (%s)" \
+        $interface [llength $port_registers($interface)] $worst $limit $verdict $worst_pin]
+      if {$verdict eq "FAIL"} {
+        lappend failures "$interface at $corner: [format %+.1f $worst] ps from the mean of $clock"
+      }
+    }
+  }
+}
+puts $report ""
+puts $report "Clock slew: no transition limit in constraints/*.sdc"
+close $report
+
+set file [open $report_file]
+puts [read $file]
+close $file
+if {[llength $failures]} {
+  error "clock_tree: FAIL [join $failures {; }]"
+}
+puts "clock_tree: PASS port registers within their limits of each clock's mean"
