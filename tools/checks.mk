@@ -1,0 +1,14 @@
+# Tool command lines of the project's own checks
+
+CHECK_THREADS ?= 4
+
+# Netlist simulation
+# A command with {files}, the file list, and {top}, the bench, which the
+# check fills in before adding its plusargs. The final netlist runs in four
+# states from an unknown start on the kit's cell models, with their specify
+# blocks off, so every cell is zero delay.
+CHECK_NETLIST_SIM = poppy sim -f {files} --top {top} --threads $(CHECK_THREADS) \
+	-nospecify --timescale 1ns/1ps -I checks
+
+# Timing views of the final layout, read as the flow's reports read them
+CHECK_LAYOUT = laypnr -threads $(CHECK_THREADS) -no_splash -exit
