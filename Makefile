@@ -10,6 +10,7 @@
 #   make early           sign-off's early checks on the placed DEF
 #   make ir picture check_floorplan
 #   make ci              the test run of continuous integration
+#   make signoff_own     the project's own checks of the final netlist and layout
 #
 # Each stage keeps a signature of its inputs' content in $(BUILD)/STAGE.sig and
 # runs again only when that signature changes.
@@ -31,6 +32,7 @@ MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 
 include tools/flow.mk
 -include tools/bench.mk
+include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
 SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py,$(wildcard flow/supplies.tcl flow/*.py))
@@ -244,6 +246,42 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check_floorplan
+
+# Checks of the project's own
+# The sign-off command makes none of these. Each reads $(BUILD) and fails on a
+# missing or unreadable input as on a missed limit.
+OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf
+UPF ?= constraints/$(TOP).upf
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+.PHONY: signoff_own $(addprefix check_,$(OWN_CHECKS))
+signoff_own: $(addprefix check_,$(OWN_CHECKS))
+
+check_scan_shift:
+	python3 checks/scan_shift.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
+
+check_reset_x:
+	python3 checks/reset_x.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
+
+check_power_cycle:
+	python3 checks/power_cycle.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
+
+check_vt_mix:
+	python3 checks/vt_mix.py --build $(BUILD) --limit 0.28
+
+check_clock_tree:
+	@mkdir -p $(LOGS) $(REPORTS)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC=$(SDC_FUNC) \
+		STAGE_CLOCKS=propagated STAGE_REPORTS=$(REPORTS) $(CHECK_LAYOUT) checks/clock_tree.tcl \
+		> $(LOGS)/check_clock_tree.log 2>&1 || { tail -n 20 $(LOGS)/check_clock_tree.log; exit 1; }
+	@sed -n '/^Clock tree at/,$$p' $(LOGS)/check_clock_tree.log
+
+check_upf:
+	@mkdir -p $(LOGS)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" UPF_FILE=$(UPF) NETLIST=$(BUILD)/final.v \
+		openroad -no_splash -exit checks/upf.tcl > $(LOGS)/check_upf.log 2>&1 \
+		|| { tail -n 5 $(LOGS)/check_upf.log; exit 1; }
+	@grep '^upf:' $(LOGS)/check_upf.log
 
 clean:
 	rm -rf $(BUILD)
