@@ -241,7 +241,9 @@ dict for {domain items} $loads {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
       set name scan_en_${domain}_${level}_$buffers
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      # Buffer and net get different names: a netlist reader refuses a cell
+      # named like a wire
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buf]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm A] connect $scan_enable
       [$buffer findITerm Y] connect $net
