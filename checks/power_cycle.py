@@ -8,20 +8,59 @@ from pathlib import Path
 from netlist_sim import fail, file_list, need, simulate, CHECKS
 
 CHECK = "power_cycle"
-CLAMP = re.compile(r"^\s*(\w+)\s+\\?(u_aon\.u_iso\.\S+)\s*\((.*?)\);", re.M | re.S)
+CELL = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+OUTPUTS = {"Y", "QN", "Q", "H", "L", "GCLK", "CON", "SN"}
 
 
-def switched_nets(netlist):
-    """Data inputs of the clamps, which carry every signal leaving the switched domain"""
-    nets = []
-    for master, name, pins in CLAMP.findall(need(CHECK, netlist).read_text()):
-        if not re.match(r"(AND2|OR2)x\d+_ASAP7_75t_", master):
+def always_on_cells(def_file):
+    """Instances of the always-on groups of the layout"""
+    names, inside = set(), False
+    with open(need(CHECK, def_file)) as lines:
+        for line in lines:
+            if line.startswith("GROUPS"):
+                inside = True
+            elif line.startswith("END GROUPS"):
+                break
+            elif inside:
+                names.update(word.replace("\\", "") for word in line.replace(";", " ").split()
+                             if word not in ("-", "+", "REGION"))
+    if not names:
+        fail(CHECK, f"no always-on groups in {def_file}")
+    return names
+
+
+def switched_inputs(netlist, always_on):
+    """The switched-side input net of every clamp.
+
+    The router may swap a clamp's two inputs, so the side is found by
+    following each input back through buffers and inverters to the cell
+    that drives it, which for the data input is a switched cell and for the
+    enable the always-on sequencer.
+    """
+    cells, drivers = {}, {}
+    for master, name, text in CELL.findall(need(CHECK, netlist).read_text()):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", text)}
+        cells[name] = (master, pins)
+        drivers.update((net, name) for pin, net in pins.items() if pin in OUTPUTS)
+
+    def source(net):
+        cell = drivers.get(net)
+        while cell and re.match(r"(BUF|INV|HB|CKINV)", cells[cell][0]):
+            cell = drivers.get(cells[cell][1]["A"])
+        return cell
+
+    nets, buffered = [], 0
+    for name, (master, pins) in cells.items():
+        if not name.startswith("u_aon.u_iso."):
+            continue
+        if not re.match(r"(AND2|OR2)x\d+_ASAP7_75t_", master) or set(pins) != {"A", "B", "Y"}:
             fail(CHECK, f"{name} is a {master}, not a clamp cell")
-        data = re.search(r"\.A\(\s*(\\\S+\s|[\w\[\]]+)\s*\)", pins)
-        if not data:
-            fail(CHECK, f"clamp {name} has no net on its data pin")
-        nets.append(data[1].strip())
-    return nets
+        switched = [pin for pin in ("A", "B") if source(pins[pin]) and source(pins[pin]) not in always_on]
+        if len(switched) != 1:
+            fail(CHECK, f"clamp {name}: {len(switched)} inputs come from the switched side")
+        nets.append(pins[switched[0]])
+        buffered += drivers.get(pins[switched[0]]) in always_on
+    return nets, buffered
 
 
 def main():
@@ -34,11 +73,13 @@ def main():
     args = parser.parse_args()
 
     # Nets forced unknown while the rail is off
-    # Every clamp's data pin is on the switched side, the status clamps into
-    # the always-on logic among them, so forcing those nets covers each
-    # signal that leaves the domain. A netlist with fewer clamps than the RTL
-    # has lost some, and fails here.
-    nets = switched_nets(args.build / "final.v")
+    # Every signal that leaves the domain passes a clamp, the status into the
+    # always-on logic among them, so forcing the clamps' switched-side inputs
+    # covers them all. A netlist with fewer clamps than the RTL has lost some,
+    # and fails here.
+    nets, buffered = switched_inputs(args.build / "final.v", always_on_cells(args.build / "final.def"))
+    if buffered:
+        print(f"{CHECK}: note: {buffered} clamp inputs are driven by always-on buffers fed from the switched side")
     if len(nets) != args.clamps:
         fail(CHECK, f"{len(nets)} clamps in the netlist, {args.clamps} in the RTL")
     work = args.build / "checks" / CHECK
