@@ -74,6 +74,8 @@ module cp_aon (
   output logic [9:0][3:0]   sb_context
 );
 
+  logic [1:0] aon_chain_out;
+
   logic        rst_sync_n;
   logic        clamp_rst_n;
 
@@ -185,9 +187,13 @@ module cp_aon (
   assign iso_hold = iso_port;
 
   // clamps
+  // The layout stitches the always-on chains and replaces this tie
+  assign aon_chain_out = '0;
+
   cp_isolation u_iso (
     .iso_status          (iso_status),
     .iso_port            (iso_port),
+    .scan_mode           (scan_mode),
     .sw_db_ack           (db_ack),
     .sw_br_ack           (br_ack),
     .sw_br_err           (br_err),
@@ -220,11 +226,8 @@ module cp_aon (
     .sb_offset           (sb_offset),
     .sb_data             (sb_data),
     .sb_context          (sb_context),
-    .sw_scan_out         (sw_scan_out),
-    .scan_out            (scan_out[15:2])
+    .chain_out           ({sw_scan_out, aon_chain_out}),
+    .scan_out            (scan_out)
   );
-
-  // The layout stitches the chains and replaces this tie.
-  assign scan_out[1:0] = '0;
 
 endmodule

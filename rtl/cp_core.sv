@@ -218,7 +218,15 @@ module cp_core
     end
   end
 
-  assign core_error = {stack_error, engine_error, stream_error};
+  // Registered before the crossing: the stream error is decoded from the
+  // decoder's state, and a decode must not reach a synchronizer
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      core_error <= '0;
+    end else begin
+      core_error <= {stack_error, engine_error, stream_error};
+    end
+  end
 
   // ports, held at 0 while closed
   // The units load their port flops with 0 unless port_open_next is set, so

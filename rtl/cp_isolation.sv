@@ -2,6 +2,7 @@
 module cp_isolation (
   input  logic              iso_status,
   input  logic              iso_port,
+  input  logic              scan_mode,
 
   // status into the always-on logic
   input  logic              sw_db_ack,
@@ -39,9 +40,9 @@ module cp_isolation (
   output logic [9:0][31:0]  sb_data,
   output logic [9:0][3:0]   sb_context,
 
-  // ends of the switched scan chains 2 to 15
-  input  logic [15:2]       sw_scan_out,
-  output logic [15:2]       scan_out
+  // ends of the scan chains: 0 and 1 always-on, 2 to 15 switched
+  input  logic [15:0]       chain_out,
+  output logic [15:0]       scan_out
 );
 
   logic status_pass;
@@ -176,12 +177,15 @@ module cp_isolation (
   end
 
   // scan chains
-  // Scan mode forces the port enable to pass, so the chains shift. The layout
-  // joins each chain's last flop to the data pin of its clamp.
-  for (genvar chain = 2; chain < 16; chain++) begin : u_clamp_scan_out
+  // Every chain's end passes only in scan mode, so scan_out reads 0 in
+  // functional use, where the last flops of some chains hold no reset value.
+  // Scan mode also forces isolation off, so this clamp isolates the switched
+  // chains whenever the port clamps do. The layout joins each chain's last flop
+  // to the data pin of its clamp.
+  for (genvar chain = 0; chain < 16; chain++) begin : u_clamp_scan_out
     cp_clamp_lo u_clamp (
-      .data_in  (sw_scan_out[chain]),
-      .pass     (port_pass),
+      .data_in  (chain_out[chain]),
+      .pass     (scan_mode),
       .data_out (scan_out[chain])
     );
   end
