@@ -179,9 +179,8 @@ foreach {domain clock ports} $chain_sets {
     }
 
     # End of the chain
-    # A switched chain ends on the data pin of its clamp, which drives the
-    # port, and an always-on chain on the port itself. The tie that the RTL
-    # left there goes.
+    # Every chain ends on the data pin of the clamp that drives its port and
+    # passes only in scan mode. The tie that the RTL left there goes.
     set out_bterm [$block findBTerm scan_out\[$index\]]
     set out_net [$out_bterm getNet]
     set clamp NULL
@@ -191,14 +190,10 @@ foreach {domain clock ports} $chain_sets {
         set clamp NULL
       }
     }
-    if {$domain eq "sw"} {
-      if {$clamp eq "NULL"} {
-        error "scan stitch: scan_out\[$index\] is driven by no clamp"
-      }
-      set end [$clamp findITerm A]
-    } else {
-      set end $out_bterm
+    if {$clamp eq "NULL"} {
+      error "scan stitch: scan_out\[$index\] is driven by no clamp"
     }
+    set end [$clamp findITerm A]
     set old [$end getNet]
     if {$old ne "NULL"} {
       set driver [driver_of $old]
