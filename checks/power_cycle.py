@@ -56,6 +56,9 @@ def switched_inputs(netlist, always_on):
         if not re.match(r"(AND2|OR2)x\d+_ASAP7_75t_", master) or set(pins) != {"A", "B", "Y"}:
             fail(CHECK, f"{name} is a {master}, not a clamp cell")
         switched = [pin for pin in ("A", "B") if source(pins[pin]) and source(pins[pin]) not in always_on]
+        # The always-on scan chains 0 and 1 end on clamps too, with no switched input
+        if re.match(r"u_aon\.u_iso\.u_clamp_scan_out\[[01]\]\.", name) and not switched:
+            continue
         if len(switched) != 1:
             fail(CHECK, f"clamp {name}: {len(switched)} inputs come from the switched side")
         nets.append(pins[switched[0]])
@@ -68,7 +71,7 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--models", nargs="+", default=[], help="the kit's cell models")
-    parser.add_argument("--clamps", type=int, default=614, help="clamp instances of the RTL")
+    parser.add_argument("--clamps", type=int, default=614, help="clamps of the RTL on switched signals")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
@@ -81,7 +84,7 @@ def main():
     if buffered:
         print(f"{CHECK}: note: {buffered} clamp inputs are driven by always-on buffers fed from the switched side")
     if len(nets) != args.clamps:
-        fail(CHECK, f"{len(nets)} clamps in the netlist, {args.clamps} in the RTL")
+        fail(CHECK, f"{len(nets)} clamps on switched signals in the netlist, {args.clamps} in the RTL")
     work = args.build / "checks" / CHECK
     work.mkdir(parents=True, exist_ok=True)
     forces = work / "switched_forces.sv"

@@ -212,7 +212,9 @@ foreach port $switched_outputs {
 }
 set clamps_in_netlist {}
 foreach inst [$block getInsts] {
-  if {[string match u_aon.u_iso.* [$inst getName]]} {
+  # The always-on scan chains 0 and 1 end on clamps that isolate nothing
+  if {[string match u_aon.u_iso.* [$inst getName]]
+      && ![regexp {^u_aon\.u_iso\.u_clamp_scan_out\\?\[[01]\\?\]} [$inst getName]]} {
     lappend clamps_in_netlist [$inst getName]
   }
 }

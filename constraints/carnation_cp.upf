@@ -76,8 +76,9 @@ foreach {signal width} {sb_offset 12 sb_data 32 sb_context 4} {
     }
   }
 }
+set clamps_scan {}
 for {set chain 2} {$chain < 16} {incr chain} {
-  lappend clamps_port [list u_aon/u_iso/u_clamp_scan_out\[$chain\]/u_clamp/u_and u_sw/scan_out\[[expr {$chain - 2}]\]]
+  lappend clamps_scan [list u_aon/u_iso/u_clamp_scan_out\[$chain\]/u_clamp/u_and u_sw/scan_out\[[expr {$chain - 2}]\]]
 }
 
 # Status into the always-on logic, held from the commit until the switched
@@ -100,9 +101,17 @@ set_isolation iso_status_high -domain PD_SW \
 # Port outputs, held at 0 from the commit until the core reports ready
 set_isolation iso_port -domain PD_SW \
   -elements {u_sw/cmd_ready u_sw/fetch_req_valid u_sw/fetch_req_addr u_sw/fetch_req_dwords
-             u_sw/fetch_req_tag u_sw/sb_valid u_sw/sb_offset u_sw/sb_data u_sw/sb_context
-             u_sw/scan_out} \
+             u_sw/fetch_req_tag u_sw/sb_valid u_sw/sb_offset u_sw/sb_data u_sw/sb_context} \
   -applies_to outputs -clamp_value 0 \
   -isolation_power_net VDD_AON -isolation_ground_net VSS \
   -isolation_signal u_aon/iso_port -isolation_sense high -location parent \
   -instance $clamps_port
+
+# Ends of the switched scan chains, passed only in scan mode, which also
+# forces isolation off
+set_isolation iso_scan -domain PD_SW \
+  -elements {u_sw/scan_out} \
+  -applies_to outputs -clamp_value 0 \
+  -isolation_power_net VDD_AON -isolation_ground_net VSS \
+  -isolation_signal u_aon/scan_mode -isolation_sense low -location parent \
+  -instance $clamps_scan
