@@ -241,7 +241,7 @@ check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 # Continuous integration
 # Every step must pass, in this order.
 ci:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory check_flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
@@ -254,7 +254,7 @@ OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf
 UPF ?= constraints/$(TOP).upf
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
-.PHONY: signoff_own $(addprefix check_,$(OWN_CHECKS))
+.PHONY: signoff signoff_own $(addprefix check_,$(OWN_CHECKS))
 signoff_own: $(addprefix check_,$(OWN_CHECKS))
 
 check_scan_shift:
@@ -282,6 +282,11 @@ check_upf:
 		openroad -no_splash -exit checks/upf.tcl > $(LOGS)/check_upf.log 2>&1 \
 		|| { tail -n 5 $(LOGS)/check_upf.log; exit 1; }
 	@grep '^upf:' $(LOGS)/check_upf.log
+
+# Sign-off: the whole command on the final layout, then the project's own checks
+signoff: gds report_routed
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory signoff_own
 
 clean:
 	rm -rf $(BUILD)

@@ -44,3 +44,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only ahb_htrans[1] decides"
+
+# Clock-domain crossings
+# In the off mode the switched domain has no supply. Its port inputs are
+# bounded by set_max_delay only, since the specification gives them no budget
+# in that mode, so they count as asynchronous there.
+[[crossing]]
+scheme = "other"
+modes = ["off"]
+from = ["cmd_valid", "cmd_data", "cmd_tag", "fetch_req_ready", "sb*_credit", "evt_pulse"]
+reason = "switched-domain inputs in the off mode, where that domain is unpowered and nothing is captured"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_off_req", "pwr_rail_good"]
+reason = "the power controller's handshake inputs are asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.u_doorbell.db_pending", "u_aon.u_regs.br_req", "u_aon.u_regs.engine_halt", "u_aon.u_power.iso_port_q", "u_sw.core_idle", "u_sw.core_ready", "u_sw.core_error", "u_sw.u_bridge.br_ack", "u_sw.u_fetch.db_ack"]
+reason = "level handshakes and status bits between the clocks, each held until the other side has answered, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_aon.u_power.sw_reset_q", "core_rst_n", "fabric_rst_n"]
+reason = "resets enter reset synchronizers; the switched reset joins core_rst_n at the core's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_doorbell.db_wptr"]
+reason = "the doorbell pointer is held while db_pending is high and is captured behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_regs.br_addr", "u_aon.u_regs.br_write", "u_aon.u_regs.br_wdata"]
+reason = "the bridge request's fields are held while br_req is high and are used behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sw.u_bridge.br_rdata", "u_sw.u_bridge.br_err"]
+reason = "the bridge answer is held while br_ack is high and is taken behind its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_aon.u_regs.core_reset_seen", "u_aon.u_power.u_sync_core.*"]
+reason = "core_rst_n sets a flag asynchronously and is also synchronized as a status bit; only the set matters, and the flag is read through a synchronizer"
