@@ -7,10 +7,15 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
 }
 read_def $::env(STAGE_IN_DEF)
 
-# The supply mesh would hide the cells, and the picture shows only what is placed
+# The supply mesh and the signal wires would hide the cells and macros, so the
+# picture shows only what is placed
 foreach net [[ord::get_db_block] getNets] {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
 save_image -width 480 $::env(STAGE_OUT)
