@@ -67,13 +67,18 @@ reason = "the power controller's handshake inputs are asynchronous"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_aon.u_doorbell.db_pending", "u_aon.u_regs.br_req", "u_aon.u_regs.engine_halt", "u_aon.u_power.iso_port_q", "u_sw.core_idle", "u_sw.core_ready", "u_sw.core_error", "u_sw.u_bridge.br_ack", "u_sw.u_fetch.db_ack"]
+from = ["u_aon.u_doorbell.db_pending", "u_aon.u_regs.br_req", "u_aon.u_regs.engine_halt", "u_sw.core_idle", "u_sw.core_ready", "u_sw.core_error", "u_sw.u_bridge.br_ack", "u_sw.u_fetch.db_ack"]
 reason = "level handshakes and status bits between the clocks, each held until the other side has answered, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_aon.u_power.sw_reset_q", "core_rst_n", "fabric_rst_n"]
-reason = "resets enter reset synchronizers; the switched reset joins core_rst_n at the core's"
+from = ["u_aon.u_power.sw_reset_q"]
+reason = "the switched reset joins core_rst_n at the core's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_aon.u_power.iso_port_q"]
+reason = "the port clamp enable reaches the core through the two-flop synchronizer of iso_hold, and the clamps, whose outputs are ports that the core holds at 0 while the enable changes"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,9 +94,3 @@ reason = "the bridge request's fields are held while br_req is high and are used
 scheme = "qualified"
 from = ["u_sw.u_bridge.br_rdata", "u_sw.u_bridge.br_err"]
 reason = "the bridge answer is held while br_ack is high and is taken behind its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_aon.u_regs.core_reset_seen", "u_aon.u_power.u_sync_core.*"]
-reason = "core_rst_n sets a flag asynchronously and is also synchronized as a status bit; only the set matters, and the flag is read through a synchronizer"

@@ -1,0 +1,195 @@
+Runs
+====
+
+Each row is one run of the flow at full size, with the commit it was made
+from. Setup figures are at SS with OCV and uncertainty, hold at FF. Placed
+figures use ideal clocks and estimated wires; routed figures use propagated
+clocks and parasitics estimated from the routing, except where the sign-off
+command measured them (``signoff``). Area is the cells' area with the 24
+macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 9 7 9 8 7 9 21
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - decided
+   * - R1
+     - ``cf2c380``
+     - detailed placement
+     - +77.6
+     - 0
+     - -6.2 (unrepaired)
+     - n/a
+     - n/a
+     - 19,301 (synthesis)
+     - ``QUEUE_DEPTH`` 28, planned size corrected
+   * - R2
+     - ``3717635``
+     - detailed placement, IR estimate
+     - 0.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grid too weak (VSS 8.3%)
+   * - R3
+     - ``303c4d0``
+     - detailed placement, IR estimate
+     - 0.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outline at 62%, denser mesh
+   * - R4
+     - ``c8bb34b``
+     - GDS (outside the repository)
+     - +42.4
+     - 0
+     - +4.5
+     - 0
+     - 119
+     - 22,729
+     - macros must sit on pin tracks
+   * - R5
+     - ``035d536``
+     - GDS
+     - +30.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 22,698
+     - pin-track placement routes clean
+   * - R6
+     - ``6d3b6da``
+     - whole sign-off
+     - +37.1 (signoff)
+     - 0
+     - +4.7 (signoff)
+     - 0
+     - 0
+     - 22,698
+     - open: IR, port buffers, crossings list
+
+R1: first synthesis and placement
+---------------------------------
+
+The first synthesis of the whole RTL at ``QUEUE_DEPTH`` 28 gave 56,505 cells
+(20,355 registers, 19,301 um2). By module: ten queues of 2,291 cells each, the
+engine 9,548, the event unit 6,339, the address map 5,054 and fetch control
+3,356. Each queue entry costs about 80 cells, so the largest allowed depth is
+still 23,000 cells short of the 80,000-cell estimate. The depth stays at 28
+and the plan's size is corrected to about 56,000 synthesized cells and 75,000
+after scan, trees and repair. No logic was added.
+
+Placed at 50% utilization with ideal clocks, func met by 77.6 ps at SS. The
+worst paths ran from the map stage's hold entry into the reservation counters,
+through fetch control's 20-bit ring adders, and from the always-on doorbell
+pointer through the ring adder, 795 ps against a 909 ps bound. The last was
+mended in the RTL by capturing the pointer behind its synchronizer.
+
+R2 and R3: power grid and outline
+---------------------------------
+
+The first grid (M5/M6 straps at 10.8 um, one feed point per bump) gave, at a
+0.2 toggle estimate of about 97 mW, a static drop of 6.04% on VDD_SW and 8.29%
+on VSS. The west band's VSS reached the main mesh only through the south band's
+rows. The fix fed each bump over its whole 16 um pad, halved the M8/M9 pitch
+to 5.4 um, paired the M5 straps every 2.7 um and joined the west band's VSS on
+M8. The same run showed the west half at 76% after placement, because unnamed
+cells of the flat netlist had all been counted in the south-east quarter, and
+497 always-on gates had been fenced as switched. Cells are now assigned to
+regions and domains by their connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - R3
+   * - die (um)
+     - 219.9 x 200.3
+     - 204.8 x 186.8
+   * - starting utilization of the L
+     - 61.8%
+     - 61.8%
+   * - placed: queues / west half / south-east
+     - 67.2 / 76.4 / 67.4%
+     - 66.1 / 74.4 / 67.1%
+   * - IR estimate VDD_SW / VSS / VDD_AON
+     - 6.04 / 8.29 / 2.19%
+     - 1.97 / 1.64 / 0.66%
+
+The estimate uses a 0.2 toggle rate, not the workload, so it stood in only
+until the sign-off's own measurement (R6).
+
+R4 and R5: routing the macros' pins
+-----------------------------------
+
+The first run to GDS stopped in detailed routing with no access point for any
+of the 2,596 SRAM pins. The pins are 24 nm squares on M4 whose centres lie
+12 nm above a multiple of 48 nm inside the macro, and the macros' origins were
+not on that grid. Moving each group down to a multiple of 48 nm let the router
+in (R4, outside the repository) with 119 violations, 111 of them in the
+channel between the two scratch register files: end-of-line and corner spacing
+on M4 between signal stubs and the macros' own supply straps 48 nm inside the
+edge. Where an M5 track crossed an R0 macro's pins at their inner edge, the
+router dropped its via there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of the macro groups
+     - router violations
+   * - origin on the 48 nm grid in y only
+     - 119
+   * - pin centres on M5 tracks as well
+     - 1,146
+   * - R0 macros moved left off the tracks, each macro alone
+     - 43 (neighbouring banks no longer abut)
+   * - one shift for each group, pairs a whole number of pitches wide
+     - 8 (wires at the seam of stacked banks)
+   * - stacked banks four pitches apart (R5)
+     - 0
+
+R6: whole sign-off
+------------------
+
+The whole sign-off command ran on R5's layout with the scan-enable buffers
+renamed (``signoff run signoff/carnation_cp.toml -D build=build/int``, 18
+minutes on 8 cores). 23 checks passed, among them slack in all three modes at
+SS, TT and FF (worst setup +37.1 ps, worst hold +4.7 ps), clocks (skew 27 ps,
+port skew 11 ps, clock slew 44.6 ps), sdc, constrained, exceptions, equiv,
+rtl, gatesim, coverage, mutants, routing, grid and power (143 mW). Failed:
+
+.. code-block:: text
+
+   FAIL  structure    fail unread_input: ahb_htrans[0]
+   FAIL  crossings    fail unlisted/func: 4647 crossings with no [[crossing]] entry
+   ERROR drc, lvs     files.gds: there is no file build/int/final.gds
+   FAIL  electrical   fail port_buffers: 742 ports meet logic with no buffer or pad between
+   FAIL  ir           fail drop/VDD_SW: 2.8501 % (at most 2.4), 20 mV at u_sw.u_shadow.g_bank[2]
+                      fail drop/VSS: 2.7737 % (at most 2.4), 19.4 mV at u_sw.u_engine.g_firmware[0]
+   ERROR record       runs/signoff.csv has no row for carnation_cp
+
+The unread input is real (the slave serves NONSEQ and SEQ alike) and is listed
+with its reason. The crossings were listed by scheme. The crossing check also
+found the stream error decoded from the decoder's state straight into a
+synchronizer, which the RTL now registers first. The GDS had not been built in
+that folder. The measured power is 143 mW, of which 121 mW is in the macros:
+their own Liberty power of 3 to 6 mW each plus the specification's 2.0 and 1.2
+mW. Both IR hot spots lie in the far west of the switched domain, 40 um from
+the nearest VDD_SW and VSS bumps, which sit at x = 51 um because the column
+over the west band carries VDD_AON.
