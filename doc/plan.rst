@@ -366,3 +366,69 @@ synchronizers and the data synchronizers is reset synchronously. The
 synchronizers keep their asynchronous reset and stay off the chains. In scan
 mode the isolation enables and the switched reset are forced inactive, and the
 core's synchronized reset is replaced by ``core_rst_n``.
+
+Size
+----
+
+The first synthesis at ``QUEUE_DEPTH`` 28, the largest allowed depth, gave
+about 56,000 cells (55,226 in the sign-off's count), far below the
+80,000-cell estimate: each queue entry costs about 80 cells, so the ten queues
+hold 22,900 cells, the engine 9,500, the event unit 6,300, the address map
+5,000 and fetch control 3,400. The depth is therefore 28 and the planned size
+is corrected to about 55,000 synthesized cells, with no logic added. Layout
+adds the scan flops (20,300 swapped), about 12,900 hold buffers (most on the
+shift paths), the clock trees and repair, for about 74,500 cells in the routed
+netlist.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized area so that cells and macros
+cover 62% of the L at the floorplan. With 19,400 um2 of cells and macros
+(9,550 um2 of them macros) the core is 202.3 by 184.1 um and the die 204.5 by
+186.3 um, with the north-east quarter from (139.3, 93.4) um cut out. The
+always-on regions are the west band (5.4 um of core wide), the south band and
+the two notch bands (eight rows each, 2.16 um). Their logic is tiny (150 um2),
+so they read 6 to 10%, and the three switched regions share the rest at 65%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - starting utilization
+   * - queue band (y 3.2 to 45.1 um)
+     - ten queues
+     - 64.8%
+   * - west half
+     - shadow banks in four facing pairs two high, engine with its six macros
+     - 65.1%
+   * - south-east quarter at the elbow
+     - stream buffer pair, aligner, decoder, splitter, map
+     - 64.8%
+   * - the L
+     - everything
+     - 61.8%
+
+Macros keep R0 or MY, so their pins face the channel between a pair. Each
+group of macros is moved onto the 48 nm grid of the M4 pins' tracks, with no
+M5 track crossing an R0 macro's pins, and stacked banks stay four pitches
+apart. Run R5 in the run records shows why.
+
+The 852 signal pins are placed by edge: the 500 state-bus pins along the south
+edge (202 um, about 0.4 um a pin on two layers), bus 0 at the west end, the
+command pins on the notch's horizontal inner edge and the fetch pins on its
+vertical inner edge, and AHB, events, power, scan, resets and ``fabric_clk``
+on the west edge. ``core_clk`` enters at the notch's inner corner.
+
+Power
+-----
+
+Each domain has its own M1/M2 rails, M5/M6 straps and M7 to M9 mesh, and VSS
+is joined in metal. The bump array has a 50 um pitch, one column over the
+west band for ``VDD_AON`` and the rest alternating ``VDD_SW`` and ``VSS``.
+Each bump feeds every strap under its 16 um pad. The IR limit is 3% at 1.25
+times the workload's power, which is 2.4% at the workload's power (16.8 mV at
+0.7 V), the figure the sign-off measures. The first whole sign-off measured
+143 mW, 121 mW of it in the macros (their Liberty power plus the
+specification's 2.0 and 1.2 mW each).
