@@ -154,6 +154,21 @@ foreach inst [$block getInsts] {
     lappend pending [$inst getName]
   }
 }
+
+# Gates between an always-on register and an output port (the inverters of
+# ahb_irq and pwr_wake_req, the OR of pwr_sw_rst_n) lie in no always-on
+# cell's fan-in, so the walk starts at the output ports' drivers too.
+foreach bterm [$block getBTerms] {
+  set driver [expr {[$bterm getIoType] eq "OUTPUT" ? [port_driver $bterm] : ""}]
+  if {$driver eq ""} continue
+  set name [$driver getName]
+  if {![named $name] && ![info exists aon_cell($name)] && [aon_cone $name]} {
+    set aon_cell($name) 1
+    incr aon_extra
+    lappend pending $name
+  }
+}
+
 while {[llength $pending] > 0} {
   set name [lindex $pending end]
   set pending [lrange $pending 0 end-1]
