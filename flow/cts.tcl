@@ -55,15 +55,6 @@ proc tree_nets {port before} {
   return $nets
 }
 
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 set west [$block findGroup AON_WEST]
 set fabric_cells 0
 foreach net [tree_nets fabric_clk $before] {

@@ -116,6 +116,12 @@ proc set_wire_values {} {
 # Cells that repair adds belong to no domain. Each new cell joins the
 # always-on group of its driver, or for a port's net that of its loads, so it
 # is legalized inside that fence. The rest stay switched.
+#
+# Repair itself puts a new buffer into the group of the cells it drives. In
+# front of an isolation clamp that makes an always-on buffer fed from the
+# switched side, whose input floats while the rail is off. A buffer that
+# drives a clamp therefore takes the domain of the cell it is fed from, and
+# so do the new buffers before it.
 proc cell_names {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -133,12 +139,58 @@ proc input_net {inst} {
   return NULL
 }
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+proc drives_clamp {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[string match u_aon.u_iso.* [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc join_domains {before} {
   set block [ord::get_db_block]
   set added [lmap inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     set inst
   }]
+
+  # Clamp inputs
+  set switched 0
+  foreach inst $added {
+    if {![is_buffer $inst] || ![drives_clamp $inst]} continue
+    set chain {}
+    set source $inst
+    while {$source ne "NULL" && ![dict exists $before [$source getName]] && [is_buffer $source]} {
+      lappend chain $source
+      set net [input_net $source]
+      set source [expr {$net eq "NULL" ? "NULL" : [driver_inst $net]}]
+    }
+    if {$source eq "NULL" || [$source getGroup] ne "NULL"} continue
+    foreach buffer $chain {
+      if {[$buffer getGroup] ne "NULL"} {
+        [$buffer getGroup] removeInst $buffer
+        incr switched
+      }
+    }
+  }
+
   set joined 0
   set changed 1
   while {$changed} {
@@ -167,7 +219,7 @@ proc join_domains {before} {
       }
     }
   }
-  puts "join_domains: [llength $added] new cells, $joined always-on"
+  puts "join_domains: [llength $added] new cells, $joined always-on, $switched clamp buffers switched"
 }
 
 file mkdir $::env(STAGE_REPORTS)
