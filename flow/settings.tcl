@@ -47,6 +47,7 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set scan_buffer BUFx4_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Routing layers
 # M8 and M9 carry the supplies alone.
