@@ -29,7 +29,19 @@ def always_on_cells(def_file):
     return names
 
 
-def switched_inputs(netlist, always_on):
+def read_netlist(netlist):
+    """Each cell's master and pins, and the cell that drives each net"""
+    cells, drivers = {}, {}
+    for master, name, text in CELL.findall(need(CHECK, netlist).read_text()):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", text)}
+        cells[name] = (master, pins)
+        drivers.update((net, name) for pin, net in pins.items() if pin in OUTPUTS)
+    if not cells:
+        fail(CHECK, f"no cells read from {netlist}")
+    return cells, drivers
+
+
+def switched_inputs(cells, drivers, always_on):
     """The switched-side input net of every clamp.
 
     The router may swap a clamp's two inputs, so the side is found by
@@ -37,19 +49,13 @@ def switched_inputs(netlist, always_on):
     that drives it, which for the data input is a switched cell and for the
     enable the always-on sequencer.
     """
-    cells, drivers = {}, {}
-    for master, name, text in CELL.findall(need(CHECK, netlist).read_text()):
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", text)}
-        cells[name] = (master, pins)
-        drivers.update((net, name) for pin, net in pins.items() if pin in OUTPUTS)
-
     def source(net):
         cell = drivers.get(net)
         while cell and re.match(r"(BUF|INV|HB|CKINV)", cells[cell][0]):
             cell = drivers.get(cells[cell][1]["A"])
         return cell
 
-    nets, buffered = [], 0
+    nets = []
     for name, (master, pins) in cells.items():
         if not name.startswith("u_aon.u_iso."):
             continue
@@ -62,8 +68,25 @@ def switched_inputs(netlist, always_on):
         if len(switched) != 1:
             fail(CHECK, f"clamp {name}: {len(switched)} inputs come from the switched side")
         nets.append(pins[switched[0]])
-        buffered += drivers.get(pins[switched[0]]) in always_on
-    return nets, buffered
+    return nets
+
+
+def fed_from_switched(cells, drivers, always_on):
+    """Always-on cells other than the clamps with an input driven by a switched cell.
+
+    Such a cell, a repair buffer in front of a clamp's data pin for one, takes
+    a floating input while the rail is off, which the bench cannot show since
+    it forces only the clamps' inputs.
+    """
+    found = []
+    for name, (master, pins) in cells.items():
+        if name not in always_on or name.startswith("u_aon.u_iso."):
+            continue
+        for pin, net in pins.items():
+            driver = drivers.get(net)
+            if pin not in OUTPUTS and driver and driver not in always_on:
+                found.append(f"{name}/{pin} from {driver}")
+    return sorted(found)
 
 
 def main():
@@ -80,9 +103,13 @@ def main():
     # always-on logic among them, so forcing the clamps' switched-side inputs
     # covers them all. A netlist with fewer clamps than the RTL has lost some,
     # and fails here.
-    nets, buffered = switched_inputs(args.build / "final.v", always_on_cells(args.build / "final.def"))
-    if buffered:
-        print(f"{CHECK}: note: {buffered} clamp inputs are driven by always-on buffers fed from the switched side")
+    cells, drivers = read_netlist(args.build / "final.v")
+    always_on = always_on_cells(args.build / "final.def")
+    nets = switched_inputs(cells, drivers, always_on)
+    crossing = fed_from_switched(cells, drivers, always_on)
+    if crossing:
+        fail(CHECK, f"{len(crossing)} always-on cell inputs are driven from the switched side past the clamps: "
+                    + ", ".join(crossing[:5]) + (" and more" if len(crossing) > 5 else ""))
     if len(nets) != args.clamps:
         fail(CHECK, f"{len(nets)} clamps on switched signals in the netlist, {args.clamps} in the RTL")
     work = args.build / "checks" / CHECK
