@@ -106,7 +106,5 @@ set_false_path -hold -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Chain inputs, bounded above
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# Chain outputs, bounded the same way
-set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Chain outputs, bounded above
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The chain outputs have no path here: their clamps pass only in scan mode,
+# which case analysis holds off, so scan_out is a constant 0.

@@ -63,10 +63,8 @@ set_false_path -hold -from $core_in
 set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Chain inputs, bounded above
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# Chain outputs, bounded the same way
-set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Chain outputs, bounded above
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# The chain outputs have no path here: their clamps pass only in scan mode,
+# which case analysis holds off, so scan_out is a constant 0.
 
 # Crossings into the switched domain
 # Signals from the switched domain stop at the clamps, so only the way from
