@@ -35,20 +35,23 @@ lassign [region_box AON_NOTCH_V] notch_v_x0 notch_v_y0 notch_v_x1 notch_v_y1
 
 # Mesh pitches
 #
-# M8 and M9 carry VDD_SW and VSS in 1.6 um straps, 2.7 um apart, so each net
-# repeats every 5.4 um and three straps of a net lie under every 16 um bump
-# pad. An offset is the distance from the grid's corner to a strap's centre
-# line. The always-on straps that cross the switched core (M8 along the two
+# M8 and M9 carry VDD_SW and VSS in 2.0 um straps, 3.0 um apart, so each net
+# repeats every 6.0 um and two or three straps of a net lie under every 16 um
+# bump pad. The straps are as wide as M8 allows (MAXWIDTH 2.0 um), because
+# the sign-off gives these layers the sheet resistance of M7 and the west
+# SRAMs draw their current over some 45 um of them from the nearest bumps.
+# An offset is the distance from the grid's corner to a strap's centre line.
+# The always-on straps that cross the switched core (M8 along the two
 # horizontal bands, M9 along the vertical one) take the place of the
 # switched straps that would overlap them, and keep the wide-metal spacing of
 # 1.0 um from the rest.
 
-set mesh_width 1.6
-set mesh_pitch 5.4
+set mesh_width 2.0
+set mesh_pitch 6.0
 set aon_width 2.0
 set wide_space 1.0
-set m8_offset 1.35
-set m9_offset 1.35
+set m8_offset 1.5
+set m9_offset 1.5
 
 set south_strap_y [expr {($south_y0 + $south_y1) / 2}]
 set notch_h_strap_y [expr {($notch_h_y0 + $notch_h_y1) / 2}]
@@ -65,9 +68,12 @@ lassign [list [um [$core xMax]] [um [$core yMax]]] core_x1 core_y1
 # short of horizontal edges, so the switched straps still reach the VSS rail
 # on the boundary.
 #
-# M7 carries short straps under the M9 straps only, because M6 and M8 run in
-# the same direction. The M5 pairs repeat every 2.7 um: at 5.4 um the thin
-# M1 and M2 rails between them set the worst drop, beside the scratch SRAMs.
+# M7 straps lie under each M9 strap and halfway between them, and join M6 to
+# M8 every 3.0 um. M5, M6 and M7 take widths from their width tables, with
+# M6 and M7 at the largest, since they carry a good part of the current
+# across the west SRAMs. The M5 pairs repeat every 2.7 um: at 5.4 um the
+# thin M1 and M2 rails between them set the worst drop, beside the scratch
+# SRAMs.
 
 set_voltage_domain -name CORE -power VDD_SW -ground VSS
 foreach region $aon_regions {
@@ -103,11 +109,11 @@ lappend blocked [create_obstruction -layer M9 -region [list \
 define_pdn_grid -name switched -voltage_domains CORE -pins M9
 add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid switched -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid switched -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 \
+add_pdn_stripe -grid switched -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3 \
   -nets {VDD_SW VSS}
-add_pdn_stripe -grid switched -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
+add_pdn_stripe -grid switched -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -nets {VDD_SW VSS}
-add_pdn_stripe -grid switched -layer M7 -width 0.544 -pitch $mesh_pitch -offset $m9_offset \
+add_pdn_stripe -grid switched -layer M7 -width 0.544 -pitch [expr {$mesh_pitch / 2}] -offset $m9_offset \
   -nets {VDD_SW VSS}
 add_pdn_stripe -grid switched -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset \
   -nets {VDD_SW VSS}
@@ -296,7 +302,9 @@ foreach net {VDD_SW VDD_AON VSS} {
 # Bumps
 #
 # The array has a 50 um pitch and as many rows as fit with their pads on the
-# die. Its west column stands over the west band and feeds VDD_AON; the rest
+# die. The rows sit as far north as the pads allow, because the SRAM rows
+# fill the north of the core and the queues in the south draw little. Its
+# west column stands over the west band and feeds VDD_AON; the rest
 # alternate VDD_SW and VSS, and none stands over the notch. A bump feeds its
 # net over the whole 16 um pad, so the feed points are every 2 um along each
 # M9 strap of the net under the pad. They are written beside the stage's
@@ -309,7 +317,7 @@ set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set bump_rows [expr {int(($die_height - 2 * $pad_half) / $bump_pitch) + 1}]
-set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {$die_height - $pad_half - ($bump_rows - 1) * $bump_pitch}]
 set bump_x0 [expr {($west_x0 + $west_x1) / 2}]
 
 proc pad_points {net x y} {
