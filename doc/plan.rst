@@ -377,8 +377,8 @@ hold 22,900 cells, the engine 9,500, the event unit 6,300, the address map
 5,000 and fetch control 3,400. The depth is therefore 28 and the planned size
 is corrected to about 55,000 synthesized cells, with no logic added. Layout
 adds the scan flops (20,300 swapped), about 12,900 hold buffers (most on the
-shift paths), the clock trees and repair, for about 74,500 cells in the routed
-netlist.
+shift paths), the clock trees, repair and 850 port buffers, for about 76,600
+cells in the routed netlist.
 
 Floorplan
 ---------
@@ -432,3 +432,11 @@ times the workload's power, which is 2.4% at the workload's power (16.8 mV at
 0.7 V), the figure the sign-off measures. The first whole sign-off measured
 143 mW, 121 mW of it in the macros (their Liberty power plus the
 specification's 2.0 and 1.2 mW each).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b34c8ce``. The outline above follows from it
+and is fixed with it. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the run record that follows it says
+which.

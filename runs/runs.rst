@@ -83,6 +83,26 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 22,698
      - open: IR, port buffers, crossings list
 
+   * - R7
+     - ``f987033``
+     - whole sign-off
+     - +51.0 (signoff)
+     - 0
+     - +2.1 (signoff)
+     - 0
+     - 0 (router); DRC deck 312
+     - 22,753
+     - 27 checks pass; DRC open
+   * - R8
+     - ``f987033`` with wider band straps (not landed)
+     - GDS, DRC windows
+     - +26.6
+     - 0
+     - +6.7
+     - 0
+     - 0 (router)
+     - n/a
+     - band straps clear M4.W.3 there only
 R1: first synthesis and placement
 ---------------------------------
 
@@ -193,3 +213,91 @@ their own Liberty power of 3 to 6 mW each plus the specification's 2.0 and 1.2
 mW. Both IR hot spots lie in the far west of the switched domain, 40 um from
 the nearest VDD_SW and VSS bumps, which sit at x = 51 um because the column
 over the west band carries VDD_AON.
+
+R7: whole sign-off with port buffers and the reworked grid
+----------------------------------------------------------
+
+Between R6 and R7 the flow gained a buffer at every port (850 buffers, output
+buffers in the always-on group of their clamp next to the pin, input buffers
+one for each domain of the loads), repair buffers in front of a clamp's data
+pin now take the domain of the cell that feeds them, and three always-on
+outputs that were driven through switched cells (the inverters in front of
+``ahb_irq`` and ``pwr_wake_req`` and the gate in front of ``pwr_sw_rst_n``)
+moved into the always-on fence. The RTL registers the core's error bits before
+their synchronizers and gates every ``scan_out`` with ``scan_mode``.
+
+The IR misses of R6 came from M8 and M9, which the sign-off takes at 0.401
+ohm a square like M7: the west SRAMs drew 28 to 56 mA west on M8 over 45 um of
+straps that covered 30% of the layer. M8 and M9 are now 2.0 um straps (M8's
+largest width) every 6.0 um for each net, M7 straps sit under each M9 strap
+and halfway between, M6 and M5 widths come from their width tables, and the
+bump rows sit as far north as the pads allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6
+     - R7
+   * - drop VDD_SW / VSS / VDD_AON
+     - 2.85 / 2.77 / 0.08%
+     - 1.98 / 1.64 / 0.12%
+   * - ports meeting logic directly
+     - 742
+     - 0
+   * - worst setup / hold slack (sign-off)
+     - +37.1 / +4.7 ps
+     - +51.0 / +2.1 ps
+   * - power on the workload
+     - 143.0 mW
+     - 143.1 mW
+   * - cells after layout
+     - 74,519
+     - 76,642
+
+``signoff run signoff/carnation_cp.toml -j 8 --record`` on a clean build
+(21 minutes) gave 27 passes, among them every timing check, clocks (skew
+33 ps, port skew 15 ps, clock slew 44.4 ps), electrical, ir, power, routing,
+gatesim, equiv, rtl, crossings, coverage and mutants. ``lvs`` passed all its
+items and failed only because its pending row had nothing left to cover, as
+did ``record``, whose figures the run wrote to ``runs/signoff.csv``. Both rows
+are gone. The project's own checks (``make signoff_own``) all passed: scan
+shift through all sixteen chains, no unknown control output after reset, SLVT
+5.6%, clock skew 33.8 ps at SS with every port register near the mean, the
+power-cycle simulation, and the UPF. What stays open:
+
+.. code-block:: text
+
+   OPEN  drc   fail rule/M4.W.3: 312 of 'M4 vertical width may not be an even
+               integer multiple of its minimum width' at (110.87, 2.70) ...
+               note: the deck ran on 80 of the die's 399 windows
+
+R8: the M4.W.3 markers
+----------------------
+
+The R7 markers sit in rows 0.27 um apart in the south and west bands, on
+96 nm tall M4 pieces of the grid's M2-to-M5 via stacks, and beside the shadow
+banks every 0.768 um, the pitch of the SRAMs' own M4 supply pins. The bands'
+M5 straps were 120 nm wide against the switched grid's 216 nm. With the bands'
+straps widened to 216 nm the flow still routed clean (func setup +26.6 ps,
+hold +6.7 ps), and the kit's deck run by hand on clipped windows of the GDS
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window (um)
+     - R7
+     - R8
+   * - south band, x 105 to 125, y 0 to 10
+     - 72
+     - 0
+   * - west band and shadow bank, x 0 to 10, y 100 to 120
+     - 400
+     - 104
+
+These count the deck's report entries in each window, which are finer than
+the sign-off's markers. The
+remaining markers lie where the grid's vias meet the SRAMs' M4 supply pins.
+The change was not landed, because it leaves the check open and moves the
+timing figures, and a whole run was not made on it.
