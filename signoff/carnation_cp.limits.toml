@@ -78,3 +78,9 @@ min = 1000
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: the L sized for 62% starting utilization,
+# bounding box 204.5 x 186.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 38100
