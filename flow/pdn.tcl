@@ -131,6 +131,67 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen -skip_trim
 
+# The generated via onto an SRAM pin has an M4 piece as tall as the pin,
+# 96 nm, and the SRAMs have no layout, so that piece stands alone in the GDS
+# and breaks M4.W.3 (no height of an even multiple of 24 nm). Each one is
+# replaced by a via with a 72 nm piece on the pin's lower edge and one cut.
+# A taller piece would reach past the pin into the macro's M4 obstruction.
+# Where an M5 strap only half covers the end of a pin, the generated via is
+# narrower than the strap, which V4 may not be, and it is removed. Each pin
+# keeps its vias to the straps that cross it whole.
+set tech [ord::get_db_tech]
+set pin_via [odb::dbVia_create $block sram_pin_m4_m5]
+odb::dbBox_create $pin_via [$tech findLayer M4] -108 -36 108 36
+odb::dbBox_create $pin_via [$tech findLayer V4] -108 -12 108 12
+odb::dbBox_create $pin_via [$tech findLayer M5] -108 -36 108 36
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set replaced 0
+set removed 0
+foreach net {VDD_SW VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set m4_piece {}
+      foreach box [$sbox getViaBoxes] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set m4_piece [list [$box getDX] [$box getDY]]
+        }
+      }
+      if {[llength $m4_piece] == 0 || [lindex $m4_piece 1] != 96} continue
+      lassign [$sbox getViaXY] x y
+      set on_macro 0
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set on_macro 1
+          break
+        }
+      }
+      if {!$on_macro} {
+        error "pdn: a 96 nm M4 via piece off the SRAMs at $x $y"
+      }
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      if {[lindex $m4_piece 0] == 216} {
+        odb::dbSBox_create $swire $pin_via $x [expr {$y - 12}] $type
+        incr replaced
+      } else {
+        incr removed
+      }
+    }
+  }
+}
+if {$replaced == 0} {
+  error "pdn: no SRAM pin vias found to replace"
+}
+puts "pdn: $replaced SRAM pin vias with 72 nm M4 pieces, $removed partial ones removed"
+
 foreach obstruction $blocked {
   odb::dbObstruction_destroy $obstruction
 }
@@ -187,7 +248,7 @@ foreach region $aon_regions {
 
 set west_width [expr {$west_x1 - $west_x0}]
 set west_mesh [expr {min($mesh_width, floor(($west_width / 2 - 0.2) * 50) / 50)}]
-add_pdn_stripe -grid AON_WEST -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid AON_WEST -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid AON_WEST -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid AON_WEST -layer M7 -width 0.544 -pitch 2.7 -offset 0.9
 add_pdn_stripe -grid AON_WEST -layer M8 -width $mesh_width -pitch $mesh_pitch \
@@ -206,7 +267,7 @@ add_pdn_connect -grid AON_WEST -layers {M8 M9} -cut_pitch 0.114
 # The horizontal bands also get two M6 straps beside the M8 strap, joined to
 # it through short M7 straps between the M5 straps.
 foreach {region x0} [list AON_SOUTH $south_x0 AON_NOTCH_H $notch_h_x0] {
-  add_pdn_stripe -grid $region -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  add_pdn_stripe -grid $region -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 \
     -offset [m5_offset $x0] -starts_with POWER
   foreach offset {0.6 1.56} {
     add_pdn_stripe -grid $region -layer M6 -width 0.544 -pitch 100 -number_of_straps 1 \
@@ -224,7 +285,7 @@ foreach {region x0} [list AON_SOUTH $south_x0 AON_NOTCH_H $notch_h_x0] {
 # strap down to the horizontal band, so that strap is as wide as the band
 # allows.
 set notch_v_m7 [expr {$notch_v_strap_x - $notch_v_x0}]
-add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.12 -pitch 100 -offset 0.5 -nets VDD_AON
+add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.216 -pitch 100 -offset 0.5 -nets VDD_AON
 add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.696 -pitch 100 -offset 1.4 -nets VSS
 add_pdn_stripe -grid AON_NOTCH_V -layer M6 -width 0.288 -pitch 5.4 -offset 2.7 -nets VDD_AON
 add_pdn_stripe -grid AON_NOTCH_V -layer M7 -width 0.544 -pitch 100 -offset $notch_v_m7 \
@@ -292,11 +353,17 @@ if {$bridges < 2} {
 }
 puts "pdn: west band VSS joined to the switched mesh on $bridges M8 straps"
 
-# Checks: every net joined, and every cell on a supply
+# Checks: every net joined, every cell on a supply, and no supply via with
+# an M4 piece of an even multiple of 24 nm
 
 connect_supplies
 foreach net {VDD_SW VDD_AON VSS} {
   check_power_grid -net $net -dont_require_terminals -error_file $::env(STAGE_REPORTS)/pdn_$net.rpt
+}
+source [file join [file dirname [info script]] via_census.tcl]
+set even_pieces [via_census $::env(STAGE_REPORTS)/pdn_via_census.txt]
+if {$even_pieces > 0} {
+  error "pdn: $even_pieces supply via pieces on M4 with an even multiple of 24 nm in height"
 }
 
 # Bumps
