@@ -11,15 +11,22 @@ filler_placement $fill_cells
 connect_supplies
 check_placement -verbose -report_file_name $reports/final_placement.txt
 
-# Cells and area, without taps and fill
+# Cells and area, without taps and fill, and the share of hold buffers
 set cells 0
 set area 0.0
+set hold_cells 0
+set hold_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
   incr cells
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {$area + $cell_area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $cell_area}]
+  }
 }
 
 # Macros: placed and fixed, inside the core, on the manufacturing grid and
@@ -84,6 +91,8 @@ close $listing
 set figures [open $reports/final_figures.txt w]
 puts $figures "cells $cells"
 puts $figures [format "area_um2 %.1f" $area]
+puts $figures "hold_buffers $hold_cells"
+puts $figures [format "hold_buffer_area_um2 %.1f" $hold_area]
 puts $figures "illegal_macros [llength $illegal]"
 puts $figures "unconnected_supply_pins [llength $unconnected]"
 puts $figures "unrouted_nets [llength $unrouted]"
