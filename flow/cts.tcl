@@ -143,7 +143,7 @@ report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 report_check_types -max_slew -violators -digits 1 > $reports/cts_slew.txt
 
 set before [cell_names]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_domains $before
 detailed_placement

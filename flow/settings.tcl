@@ -63,7 +63,12 @@ set clock_max_slew 60
 set clock_max_skew 40
 
 # Timing repair after the tree
-set hold_margin 10
+# Detailed routing and extraction take about 8 ps of hold and give back
+# some setup against the global routes' estimate, and the block's hold will
+# read 4 to 6 ps worse inside the GPU. Repair therefore aims for 16 ps of
+# hold and 25 ps of setup.
+set hold_margin 16
+set setup_margin 25
 set setup_nearly_met -45
 
 # Fill
