@@ -50,6 +50,9 @@ module carnation_cp_tb;
   localparam logic [15:0] ADDR_CREDIT_LIMIT = 16'h1200;
   localparam logic [15:0] ADDR_RING_RPTR = 16'h100C;
   localparam logic [15:0] ADDR_CORE_CONTROL = 16'h1010;
+  localparam logic [15:0] ADDR_CORE_STATUS = 16'h1014;
+  localparam logic [15:0] ADDR_FIRMWARE = 16'h2000;
+  localparam logic [15:0] ADDR_SCRATCH = 16'h4000;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -1836,6 +1839,117 @@ module carnation_cp_tb;
     run_case("probe");
   endtask
 
+  // Random instruction run of the engine for the run's seed. The program
+  // stores every register to scratch, reports an end code through ERROR and
+  // waits on PKT_POP, and scratch is read back with the engine halted.
+
+  localparam int SCRATCH_WORDS = 512;
+  localparam int STATE_REGISTERS = 5;
+  localparam int STATE_SCRATCH = STATE_REGISTERS + 32;
+  localparam int STATE_WORDS = STATE_SCRATCH + SCRATCH_WORDS;
+  localparam int MISMATCHES_SHOWN = 40;
+
+  logic [63:0] engine_program [0:FIRMWARE_ROWS-1];
+  logic [31:0] engine_scratch [0:SCRATCH_WORDS-1];
+  logic [31:0] engine_state [0:STATE_WORDS-1];
+
+  task automatic run_engine_random();
+    string name;
+    int rows;
+    int retired;
+    logic [7:0] end_code;
+    int dump_word;
+    int tries;
+    int mismatches;
+    bit response;
+    logic [31:0] value;
+
+    name = $sformatf("tests/cases/engine_random_%0d", seed);
+    engine_state[0] = 32'hFFFF_FFFF;
+    $readmemh({name, ".fw.hex"}, engine_program);
+    $readmemh({name, ".scratch.hex"}, engine_scratch);
+    $readmemh({name, ".state.hex"}, engine_state);
+    if (engine_state[0] !== 32'(seed)) begin
+      fail($sformatf("no engine program for seed %0d; write it with python3 model/gen_engine.py --seed %0d", seed, seed));
+      return;
+    end
+    rows = int'(engine_state[1]);
+    retired = int'(engine_state[2]);
+    end_code = engine_state[3][7:0];
+    dump_word = int'(engine_state[4]) / 4;
+    $display("engine_random: seed %0d, %0d firmware rows, %0d instructions to retire", seed, rows, retired);
+
+    start_clean();
+    tries = 0;
+    do begin
+      ahb_access(1'b0, ADDR_POWER_STATUS, 32'h0, response, value);
+      tries++;
+      if (tries > 4000) begin
+        fail("core never reported ready");
+        return;
+      end
+    end while (response || (value & 32'h3F) != 32'h20);
+
+    // Program and scratch while halted
+    ahb_write(ADDR_CTRL, 32'h1);
+    for (int r = 0; r < rows; r++) begin
+      ahb_write(ADDR_FIRMWARE + 16'(8 * r), engine_program[r][31:0]);
+      ahb_write(ADDR_FIRMWARE + 16'(8 * r) + 16'h4, engine_program[r][63:32]);
+    end
+    for (int w = 0; w < SCRATCH_WORDS; w++) begin
+      ahb_write(ADDR_SCRATCH + 16'(4 * w), engine_scratch[w]);
+    end
+    no_traffic = 1'b0;
+
+    // Run to the end code. A poll is some 40 core cycles, and a retired
+    // instruction costs at most four.
+    ahb_write(ADDR_CTRL, 32'h0);
+    tries = 0;
+    do begin
+      ahb_access(1'b0, ADDR_CORE_STATUS, 32'h0, response, value);
+      tries++;
+      if (tries > retired / 8 + 200) begin
+        fail($sformatf("engine_random seed %0d: no end code after %0d status reads (CORE_STATUS 0x%08x)", seed, tries, value));
+        return;
+      end
+    end while (response || !value[2]);
+    if (value[15:8] != end_code) begin
+      fail($sformatf("engine_random seed %0d: engine error code 0x%02x, expected the end code 0x%02x", seed, value[15:8], end_code));
+      return;
+    end
+
+    // The engine sits in its PKT_POP wait; nothing may change behind it
+    wait_core(200);
+    ahb_write(ADDR_CTRL, 32'h1);
+
+    mismatches = 0;
+    for (int w = 0; w < SCRATCH_WORDS; w++) begin
+      logic [31:0] expected;
+      string what;
+      ahb_access(1'b0, ADDR_SCRATCH + 16'(4 * w), 32'h0, response, value);
+      if (w >= dump_word && w < dump_word + 32) begin
+        expected = engine_state[STATE_REGISTERS + w - dump_word];
+        what = $sformatf("x%0d", w - dump_word);
+      end else begin
+        expected = engine_state[STATE_SCRATCH + w];
+        what = $sformatf("scratch 0x%03x", 4 * w);
+      end
+      if (response || value !== expected) begin
+        mismatches++;
+        if (mismatches <= MISMATCHES_SHOWN) begin
+          $display("BENCH FAIL: engine_random seed %0d: %0s %0s 0x%08x, expected 0x%08x", seed, what,
+                   response ? "read ERROR" : "is", value, expected);
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("engine_random seed %0d: %0d of %0d registers and scratch words differ", seed, mismatches, SCRATCH_WORDS));
+      return;
+    end
+    $display("engine_random: seed %0d, end code after %0d status reads, 32 registers and %0d scratch words as the reference",
+             seed, tries, SCRATCH_WORDS - 32);
+  endtask
+
   task automatic run_ahb();
     start_clean();
     run_case("probe");
@@ -1879,6 +1993,7 @@ module carnation_cp_tb;
         start_clean();
         run_case("credits_events");
       end
+      "engine_random": run_engine_random();
       default: fail({"unknown test ", test_name});
     endcase
     if (!finished) begin
