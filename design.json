@@ -76,7 +76,8 @@
       "+test=resets_minimum +seed=1",
       "+test=power_cycle +seed=1",
       "+test=power_handshake +seed=1",
-      "+test=credits_events +seed=1"
+      "+test=credits_events +seed=1",
+      "+test=engine_random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
