@@ -357,6 +357,40 @@ cycle after it. Only the isolation and switched-reset flops take it
 asynchronously, through a reset synchronizer, so they assert at once even
 without a clock edge.
 
+Verification
+------------
+
+The testbench works through the ports alone, against what the reference
+models under ``model/`` have written into ``tests/cases/``. Each run is named
+by its plusargs.
+
+The run ``engine_random`` checks the engine instruction by instruction
+against an RV32I reference (``model/rv32i.py``). For a seed,
+``model/gen_engine.py`` writes a random program, the scratch contents it
+starts from and the end state. The program uses every RV32I instruction,
+FENCE, ECALL, EBREAK and CSR encodings (which change nothing), loads and
+stores of each width on scratch, some of them misaligned, and loads and stores
+at unmapped addresses, ``CONTEXT`` and ``PKT_STATUS``. Its branches and jumps
+are taken and not taken in both directions, and its loops count down in x30
+and x31, which nothing else writes, so every program ends. Results are used
+one, two and three instructions after they are made, straight after loads,
+in branches, in ``JALR`` and as store data and addresses. At its end the
+program stores x0 to x31 from scratch address 0x780, writes the end code 0xA5
+to ``ERROR`` and waits on ``PKT_POP`` as the firmware does when idle. The
+bench loads program and scratch over AHB, clears ``CTRL.ENGINE_HALT``, polls
+``CORE_STATUS`` for the end code, halts the engine and compares every register
+and scratch word. The run takes its program from its ``+seed``. Seeds 1 to 4
+are generated, and seed 1, the sign-off's, retires 3,678 instructions in about
+1.5 s of Verilator.
+
+Seed 101 is a known miss. It mixes in encodings outside RV32I's base set,
+which the engine should run as no-ops, but the engine decodes only the major
+opcode, ``funct3`` and bit 30. So ``MUL`` runs as ``ADD``, a shift by an
+immediate with another ``funct7`` runs as a shift, loads with ``funct3`` 3, 6
+and 7 run as ``LW``, and stores with ``funct3`` 3 to 7 write scratch. The
+firmware uses none of them. The seed is not among the sign-off's runs, and
+``make -f tools/bench.mk verilator-engine_random BENCH_SEED=101`` runs it.
+
 Test
 ----
 
