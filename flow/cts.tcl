@@ -143,7 +143,10 @@ report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 report_check_types -max_slew -violators -digits 1 > $reports/cts_slew.txt
 
 set before [cell_names]
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair removes no buffer. With a setup margin it took the port
+# buffers off 16 AHB inputs, whose path to ahb_hreadyout is the fabric
+# clock's tightest, and every port must meet a buffer.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 join_domains $before
 detailed_placement
