@@ -133,6 +133,8 @@ module cp_engine (
   logic        is_store;
   logic        is_op_imm;
   logic        is_op;
+  logic        funct7_zero;
+  logic        funct7_alternate;
   logic        decode_writes;
   logic        decode_uses_rs1;
   logic        decode_uses_rs2;
@@ -380,12 +382,17 @@ module cp_engine (
   assign is_lui = decode_opcode == 7'b0110111;
   assign is_auipc = decode_opcode == 7'b0010111;
   assign is_jal = decode_opcode == 7'b1101111;
-  assign is_jalr = decode_opcode == 7'b1100111;
-  assign is_branch = decode_opcode == 7'b1100011;
-  assign is_load = decode_opcode == 7'b0000011;
-  assign is_store = decode_opcode == 7'b0100011;
-  assign is_op_imm = decode_opcode == 7'b0010011;
-  assign is_op = decode_opcode == 7'b0110011;
+
+  // Encodings outside the base set run as no-ops, so funct3 and funct7
+  // are decoded in full wherever the base set leaves values unused
+  assign funct7_zero = decode_instr[31:25] == 7'b0000000;
+  assign funct7_alternate = decode_instr[31:25] == 7'b0100000;
+  assign is_jalr = decode_opcode == 7'b1100111 && decode_funct3 == 3'b000;
+  assign is_branch = decode_opcode == 7'b1100011 && decode_funct3[2:1] != 2'b01;
+  assign is_load = decode_opcode == 7'b0000011 && decode_funct3 != 3'b011 && decode_funct3[2:1] != 2'b11;
+  assign is_store = decode_opcode == 7'b0100011 && !decode_funct3[2] && decode_funct3[1:0] != 2'b11;
+  assign is_op_imm = decode_opcode == 7'b0010011 && (decode_funct3[1:0] != 2'b01 || funct7_zero || (decode_funct3[2] && funct7_alternate));
+  assign is_op = decode_opcode == 7'b0110011 && (funct7_zero || (funct7_alternate && (decode_funct3 == 3'b000 || decode_funct3 == 3'b101)));
 
   assign decode_writes = (is_lui || is_auipc || is_jal || is_jalr || is_load || is_op_imm || is_op) && (decode_rd != 5'd0);
   assign decode_uses_rs1 = is_jalr || is_branch || is_load || is_store || is_op_imm || is_op;
