@@ -379,17 +379,18 @@ program stores x0 to x31 from scratch address 0x780, writes the end code 0xA5
 to ``ERROR`` and waits on ``PKT_POP`` as the firmware does when idle. The
 bench loads program and scratch over AHB, clears ``CTRL.ENGINE_HALT``, polls
 ``CORE_STATUS`` for the end code, halts the engine and compares every register
-and scratch word. The run takes its program from its ``+seed``. Seeds 1 to 4
-are generated, and seed 1, the sign-off's, retires 3,678 instructions in about
-1.5 s of Verilator.
+and scratch word. The run takes two programs from its ``+seed``: the seed's
+own, of base instructions alone, and that of the seed plus 100, which mixes in
+encodings outside RV32I's base set (``MUL``, shifts by an immediate with
+another ``funct7``, loads with ``funct3`` 3, 6 and 7, stores with ``funct3``
+3 to 7). Seeds 1 to 4 and 101 to 104 are
+generated. Seed 1, the sign-off's, retires 3,678 instructions and seed 101
+2,976, in about 3 s of Verilator together.
 
-Seed 101 is a known miss. It mixes in encodings outside RV32I's base set,
-which the engine should run as no-ops, but the engine decodes only the major
-opcode, ``funct3`` and bit 30. So ``MUL`` runs as ``ADD``, a shift by an
-immediate with another ``funct7`` runs as a shift, loads with ``funct3`` 3, 6
-and 7 run as ``LW``, and stores with ``funct3`` 3 to 7 write scratch. The
-firmware uses none of them. The seed is not among the sign-off's runs, and
-``make -f tools/bench.mk verilator-engine_random BENCH_SEED=101`` runs it.
+Seed 101 found that the engine decoded only the major opcode, ``funct3`` and
+bit 30, so that ``MUL`` ran as ``ADD`` and the other encodings above ran as
+base instructions. The decoder now checks ``funct3`` and ``funct7`` in full and
+runs every other encoding as a no-op, as the section on the engine states.
 
 Test
 ----

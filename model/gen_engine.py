@@ -14,7 +14,7 @@ from rv32i import MASK, immediate_i, immediate_s  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COMMAND = "python3 model/gen_engine.py"
 # Committed programs: seed and whether encodings outside RV32I are mixed in
-CASES = ((1, False), (2, False), (3, False), (4, False), (101, True))
+CASES = ((1, False), (2, False), (3, False), (4, False), (101, True), (102, True), (103, True), (104, True))
 
 FIRMWARE_WORDS = rv32i.FIRMWARE_BYTES // 4
 SCRATCH_WORDS = rv32i.SCRATCH_BYTES // 4

@@ -1853,7 +1853,7 @@ module carnation_cp_tb;
   logic [31:0] engine_scratch [0:SCRATCH_WORDS-1];
   logic [31:0] engine_state [0:STATE_WORDS-1];
 
-  task automatic run_engine_random();
+  task automatic check_engine_program(input int program_seed);
     string name;
     int rows;
     int retired;
@@ -1864,20 +1864,20 @@ module carnation_cp_tb;
     bit response;
     logic [31:0] value;
 
-    name = $sformatf("tests/cases/engine_random_%0d", seed);
+    name = $sformatf("tests/cases/engine_random_%0d", program_seed);
     engine_state[0] = 32'hFFFF_FFFF;
     $readmemh({name, ".fw.hex"}, engine_program);
     $readmemh({name, ".scratch.hex"}, engine_scratch);
     $readmemh({name, ".state.hex"}, engine_state);
-    if (engine_state[0] !== 32'(seed)) begin
-      fail($sformatf("no engine program for seed %0d; write it with python3 model/gen_engine.py --seed %0d", seed, seed));
+    if (engine_state[0] !== 32'(program_seed)) begin
+      fail($sformatf("no engine program for seed %0d; write it with python3 model/gen_engine.py --seed %0d", program_seed, program_seed));
       return;
     end
     rows = int'(engine_state[1]);
     retired = int'(engine_state[2]);
     end_code = engine_state[3][7:0];
     dump_word = int'(engine_state[4]) / 4;
-    $display("engine_random: seed %0d, %0d firmware rows, %0d instructions to retire", seed, rows, retired);
+    $display("engine_random: seed %0d, %0d firmware rows, %0d instructions to retire", program_seed, rows, retired);
 
     start_clean();
     tries = 0;
@@ -1909,12 +1909,12 @@ module carnation_cp_tb;
       ahb_access(1'b0, ADDR_CORE_STATUS, 32'h0, response, value);
       tries++;
       if (tries > retired / 8 + 200) begin
-        fail($sformatf("engine_random seed %0d: no end code after %0d status reads (CORE_STATUS 0x%08x)", seed, tries, value));
+        fail($sformatf("engine_random seed %0d: no end code after %0d status reads (CORE_STATUS 0x%08x)", program_seed, tries, value));
         return;
       end
     end while (response || !value[2]);
     if (value[15:8] != end_code) begin
-      fail($sformatf("engine_random seed %0d: engine error code 0x%02x, expected the end code 0x%02x", seed, value[15:8], end_code));
+      fail($sformatf("engine_random seed %0d: engine error code 0x%02x, expected the end code 0x%02x", program_seed, value[15:8], end_code));
       return;
     end
 
@@ -1937,17 +1937,24 @@ module carnation_cp_tb;
       if (response || value !== expected) begin
         mismatches++;
         if (mismatches <= MISMATCHES_SHOWN) begin
-          $display("BENCH FAIL: engine_random seed %0d: %0s %0s 0x%08x, expected 0x%08x", seed, what,
+          $display("BENCH FAIL: engine_random seed %0d: %0s %0s 0x%08x, expected 0x%08x", program_seed, what,
                    response ? "read ERROR" : "is", value, expected);
         end
       end
     end
     if (mismatches > 0) begin
-      fail($sformatf("engine_random seed %0d: %0d of %0d registers and scratch words differ", seed, mismatches, SCRATCH_WORDS));
+      fail($sformatf("engine_random seed %0d: %0d of %0d registers and scratch words differ", program_seed, mismatches, SCRATCH_WORDS));
       return;
     end
     $display("engine_random: seed %0d, end code after %0d status reads, 32 registers and %0d scratch words as the reference",
-             seed, tries, SCRATCH_WORDS - 32);
+             program_seed, tries, SCRATCH_WORDS - 32);
+  endtask
+
+  // Each seed's program of base instructions, then its companion with
+  // encodings outside the base set mixed in
+  task automatic run_engine_random();
+    check_engine_program(seed);
+    check_engine_program(seed + 100);
   endtask
 
   task automatic run_ahb();
