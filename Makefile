@@ -11,6 +11,7 @@
 #   make ir picture check_floorplan
 #   make ci              the test run of continuous integration
 #   make signoff_own     the project's own checks of the final netlist and layout
+#   make handoff         the views for chip integration, in $(BUILD)/handoff
 #
 # Each stage keeps a signature of its inputs' content in $(BUILD)/STAGE.sig and
 # runs again only when that signature changes.
@@ -35,7 +36,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
-SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py,$(wildcard flow/supplies.tcl flow/*.py))
+SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
@@ -287,6 +288,75 @@ check_upf:
 signoff: gds report_routed
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory signoff_own
+
+# Hand-off views
+# Each session reads the final database. A corner's session reads that
+# corner's libraries alone, and the parasitics that the first session
+# extracted, which serve every corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift off
+HANDOFF_SPEF := $(HANDOFF)/spef/$(TOP).spef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).upf \
+	$(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/netlist/$(TOP)_supplies.v $(HANDOFF_SPEF) $(HANDOFF)/README.rst \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(TOP)_$(corner).lib \
+		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+
+# $(call handoff_layout,SCRIPT,LOG,VARIABLES) runs flow/SCRIPT.tcl on the final
+# database and prints its wall time
+define handoff_layout
+	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK) $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/spef $(HANDOFF)/netlist
+	@echo "$(2): $(LOGS)/$(2).log"
+	@start=$$(date +%s); \
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_REPORTS=$(REPORTS) \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF_SPEF) $(3) \
+		$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+		|| { tail -n 40 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF) $(HANDOFF)/*/
+
+# Abstract, netlist with supplies and parasitics
+$(HANDOFF_SPEF) $(HANDOFF)/netlist/$(TOP)_supplies.v $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figures.txt &: \
+		$(BUILD)/final.odb flow/handoff_views.tcl $(SETTINGS)
+	$(call handoff_layout,handoff_views,handoff_views)
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figures.txt flow/handoff_lef.py
+	python3 flow/handoff_lef.py --abstract $< --figures $(HANDOFF_WORK)/layout_figures.txt -o $@
+
+# Constraints of each mode at each corner, with plain budgets
+# $(call handoff_sdc,MODE,CORNER)
+define handoff_sdc
+$(HANDOFF)/sdc/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SPEF) constraints/$(1).sdc flow/handoff_sdc.tcl flow/handoff_sdc.py $(SETTINGS)
+	$$(call handoff_layout,handoff_sdc,handoff_sdc_$(1)_$(2),STAGE_SDC=constraints/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+	python3 flow/handoff_sdc.py --evaluated $(HANDOFF_WORK)/$(1)_$(2)_evaluated.sdc \
+		--references $(HANDOFF_WORK)/$(1)_$(2)_references.txt --source constraints/$(1).sdc --corner $(2) \
+		-o $$@ $(if $(filter func,$(1)),--model-output $(HANDOFF_WORK)/func_$(2)_model.sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Timing models, one session a corner
+$(HANDOFF)/lib/$(TOP)_%.lib: $(HANDOFF)/sdc/$(TOP)_func_%.sdc $(HANDOFF_WORK)/layout_figures.txt \
+		flow/handoff_model.tcl flow/handoff_liberty.py
+	$(call handoff_layout,handoff_model,handoff_model_$*,STAGE_SDC=$(HANDOFF_WORK)/func_$*_model.sdc HANDOFF_CORNER=$*)
+	python3 flow/handoff_liberty.py --model $(HANDOFF_WORK)/$(TOP)_$*_written.lib \
+		--figures $(HANDOFF_WORK)/layout_figures.txt --corner $* -o $@
+
+# Copies
+$(HANDOFF)/$(TOP).odb: $(BUILD)/final.odb
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+$(HANDOFF)/netlist/$(TOP).v: $(BUILD)/final.v
+$(HANDOFF)/$(TOP).upf: constraints/$(TOP).upf
+$(HANDOFF)/README.rst: doc/handoff.rst
+$(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/$(TOP).upf $(HANDOFF)/README.rst:
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,164 @@
+Carnation-CP hand-off views
+===========================
+
+Chip integration takes ``carnation_cp`` as a hard block: an L-shaped
+outline of 204.174 by 186.3 um with the north-east quarter from
+(139.536, 93.42) um left to the fetch unit, two supply domains and 852
+signal pins. ``make handoff`` writes the views below from the final routed
+database into ``handoff/`` beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - content
+   * - ``carnation_cp.odb``
+     - the final routed database, in the layout tool's own format (the
+       final DEF holds the same layout for other tools)
+   * - ``carnation_cp.gds``
+     - the merged GDS
+   * - ``carnation_cp.lef``
+     - the LEF abstract
+   * - ``lib/carnation_cp_ss.lib``, ``_tt``, ``_ff``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``netlist/carnation_cp.v``
+     - the final netlist without supplies
+   * - ``netlist/carnation_cp_supplies.v``
+     - the final netlist with ``VDD_AON``, ``VDD_SW`` and ``VSS`` as ports
+       and every cell's supply pins connected
+   * - ``spef/carnation_cp.spef``
+     - parasitics of the routed block
+   * - ``sdc/carnation_cp_MODE_CORNER.sdc``
+     - constraints of the ``func``, ``shift`` and ``off`` modes at each
+       corner, each complete in itself
+   * - ``carnation_cp.upf``
+     - the power intent, as the block was signed off with it
+
+Taps and fill are left out of both netlists. The SRAMs (``fakeram_256x64``,
+``fakeregfile_128x64`` and ``fakeram7_256x32``) have no layout in the kit, so
+the GDS holds them as empty cells of their names, which integration fills
+with the memories' own layout.
+
+Abstract
+--------
+
+The macro's size is the bounding box of the L. Every routing and cut layer
+up to M9 is obstructed over the whole box, and V9 and Pad over the notch
+only, so the top can drop vias and bumps onto the supply pins. The kit's
+technology LEF defines no OVERLAP layer (a macro that names one loses all
+its obstructions in OpenROAD), so the notch is not stated as an overlap but
+obstructed on every layer.
+
+The 203 pins that face the notch can therefore not be reached from it as the
+abstract stands. A top that places the fetch unit in the notch has to lift
+the obstruction there, for instance with an OVERLAP layer in its own
+technology LEF and the L as the macro's overlap shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 149 (AHB, events, power handshake, scan, resets, ``fabric_clk``)
+   * - south
+     - M5
+     - 500 (the ten state buses)
+   * - notch, south edge
+     - M5
+     - 133 (command input and ``core_clk``)
+   * - notch, west edge
+     - M4
+     - 70 (fetch requests)
+
+The supply pins are the M9 straps, where the GPU's bump array lands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - use
+     - M9 straps
+   * - ``VDD_AON``
+     - power
+     - 2 (the west band and the notch band)
+   * - ``VDD_SW``
+     - power
+     - 32
+   * - ``VSS``
+     - ground
+     - 34
+
+The database gives only ``VDD_SW`` and ``VSS`` pins, from the switched grid,
+and the ``VSS`` pin there lacks the two 0.5 um straps over the west band. The
+abstract and the netlist with supplies take every M9 strap of each net.
+
+Timing models
+-------------
+
+Each model was written in a session that held its corner's libraries
+alone, the block's parasitics and the functional constraints with plain
+budgets and no driving cells, so no port's driver counts into an arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - arcs
+     - content
+   * - setup and hold
+     - every input against the clock of the registers it reaches, in tables
+       over the clock and data slews
+   * - clock to output
+     - every output from each clock that launches it, early (the arc with
+       ``sdf_cond``) and late, over clock slew and load
+   * - clock ports
+     - clock tree insertion, least and greatest, minimum pulse width and
+       period
+
+The setup and hold arcs carry the block's sign-off derates (5% early and
+late on cells and wires, 10% on the SRAMs). The clock-to-output arcs carry
+none, and take the top's derates like any cell. With the block's 5% they
+give its own arrivals. Clock uncertainty is left to the top. Inputs whose
+sign-off bound is a ``set_max_delay`` from the port (the resets, the power
+handshake and the chain inputs) have setup arcs against their capturing
+clock in place of that bound, which Liberty cannot carry, and no hold arcs,
+as the constraints give them none. The top restates those bounds. ``scan_en`` and ``scan_mode`` have no arcs, since the
+functional constraints hold them at 0.
+
+Each pin names its supply. Every output and every input that reaches an
+always-on cell relates to ``VDD_AON``, which covers the clamped outputs of
+the switched domain. The switched inputs relate to ``VDD_SW``: the command
+input, ``fetch_req_ready``, the credits, the event pulses, ``core_clk`` and
+``scan_in[15:2]``. ``VSS`` is every pin's ground.
+
+Parasitics
+----------
+
+The kit's extraction rules hold one model, which sign-off uses at every
+corner, so one SPEF serves SS, TT and FF. The timing models were written
+from it.
+
+Constraints
+-----------
+
+The committed constraints count each port budget from the mean clock
+arrival at the registers, through a script of the sign-off tools. The
+hand-off files hold the same constraints as the timer evaluated them on the
+final layout, one file for each mode and corner, with each budget turned
+into a plain number against the clock port. An input budget takes the
+reference register's late arrival for ``-max`` and its early arrival for
+``-min``, and an output budget the early one for ``-max`` and the late one
+for ``-min``.
+
+The bounds between the clocks ignore clock latency, and a plain budget no
+longer shows which part of it is latency, so each bound is restated for the
+budgeted ports with their arrival folded in. Input timing then matches the
+committed constraints. Output timing loses the clock reconvergence credit
+between the launching register and the reference register, so an output's
+slack can only fall, by up to 20 ps at SS. The ``shift`` mode has no
+budgets.

@@ -1,0 +1,23 @@
+# Timing model of the block at one corner
+#
+# A session holds a single corner: with several loaded, the model of the
+# fast corner took the slow corner's delays.
+
+source flow/settings.tcl
+
+set corner $::env(HANDOFF_CORNER)
+
+define_corners $corner
+foreach file [corner_libs [string toupper $corner]] {
+  read_liberty -corner $corner $file
+}
+read_db $::env(STAGE_IN)
+
+# The constraints hold plain budgets and no driving cells, so that no port's
+# driver counts into the arcs, the clock's least of all. The model keeps the
+# derates and leaves the clock uncertainty to the top.
+read_sdc $::env(STAGE_SDC)
+read_spef $::env(HANDOFF_SPEF)
+
+write_timing_model -corner $corner -library_name carnation_cp_$corner -cell_name carnation_cp \
+  $::env(HANDOFF_WORK)/carnation_cp_${corner}_written.lib
