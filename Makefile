@@ -12,6 +12,7 @@
 #   make ci              the test run of continuous integration
 #   make signoff_own     the project's own checks of the final netlist and layout
 #   make handoff         the views for chip integration, in $(BUILD)/handoff
+#   make check_handoff   the timing models and the abstract held to the block
 #
 # Each stage keeps a signature of its inputs' content in $(BUILD)/STAGE.sig and
 # runs again only when that signature changes.
@@ -318,7 +319,7 @@ define handoff_layout
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: handoff
+.PHONY: handoff check_handoff
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF) $(HANDOFF)/*/
 
@@ -357,6 +358,39 @@ $(HANDOFF)/README.rst: doc/handoff.rst
 $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/$(TOP).upf $(HANDOFF)/README.rst:
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# The models against the flat block at the slow and fast corners, and the
+# abstract against the final DEF
+CHECK_CORNERS := ss ff
+
+$(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(SDC_FUNC) checks/handoff_timing.tcl $(SETTINGS)
+	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
+	@echo "handoff_timing_$*: $(LOGS)/handoff_timing_$*.log"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC=$(SDC_FUNC) \
+		STAGE_REPORTS=$(REPORTS) HANDOFF_CORNER=$* CHECK_OUT=$@.part $(CHECK_LAYOUT) checks/handoff_timing.tcl \
+		> $(LOGS)/handoff_timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/handoff_timing_$*.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+# Port slacks of each mode and corner, under the committed constraints and
+# under the hand-off's; the stem is KIND_MODE_CORNER
+handoff_words = $(subst _, ,$*)
+$(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_VIEWS) $(MODE_SDCS) checks/handoff_sdc.tcl $(SETTINGS)
+	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
+	@echo "handoff_slack_$*: $(LOGS)/handoff_slack_$*.log"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_REPORTS=$(REPORTS) \
+		STAGE_SDC=$(if $(filter committed,$(word 1,$(handoff_words))),constraints/$(word 2,$(handoff_words)).sdc,$(HANDOFF)/sdc/$(TOP)_$(word 2,$(handoff_words))_$(word 3,$(handoff_words)).sdc) \
+		HANDOFF_CORNER=$(word 3,$(handoff_words)) HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_OUT=$@.part \
+		$(CHECK_LAYOUT) checks/handoff_sdc.tcl > $(LOGS)/handoff_slack_$*.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/handoff_slack_$*.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+HANDOFF_SLACKS := $(foreach kind,committed plain,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_WORK)/slack_$(kind)_$(mode)_$(corner).txt)))
+
+check_handoff: $(HANDOFF_VIEWS) $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt) $(HANDOFF_SLACKS)
+	python3 checks/handoff_views.py --views $(HANDOFF) --flat $(HANDOFF_WORK) --corners $(CHECK_CORNERS) \
+		--sdc $(SDC_FUNC) --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
+		--slacks $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --sdc-corners $(HANDOFF_CORNERS)
 
 clean:
 	rm -rf $(BUILD)

@@ -5,7 +5,8 @@ Chip integration takes ``carnation_cp`` as a hard block: an L-shaped
 outline of 204.174 by 186.3 um with the north-east quarter from
 (139.536, 93.42) um left to the fetch unit, two supply domains and 852
 signal pins. ``make handoff`` writes the views below from the final routed
-database into ``handoff/`` beside it.
+database into ``handoff/`` beside it, and ``make check_handoff`` holds the
+timing models and the abstract to the block they stand for.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,24 @@ committed constraints. Output timing loses the clock reconvergence credit
 between the launching register and the reference register, so an output's
 slack can only fall, by up to 20 ps at SS. The ``shift`` mode has no
 budgets.
+
+Check
+-----
+
+``make check_handoff`` times the flat block at SS and FF from the same
+database with a fresh extraction, under the functional constraints with
+ideal drivers and no clock uncertainty. It compares each setup and hold
+arc at zero slews, and each clock-to-output arc at the constraints' 3 fF
+load with the block's derates applied, and fails at a difference over 5 ps,
+at an arc on one side only, or at a pin without the supply named above.
+The clock ports' arcs are not compared.
+
+It times every mode at every corner under the committed constraints and
+under the hand-off files, and fails where an input's slack through its port
+moves by more than 0.05 ps or an output's rises by more than that.
+
+It also holds the abstract to the final DEF: the size against the die,
+every signal pin's shapes, layer and edge, the supply pins against the M9
+straps and the bump feed points of the power grid, and the notch against
+every routing and cut layer. A missing file or a line that it cannot read
+fails the check.

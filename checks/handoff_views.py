@@ -1,0 +1,681 @@
+#!/usr/bin/env python3
+"""Holds the hand-off views to the block they stand for: the timing models to the flat block's
+port timing at each corner, and the LEF abstract to the final DEF."""
+
+import argparse
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+CHECK = "handoff_views"
+SUPPLIES = {"VDD_AON": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"}
+TOP_SUPPLY_LAYER = "M9"
+
+# Inputs of the switched domain, as the interface and the UPF give them.
+# Every other port, every output among them, is on VDD_AON.
+SWITCHED_INPUTS = [r"cmd_valid", r"cmd_data\[\d+\]", r"cmd_tag\[\d+\]", r"fetch_req_ready",
+                   r"sb\d_credit", r"evt_pulse\[\d+\]", r"core_clk", r"scan_in\[([2-9]|1[0-5])\]"]
+
+# Arcs that the comparison reads, by Liberty timing type
+COMPARED = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "delay"}
+# Arcs of the clock ports, which the comparison leaves to the top
+NOT_COMPARED = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+
+
+class Failed(Exception):
+    pass
+
+
+def fail(message):
+    raise Failed(message)
+
+
+def read(path):
+    if not path.is_file():
+        fail(f"missing input {path}")
+    return path.read_text()
+
+
+# Liberty
+# A group is (name, arguments, attributes, groups). The reader takes simple
+# attributes (name : value ;), complex ones (name (values) ;) and groups, and
+# stops at anything else.
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+
+def liberty_tokens(path, text):
+    tokens = []
+    position = 0
+    for match in TOKEN.finditer(text):
+        if match.start() != position:
+            line = text.count("\n", 0, position) + 1
+            fail(f"{path}:{line}: unread text")
+        position = match.end()
+        token = match.group()
+        if token[0].isspace() or token.startswith("/*") or token == "\\\n":
+            continue
+        tokens.append((token, match.start()))
+    if position != len(text):
+        fail(f"{path}: unread text at the end")
+    return tokens
+
+
+def read_liberty(path):
+    text = read(path)
+    tokens = liberty_tokens(path, text)
+    index = 0
+
+    def where():
+        offset = tokens[min(index, len(tokens) - 1)][1]
+        return f"{path}:{text.count(chr(10), 0, offset) + 1}"
+
+    def take(expected=None):
+        nonlocal index
+        if index >= len(tokens):
+            fail(f"{path}: ends inside a group")
+        token = tokens[index][0]
+        if expected is not None and token != expected:
+            fail(f"{where()}: '{expected}' expected, '{token}' found")
+        index += 1
+        return token
+
+    def statements(closing):
+        attributes, groups = [], []
+        while tokens[index][0] != closing if index < len(tokens) else False:
+            name = take()
+            if not re.fullmatch(r"[A-Za-z_][\w.]*", name):
+                fail(f"{where()}: unread statement '{name}'")
+            if tokens[index][0] == ":":
+                take(":")
+                value = take()
+                take(";")
+                attributes.append((name, value.strip('"')))
+            elif tokens[index][0] == "(":
+                take("(")
+                arguments = []
+                while tokens[index][0] != ")":
+                    arguments.append(take().strip('"'))
+                    if tokens[index][0] == ",":
+                        take(",")
+                take(")")
+                if tokens[index][0] == "{":
+                    take("{")
+                    inner_attributes, inner_groups = statements("}")
+                    take("}")
+                    groups.append((name, arguments, inner_attributes, inner_groups))
+                else:
+                    take(";")
+                    attributes.append((name, arguments))
+            else:
+                fail(f"{where()}: unread statement '{name} {tokens[index][0]}'")
+        return attributes, groups
+
+    attributes, groups = statements(None)
+    if attributes or len(groups) != 1 or groups[0][0] != "library":
+        fail(f"{path} holds no single library group")
+    return groups[0]
+
+
+def attribute(group, name, default=None):
+    values = [value for key, value in group[2] if key == name]
+    if len(values) > 1:
+        fail(f"{group[0]} {group[1]} has {name} {len(values)} times")
+    return values[0] if values else default
+
+
+def numbers(argument):
+    return [float(value) for value in argument.replace("\\", "").split(",") if value.strip()]
+
+
+def table_value(table, templates, point):
+    """The table's value at the point, interpolated and extrapolated linearly on each axis."""
+    template = table[1][0] if table[1] else "scalar"
+    values = [numbers(row) for row in attribute(table, "values")]
+    if template == "scalar":
+        if len(values) != 1 or len(values[0]) != 1:
+            fail(f"scalar table {table[0]} holds {values}")
+        return values[0][0]
+    if template not in templates:
+        fail(f"table {table[0]} names an unknown template {template}")
+    axes = []
+    for number in (1, 2, 3):
+        variable = templates[template].get(f"variable_{number}")
+        if variable is None:
+            break
+        index = attribute(table, f"index_{number}") or templates[template].get(f"index_{number}")
+        if index is None:
+            fail(f"table {table[0]} of template {template} has no index_{number}")
+        if variable not in point:
+            fail(f"table {table[0]} varies with {variable}, which the comparison does not set")
+        axes.append((numbers(index[0]), point[variable]))
+
+    def along(axis, value):
+        if len(axis) == 1:
+            return [(0, 1.0)]
+        upper = next((i for i in range(1, len(axis)) if axis[i] >= value), len(axis) - 1)
+        lower = upper - 1
+        share = (value - axis[lower]) / (axis[upper] - axis[lower])
+        return [(lower, 1 - share), (upper, share)]
+
+    if len(axes) == 1:
+        row = values[0] if len(values) == 1 else [row[0] for row in values]
+        return sum(weight * row[i] for i, weight in along(*axes[0]))
+    if len(axes) == 2:
+        return sum(w1 * w2 * values[i][j] for i, w1 in along(*axes[0]) for j, w2 in along(*axes[1]))
+    fail(f"table {table[0]} has {len(axes)} axes")
+
+
+def model_arcs(path, external_load, derates):
+    """Arcs of the model: {(kind, port, clock, edge, side): value} and the pins' supplies."""
+    library = read_liberty(path)
+    templates = {}
+    for group in library[3]:
+        if group[0] == "lu_table_template":
+            templates[group[1][0]] = {key: value for key, value in group[2]}
+    cells = [group for group in library[3] if group[0] == "cell"]
+    if len(cells) != 1 or cells[0][1] != ["carnation_cp"]:
+        fail(f"{path} holds no single cell carnation_cp")
+    cell = cells[0]
+
+    supplies = {attribute(group, "pg_type"): [] for group in cell[3] if group[0] == "pg_pin"}
+    for group in cell[3]:
+        if group[0] == "pg_pin":
+            supplies[attribute(group, "pg_type")].append(group[1][0])
+
+    pins = []
+    for group in cell[3]:
+        if group[0] == "pin":
+            pins.append(group)
+        elif group[0] == "bus":
+            pins += [inner for inner in group[3] if inner[0] == "pin"]
+
+    arcs, rails, skipped = {}, {}, {}
+    for pin in pins:
+        name = pin[1][0]
+        rails[name] = (attribute(pin, "direction"), attribute(pin, "related_power_pin"),
+                       attribute(pin, "related_ground_pin"))
+        for timing in pin[3]:
+            if timing[0] in ("internal_power",):
+                continue
+            if timing[0] != "timing":
+                fail(f"{path}: pin {name} has a group {timing[0]} that the check does not read")
+            kind = attribute(timing, "timing_type")
+            clock = attribute(timing, "related_pin")
+            if kind in NOT_COMPARED:
+                skipped[kind] = skipped.get(kind, 0) + 1
+                continue
+            if kind not in COMPARED:
+                fail(f"{path}: pin {name} has a {kind} arc, which the check cannot compare")
+            tables = {group[0]: group for group in timing[3]}
+            if COMPARED[kind] in ("setup", "hold"):
+                point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+                for edge in ("rise", "fall"):
+                    if f"{edge}_constraint" in tables:
+                        value = table_value(tables[f"{edge}_constraint"], templates, point)
+                        arcs["input", name, clock, edge, COMPARED[kind]] = value
+            else:
+                side = "early" if attribute(timing, "sdf_cond") is not None else "late"
+                load = float(attribute(pin, "capacitance")) + external_load
+                point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+                for edge in ("rise", "fall"):
+                    if f"cell_{edge}" not in tables:
+                        fail(f"{path}: pin {name} has a clock arc from {clock} without cell_{edge}")
+                    value = table_value(tables[f"cell_{edge}"], templates, point) * derates[side]
+                    key = ("output", name, clock, edge, side)
+                    if key in arcs:
+                        fail(f"{path}: pin {name} has two {side} arcs from {clock}")
+                    arcs[key] = value
+    return arcs, rails, supplies, skipped
+
+
+def read_flat(path):
+    figures = {}
+    clocks = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split()
+        if len(words) == 3 and words[0] == "clock":
+            clocks[words[1]] = float(words[2])
+        elif len(words) == 6 and words[0] in ("input", "output"):
+            figures[tuple(words[:5])] = float(words[5])
+        else:
+            fail(f"{path}:{number}: unread line '{line}'")
+    if not figures or not clocks:
+        fail(f"{path} holds no port figures")
+    return figures
+
+
+def read_sdc_terms(path):
+    """The global derates and the output load that the comparison applies to the model."""
+    text = read(path)
+    derates = {}
+    for side, value in re.findall(r"^set_timing_derate -(early|late) ([0-9.]+)\s*$", text, re.M):
+        if side in derates:
+            fail(f"{path} sets the global {side} derate twice")
+        derates[side] = float(value)
+    loads = re.findall(r"^set_load ([0-9.]+) \[all_outputs\]\s*$", text, re.M)
+    if set(derates) != {"early", "late"} or len(loads) != 1:
+        fail(f"{path} gives no single early and late derate and load on all outputs")
+    return derates, float(loads[0])
+
+
+def compare_timing(corner, model_path, flat_path, derates, load, limit, report):
+    arcs, rails, supplies, skipped = model_arcs(model_path, load, derates)
+    flat = read_flat(flat_path)
+    faults = []
+
+    # Supplies
+    if sorted(supplies.get("primary_power", [])) != ["VDD_AON", "VDD_SW"] or supplies.get("primary_ground") != ["VSS"]:
+        faults.append(f"{corner}: supply pins {supplies}, where VDD_AON and VDD_SW power and VSS ground were expected")
+    for name, (direction, power, ground) in sorted(rails.items()):
+        switched = direction == "input" and any(re.fullmatch(pattern, name) for pattern in SWITCHED_INPUTS)
+        expected = "VDD_SW" if switched else "VDD_AON"
+        if power != expected or ground != "VSS":
+            faults.append(f"{corner}: {name} relates to {power} and {ground}, where {expected} and VSS were expected")
+
+    # Arcs
+    worst = {}
+    for key, value in flat.items():
+        kind = key[4] if key[0] == "input" else "clock to output"
+        if key not in arcs:
+            faults.append(f"{corner}: the model has no {' '.join(key)} arc, which the block has at {value:.1f} ps")
+            continue
+        difference = arcs[key] - value
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, key, arcs[key], value)
+        if abs(difference) > limit:
+            faults.append(f"{corner}: {' '.join(key)}: model {arcs[key]:.1f} ps, block {value:.1f} ps, "
+                          f"{difference:+.1f} ps apart")
+    for key in sorted(set(arcs) - set(flat)):
+        faults.append(f"{corner}: the model has a {' '.join(key)} arc that the block lacks")
+
+    report.append(f"{corner.upper()}: {len(flat)} port figures of the block against {len(arcs)} arcs of "
+                  f"{model_path.name}; the clock ports' arcs are not compared "
+                  f"({', '.join(f'{count} {kind}' for kind, count in sorted(skipped.items()))})")
+    for kind in ("setup", "hold", "clock to output"):
+        if kind in worst:
+            difference, key, model, block = worst[kind]
+            report.append(f"  {kind:16s} largest difference {signed(difference):>6s} ps at {' '.join(key[1:])} "
+                          f"(model {model:.2f}, block {block:.2f})")
+    return faults
+
+
+# Constraints
+
+def read_slacks(path):
+    slacks = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split()
+        if len(words) != 4 or words[1] not in ("input", "output") or words[2] not in ("max", "min"):
+            fail(f"{path}:{number}: unread line '{line}'")
+        slacks[words[0], words[1], words[2]] = None if words[3] == "none" else float(words[3])
+    if not slacks:
+        fail(f"{path} holds no port")
+    return slacks
+
+
+def signed(value):
+    return f"{value:+.2f}" if round(value, 2) != 0 else "0.00"
+
+
+def compare_sdc(folder, modes, corners, report):
+    """Port slacks under the hand-off constraints against those under the committed ones.
+
+    An input's slack must be the same. An output's may only be lower, by the
+    clock reconvergence credit that a plain budget cannot carry.
+    """
+    faults = []
+    tolerance = 0.05
+    lines = []
+    for mode in modes:
+        for corner in corners:
+            committed = read_slacks(folder / f"slack_committed_{mode}_{corner}.txt")
+            plain = read_slacks(folder / f"slack_plain_{mode}_{corner}.txt")
+            if set(committed) != set(plain):
+                faults.append(f"{mode} {corner}: the constraints time different ports")
+                continue
+            largest = {"input": 0.0, "output": 0.0}
+            for key, before in committed.items():
+                after = plain[key]
+                if (before is None) != (after is None):
+                    faults.append(f"{mode} {corner}: {' '.join(key)} timed under one file only")
+                    continue
+                if before is None:
+                    continue
+                difference = after - before
+                if key[1] == "input" and abs(difference) > tolerance:
+                    faults.append(f"{mode} {corner}: input {key[0]} {key[2]} slack {after:.2f} ps, committed {before:.2f} ps")
+                if key[1] == "output" and difference > tolerance:
+                    faults.append(f"{mode} {corner}: output {key[0]} {key[2]} slack {after:.2f} ps, "
+                                  f"above the committed {before:.2f} ps")
+                if abs(difference) > abs(largest[key[1]]):
+                    largest[key[1]] = difference
+            timed = sum(1 for value in committed.values() if value is not None)
+            lines.append(f"  {mode:5s} {corner}: {timed:4d} port slacks, largest change inputs "
+                         f"{signed(largest['input'])} ps, outputs {signed(largest['output'])} ps")
+    report.append(f"Constraints with plain budgets against the committed ones, port by port "
+                  f"(inputs within {tolerance} ps, outputs no better):")
+    report += lines
+    return faults
+
+
+# LEF and DEF
+
+def read_def(path):
+    text = read(path)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        fail(f"{path} gives no units or die area of two corners")
+    scale = float(units[1])
+    outline = [int(value) / scale for value in die.groups()]
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
+        if not match:
+            fail(f"{path} has no {name} section")
+        return match[1]
+
+    pins = {}
+    for entry in re.split(r"\n(?=    - )", section("PINS").rstrip()):
+        head = re.match(r"\s*- (\S+) \+ NET \S+ (?:\+ SPECIAL )?\+ DIRECTION (\w+) \+ USE (\w+)", entry)
+        if not head:
+            fail(f"{path}: unread pin '{entry[:80]}'")
+        shapes = []
+        for port in entry.split("+ PORT")[1:]:
+            place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            if not place or place[3] != "N" or not layers:
+                fail(f"{path}: pin {head[1]} has a port that is not placed upright with shapes")
+            x, y = int(place[1]), int(place[2])
+            for layer, x0, y0, x1, y1 in layers:
+                shapes.append((layer, ((x + int(x0)) / scale, (y + int(y0)) / scale,
+                                       (x + int(x1)) / scale, (y + int(y1)) / scale)))
+        if not shapes:
+            fail(f"{path}: pin {head[1]} has no shape")
+        pins[head[1]] = {"direction": head[2], "use": head[3], "shapes": shapes}
+
+    notches = re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", section("BLOCKAGES"), re.M)
+    if len(notches) != 1:
+        fail(f"{path} has {len(notches)} hard placement blockages, where the notch should be the only one")
+    notch = [int(value) / scale for value in notches[0]]
+
+    # Top-layer straps of the supply nets, with square ends
+    straps = {name: [] for name in SUPPLIES}
+    net = None
+    for line in section("SPECIALNETS").splitlines():
+        head = re.match(r"    - (\S+)", line)
+        if head:
+            net = head[1]
+            continue
+        if f" {TOP_SUPPLY_LAYER} " not in line:
+            continue
+        path_shape = re.search(rf"(?:ROUTED|NEW) {TOP_SUPPLY_LAYER} (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)\s*$", line)
+        via = re.search(rf"(?:ROUTED|NEW) {TOP_SUPPLY_LAYER} \d+ \+ SHAPE \w+ \( -?\d+ -?\d+ \) \w+\s*$", line)
+        if via:
+            continue
+        if not path_shape or net not in straps:
+            fail(f"{path}: unread special wire of {net}: '{line.strip()}'")
+        width, x0, y0 = int(path_shape[1]), int(path_shape[2]), int(path_shape[3])
+        x1 = x0 if path_shape[4] == "*" else int(path_shape[4])
+        y1 = y0 if path_shape[5] == "*" else int(path_shape[5])
+        if x0 == x1:
+            box = (x0 - width / 2, min(y0, y1), x0 + width / 2, max(y0, y1))
+        elif y0 == y1:
+            box = (min(x0, x1), y0 - width / 2, max(x0, x1), y0 + width / 2)
+        else:
+            fail(f"{path}: a slanted strap of {net}")
+        straps[net].append(tuple(value / scale for value in box))
+    return outline, notch, pins, straps
+
+
+def read_lef(path):
+    """The macro's size, pins and obstructions; every line is read or the check stops."""
+    text = read(path)
+    size, pins, obstructions = None, {}, {}
+    block = []
+    pin = layer = None
+    via_statements = r"(LAYER \S+|RECT .*|VIARULE \S+|CUTSIZE .*|LAYERS .*|CUTSPACING .*|ENCLOSURE .*|ROWCOL .*|ORIGIN .*|OFFSET .*|PATTERN .*) ;"
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        stripped = line.strip()
+        where = f"{path}:{number}"
+        if not words or stripped.startswith("#"):
+            continue
+        if not block:
+            if re.fullmatch(r"(VERSION \S+|BUSBITCHARS \S+|DIVIDERCHAR \S+) ;", stripped) or stripped == "END LIBRARY":
+                continue
+            if stripped == "UNITS" or (words[0] in ("VIA", "MACRO") and len(words) == 2):
+                block.append(stripped)
+                continue
+            fail(f"{where}: unread line '{stripped}'")
+        top = block[-1]
+        if top == "UNITS":
+            if stripped == "END UNITS":
+                block.pop()
+            elif not re.fullmatch(r"DATABASE MICRONS \d+ ;", stripped):
+                fail(f"{where}: unread line '{stripped}'")
+        elif top.startswith("VIA "):
+            if stripped == f"END {top.split()[1]}":
+                block.pop()
+            elif not re.fullmatch(via_statements, stripped):
+                fail(f"{where}: unread line '{stripped}'")
+        elif top == "MACRO carnation_cp":
+            match = re.fullmatch(r"SIZE (\S+) BY (\S+) ;", stripped)
+            if match:
+                size = (float(match[1]), float(match[2]))
+            elif re.fullmatch(r"(FOREIGN carnation_cp 0 0|CLASS BLOCK|ORIGIN 0 0|SYMMETRY .*) ;", stripped):
+                continue
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                pins[pin] = {"direction": None, "use": None, "shapes": []}
+                block.append("PIN")
+            elif stripped == "OBS":
+                block.append("OBS")
+                layer = None
+            elif stripped == "END carnation_cp":
+                block.pop()
+            else:
+                fail(f"{where}: unread line '{stripped}'")
+        elif top.startswith("MACRO"):
+            fail(f"{where}: a macro other than carnation_cp")
+        elif top == "PIN":
+            match = re.fullmatch(r"(DIRECTION|USE) (\S+) ;", stripped)
+            if match:
+                pins[pin][match[1].lower()] = match[2]
+            elif stripped == "PORT":
+                block.append("PORT")
+                layer = None
+            elif stripped == f"END {pin}":
+                block.pop()
+            else:
+                fail(f"{where}: unread line '{stripped}'")
+        elif top in ("PORT", "OBS"):
+            match = re.fullmatch(r"LAYER (\S+) ;", stripped)
+            rect = re.fullmatch(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", stripped)
+            if match:
+                layer = match[1]
+            elif rect and layer is not None:
+                box = tuple(float(value) for value in rect.groups())
+                if top == "PORT":
+                    pins[pin]["shapes"].append((layer, box))
+                else:
+                    obstructions.setdefault(layer, []).append(box)
+            elif stripped == "END":
+                block.pop()
+            else:
+                fail(f"{where}: unread line '{stripped}'")
+    if block:
+        fail(f"{path} ends inside {block[-1]}")
+    if size is None:
+        fail(f"{path} has no macro carnation_cp with a size")
+    return size, pins, obstructions
+
+
+def tech_layers(path):
+    text = read(path)
+    layers = re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (ROUTING|CUT) ;", text, re.M)
+    if not layers:
+        fail(f"{path} defines no routing or cut layer")
+    return [name for name, _ in layers]
+
+
+def side(box, outline, notch):
+    """The edge of the L that a pin touches, within 0.2 um."""
+    x0, y0, x1, y1 = box
+    near = 0.2
+    edges = []
+    if x0 <= outline[0] + near:
+        edges.append("west")
+    if y0 <= outline[1] + near:
+        edges.append("south")
+    if x1 >= outline[2] - near and y1 <= notch[1] + near:
+        edges.append("east")
+    if y1 >= outline[3] - near and x0 <= notch[0] + near:
+        edges.append("north")
+    if abs(x1 - notch[0]) <= near and y1 >= notch[1] - near:
+        edges.append("notch west edge")
+    if abs(y1 - notch[1]) <= near and x1 >= notch[0] - near:
+        edges.append("notch south edge")
+    return "+".join(edges) or "inside"
+
+
+def covers(boxes, target):
+    return any(b[0] <= target[0] + 1e-6 and b[1] <= target[1] + 1e-6 and
+               b[2] >= target[2] - 1e-6 and b[3] >= target[3] - 1e-6 for b in boxes)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def read_bumps(path):
+    """The points where the bumps feed each supply net, as the power-grid stage wrote them."""
+    try:
+        sources = tomllib.loads(read(path))["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError) as error:
+        fail(f"{path}: no bump feed points ({error})")
+    if set(sources) != set(SUPPLIES):
+        fail(f"{path} feeds {sorted(sources)}, where {sorted(SUPPLIES)} were expected")
+    return sources
+
+
+def compare_lef(lef_path, def_path, tech_path, sources_path, report):
+    bumps = read_bumps(sources_path)
+    outline, notch, def_pins, straps = read_def(def_path)
+    size, lef_pins, obstructions = read_lef(lef_path)
+    layers = tech_layers(tech_path)
+    faults = []
+
+    if abs(size[0] - (outline[2] - outline[0])) > 1e-3 or abs(size[1] - (outline[3] - outline[1])) > 1e-3 or outline[:2] != [0, 0]:
+        faults.append(f"LEF size {size[0]} by {size[1]}, DEF die {outline}")
+
+    # Signal pins
+    sides = {}
+    signals = {name: pin for name, pin in def_pins.items() if pin["use"] == "SIGNAL"}
+    for name, pin in sorted(signals.items()):
+        if name not in lef_pins:
+            faults.append(f"pin {name} of the DEF is missing from the LEF")
+            continue
+        lef = lef_pins[name]
+        if lef["direction"] != pin["direction"] or lef["use"] != "SIGNAL":
+            faults.append(f"pin {name}: LEF {lef['direction']} {lef['use']}, DEF {pin['direction']} SIGNAL")
+        def_shapes = sorted((layer, tuple(round(v, 3) for v in box)) for layer, box in pin["shapes"])
+        lef_shapes = sorted((layer, tuple(round(v, 3) for v in box)) for layer, box in lef["shapes"])
+        if def_shapes != lef_shapes:
+            faults.append(f"pin {name}: LEF shapes {lef_shapes}, DEF shapes {def_shapes}")
+            continue
+        pin_sides = {side(box, outline, notch) for _, box in lef["shapes"]}
+        if len(pin_sides) != 1 or "inside" in pin_sides:
+            faults.append(f"pin {name} lies on {pin_sides}, not on one edge of the L")
+            continue
+        edge = pin_sides.pop()
+        layer = lef["shapes"][0][0]
+        sides.setdefault((edge, layer), []).append(name)
+    extra = sorted(set(lef_pins) - set(signals) - set(SUPPLIES))
+    if extra:
+        faults.append(f"{len(extra)} LEF pins that the DEF lacks, {extra[0]} first")
+
+    # Supply pins: the top-layer straps of each net, where the bumps land
+    for name, use in SUPPLIES.items():
+        lef = lef_pins.get(name)
+        if lef is None:
+            faults.append(f"supply pin {name} is missing from the LEF")
+            continue
+        if lef["use"] != use or lef["direction"] != "INOUT":
+            faults.append(f"supply pin {name}: USE {lef['use']} DIRECTION {lef['direction']}, where USE {use} INOUT was expected")
+        lef_shapes = sorted(tuple(round(v, 3) for v in box) for layer, box in lef["shapes"])
+        wrong = {layer for layer, _ in lef["shapes"] if layer != TOP_SUPPLY_LAYER}
+        strap_shapes = sorted(tuple(round(v, 3) for v in box) for box in straps[name])
+        if wrong or lef_shapes != strap_shapes:
+            faults.append(f"supply pin {name}: {len(lef_shapes)} LEF shapes (layers {wrong or TOP_SUPPLY_LAYER}), "
+                          f"{len(strap_shapes)} {TOP_SUPPLY_LAYER} straps in the DEF")
+        if name in def_pins:
+            pin_shapes = {tuple(round(v, 3) for v in box) for _, box in def_pins[name]["shapes"]}
+            if not pin_shapes <= set(lef_shapes):
+                faults.append(f"supply pin {name}: {len(pin_shapes - set(lef_shapes))} shapes of the DEF pin are not in the LEF")
+        landing = [(x, y) for layer, x, y in bumps[name] if layer == TOP_SUPPLY_LAYER]
+        missed = [point for point in landing if not covers(lef_shapes, (*point, *point))]
+        if len(landing) != len(bumps[name]) or missed:
+            faults.append(f"supply pin {name}: {len(missed)} of {len(bumps[name])} bump feed points off its shapes")
+        above = layers[layers.index(TOP_SUPPLY_LAYER) + 1:]
+        for layer in above:
+            if any(overlaps(box, strap) for box in obstructions.get(layer, []) for strap in straps[name]):
+                faults.append(f"supply pin {name} lies under an obstruction on {layer}")
+
+    # The notch, closed on every routing and cut layer
+    open_layers = [layer for layer in layers if not covers(obstructions.get(layer, []), notch)]
+    if open_layers:
+        faults.append(f"the notch is open on {', '.join(open_layers)}")
+
+    report.append(f"LEF: {size[0]} by {size[1]} um as the DEF's die; {len(signals)} signal pins as in the DEF:")
+    for (edge, layer), names in sorted(sides.items()):
+        report.append(f"  {edge:17s} {layer}  {len(names)}")
+    report.append("  supply pins on " + TOP_SUPPLY_LAYER + ", straps and bump feed points: " + ", ".join(
+        f"{name} {len(lef_pins.get(name, {'shapes': []})['shapes'])} and {len(bumps[name])}" for name in SUPPLIES))
+    report.append(f"  notch {notch} closed on {len(layers) - len(open_layers)} of {len(layers)} routing and cut layers")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, required=True, help="the hand-off folder")
+    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat block's figures, one file a corner")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sdc", type=Path, required=True, help="the mode's committed SDC")
+    parser.add_argument("--def", dest="def_path", type=Path, required=True)
+    parser.add_argument("--tech-lef", type=Path, required=True)
+    parser.add_argument("--sources", type=Path, required=True, help="the bump feed points of the supply nets")
+    parser.add_argument("--limit", type=float, default=5.0, help="largest difference in ps")
+    parser.add_argument("--slacks", type=Path, required=True, help="folder of the port slacks under both constraints")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--sdc-corners", nargs="+", required=True)
+    args = parser.parse_args()
+
+    report, faults = [], []
+    try:
+        derates, load = read_sdc_terms(args.sdc)
+        report.append(f"Models at the port: ideal drivers, {load} fF on each output, delays derated "
+                      f"{derates['early']} early and {derates['late']} late; limit {args.limit} ps")
+        for corner in args.corners:
+            faults += compare_timing(corner, args.views / "lib" / f"carnation_cp_{corner}.lib",
+                                     args.flat / f"flat_{corner}.txt", derates, load, args.limit, report)
+        faults += compare_sdc(args.slacks, args.modes, args.sdc_corners, report)
+        faults += compare_lef(args.views / "carnation_cp.lef", args.def_path, args.tech_lef, args.sources, report)
+    except Failed as error:
+        print("\n".join(report))
+        print(f"{CHECK}: FAIL {error}")
+        sys.exit(1)
+
+    print("\n".join(report))
+    for fault in faults[:40]:
+        print(f"{CHECK}: {fault}")
+    if len(faults) > 40:
+        print(f"{CHECK}: and {len(faults) - 40} more")
+    print(f"{CHECK}: {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
