@@ -374,7 +374,7 @@ $(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(SDC_FUNC) checks/handoff_timing
 # Port slacks of each mode and corner, under the committed constraints and
 # under the hand-off's; the stem is KIND_MODE_CORNER
 handoff_words = $(subst _, ,$*)
-$(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_VIEWS) $(MODE_SDCS) checks/handoff_sdc.tcl $(SETTINGS)
+$(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_SPEF) $(filter %.sdc,$(HANDOFF_VIEWS)) $(MODE_SDCS) checks/handoff_sdc.tcl $(SETTINGS)
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
 	@echo "handoff_slack_$*: $(LOGS)/handoff_slack_$*.log"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_REPORTS=$(REPORTS) \

@@ -21,13 +21,31 @@ rename ::set_driving_cell ""
 rename ::sdc_set_driving_cell ::set_driving_cell
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set_clock_uncertainty 0 [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 set figures [open $::env(CHECK_OUT) w]
 set clocks [all_clocks]
 foreach clock $clocks {
   puts $figures "clock [get_name $clock] [get_property $clock period]"
+}
+
+# Clocks
+# The least period of each clock's own paths, with its setup uncertainty,
+# and the least and greatest insertion delay of its tree
+with_output_to_variable report report_clock_min_period
+foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = ([-0-9.]+)} $report] {
+  puts $figures "clock_period $clock $period"
+}
+set_clock_uncertainty 0 [all_clocks]
+with_output_to_variable report report_clock_latency
+set clock ""
+foreach line [split $report \n] {
+  if {[regexp {^Clock (\S+)$} $line -> clock]} continue
+  if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} continue
+  if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> least greatest]} {
+    puts $figures "clock_tree $clock $edge least $least"
+    puts $figures "clock_tree $clock $edge greatest $greatest"
+  }
 }
 
 # Inputs

@@ -18,9 +18,9 @@ SWITCHED_INPUTS = [r"cmd_valid", r"cmd_data\[\d+\]", r"cmd_tag\[\d+\]", r"fetch_
                    r"sb\d_credit", r"evt_pulse\[\d+\]", r"core_clk", r"scan_in\[([2-9]|1[0-5])\]"]
 
 # Arcs that the comparison reads, by Liberty timing type
-COMPARED = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "delay"}
-# Arcs of the clock ports, which the comparison leaves to the top
-NOT_COMPARED = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
+COMPARED = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "delay",
+            "minimum_period": "period", "min_clock_tree_path": "least", "max_clock_tree_path": "greatest"}
+NOT_COMPARED = {"min_pulse_width"}
 
 
 class Failed(Exception):
@@ -209,7 +209,14 @@ def model_arcs(path, external_load, derates):
             if kind not in COMPARED:
                 fail(f"{path}: pin {name} has a {kind} arc, which the check cannot compare")
             tables = {group[0]: group for group in timing[3]}
-            if COMPARED[kind] in ("setup", "hold"):
+            if COMPARED[kind] == "period":
+                arcs["clock_period", name] = table_value(tables["rise_constraint"], templates, {})
+            elif COMPARED[kind] in ("least", "greatest"):
+                side = "early" if COMPARED[kind] == "least" else "late"
+                for edge in ("rise", "fall"):
+                    value = table_value(tables[f"cell_{edge}"], templates, {"input_net_transition": 0.0})
+                    arcs["clock_tree", name, edge, COMPARED[kind]] = value * derates[side]
+            elif COMPARED[kind] in ("setup", "hold"):
                 point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
                 for edge in ("rise", "fall"):
                     if f"{edge}_constraint" in tables:
@@ -239,6 +246,10 @@ def read_flat(path):
             clocks[words[1]] = float(words[2])
         elif len(words) == 6 and words[0] in ("input", "output"):
             figures[tuple(words[:5])] = float(words[5])
+        elif len(words) == 3 and words[0] == "clock_period":
+            figures[tuple(words[:2])] = float(words[2])
+        elif len(words) == 5 and words[0] == "clock_tree":
+            figures[tuple(words[:4])] = float(words[4])
         else:
             fail(f"{path}:{number}: unread line '{line}'")
     if not figures or not clocks:
@@ -277,7 +288,8 @@ def compare_timing(corner, model_path, flat_path, derates, load, limit, report):
     # Arcs
     worst = {}
     for key, value in flat.items():
-        kind = key[4] if key[0] == "input" else "clock to output"
+        kind = {"input": key[-1], "output": "clock to output", "clock_period": "clock period",
+                "clock_tree": "clock insertion"}[key[0]]
         if key not in arcs:
             faults.append(f"{corner}: the model has no {' '.join(key)} arc, which the block has at {value:.1f} ps")
             continue
@@ -291,9 +303,9 @@ def compare_timing(corner, model_path, flat_path, derates, load, limit, report):
         faults.append(f"{corner}: the model has a {' '.join(key)} arc that the block lacks")
 
     report.append(f"{corner.upper()}: {len(flat)} port figures of the block against {len(arcs)} arcs of "
-                  f"{model_path.name}; the clock ports' arcs are not compared "
-                  f"({', '.join(f'{count} {kind}' for kind, count in sorted(skipped.items()))})")
-    for kind in ("setup", "hold", "clock to output"):
+                  f"{model_path.name}; not compared: "
+                  f"{', '.join(f'{count} {kind}' for kind, count in sorted(skipped.items()))}")
+    for kind in ("setup", "hold", "clock to output", "clock period", "clock insertion"):
         if kind in worst:
             difference, key, model, block = worst[kind]
             report.append(f"  {kind:16s} largest difference {signed(difference):>6s} ps at {' '.join(key[1:])} "

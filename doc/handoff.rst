@@ -170,10 +170,11 @@ Check
 ``make check_handoff`` times the flat block at SS and FF from the same
 database with a fresh extraction, under the functional constraints with
 ideal drivers and no clock uncertainty. It compares each setup and hold
-arc at zero slews, and each clock-to-output arc at the constraints' 3 fF
-load with the block's derates applied, and fails at a difference over 5 ps,
-at an arc on one side only, or at a pin without the supply named above.
-The clock ports' arcs are not compared.
+arc at zero slews, each clock-to-output arc at the constraints' 3 fF load
+and each clock's insertion delays, the last two with the block's derates
+applied, and each clock's least period with its setup uncertainty. It fails
+at a difference over 5 ps, at an arc on one side only, or at a pin without
+the supply named above. The pulse widths are not compared.
 
 It times every mode at every corner under the committed constraints and
 under the hand-off files, and fails where an input's slack through its port
