@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views to the block they stand for: the timing models to the flat block's
-port timing at each corner, and the LEF abstract to the final DEF."""
+"""Hand-off views held to the block: timing models, stand-alone constraints and LEF abstract"""
 
 import argparse
 import re
@@ -71,11 +70,14 @@ def read_liberty(path):
         offset = tokens[min(index, len(tokens) - 1)][1]
         return f"{path}:{text.count(chr(10), 0, offset) + 1}"
 
-    def take(expected=None):
-        nonlocal index
+    def peek():
         if index >= len(tokens):
             fail(f"{path}: ends inside a group")
-        token = tokens[index][0]
+        return tokens[index][0]
+
+    def take(expected=None):
+        nonlocal index
+        token = peek()
         if expected is not None and token != expected:
             fail(f"{where()}: '{expected}' expected, '{token}' found")
         index += 1
@@ -83,24 +85,24 @@ def read_liberty(path):
 
     def statements(closing):
         attributes, groups = [], []
-        while tokens[index][0] != closing if index < len(tokens) else False:
+        while (index < len(tokens) and peek() != closing) if closing is None else peek() != closing:
             name = take()
             if not re.fullmatch(r"[A-Za-z_][\w.]*", name):
                 fail(f"{where()}: unread statement '{name}'")
-            if tokens[index][0] == ":":
+            if peek() == ":":
                 take(":")
                 value = take()
                 take(";")
                 attributes.append((name, value.strip('"')))
-            elif tokens[index][0] == "(":
+            elif peek() == "(":
                 take("(")
                 arguments = []
-                while tokens[index][0] != ")":
+                while peek() != ")":
                     arguments.append(take().strip('"'))
-                    if tokens[index][0] == ",":
+                    if peek() == ",":
                         take(",")
                 take(")")
-                if tokens[index][0] == "{":
+                if peek() == "{":
                     take("{")
                     inner_attributes, inner_groups = statements("}")
                     take("}")
@@ -109,7 +111,7 @@ def read_liberty(path):
                     take(";")
                     attributes.append((name, arguments))
             else:
-                fail(f"{where()}: unread statement '{name} {tokens[index][0]}'")
+                fail(f"{where()}: unread statement '{name} {peek()}'")
         return attributes, groups
 
     attributes, groups = statements(None)
@@ -678,6 +680,10 @@ def main():
     except Failed as error:
         print("\n".join(report))
         print(f"{CHECK}: FAIL {error}")
+        sys.exit(1)
+    except (KeyError, IndexError, ValueError) as error:
+        print("\n".join(report))
+        print(f"{CHECK}: FAIL an input that it cannot read ({type(error).__name__} {error})")
         sys.exit(1)
 
     print("\n".join(report))
