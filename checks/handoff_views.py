@@ -638,17 +638,25 @@ def compare_lef(lef_path, def_path, tech_path, sources_path, report):
             if any(overlaps(box, strap) for box in obstructions.get(layer, []) for strap in straps[name]):
                 faults.append(f"supply pin {name} lies under an obstruction on {layer}")
 
-    # The notch, closed on every routing and cut layer
-    open_layers = [layer for layer in layers if not covers(obstructions.get(layer, []), notch)]
+    # The L closed on every layer up to the top supply layer, the notch free
+    closed = layers[:layers.index(TOP_SUPPLY_LAYER) + 1]
+    south = (outline[0], outline[1], outline[2], notch[1])
+    west = (outline[0], notch[1], notch[0], outline[3])
+    open_layers = [layer for layer in closed
+                   if not (covers(obstructions.get(layer, []), south) and covers(obstructions.get(layer, []), west))]
     if open_layers:
-        faults.append(f"the notch is open on {', '.join(open_layers)}")
+        faults.append(f"the L is open on {', '.join(open_layers)}")
+    notch_layers = [layer for layer in layers if any(overlaps(box, notch) for box in obstructions.get(layer, []))]
+    if notch_layers:
+        faults.append(f"the notch is obstructed on {', '.join(notch_layers)}")
 
     report.append(f"LEF: {size[0]} by {size[1]} um as the DEF's die; {len(signals)} signal pins as in the DEF:")
     for (edge, layer), names in sorted(sides.items()):
         report.append(f"  {edge:17s} {layer}  {len(names)}")
     report.append("  supply pins on " + TOP_SUPPLY_LAYER + ", straps and bump feed points: " + ", ".join(
         f"{name} {len(lef_pins.get(name, {'shapes': []})['shapes'])} and {len(bumps[name])}" for name in SUPPLIES))
-    report.append(f"  notch {notch} closed on {len(layers) - len(open_layers)} of {len(layers)} routing and cut layers")
+    report.append(f"  L closed on {len(closed) - len(open_layers)} of {len(closed)} layers up to {TOP_SUPPLY_LAYER}, "
+                  f"notch {notch} free on {len(layers) - len(notch_layers)} of {len(layers)} layers")
     return faults
 
 

@@ -46,16 +46,15 @@ Abstract
 --------
 
 The macro's size is the bounding box of the L. Every routing and cut layer
-up to M9 is obstructed over the whole box, and V9 and Pad over the notch
-only, so the top can drop vias and bumps onto the supply pins. The kit's
-technology LEF defines no OVERLAP layer (a macro that names one loses all
-its obstructions in OpenROAD), so the notch is not stated as an overlap but
-obstructed on every layer.
-
-The 203 pins that face the notch can therefore not be reached from it as the
-abstract stands. A top that places the fetch unit in the notch has to lift
-the obstruction there, for instance with an OVERLAP layer in its own
-technology LEF and the L as the macro's overlap shapes.
+up to M9 is obstructed over the L, as two rectangles, and nothing is
+obstructed above M9, so the top can drop vias and bumps onto the supply pins.
+The notch is free on every layer, so the fetch unit's wires can reach the
+203 pins on the notch's edges from there. The kit's technology LEF defines
+no OVERLAP layer (a macro that names one loses all its obstructions in
+OpenROAD), so the L is not stated as an overlap shape. A top placer reads the
+macro as its whole bounding box and must be allowed to place the fetch unit
+in the notch, for instance with an OVERLAP layer in the top's own technology
+LEF and the two rectangles above as the macro's overlap shapes.
 
 .. list-table::
    :header-rows: 1
