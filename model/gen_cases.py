@@ -45,6 +45,7 @@ OP_DEPTH = 0x17
 OP_RESUME_RING = 0x18
 OP_POKE = 0x19
 OP_STALL_SEEN = 0x1A
+OP_POWER_WINDOW = 0x1B
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -380,6 +381,7 @@ def case_workload():
     case.bring_up(ring_dwords=32768, limit=32, latency=2)
     case.consumer(3, CONSUMER_RANDOM, 4)
     case.consumer(8, CONSUMER_RANDOM, 4)
+    case.pulse(2, 6)
 
     # Setup packets through the engine
     setup = set_context(2) + range_write(window(1), case.data(12))
@@ -390,8 +392,7 @@ def case_workload():
     # Sustained range writes, 64 dwords a packet, rotating over the buses
     case.op(OP_ACTIVITY, 1)
     body = []
-    packets = 380
-    for j in range(packets):
+    for j in range(160):
         bus = (3 * j) % 10
         base = window(bus) + 64 * ((j // 10) % 4)
         body += range_write(base, case.data(64))
@@ -400,6 +401,38 @@ def case_workload():
     case.doorbell()
     total = len(case.model.writes)
     case.op(OP_MEASURE, 0, first + 1000, total - 1000)
+    case.wait_done(timeout=400000)
+
+    # Range writes with the engine running between them. The decoder holds
+    # behind each opcode packet until the firmware releases it, so the buses
+    # and the engine take turns. Each group sets a new context and checks the
+    # last register that the group before it wrote.
+    groups = 48
+    checked = window(4) + 43
+    reference = case.model.shadow[checked]
+    body = []
+    for g in range(groups):
+        rest = wait_fence(2, 6) if g % 4 == 3 else []
+        for half in range(2):
+            bus = (3 * (2 * g + half)) % 10
+            base = window(bus) + 64 * ((g + half) % 4)
+            values = case.data(64)
+            rest += range_write(base, values)
+        body += set_context((5 * g + 1) % 16) + cond_exec(checked, 0, reference, len(rest)) + rest
+        checked = base + 63
+        reference = values[-1]
+    first = len(case.model.writes)
+    case.append(body)
+    case.doorbell()
+
+    # Power window over whole groups, from the first write of the third group
+    # to the first write of the last but one, in the bench's numbering from 1
+    writes = case.model.writes
+    window_from = first + 128 * 2 + 1
+    window_to = first + 128 * (groups - 2) + 1
+    changes = sum(1 for k in range(window_from, window_to)
+                  if writes[k].context != writes[k - 1].context)
+    case.op(OP_POWER_WINDOW, groups - 4, window_from, window_to, changes)
     case.wait_done(timeout=400000)
     case.op(OP_ACTIVITY, 0)
 

@@ -30,6 +30,7 @@ module carnation_cp_tb;
   localparam logic [7:0] OP_RESUME_RING     = 8'h18;
   localparam logic [7:0] OP_POKE            = 8'h19;
   localparam logic [7:0] OP_STALL_SEEN      = 8'h1A;
+  localparam logic [7:0] OP_POWER_WINDOW    = 8'h1B;
 
   localparam logic [45:0] MEMORY_BASE = 46'h168F_0000_0000;
   localparam int MEMORY_DWORDS = 65536;
@@ -552,6 +553,21 @@ module carnation_cp_tb;
   realtime measure_from_ns = 0.0;
   realtime measure_to_ns = 0.0;
 
+  // Power window, in write numbers, and what the ports show of the engine in it
+  int  power_from = -1;
+  int  power_to = -1;
+  int  power_holds_expected = 0;
+  int  power_changes_expected = 0;
+  longint power_from_cycle = 0;
+  longint power_to_cycle = 0;
+  realtime power_from_ns = 0.0;
+  realtime power_to_ns = 0.0;
+  int  power_held_cycles = 0;
+  int  power_holds = 0;
+  int  power_changes = 0;
+  bit  power_held_before = 1'b0;
+  logic [3:0] last_context = '0;
+
   initial begin
     for (int b = 0; b < 10; b++) begin
       consumer_mode[b] = 0;
@@ -634,6 +650,19 @@ module carnation_cp_tb;
       measure_to_cycle = core_cycle;
       measure_to_ns = $realtime;
     end
+
+    if (writes_seen > power_from && writes_seen <= power_to && sb_context[b] != last_context) begin
+      power_changes++;
+    end
+    last_context = sb_context[b];
+    if (writes_seen == power_from) begin
+      power_from_cycle = core_cycle;
+      power_from_ns = $realtime;
+    end
+    if (writes_seen == power_to) begin
+      power_to_cycle = core_cycle;
+      power_to_ns = $realtime;
+    end
   endtask
 
   always @(posedge core_clk) begin
@@ -648,6 +677,8 @@ module carnation_cp_tb;
       end
       sb_credit <= credit_during_reset ? 10'h3FF : 10'h000;
     end else if (armed) begin
+      int writes_before;
+      writes_before = writes_seen;
       for (int b = 0; b < 10; b++) begin
         bit credit;
         credit = 1'b0;
@@ -670,6 +701,19 @@ module carnation_cp_tb;
         end
         credit_last_edge[b] = credit;
         sb_credit[b] <= credit;
+      end
+
+      // Cycles of the power window with no write on any bus, and the runs of them
+      if (power_from >= 0 && writes_before >= power_from && writes_before < power_to) begin
+        bit held_now;
+        held_now = writes_seen == writes_before;
+        if (held_now) begin
+          power_held_cycles++;
+        end
+        if (held_now && !power_held_before) begin
+          power_holds++;
+        end
+        power_held_before = held_now;
       end
     end
   end
@@ -1213,6 +1257,18 @@ module carnation_cp_tb;
           measure_from = int'(b);
           measure_to = int'(c);
         end
+        OP_POWER_WINDOW: begin
+          power_holds_expected = a;
+          power_from = int'(b);
+          power_to = int'(c);
+          power_changes_expected = int'(d);
+          power_from_cycle = 0;
+          power_to_cycle = 0;
+          power_held_cycles = 0;
+          power_holds = 0;
+          power_changes = 0;
+          power_held_before = 1'b0;
+        end
         OP_READY_CHECK: begin
           @(posedge core_clk);
           ready_check = a[0];
@@ -1282,6 +1338,29 @@ module carnation_cp_tb;
       measure_to = -1;
       if (rate < 1000) begin
         fail($sformatf("sustained range writes at %0d writes per 1000 cycles", rate));
+      end
+    end
+    if (power_to > 0) begin
+      longint cycles;
+      cycles = power_to_cycle - power_from_cycle;
+      $display("FIGURE power_from_ns %0d", longint'($floor(power_from_ns)));
+      $display("FIGURE power_to_ns %0d", longint'($ceil(power_to_ns)));
+      $display("FIGURE power_writes_per_kcycle %0d", cycles > 0 ? (longint'(power_to - power_from) * 1000) / cycles : 0);
+      $display("FIGURE power_held_cycles %0d", power_held_cycles);
+      $display("FIGURE power_holds %0d", power_holds);
+      $display("FIGURE power_context_changes %0d", power_changes);
+      $display("power window: %0d writes in %0d cycles, no write in %0d of them", power_to - power_from, cycles, power_held_cycles);
+      power_to = -1;
+      power_from = -1;
+      // Each run of cycles with no write is the decoder held behind opcode
+      // packets, and each context change a SET_CONTEXT that the firmware ran
+      if (power_from_cycle == 0 || cycles <= 0) begin
+        fail("power window: its first or last write was never seen");
+      end else if (power_holds == 0) begin
+        fail("power window: no opcode packet held the stream, so the engine never ran in it");
+      end else if (power_holds != power_holds_expected || power_changes != power_changes_expected) begin
+        fail($sformatf("power window: %0d holds and %0d context changes, expected %0d and %0d",
+                       power_holds, power_changes, power_holds_expected, power_changes_expected));
       end
     end
     case_active = 1'b0;
