@@ -99,3 +99,9 @@ reason = "the bridge answer is held while br_ack is high and is taken behind its
 scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "both resets are released synchronously to their own clocks, as the interface requires, and have no port budget, so they are bounded by set_max_delay alone; fabric_rst_n is the always-on logic's synchronous reset, and core_rst_n reaches the core's flops only through the scan-mode reset select, which case analysis holds at the synchronized reset outside scan mode, and sets the always-on flag of a core reset asynchronously"
+
+# Power over the workload's groups of range writes and opcode packets
+[power]
+workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
