@@ -111,9 +111,10 @@ repair_design
 join_domains $before
 detailed_placement
 
+# Setup repair removes no buffer, so that the port buffers stay
 estimate_parasitics -placement
 set before [cell_names]
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 join_domains $before
 detailed_placement
 check_placement -verbose
