@@ -109,6 +109,46 @@ proc read_constraints {{scan_free 1}} {
   }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+    if {[file tail $::env(STAGE_SDC)] eq "func.sdc"} {
+      input_hold_at_fast_mean
+    }
+  }
+}
+
+# Input budgets count from the register closest to the mean clock arrival.
+# The sign-off times one corner at a time and picks that register at FF for
+# FF. A session with both corners picks one that suits both, and in R11 that
+# was an SRAM's clock pin, 14 ps later at FF than the sign-off's register,
+# which hid input hold misses from repair. The inputs' minimum delays
+# therefore count, in the flow alone, from the register closest to the mean
+# at FF, with the SRAMs left out as the sign-off leaves them out.
+set budget_inputs {
+  core_clk {cmd_valid cmd_data[*] cmd_tag[*] fetch_req_ready sb*_credit evt_pulse[*]}
+  fabric_clk {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}
+}
+
+proc input_hold_at_fast_mean {} {
+  dict for {clock ports} $::budget_inputs {
+    set arrivals {}
+    dict for {pin arrival} [dict get [::clock_arrival::sinks $clock] ff] {
+      if {[get_property [$pin instance] ref_name] ni $::macros} {
+        dict set arrivals $pin $arrival
+      }
+    }
+    if {[dict size $arrivals] == 0} {
+      error "input_hold_at_fast_mean: no register of $clock at FF"
+    }
+    set mean [::clock_arrival::mean $arrivals]
+    set best {}
+    dict for {pin arrival} $arrivals {
+      if {$best eq "" || abs($arrival - $mean) < $gap} {
+        set best $pin
+        set gap [expr {abs($arrival - $mean)}]
+      }
+    }
+    set_input_delay -min 0 -clock $clock -reference_pin $best [get_ports $ports]
+    puts [format "input hold: %s inputs from %s, %.1f ps from the mean of %d registers at FF" \
+      $clock [get_full_name $best] $gap [dict size $arrivals]]
   }
 }
 
