@@ -42,7 +42,7 @@ MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
 	ir picture check_floorplan ci clean $(STAGES) FORCE
-all: gds report_routed
+all: gds report_routed handoff
 synth: $(BUILD)/synth.v
 place: $(BUILD)/report.done
 report: $(BUILD)/report.done
@@ -252,7 +252,7 @@ ci:
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf
+OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff
 UPF ?= constraints/$(TOP).upf
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
@@ -286,8 +286,10 @@ check_upf:
 	@grep '^upf:' $(LOGS)/check_upf.log
 
 # Sign-off: the whole command on the final layout, then the project's own checks
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: gds report_routed
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory signoff_own
 
 # Hand-off views

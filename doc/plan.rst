@@ -485,7 +485,9 @@ same run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b34c8ce``. The outline above follows from it
-and is fixed with it. After the freeze an RTL change needs a reason from a
+The RTL was frozen at commit ``b34c8ce``, and the outline above follows from
+it and is fixed with it. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and the run record that follows it says
-which.
+which. There has been one: commit ``da4a553`` makes the engine's decoder run
+encodings outside RV32I's base set as no-ops, as the engine section states,
+after the random instruction run failed on them (run R10).

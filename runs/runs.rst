@@ -301,3 +301,133 @@ the sign-off's markers. The
 remaining markers lie where the grid's vias meet the SRAMs' M4 supply pins.
 The change was not landed, because it leaves the check open and moves the
 timing figures, and a whole run was not made on it.
+
+R9: grid vias at the cause, and the repair margins
+--------------------------------------------------
+
+A census of every supply via's M4 piece, by place and height, showed the
+pattern of R7 and R8 in far more places than the sign-off's windows sample.
+The always-on bands' 120 nm M5 straps gave their M2-to-M5 stacks 108 by 96 nm
+M4 pieces, and every via onto an SRAM's 96 nm M4 supply pin took the pin's
+height. The SRAMs have no layout, so those pieces stand alone in the GDS. The
+grid stage now draws the bands' M5 straps 216 nm wide, like the switched
+ones, so their stacks take the same 24 nm pieces. It replaces each SRAM pin
+via with one whose 72 nm piece sits on the pin's lower edge, with one cut,
+since a taller piece would reach into the macro's M4 obstruction. It removes
+the 44 vias where a strap only half covers a pin's end, which were narrower
+than their strap. The census is written at every grid stage
+(``reports/pdn_via_census.txt``), and the stage fails on an even-height
+piece.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M4 pieces (width by height, nm)
+     - R7
+     - R9
+   * - always-on bands, 108 by 96 (even)
+     - 1,871
+     - 0
+   * - always-on bands, 216 by 24
+     - 285
+     - 2,153
+   * - SRAM pins, 216 by 96 (even)
+     - 9,031
+     - 0
+   * - SRAM pins, 216 by 72
+     - 0
+     - 9,031
+   * - partial vias at pin ends, 108 by 96 (even)
+     - 48
+     - 0
+   * - core near the bands, 108 by 96 (even)
+     - 90
+     - 0
+   * - all even-height pieces
+     - 11,040
+     - 0
+
+The kit's deck, run by hand on six clipped windows (the shadow bank's west
+edge, the south and west bands, the stream buffer pair, the scratch macros
+and the vertical notch band), found no M4.W.3 marker, nor the V3.M4.AUX.2 and
+V4.M5.AUX.2 markers that the old stacks and partial vias had drawn. The other
+classes there are those that stock blocks break too.
+
+The same run raised the repair margins. In R7 the global routes' hold figure
+was +9.9 ps and the sign-off's +2.1 ps, so detailed routing and extraction
+took about 8 ps. The worst hold paths were the scan shift paths between
+queue entries behind different clock gates. The flow now aims for 16 ps of
+hold and 25 ps of setup at the tree and at global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R7
+     - R9
+   * - worst setup / hold slack (sign-off)
+     - +51.0 / +2.1 ps
+     - +64.9 / +11.5 ps
+   * - hold buffers
+     - 14,982 (1,193 um2)
+     - 18,679 (1,559 um2)
+   * - drop VDD_SW / VSS / VDD_AON at 143.2 mW
+     - 1.98 / 1.64 / 0.12%
+     - 1.99 / 1.69 / 0.11%
+
+``signoff run`` on the build of ``425480d`` passed ``drc`` (its pending row
+had nothing left to cover) and failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 16 ports meet logic with no buffer or
+                      pad between: ahb_haddr[0], ahb_haddr[1], ahb_hready, ...
+
+With a setup margin the tree stage's repair had removed the port buffers of
+16 AHB inputs, whose path to ``ahb_hreadyout`` is the fabric clock's
+tightest. Setup repair after the tree now removes no buffer.
+
+R10: the engine's decoder
+-------------------------
+
+The new random instruction run (``engine_random``) found that the engine ran
+encodings outside RV32I's base set as base instructions: seed 101 left six
+registers and scratch words different from the reference, first at the 516th
+instruction, a load with ``funct3`` 7 that wrote x13. The plan states that
+such encodings run as no-ops, so the decoder now checks ``funct3`` and
+``funct7`` in full (commit ``da4a553``), and the run takes a program with
+such encodings for every seed. This is the first RTL change after the freeze
+at ``b34c8ce``, and that failing run is its reason.
+
+The whole sign-off on the new layout gave setup +52.8 ps and hold +8.2 ps,
+IR 1.99 / 1.65 / 0.13% at 143.1 mW, and passed every check but
+``electrical``, the pending row of ``drc`` and ``record``. Placement's own
+setup repair had now taken the buffers off 28 input ports, so setup repair
+removes no buffer at placement either.
+
+R11: input hold at FF
+---------------------
+
+With every port buffer kept, the whole sign-off passed every timing,
+electrical, power and IR check (``drc`` and ``lvs`` ran afterwards on the
+GDS, which the first run had missed), but hold at FF had only +1.2 ps, on an
+input:
+
+.. code-block:: text
+
+   hold/func/FF  0.001221 ns (at least 0), cmd_data[110] to u_sw.u_stream.port_data[110]
+
+The flow's own report gave the same path +16.2 ps. Input budgets count from
+the register nearest the mean clock arrival (``-reference_pin``). The
+sign-off times one corner at a time and took a queue register that arrived at
+120.2 ps at FF. The flow's session holds both corners and took an SRAM's
+clock pin, which arrived at 134.6 ps at FF, so every input looked 14 ps
+later to the flow's hold repair than to the sign-off. In the flow alone the
+inputs' minimum delays now count from the register nearest the mean arrival
+at FF, with the SRAMs left out, and the same layout then reads +2.6 ps for
+that path in the flow, close to the sign-off's figure. The sign-off's
+constraints are unchanged.
+
+The run also took power from the new workload window, in which range writes
+and opcode packets take turns: 140.9 mW against 143.1 mW over the whole run
+before. The drop was 1.98 / 1.65 / 0.14% on VDD_SW, VSS and VDD_AON.
