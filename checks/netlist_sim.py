@@ -23,8 +23,8 @@ def need(check, path):
     return path
 
 
-def kit_netlist(check, netlist, out):
-    """Copy of the netlist on the kit's RVT models.
+def kit_netlist(check, netlist, out, edit=None):
+    """Copy of the netlist on the kit's RVT models, with a check's own edit if it has one.
 
     The kit models its cells in RVT alone, so every LVT and SLVT cell is
     simulated as the RVT cell of the same name and function.
@@ -35,11 +35,11 @@ def kit_netlist(check, netlist, out):
     mapped, count = re.subn(r"\b(\w+_ASAP7_75t_)(?:L|SL)\b", r"\1R", text)
     if count == 0:
         fail(check, f"no kit cells in {netlist}")
-    out.write_text(mapped)
+    out.write_text(edit(mapped) if edit else mapped)
     return out
 
 
-def file_list(check, work, netlist, models, bench, extra=()):
+def file_list(check, work, netlist, models, bench, extra=(), edit=None):
     """Cell models, SRAM models, the netlist, the bench and any generated modules, in that order"""
     work.mkdir(parents=True, exist_ok=True)
     cells = [need(check, model) for model in models]
@@ -48,7 +48,7 @@ def file_list(check, work, netlist, models, bench, extra=()):
     srams = sorted((ROOT / "tb" / "sram").glob("*.sv"))
     if not srams:
         fail(check, "no SRAM models under tb/sram")
-    mapped = kit_netlist(check, netlist, work / "netlist_rvt.v")
+    mapped = kit_netlist(check, netlist, work / "netlist_rvt.v", edit)
     files = work / "files.f"
     files.write_text("\n".join(str(path) for path in [*cells, *srams, mapped, need(check, bench), *extra]) + "\n")
     return files
