@@ -367,6 +367,28 @@ synchronizers keep their asynchronous reset and stay off the chains. In scan
 mode the isolation enables and the switched reset are forced inactive, and the
 core's synchronized reset is replaced by ``core_rst_n``.
 
+The power-cycle simulation runs the final netlist in four states on the kit's
+cell models. The workload case from the reference model runs, the block is
+powered off and on, and the same case runs again after the firmware reload.
+While the rail is off every flop and clock gate of ``u_sw`` reads X and
+captures X at its next clock edge, every SRAM reads X and loses its contents,
+and the switched-side input of every clamp is forced to X. The check builds
+this into its own copy of the netlist, where each switched flop's output and
+data input pass an XOR with a net that is X while the rail is off, because
+forcing some 20,000 nets slows the simulator about 70 times. Only a flop held
+by its asynchronous reset may keep a known value through the off time.
+
+The simulation passes when all of the following hold:
+
+- Every always-on output stays known, and the clamped ports read 0 for the
+  whole time that ``pwr_off_ack`` is high or ``pwr_sw_rst_n`` is low.
+- While off, always-on registers answer with no wait state, switched
+  addresses end with the two-cycle ERROR, and a doorbell raises
+  ``pwr_wake_req`` within 8 fabric cycles.
+- After the power-up that doorbell is served once the ring is enabled.
+- Both runs deliver every write and fetch request that the model expects, at
+  1,000 writes per 1,000 cycles before and after.
+
 Size
 ----
 
