@@ -143,10 +143,13 @@ report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 report_check_types -max_slew -violators -digits 1 > $reports/cts_slew.txt
 
 set before [cell_names]
-# Setup repair removes no buffer. With a setup margin it took the port
-# buffers off 16 AHB inputs, whose path to ahb_hreadyout is the fabric
-# clock's tightest, and every port must meet a buffer.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+# Setup repair removes no buffer and rebuilds no logic. With a setup margin
+# it took the port buffers off 16 AHB inputs, whose path to ahb_hreadyout is
+# the fabric clock's tightest, and every port must meet a buffer. Rebuilding
+# logic replaced two scan_out clamps with new cells behind inverters on the
+# always-on side, which the power-cycle check found driven from the switched
+# side (R12).
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 join_domains $before
 detailed_placement

@@ -111,10 +111,11 @@ repair_design
 join_domains $before
 detailed_placement
 
-# Setup repair removes no buffer, so that the port buffers stay
+# Setup repair removes no buffer and rebuilds no logic, so that the port
+# buffers and the clamps stay as they are
 estimate_parasitics -placement
 set before [cell_names]
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -skip_remap
 join_domains $before
 detailed_placement
 check_placement -verbose
