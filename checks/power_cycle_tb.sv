@@ -34,6 +34,8 @@ module power_cycle_tb;
   localparam logic [7:0] OP_SECTION = 8'h0C;
   localparam logic [7:0] OP_MEASURE = 8'h0E;
   localparam logic [7:0] OP_ACTIVITY = 8'h14;
+  localparam logic [7:0] OP_PULSE = 8'h07;
+  localparam logic [7:0] OP_POWER_WINDOW = 8'h1B;
 
   localparam string CASE_NAME = "workload";
   localparam logic [45:0] MEMORY_BASE = 46'h168F_0000_0000;
@@ -374,8 +376,11 @@ module power_cycle_tb;
                                                                      : consumer_latency[bus]));
   endtask
 
+  int pulse_request [16] = '{default: 0};
+
   always @(negedge core_clk) begin
     logic [9:0] credits;
+    logic [15:0] pulses;
     credits = '0;
     if (neighbours_in_reset) begin
       foreach (credit_due[bus]) credit_due[bus].delete();
@@ -394,7 +399,14 @@ module power_cycle_tb;
       end
     end
     set_credits(credits);
-    evt_pulse = activity ? {8'($urandom), 8'h00} : '0;
+    pulses = activity ? {8'($urandom), 8'h00} : '0;
+    for (int n = 0; n < 16; n++) begin
+      if (pulse_request[n] > 0) begin
+        pulse_request[n]--;
+        pulses[n] = 1'b1;
+      end
+    end
+    evt_pulse = pulses;
   end
 
   // Script interpreter
@@ -498,6 +510,15 @@ module power_cycle_tb;
           measure_to = int'(c);
         end
         OP_ACTIVITY: activity = a[0];
+        OP_PULSE: begin
+          pulse_request[a[3:0]] += int'(b);
+          while (pulse_request[a[3:0]] > 0) begin
+            @(posedge core_clk);
+          end
+          repeat (4) @(posedge core_clk);
+        end
+        // The power window only bounds the main testbench's power figure
+        OP_POWER_WINDOW: ;
         default: begin
           fail($sformatf("script operation 0x%02x of case %s is not run by this bench", op, CASE_NAME));
           return;

@@ -431,3 +431,22 @@ constraints are unchanged.
 The run also took power from the new workload window, in which range writes
 and opcode packets take turns: 140.9 mW against 143.1 mW over the whole run
 before. The drop was 1.98 / 1.65 / 0.14% on VDD_SW, VSS and VDD_AON.
+
+R12: clamps rebuilt by repair
+-----------------------------
+
+The layout with the new input budgets (commit ``deb6ca1``) met hold at
+FF in the sign-off's timing, and the extended power-cycle check then failed
+before its simulation:
+
+.. code-block:: text
+
+   power_cycle: FAIL 2 always-on cell inputs are driven from the switched side
+   past the clamps: rebuffer5145/A from load_slew5047, rebuffer5758/A from
+   load_slew5042
+
+Setup repair rebuilds cones of logic, and it had replaced the AND clamps of
+``scan_out[13]`` and ``scan_out[15]`` (614 clamps were left of 616) with new
+cells behind two inverters that joined the always-on side. While the rail is
+off those inverters' inputs float. Setup repair now rebuilds no logic, at any
+stage.
