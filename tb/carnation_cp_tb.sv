@@ -1541,7 +1541,17 @@ module carnation_cp_tb;
     ahb_write(16'h4000, 32'hA5A5_F00F);
     ahb_read_check(16'h47FC, 32'h5A5A_0FF0);
     ahb_read_check(16'h4000, 32'hA5A5_F00F);
+
+    // The engine restarts at PC 0 and runs nothing left on a firmware read
+    // port while halted. Row 255 of bank 0 holds sw zero, -2000(zero), a store
+    // to the engine's ERROR register, and is the last row read before the
+    // release, so ENGINE_ERROR must stay clear.
+    ahb_write(16'h27F8, 32'h8200_2823);
+    ahb_write(16'h27FC, 32'h0000_0013);
+    ahb_read_check(16'h27F8, 32'h8200_2823);
     ahb_write(ADDR_CTRL, 32'h0);
+    wait_fabric(16);
+    ahb_read_check(ADDR_IRQ_STATUS, 32'h0);
 
     // Writes to read-only registers are ignored, write-only registers read 0
     ahb_write(ADDR_ID, 32'h1234_5678);
