@@ -103,6 +103,46 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0 (router)
      - n/a
      - band straps clear M4.W.3 there only
+   * - R9
+     - ``425480d``
+     - whole sign-off
+     - +64.9 (signoff)
+     - 0
+     - +11.5 (signoff)
+     - 0
+     - 0 (router); DRC deck passes
+     - 23,097
+     - grid vias legal everywhere; port buffers lost to repair
+   * - R10
+     - ``f1d6d5e``
+     - whole sign-off
+     - +52.8 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 23,107
+     - decoder fixed; port buffers lost in placement
+   * - R11
+     - ``e866bb8``
+     - whole sign-off
+     - +45.2 (signoff)
+     - 0
+     - +1.2 (signoff)
+     - 0
+     - 0
+     - 23,278
+     - input hold hidden from the flow's repair
+   * - R12
+     - ``deb6ca1``
+     - GDS, power-cycle check
+     - +40.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 23,273
+     - repair rebuilt two clamps
 R1: first synthesis and placement
 ---------------------------------
 
