@@ -12,3 +12,12 @@ CHECK_NETLIST_SIM = poppy sim -f {files} --top {top} --threads $(CHECK_THREADS) 
 
 # Timing views of the final layout, read as the flow's reports read them
 CHECK_LAYOUT = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# Survivors of the mutant draw
+# The bench run of a caught survivor also goes through Poppy in four states.
+# A proof runs eqcheck with free registers from a reset of the listed ports,
+# and only its exit 0 passes.
+MUTANT_SIM = poppy sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS)
+MUTANT_EQUIV_WALL_S ?= 3600
+MUTANT_EQUIVALENCE = tools/mutant_equiv.sh {golden} {candidate} {top} {folder} {clocks} {resets} {held} \
+	{reset_cycles} $(CHECK_THREADS) $(MUTANT_EQUIV_WALL_S) {liberty}
