@@ -11,6 +11,7 @@
 #   make ir picture check_floorplan
 #   make ci              the test run of continuous integration
 #   make signoff_own     the project's own checks of the final netlist and layout
+#   make check_mutants   the answers to the mutants that outlived the testbench
 #
 # Each stage keeps a signature of its inputs' content in $(BUILD)/STAGE.sig and
 # runs again only when that signature changes.
@@ -282,6 +283,17 @@ check_upf:
 		openroad -no_splash -exit checks/upf.tcl > $(LOGS)/check_upf.log 2>&1 \
 		|| { tail -n 5 $(LOGS)/check_upf.log; exit 1; }
 	@grep '^upf:' $(LOGS)/check_upf.log
+
+# Mutants that outlived the testbench, each answered by a bench run that
+# catches it or by a proof that it changes nothing. It reads the RTL alone.
+MUTANT_CELL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+
+.PHONY: check_mutants
+check_mutants:
+	python3 checks/mutants.py --build build/mutants --threads $(CHECK_THREADS) \
+		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
+		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Sign-off: the whole command on the final layout, then the project's own checks
 signoff: gds report_routed
