@@ -253,7 +253,7 @@ ci:
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff
+OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff mutants
 UPF ?= constraints/$(TOP).upf
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 

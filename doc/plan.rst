@@ -497,9 +497,10 @@ rate together. The workload run therefore ends with 48 groups, each a
 met ``WAIT_FENCE`` in every fourth, and two range writes of 64 dwords. Power
 is taken from ``power_from_ns`` to ``power_to_ns``, which the run prints
 around 44 whole groups. There the buses carry a write in about half the
-cycles and stand behind the engine in the rest. That window measures 141 mW,
-121 mW of it in the macros (their Liberty power plus the specification's 2.0
-and 1.2 mW each). Range writes alone draw 145 mW, because the macros' power
+cycles and stand behind the engine in the rest. That window measured
+141.2 mW in run R13, 121.2 mW of it in the macros (their Liberty power plus
+the specification's 2.0 and 1.2 mW each). A window over range writes alone
+gave 144.7 mW on the R7 layout (run R11's record), because the macros' power
 hardly depends on their accesses and the write path switches more logic than
 the engine. Throughput is measured over those range writes, earlier in the
 same run.

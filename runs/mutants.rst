@@ -28,7 +28,7 @@ design. The whole check takes about two minutes.
      - equivalent in functional mode, proved by Yosys and ABC on the top
    * - 96
      - control
-     - ``rtl/cp_engine.sv:461``
+     - ``rtl/cp_engine.sv:461`` (at ``de0a4aa``)
      - caught by the ``ahb`` run
 
 Mutant 96: a kill that leaves execute valid
@@ -172,3 +172,7 @@ seconds, against 461 before), and both items passed.
 
 The sign-off's own proof still cannot decide mutants 12 and 17, so it keeps
 listing them as survivors. Their proofs stand in ``make check_mutants``.
+
+The whole sign-off of run R13, on the decoder change of ``da4a553``, drew the
+same mutants and gave the same counts (28 of 30, and 20 of 20), and
+``make check_mutants`` on that RTL answered all three again.

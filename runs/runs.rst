@@ -6,7 +6,8 @@ from. Setup figures are at SS with OCV and uncertainty, hold at FF. Placed
 figures use ideal clocks and estimated wires; routed figures use propagated
 clocks and parasitics estimated from the routing, except where the sign-off
 command measured them (``signoff``). Area is the cells' area with the 24
-macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A record of each run that decided something follows the table.
+macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A record of each run that decided something follows the table, and
+``runs/mutants.rst`` answers the mutants that outlived the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +144,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 23,273
      - repair rebuilt two clamps
+   * - R13
+     - ``6eb3a87``
+     - whole sign-off, clean build
+     - +53.7 (signoff)
+     - 0
+     - +9.1 (signoff)
+     - 0
+     - 0
+     - 23,169
+     - SIGNOFF PASS
 R1: first synthesis and placement
 ---------------------------------
 
@@ -470,7 +481,14 @@ constraints are unchanged.
 
 The run also took power from the new workload window, in which range writes
 and opcode packets take turns: 140.9 mW against 143.1 mW over the whole run
-before. The drop was 1.98 / 1.65 / 0.14% on VDD_SW, VSS and VDD_AON.
+before. The drop was 1.98 / 1.65 / 0.14% on VDD_SW, VSS and VDD_AON. On the
+R7 layout, ``--only power`` with the window set to the range writes alone
+gave 144.7 mW, and with it set to the new window 140.9 mW, so the engine's
+packets lower the power here. The macros' Liberty power hardly depends on
+their accesses, and the write path switches more logic than the engine. The
+window with both stays, since the specification defines peak draw as the
+range-write workload with the sequencer running, and the drop at 144.7 mW
+would still be about 2.03% on VDD_SW.
 
 R12: clamps rebuilt by repair
 -----------------------------
@@ -490,3 +508,73 @@ Setup repair rebuilds cones of logic, and it had replaced the AND clamps of
 cells behind two inverters that joined the always-on side. While the rail is
 off those inverters' inputs float. Setup repair now rebuilds no logic, at any
 stage.
+
+R13: SIGNOFF PASS
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``6eb3a87``
+with an empty build folder built the layout from the RTL in about two
+minutes on 8 threads, ran the whole sign-off with 8 jobs in 25 minutes, and
+then the project's own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS carnation_cp: 29 passed; not applicable: frozen, antenna,
+   levels, faults, record
+   scan_shift: PASS all 16 chains
+   reset_x: PASS 18 control outputs known
+   vt_mix: PASS SLVT share 11.8%, limit 28%
+   clock_tree: PASS port registers within their limits of each clock's mean
+   power_cycle: PASS workload of 16406 writes before and after, 1000 writes
+   per 1000 cycles after the reload
+   upf: PASS
+   handoff_views: PASS (0 faults)
+
+The run wrote its figures to ``runs/signoff.csv``. Against R7, the last run
+before this closure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R7
+     - R13
+   * - worst setup at SS, every mode
+     - +51.0 ps
+     - +53.7 ps
+   * - worst hold at FF, every mode
+     - +2.1 ps
+     - +9.1 ps
+   * - hold buffers
+     - 14,982 (1,193 um2)
+     - 18,921 (1,566 um2)
+   * - DRC with the kit's deck
+     - M4.W.3, 312 markers
+     - 0
+   * - power in the workload's window
+     - 143.1 mW (whole run)
+     - 141.2 mW (range writes and opcode packets)
+   * - drop VDD_SW / VSS / VDD_AON
+     - 1.98 / 1.64 / 0.12%
+     - 1.99 / 1.65 / 0.13%
+   * - clock skew, port-register skew, clock slew
+     - 33 ps, 15 ps, 44.4 ps
+     - 33.4 ps, 24.1 ps, 43.0 ps
+   * - SLVT share
+     - 5.6%
+     - 11.8%
+   * - cells after layout
+     - 76,642
+     - 81,148
+   * - line and branch coverage
+     - above 90%
+     - 98.7% and 97.6%
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+
+Hold at FF is now the scan shift path from ``u_sw.u_queue[3].u_sb.sb_offset[6]``
+into an entry of the same queue behind another clock gate, at +9.1 ps in
+every mode, and setup at SS the fetch unit's ``owed`` counter at +53.7 ps.
+The sign-off's deck ran on 80 of the die's 399 windows, and the grid stage's
+census found no M4 piece of an even height anywhere (``pdn_via_census.txt``).

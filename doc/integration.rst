@@ -1,0 +1,318 @@
+Carnation-CP integration notes
+==============================
+
+Carnation-CP goes into the GPU as one hard block, ``carnation_cp``, with two
+supplies: ``VDD_SW``, which the GPU's power controller switches off when the
+graphics queue idles, and ``VDD_AON``, which stays on. The outline is an L of
+204.174 by 186.3 um whose north-east quarter, from (139.536, 93.42) um, is
+left to the fetch unit. ``make handoff`` writes the views listed in
+``doc/handoff.rst`` from the final routed database, and the register map and
+protocols are in ``doc/interface.rst``. Coordinates below are in um from the
+block's lower-left corner, and figures name the run in ``runs/runs.rst`` that
+measured them.
+
+Supplies and bumps
+------------------
+
+The block has three supply pins, all on M9, which carries nothing but the
+supply straps. M8 and M9 straps are 2.0 um wide, with a strap of each of
+``VDD_SW`` and ``VSS`` every 6.0 um over the switched core. ``VDD_AON`` has
+one M9 strap down the middle of the west band and a narrow one along the
+notch's vertical band, and reaches the south band and the notch's horizontal
+band on M8. The GPU's bump array lands on them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - bumps
+   * - ``VDD_AON``
+     - PD_AON: AHB-Lite registers, doorbell, power sequencer, clamps
+     - 4, the column at x 3.8
+   * - ``VDD_SW``
+     - PD_SW: everything else, the 24 SRAMs among it
+     - 6
+   * - ``VSS``
+     - both
+     - 6
+
+The array has a 50 um pitch, with columns at x 3.8, 53.8, 103.8, 153.8 and
+203.8 and rows at y 28.3, 78.3, 128.3 and 178.3. The bumps over the notch
+belong to the fetch unit. Each bump's 16 um pad feeds every M9 strap of its
+net beneath it, and the sign-off fed the nets at exactly those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (y)
+     - x 3.8
+     - x 53.8
+     - x 103.8
+     - x 153.8
+     - x 203.8
+   * - 178.3
+     - ``VDD_AON``
+     - ``VDD_SW``
+     - ``VSS``
+     - (notch)
+     - (notch)
+   * - 128.3
+     - ``VDD_AON``
+     - ``VSS``
+     - ``VDD_SW``
+     - (notch)
+     - (notch)
+   * - 78.3
+     - ``VDD_AON``
+     - ``VDD_SW``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+   * - 28.3
+     - ``VDD_AON``
+     - ``VSS``
+     - ``VDD_SW``
+     - ``VSS``
+     - ``VDD_SW``
+
+Both rails run at 0.7 V. The library has no isolation cells and no level
+shifters are needed, so the clamps are plain AND and OR cells on
+``VDD_AON``, placed in the always-on bands next to the pins they drive. The
+UPF (``constraints/carnation_cp.upf``) states the two domains, the two supply
+states and the clamps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power figure comes from the testbench's sustained range-write workload
+with the microcode engine running, simulated on the final netlist at 1.1 GHz
+with extracted parasitics, at the typical corner. Run R13 measured
+141.2 mW, 121.2 mW of it in the SRAMs. The SRAM views are placeholders
+with typical timing only, so each SRAM counts its own Liberty power (3 to
+6 mW) plus the specification's estimate (2.0 mW for each 256x64 or 128x64
+macro and 1.2 mW for each 256x32 macro). The figure is therefore on the high
+side, and it is an estimate like the SRAMs' own.
+
+The specification allows 3% of static drop per rail at 1.25 times the peak
+power. Because static drop scales with current, that is 2.4% at the
+measured power. The block's own drop in run R13, from the bumps to the
+cells, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop at the measured power
+     - at 1.25 times
+     - left of 3% for the grid above
+   * - ``VDD_SW``
+     - 1.99% (13.9 mV)
+     - 2.48%
+     - 0.52%
+   * - ``VSS``
+     - 1.65% (11.5 mV)
+     - 2.06%
+     - 0.94%
+   * - ``VDD_AON``
+     - 0.13% (0.9 mV)
+     - 0.16%
+     - 2.84%
+
+The drops of the block and of the GPU's grid above it add, so the GPU's
+grid and package must keep their share within the last column.
+
+Power-down and power-up
+-----------------------
+
+The power controller and the block follow a four-phase handshake, which
+``doc/interface.rst`` gives step by step. In short:
+
+1. The controller raises ``pwr_off_req`` (only while ``pwr_off_ack`` is low).
+   The core goes on working and serving doorbells.
+2. Once every stage is empty, every credit is back, no doorbell is pending
+   and no AHB transfer is in flight, the sequencer commits. It raises
+   isolation, asserts the switched reset and sets ``CTRL.ENGINE_HALT``, so
+   ``pwr_sw_rst_n`` falls and then ``pwr_off_ack`` rises. If the controller
+   drops ``pwr_off_req`` before the commit, the domain stays on.
+3. The controller may now switch ``VDD_SW`` off and later on again. A
+   doorbell rung at or after the commit raises ``pwr_wake_req``, which stays
+   high until the domain is on again.
+4. With the rail good, the controller raises ``pwr_rail_good`` and drops
+   ``pwr_off_req``. The sequencer holds the switched reset for 16 more
+   fabric cycles, releases it (``pwr_sw_rst_n`` rises on the 19th
+   ``fabric_clk`` edge), waits until the core reports ready, which takes the
+   256-cycle shadow clear, and then drops isolation and ``pwr_off_ack``.
+5. Software loads the firmware and the switched registers over AHB, enables
+   the ring and clears ``CTRL.ENGINE_HALT``.
+
+The fetch unit and the ten state-bus consumers must be held in reset while
+``pwr_sw_rst_n`` or ``core_rst_n`` is low, so that both ends of the credit
+and tag protocols restart together. The controller must restart its
+handshake, with ``pwr_off_req`` low, whenever ``fabric_rst_n`` is asserted.
+``core_clk`` must run during the power-up at 2.5 ns or faster.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` and 3 ``fabric_clk`` periods
+     - the switched domain, which is ready again 259 ``core_clk`` edges
+       after release
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` periods
+     - the always-on domain, and through isolation and the switched reset the
+       switched domain too, so firmware must be loaded again
+   * - switched reset
+     - 16 ``fabric_clk`` periods, applied by the sequencer
+     - as ``core_rst_n``, with ``pwr_sw_rst_n`` low throughout
+
+Both reset ports are asserted asynchronously and must be released
+synchronously to their own clock, with both clocks running.
+
+Outputs while the switched rail is off
+--------------------------------------
+
+Every output of the switched domain passes a clamp on ``VDD_AON``. Isolation
+is raised at the commit and dropped at the end of the power-up, and the core
+holds its outputs at the clamp values until it has seen isolation drop, so no
+output changes while isolation is raised or released. The table gives each
+output from the commit until the rail is good again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``sbN_valid``, ``sbN_offset``, ``sbN_data``, ``sbN_context``
+     - 0
+   * - ``cmd_ready``
+     - 0
+   * - ``fetch_req_valid``, ``fetch_req_addr``, ``fetch_req_dwords``,
+       ``fetch_req_tag``
+     - 0
+   * - ``pwr_off_ack``
+     - 1
+   * - ``pwr_sw_rst_n``
+     - 0
+   * - ``pwr_wake_req``
+     - 1 after a doorbell rung at or after the commit, else 0
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``ahb_irq``
+     - driven by the always-on register file as usual. Switched addresses
+       end with ERROR.
+   * - ``scan_out``
+     - 0 outside scan mode, in every state
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` enters at the notch's inner corner and its tree stays in the
+switched domain. ``fabric_clk`` enters on the west edge and its tree stays in
+the west band. The clocks are asynchronous to each other, and every crossing
+passes a two-flop synchronizer or a handshake that holds its data. Port
+budgets count from the mean clock arrival at the port registers, which sit
+next to their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - external delays
+   * - ``func``
+     - ``core_clk`` 909 ps, ``fabric_clk`` 2.5 ns
+     - ``cmd_`` and ``fetch_`` 360 ps, state buses and credits 500 ps,
+       ``evt_pulse`` 450 ps, AHB-Lite 1.1 ns, in and out
+   * - ``shift``
+     - both at 10 ns, ``scan_mode`` and ``scan_en`` high
+     - every port bounded by 5 ns, ``scan_in`` and ``scan_out`` included
+   * - ``off``
+     - ``fabric_clk`` 2.5 ns, ``core_clk`` 909 ps, the clamps active
+     - AHB-Lite 1.1 ns. The switched domain's inputs reach nothing powered
+       and are bounded by one core period.
+
+The resets and the power handshake ports have no budget and are bounded by
+``set_max_delay`` alone. ``make handoff`` writes the three modes' SDC with
+every budget as a plain number, at each corner.
+
+The block's timing in run R13, from the sign-off with extracted parasitics and
+5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack
+   * - setup at SS, every mode
+     - +53.7 ps
+   * - hold at FF, every mode
+     - +9.1 ps
+
+Hold inside a block has read 4 to 6 ps worse in a top's flat timing than
+the block alone on this kit, which the hold margin above covers. Paths into
+and out of the SRAMs rest on typical-only views, derated by 10% either way,
+and are estimates.
+
+Pins and the notch
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 149: AHB-Lite, events, power handshake, scan, resets, ``fabric_clk``
+   * - south
+     - M5
+     - 500: the ten state buses, bus 0 at the west end
+   * - notch, horizontal inner edge
+     - M5
+     - 133: command input and ``core_clk``
+   * - notch, vertical inner edge
+     - M4
+     - 70: fetch requests
+
+Signals route on M1 to M7 inside the block. The LEF obstructs the L on every
+layer up to M9 and leaves the notch free, so the fetch unit's wires reach the
+notch pins. The kit's technology LEF has no OVERLAP layer, so a top placer
+sees the whole bounding box and must be allowed to place the fetch unit in
+the notch.
+
+Scan
+----
+
+There are sixteen chains, each within one domain and one clock, so no
+lockup latch is needed. Shift is entered with ``scan_mode`` and ``scan_en``
+high and both clocks at 100 MHz or slower. In scan mode the isolation
+enables and the switched reset are forced inactive, so the chains through
+the clamps shift, and ``core_rst_n`` replaces the core's synchronized reset.
+ASAP7's scan flop has only an inverted output, so a chain inverts once per
+flop. Reset synchronizers are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - clock
+     - flops each
+     - output
+   * - 0 and 1
+     - PD_AON
+     - ``fabric_clk``
+     - 76
+     - as shifted in
+   * - 2 to 15
+     - PD_SW
+     - ``core_clk``
+     - 1,447
+     - inverted
