@@ -181,6 +181,6 @@ moves by more than 0.05 ps or an output's rises by more than that.
 
 It also holds the abstract to the final DEF: the size against the die,
 every signal pin's shapes, layer and edge, the supply pins against the M9
-straps and the bump feed points of the power grid, and the notch against
-every routing and cut layer. A missing file or a line that it cannot read
+straps and the bump feed points of the power grid, the L closed on every
+layer up to M9, and the notch free on every layer. A missing file or a line that it cannot read
 fails the check.
