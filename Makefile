@@ -37,7 +37,8 @@ include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts scan_order cts_repair route_global \
+	route_detail hold_eco final
 SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
@@ -141,11 +142,24 @@ $(BUILD)/cts.sig: $(BUILD)/place_detail.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.sig
 	$(call layout,cts,STAGE_IN=$(BUILD)/place_detail.odb)
 
-$(BUILD)/route_global.sig: $(BUILD)/cts.odb FORCE
+# The chains are ordered by clock leaf on the tree, before any hold repair.
+$(BUILD)/scan_order.sig: $(BUILD)/cts.odb FORCE
+	$(call signature,scan_order,$< $(SDC_FUNC) flow/scan_order.tcl $(SETTINGS))
+
+$(BUILD)/scan_order.odb: $(BUILD)/scan_order.sig
+	$(call layout,scan_order,STAGE_IN=$(BUILD)/cts.odb STAGE_CLOCKS=propagated)
+
+$(BUILD)/cts_repair.sig: $(BUILD)/scan_order.odb FORCE
+	$(call signature,cts_repair,$< $(SDC_FUNC) flow/cts_repair.tcl $(SETTINGS))
+
+$(BUILD)/cts_repair.odb: $(BUILD)/cts_repair.sig
+	$(call layout,cts_repair,STAGE_IN=$(BUILD)/scan_order.odb STAGE_CLOCKS=propagated)
+
+$(BUILD)/route_global.sig: $(BUILD)/cts_repair.odb FORCE
 	$(call signature,route_global,$< $(SDC_FUNC) flow/route_global.tcl $(SETTINGS))
 
 $(BUILD)/route_global.odb: $(BUILD)/route_global.sig
-	$(call layout,route_global,STAGE_IN=$(BUILD)/cts.odb STAGE_CLOCKS=propagated)
+	$(call layout,route_global,STAGE_IN=$(BUILD)/cts_repair.odb STAGE_CLOCKS=propagated)
 
 $(BUILD)/route_detail.sig: $(BUILD)/route_global.odb FORCE
 	$(call signature,route_detail,$< $(SDC_FUNC) flow/route_detail.tcl $(SETTINGS))
@@ -153,12 +167,19 @@ $(BUILD)/route_detail.sig: $(BUILD)/route_global.odb FORCE
 $(BUILD)/route_detail.odb: $(BUILD)/route_detail.sig
 	$(call layout,route_detail,STAGE_IN=$(BUILD)/route_global.odb STAGE_CLOCKS=propagated)
 
+# Hold repair to its target on the routed wires
+$(BUILD)/hold_eco.sig: $(BUILD)/route_detail.odb FORCE
+	$(call signature,hold_eco,$< $(SDC_FUNC) flow/hold_eco.tcl $(SETTINGS))
+
+$(BUILD)/hold_eco.odb: $(BUILD)/hold_eco.sig
+	$(call layout,hold_eco,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated)
+
 # Fill and the final views
-$(BUILD)/final.sig: $(BUILD)/route_detail.odb FORCE
+$(BUILD)/final.sig: $(BUILD)/hold_eco.odb FORCE
 	$(call signature,final,$< $(SDC_FUNC) flow/final.tcl $(SETTINGS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sig
-	$(call layout,final,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated \
+	$(call layout,final,STAGE_IN=$(BUILD)/hold_eco.odb STAGE_CLOCKS=propagated \
 		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
 		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
 
@@ -200,7 +221,8 @@ $(BUILD)/report_routed.sig: $(BUILD)/final.odb FORCE
 $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 	$(call report_modes,routed,$(BUILD)/final.odb,STAGE_CLOCKS=propagated)
 	@{ cat $(REPORTS)/routed_{func,shift,off}_summary.txt; \
-	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/final_figures.txt; } \
+	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/hold_eco_figures.txt \
+	     $(REPORTS)/final_figures.txt; } \
 	   | tee $(REPORTS)/routed_summary.txt
 	@cp $< $@
 

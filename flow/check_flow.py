@@ -60,6 +60,7 @@ def main():
         ("flow_route_overflow", "route_global_figures.txt", "overflow"),
         ("flow_antennas", "route_global_figures.txt", "antennas"),
         ("flow_route_drc", "route_detail_figures.txt", "route_drc"),
+        ("flow_route_drc", "hold_eco_figures.txt", "route_drc"),
         ("flow_illegal_macros", "final_figures.txt", "illegal_macros"),
         ("flow_unconnected_supply", "final_figures.txt", "unconnected_supply_pins"),
         ("flow_unrouted_nets", "final_figures.txt", "unrouted_nets"),

@@ -1,4 +1,4 @@
-# Clock trees, then setup and hold repair against the propagated clocks
+# Clock trees, with the SRAM clock pins hung on the register tree
 
 source flow/settings.tcl
 source flow/supplies.tcl
@@ -142,25 +142,10 @@ report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
 report_check_types -max_slew -violators -digits 1 > $reports/cts_slew.txt
 
-set before [cell_names]
-# Setup repair removes no buffer and rebuilds no logic. With a setup margin
-# it took the port buffers off 16 AHB inputs, whose path to ahb_hreadyout is
-# the fabric clock's tightest, and every port must meet a buffer. Rebuilding
-# logic replaced two scan_out clamps with new cells behind inverters on the
-# always-on side, which the power-cycle check found driven from the switched
-# side (R12).
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
-repair_timing -hold -hold_margin $hold_margin
-join_domains $before
+# The tree's buffers and the SRAM clock buffers are legalized here, since the
+# chains are ordered on this database before any repair
 detailed_placement
 check_placement -verbose
-
-estimate_parasitics -placement
-set timing [open $reports/cts_timing.txt w]
-puts $timing [format "setup WNS %.1f ps TNS %.1f ps (ss), hold WNS %.1f ps TNS %.1f ps (ff)" \
-  [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
-  [worst_slack -min -scene ff] [total_negative_slack -min -scene ff]]
-close $timing
 
 connect_supplies
 write_db $::env(STAGE_OUT)

@@ -36,12 +36,15 @@ set lib_files [corner_libs SS]
 
 # Cells kept out of repair
 # The same set as synthesis, less the scan flops, which may be sized once the
-# swap has put them in.
+# swap has put them in, and less the kit's hold delay cells HB1xp67 to
+# HB4xp67 in LVT, which give hold repair more delay per cell than BUFx2.
 set dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
+  *x1p*_ASAP7*
   ICG* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*
   *_ASAP7_75t_R
 }
+set dont_use_weak {*xp*_ASAP7*}
+set hold_cells {HB*_ASAP7_75t_L}
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -63,12 +66,19 @@ set clock_max_slew 60
 set clock_max_skew 40
 
 # Timing repair after the tree
-# Detailed routing and extraction take about 8 ps of hold and give back
-# some setup against the global routes' estimate, and the block's hold will
-# read 4 to 6 ps worse inside the GPU. Repair therefore aims for 16 ps of
-# hold and 25 ps of setup.
-set hold_margin 16
+# Setup repair aims for 25 ps at the tree and on the global routes, which
+# detailed routing and extraction have so far given back with some to spare.
+# Hold is repaired to its target only once, on the routed database with
+# extracted parasitics, by the hold ECO stage. Its margin is the 5 ps that
+# the block keeps at sign-off, plus 1.4 ps by which the flow read one path
+# kinder than the sign-off in R11, rounded up. The earlier stages get only
+# what the global routes' estimate lacks against the sign-off: R13's worst
+# hold read 15.7 ps on the global routes and 9.1 ps at the sign-off, 6.6 ps
+# apart, so they repair to 7 ps and leave the ECO the last few paths.
 set setup_margin 25
+set hold_margin_placed 7
+set hold_margin_global 7
+set hold_margin_eco 7
 set setup_nearly_met -45
 
 # Fill
@@ -85,7 +95,6 @@ foreach vt {L SL R} {
 # that shift paths are repaired for hold along with the rest. Reports read
 # each mode as written.
 proc load_design {{scan_free 1}} {
-  global dont_use
   define_corners ss ff
   foreach {corner kit_corner} {ss SS ff FF} {
     foreach file [corner_libs $kit_corner] {
@@ -95,7 +104,15 @@ proc load_design {{scan_free 1}} {
   read_db $::env(STAGE_IN)
   set ::clock_tree_built [expr {[info exists ::env(STAGE_CLOCKS)] && $::env(STAGE_CLOCKS) eq "propagated"}]
   read_constraints $scan_free
-  set_dont_use $dont_use
+  set_dont_use $::dont_use
+  set weak {}
+  foreach cell [get_lib_cells $::dont_use_weak] {
+    set name [get_name $cell]
+    if {[lsearch -glob $::hold_cells $name] < 0} {
+      lappend weak $cell
+    }
+  }
+  set_dont_use $weak
   set_wire_values
 }
 
