@@ -8,7 +8,7 @@
 #   make check_flow      the routed reports held to signoff/pending
 #   make equiv           the final netlist proved equal to the RTL
 #   make early           sign-off's early checks on the placed DEF
-#   make ir picture check_floorplan
+#   make ir picture check_floorplan hold_cells
 #   make ci              the test run of continuous integration
 #   make signoff_own     the project's own checks of the final netlist and layout
 #   make handoff         the views for chip integration, in $(BUILD)/handoff
@@ -42,7 +42,7 @@ SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py flow/h
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
-	ir picture check_floorplan ci clean $(STAGES) FORCE
+	ir picture check_floorplan hold_cells ci clean $(STAGES) FORCE
 all: gds report_routed handoff
 synth: $(BUILD)/synth.v
 place: $(BUILD)/report.done
@@ -236,6 +236,16 @@ picture: $(BUILD)/$(VIEW).odb
 		openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }
 	@test -s $(REPORTS)/$(VIEW).png && echo "picture: $(REPORTS)/$(VIEW).png"
+
+# Hold-fix cells by the pins their chains feed, with the tree's clocks once
+# it is built
+CLOCKED_VIEWS := cts route_global route_detail final
+HOLD_REPORT_NAME ?= $(VIEW)
+
+hold_cells: $(BUILD)/$(VIEW).odb
+	$(call run_layout,hold_cells,STAGE_IN=$(BUILD)/$(VIEW).odb HOLD_REPORT_NAME=$(HOLD_REPORT_NAME) \
+		$(if $(filter $(VIEW),$(CLOCKED_VIEWS)),STAGE_CLOCKS=propagated))
+	@tail -n 1 $(LOGS)/hold_cells.log
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def \
