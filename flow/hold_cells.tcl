@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set started [clock milliseconds]
 
 # Design and timing
-# Hold is timed at FF alone, the corner that it is repaired and signed off at.
-# The scan controls stay free as in the flow, so that the shift paths into SI
-# are timed along with the functional ones.
+# Hold is timed at FF alone, the corner that the flow repairs it at. The scan
+# controls stay free as in the flow, so that the shift paths into SI are timed
+# along with the functional ones.
 define_corners ff
 foreach file [corner_libs FF] {
   read_liberty -corner ff $file
@@ -204,7 +204,7 @@ foreach class $classes {
   set class_area($class) 0.0
 }
 set mixed 0
-set ends_of_chains 0
+set plain_d_chains 0
 set chain_cells 0
 set visited [dict create]
 foreach head $chains {
@@ -232,6 +232,9 @@ foreach head $chains {
       }
       set class [end_class $iterm]
       dict set found $class 1
+      if {$class eq "d" && ![string match SDF* [[$load getMaster] getName]]} {
+        dict set found plain_d 1
+      }
       if {$class eq "other"} {
         lappend kinds [other_kind $iterm]
       }
@@ -243,19 +246,21 @@ foreach head $chains {
     if {$loads == 0} {
       error "hold_cells: [$inst getName] of the chain from [$head getName] drives no pin or port"
     }
-    incr ends_of_chains $loads
   }
   incr chain_cells [llength $cells]
 
   # A chain that feeds several classes counts under the first of D, SI,
   # output port and other logic, so flop pins go ahead of the rest.
-  if {[dict size $found] > 1} {
+  if {[llength [lsearch -all -inline -not [dict keys $found] plain_d]] > 1} {
     incr mixed
   }
   foreach class {d si port other} {
     if {[dict exists $found $class]} break
   }
   incr class_chains($class)
+  if {$class eq "d" && [dict exists $found plain_d]} {
+    incr plain_d_chains
+  }
   if {$class eq "other"} {
     foreach kind [lsort -unique $kinds] {
       incr other_kinds($kind)
@@ -266,7 +271,6 @@ foreach head $chains {
     incr class_cells($class,$master)
     set class_area($class) [expr {$class_area($class) + [area $inst]}]
     set masters($master) 1
-    dict set chain_of [$inst getName] $class
   }
 }
 if {$chain_cells != $hold_count} {
@@ -301,7 +305,7 @@ proc trace_back {iterm} {
     }
     set inputs [signal_inputs $inst]
     if {[llength $inputs] == 0} {
-      return [list constant $inst $holds]
+      return [list "constant from [[$inst getMaster] getName]" $inst $holds]
     }
     if {[llength $inputs] > 1 || ![is_buffer $inst]} {
       return [list logic $inst $holds]
@@ -342,7 +346,7 @@ set timed_logic 0
 dict for {pin index} $through_logic {
   lassign [lindex $links $index] class inst iterm kind launch holds
   if {![dict exists $startpoints $pin]} {
-    lset links $index 3 "logic, no hold path"
+    lset links $index 3 "behind logic with no hold path"
     continue
   }
   incr timed_logic
@@ -457,7 +461,7 @@ foreach link $links {
 
   set side [expr {[llength $holds] > 0 ? "with" : "without"}]
   incr count($class,$kind,$side)
-  dict incr histogram "$class [llength $holds]"
+  dict incr histogram "$class $kind [llength $holds]"
   set pin [sta::db_to_sta_pin $iterm]
   set slack [hold_slack $pin]
   if {$slack ne ""} {
@@ -539,7 +543,8 @@ foreach master $master_list {
 append line [format " %7d %10.1f" $hold_count $total_area]
 puts $out $line
 puts $out "  A chain that feeds several classes counts once, under the first of D, SI,"
-puts $out "  output port and other logic: $mixed such chains."
+puts $out "  output port and other logic: $mixed such chains. D takes $plain_d_chains chains on flops"
+puts $out "  without scan."
 if {[array size other_kinds]} {
   puts $out ""
   puts $out "Chains on other logic, by the kind of pin (a chain may feed several kinds)"
@@ -552,7 +557,8 @@ if {[array size other_kinds]} {
 set line_format "  %-4s %-22s %7s %7s %9s %8s %8s %8s %8s %8s"
 puts $out ""
 puts $out "Links with hold-fix cells on the way from the launch to the flop pin"
-puts $out "  skew: capture minus launch clock arrival (ps), slack: hold slack at the pin (ps)"
+puts $out "  skew: capture minus launch clock arrival, each midway between early and late, without"
+puts $out "  the pessimism removal; slack: worst hold slack at the pin (ps)"
 puts $out [format $line_format pin kind links cells "area um2" "skew avg" "skew min" "skew max" "slk avg" "slk min"]
 foreach class {si d} {
   foreach kind $kinds {
@@ -566,7 +572,7 @@ foreach class {si d} {
       [number $slack_mean] [number $slack_min]]
   }
 }
-puts $out [format "  Hold-fix cells on these links: %d of %d; the rest feed other logic or ports." \
+puts $out [format "  Hold-fix cells on these links: %d of %d. The others feed only other logic or ports." \
   [dict size $hold_on_links] $hold_count]
 
 # Every link, with and without hold-fix cells
@@ -596,16 +602,35 @@ puts $out [format "  Flops with a hold path from an SRAM: %d, counted under the 
 
 # Hold-fix cells per link
 set most 0
+set columns {}
+foreach class {si d} {
+  foreach kind $kinds {
+    if {$count($class,$kind,with) + $count($class,$kind,without) > 0} {
+      lappend columns "$class $kind"
+    }
+  }
+}
 dict for {key value} $histogram {
-  set most [expr {max($most, [lindex $key 1])}]
+  set most [expr {max($most, [lindex $key 2])}]
+}
+array set short {
+  same_leaf leaf across_gate gate across_leaves leaves across_clocks clocks port port sram SRAM
 }
 puts $out ""
-puts $out "Hold-fix cells per link"
-puts $out [format "  %5s %8s %8s" cells "SI links" "D links"]
+puts $out "Links by their number of hold-fix cells (leaf: same leaf, gate: across a clock gate)"
+set line [format "  %5s" cells]
+foreach column $columns {
+  lassign $column class kind
+  append line [format " %10s" "[string toupper $class] $short($kind)"]
+}
+puts $out $line
 for {set cells 0} {$cells <= $most} {incr cells} {
-  set si [expr {[dict exists $histogram "si $cells"] ? [dict get $histogram "si $cells"] : 0}]
-  set d [expr {[dict exists $histogram "d $cells"] ? [dict get $histogram "d $cells"] : 0}]
-  puts $out [format "  %5d %8d %8d" $cells $si $d]
+  set line [format "  %5d" $cells]
+  foreach column $columns {
+    set key "$column $cells"
+    append line [format " %10d" [expr {[dict exists $histogram $key] ? [dict get $histogram $key] : 0}]]
+  }
+  puts $out $line
 }
 
 # Links that fit no kind
