@@ -244,6 +244,16 @@ SIGNOFF_THREADS ?= 4
 early: $(BUILD)/place_detail.odb
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --early $(BUILD)/place_detail.def --out build/signoff_early
 
+# Power in each of the workload's windows, each in a sign-off run of its own
+POWER_WINDOWS := steady power
+.PHONY: power_windows
+power_windows: gds
+	@for window in $(POWER_WINDOWS); do \
+		echo "power window $$window"; \
+		signoff run signoff/$(TOP).toml -D build=$(BUILD) -D window_from=$${window}_from_ns -D window_to=$${window}_to_ns \
+			-j $(SIGNOFF_THREADS) --only power --out build/signoff_power_$$window | grep -E '^(figures|SIGNOFF)'; \
+	done
+
 # Views of the other scripts, on the final design unless VIEW names a stage
 VIEW ?= final
 FLOORPLAN_VIEW ?= place_detail
@@ -261,7 +271,7 @@ picture: $(BUILD)/$(VIEW).odb
 
 # Hold-fix cells by the pins their chains feed, with the tree's clocks once
 # it is built
-CLOCKED_VIEWS := cts route_global route_detail final
+CLOCKED_VIEWS := cts scan_order cts_repair route_global route_detail hold_eco final
 HOLD_REPORT_NAME ?= $(VIEW)
 
 hold_cells: $(BUILD)/$(VIEW).odb

@@ -4,6 +4,11 @@ patience = 3
 
 [vars]
 build = "build/carnation_cp"
+# Power window, named by the bench's FIGURE lines: the stretch of sustained
+# range writes (steady_*), or the one in which range writes and opcode
+# packets take turns (power_*)
+window_from = "steady_from_ns"
+window_to = "steady_to_ns"
 
 [files]
 synth = "$build/synth.v"
@@ -100,8 +105,13 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "both resets are released synchronously to their own clocks, as the interface requires, and have no port budget, so they are bounded by set_max_delay alone; fabric_rst_n is the always-on logic's synchronous reset, and core_rst_n reaches the core's flops only through the scan-mode reset select, which case analysis holds at the synchronized reset outside scan mode, and sets the always-on flag of a core reset asynchronously"
 
-# Power over the workload's groups of range writes and opcode packets
+# Power at the peak
+# Peak draw is the higher of the workload's two windows. On the layout of
+# release 1.0 the sustained range writes drew 145.0 mW and the mixed window
+# 141.2 mW, since the decoder holds the stream behind each opcode packet and
+# the SRAMs' placeholder views draw the same whether or not the engine
+# fetches. make power_windows measures both on the current layout.
 [power]
 workload = "test=workload,seed=1"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
+from_ns = "$window_from"
+to_ns = "$window_to"
