@@ -263,11 +263,7 @@ ir: $(BUILD)/$(VIEW).odb
 
 picture: $(BUILD)/$(VIEW).odb
 	@mkdir -p $(REPORTS)
-	env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen \
-		STAGE_IN_DEF=$(BUILD)/$(VIEW).def STAGE_OUT=$(REPORTS)/$(VIEW).png \
-		openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-		|| { tail -n 20 $(LOGS)/picture.log; exit 1; }
-	@test -s $(REPORTS)/$(VIEW).png && echo "picture: $(REPORTS)/$(VIEW).png"
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$(VIEW).def --platform $(PLATFORM_DIR) -o $(REPORTS)/$(VIEW).png
 
 # Hold-fix cells by the pins their chains feed, with the tree's clocks once
 # it is built
