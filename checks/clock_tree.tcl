@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 load_design 0
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 
 set report_file $::env(STAGE_REPORTS)/clock_tree.txt
 set pins_file $::env(STAGE_REPORTS)/clock_tree_pins.tsv

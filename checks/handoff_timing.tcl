@@ -21,7 +21,7 @@ rename ::set_driving_cell ""
 rename ::sdc_set_driving_cell ::set_driving_cell
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 
 set figures [open $::env(CHECK_OUT) w]
 set clocks [all_clocks]

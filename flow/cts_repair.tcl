@@ -15,7 +15,7 @@ set before [cell_names]
 # logic replaced two scan_out clamps with new cells behind inverters on the
 # always-on side, which the power-cycle check found driven from the switched
 # side (R12).
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::setup_repair_options
 repair_timing -hold -hold_margin $hold_margin_placed
 join_domains $before
 detailed_placement

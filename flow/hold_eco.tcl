@@ -16,7 +16,7 @@ proc hold_figures {label} {
     ${label}_setup_ss [format %.1f [worst_slack -max -scene ss]]
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 set figures [hold_figures before]
 report_checks -path_delay min -scenes ff -group_path_count 5 > $reports/hold_eco_before.txt
 
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_eco -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin_eco {*}$::routed_repair_options
 join_domains $before
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -86,7 +86,7 @@ connect_supplies
 write_db $::env(STAGE_OUT)
 
 # Timing on the new wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 lappend figures {*}[hold_figures after] cells_added $added nets_rerouted [dict size $touched] route_drc $violations
 report_checks -path_delay min -scenes ff -group_path_count 5 > $reports/hold_eco_after.txt
 set file [open $reports/hold_eco_figures.txt w]

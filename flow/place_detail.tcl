@@ -115,7 +115,7 @@ detailed_placement
 # buffers and the clamps stay as they are
 estimate_parasitics -placement
 set before [cell_names]
-repair_timing -setup -skip_buffer_removal -skip_remap
+repair_timing -setup -skip_buffer_removal {*}$::setup_repair_options
 join_domains $before
 detailed_placement
 check_placement -verbose

@@ -35,7 +35,7 @@ set stage $::env(REPORT_STAGE)
 set reports $::env(STAGE_REPORTS)
 set prefix ${stage}_$mode
 if {$stage eq "routed"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 } else {
   estimate_parasitics -placement
 }

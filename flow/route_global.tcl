@@ -35,7 +35,7 @@ if {$overflow == 0} {
   set before [cell_names]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::setup_repair_options
   repair_timing -hold -hold_margin $hold_margin_global
   join_domains $before
   detailed_placement

@@ -6,6 +6,9 @@ set lef_dir $platform_dir/lef
 set macros $::env(MACROS)
 set python python3
 
+# Options of the layout tool's own
+source tools/layout.tcl
+
 # Views
 # LVT and SLVT are the mapped flavours. RVT holds only the clamp and clock gate
 # cells that the RTL instantiates.
