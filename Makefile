@@ -39,7 +39,7 @@ include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts scan_order cts_repair route_global \
 	route_detail hold_eco final
-SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
+SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
