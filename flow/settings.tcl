@@ -47,7 +47,7 @@ set dont_use {
   *_ASAP7_75t_R
 }
 set dont_use_weak {*xp*_ASAP7*}
-set hold_cells {HB*_ASAP7_75t_L}
+set hold_cells HB*_ASAP7_75t_L
 
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -110,8 +110,7 @@ proc load_design {{scan_free 1}} {
   set_dont_use $::dont_use
   set weak {}
   foreach cell [get_lib_cells $::dont_use_weak] {
-    set name [get_name $cell]
-    if {[lsearch -glob $::hold_cells $name] < 0} {
+    if {![string match $::hold_cells [get_name $cell]]} {
       lappend weak $cell
     }
   }
