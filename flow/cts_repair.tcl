@@ -16,7 +16,7 @@ set before [cell_names]
 # always-on side, which the power-cycle check found driven from the switched
 # side (R12).
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::setup_repair_options
-repair_timing -hold -hold_margin $hold_margin_placed
+repair_hold $hold_margin_placed
 join_domains $before
 detailed_placement
 check_placement -verbose

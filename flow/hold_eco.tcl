@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_eco {*}$::routed_repair_options
+repair_hold $hold_margin_eco {*}$::routed_repair_options
 join_domains $before
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

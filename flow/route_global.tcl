@@ -36,7 +36,7 @@ if {$overflow == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::setup_repair_options
-  repair_timing -hold -hold_margin $hold_margin_global
+  repair_hold $hold_margin_global
   join_domains $before
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion

@@ -41,7 +41,7 @@ proc scan_loads {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|INV|HB)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
@@ -232,7 +232,7 @@ set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]
         || [string match *spare* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]

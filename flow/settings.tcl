@@ -39,8 +39,8 @@ set lib_files [corner_libs SS]
 
 # Cells kept out of repair
 # The same set as synthesis, less the scan flops, which may be sized once the
-# swap has put them in, and less the kit's hold delay cells HB1xp67 to
-# HB4xp67 in LVT, which give hold repair more delay per cell than BUFx2.
+# swap has put them in. Hold repair alone may also use the kit's hold delay
+# cells HB1xp67 to HB4xp67 in LVT, which give more delay per cell than BUFx2.
 set dont_use {
   *x1p*_ASAP7*
   ICG* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*
@@ -108,14 +108,16 @@ proc load_design {{scan_free 1}} {
   set ::clock_tree_built [expr {[info exists ::env(STAGE_CLOCKS)] && $::env(STAGE_CLOCKS) eq "propagated"}]
   read_constraints $scan_free
   set_dont_use $::dont_use
-  set weak {}
-  foreach cell [get_lib_cells $::dont_use_weak] {
-    if {![string match $::hold_cells [get_name $cell]]} {
-      lappend weak $cell
-    }
-  }
-  set_dont_use $weak
+  set_dont_use $::dont_use_weak
   set_wire_values
+}
+
+# Hold repair alone may use the hold delay cells. Freed for every repair,
+# HB1xp67 became setup repair's rebuffer and the port buffers' size.
+proc repair_hold {margin args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $::hold_cells
 }
 
 # The port budgets follow the mean clock arrival once the tree is built, so
