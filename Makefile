@@ -162,7 +162,9 @@ $(BUILD)/final.odb: $(BUILD)/final.sig
 		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
 		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
 
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb
+# The empty recipe makes make look at these files again once the final stage
+# has written them, so the GDS follows a new DEF in the same run
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb ;
 
 # GDS
 # The SRAMs' views have no layout, so only their cells may stay empty.
