@@ -61,15 +61,21 @@ proc connect_supplies {} {
       set type [[$iterm getMTerm] getSigType]
       if {$type eq "POWER"} {
         if {$aon} {
-          $iterm connect $vdd_aon
+          set supply $vdd_aon
           incr count(aon)
         } else {
-          $iterm connect $vdd_sw
+          set supply $vdd_sw
           incr count(sw)
         }
       } elseif {$type eq "GROUND"} {
-        $iterm connect $vss
+        set supply $vss
         incr count(ground)
+      } else {
+        continue
+      }
+      # A dont_touch spare refuses even the net it is on already
+      if {[$iterm getNet] ne $supply} {
+        $iterm connect $supply
       }
     }
   }
