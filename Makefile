@@ -37,7 +37,7 @@ include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
+STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts route_global route_detail final
 SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
@@ -127,11 +127,18 @@ $(BUILD)/scan_stitch.sig: $(BUILD)/place_global.odb FORCE
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.sig
 	$(call layout,scan_stitch,STAGE_IN=$(BUILD)/place_global.odb)
 
-$(BUILD)/place_detail.sig: $(BUILD)/scan_stitch.odb FORCE
+# Spare cells for metal-only ECOs, off the chains
+$(BUILD)/spares.sig: $(BUILD)/scan_stitch.odb FORCE
+	$(call signature,spares,$< $(SDC_FUNC) flow/spares.tcl $(SETTINGS))
+
+$(BUILD)/spares.odb: $(BUILD)/spares.sig
+	$(call layout,spares,STAGE_IN=$(BUILD)/scan_stitch.odb)
+
+$(BUILD)/place_detail.sig: $(BUILD)/spares.odb FORCE
 	$(call signature,place_detail,$< $(SDC_FUNC) flow/place_detail.tcl $(SETTINGS))
 
 $(BUILD)/place_detail.odb: $(BUILD)/place_detail.sig
-	$(call layout,place_detail,STAGE_IN=$(BUILD)/scan_stitch.odb STAGE_OUT_DEF=$(BUILD)/place_detail.def)
+	$(call layout,place_detail,STAGE_IN=$(BUILD)/spares.odb STAGE_OUT_DEF=$(BUILD)/place_detail.def)
 
 # Clock trees and routing
 # Stages after the tree read the constraints with propagated clocks.

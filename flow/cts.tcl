@@ -163,4 +163,5 @@ puts $timing [format "setup WNS %.1f ps TNS %.1f ps (ss), hold WNS %.1f ps TNS %
 close $timing
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)

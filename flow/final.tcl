@@ -9,6 +9,8 @@ set reports $::env(STAGE_REPORTS)
 
 filler_placement $fill_cells
 connect_supplies
+check_spares
+write_spare_list $reports/spare_cells_final.txt
 check_placement -verbose -report_file_name $reports/final_placement.txt
 
 # Cells and area, without taps and fill, and the share of hold buffers

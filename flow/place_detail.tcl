@@ -125,5 +125,6 @@ report_tns > $::env(STAGE_REPORTS)/place_detail_timing.txt
 report_wns >> $::env(STAGE_REPORTS)/place_detail_timing.txt
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)
 write_def $::env(STAGE_OUT_DEF)

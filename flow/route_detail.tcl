@@ -40,4 +40,5 @@ close $figures
 puts "route_detail: $violations violations"
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)

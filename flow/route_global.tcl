@@ -57,6 +57,7 @@ puts $figures [format "hold_tns %.1f" [total_negative_slack -min -scene ff]]
 close $figures
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)
 if {$overflow > 0} {
   error "route_global: overflow left, see $congestion"

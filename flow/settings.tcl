@@ -268,4 +268,119 @@ proc join_domains {before} {
   puts "join_domains: [llength $added] new cells, $joined always-on, $switched clamp buffers switched"
 }
 
+# Spare cells
+# The spares stage lists its cells in spare_cells.txt, and every later stage
+# holds the database to that list: each spare keeps its master, group and
+# supply, every input stays on a tie cell of its own island, no output gains
+# a load, and the gates and ties keep dont_touch. The flops are left free of
+# dont_touch, because the tree builder stops on a dont_touch flop.
+proc is_spare {inst} {
+  regexp {^u_(sw|aon)\.u_spare_\w+\.\w+$} [$inst getName]
+}
+
+proc spare_island {inst} {
+  regsub {\.\w+$} [$inst getName] {}
+}
+
+proc spare_cells {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    set inst
+  }
+}
+
+proc spare_supply {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      return [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+    }
+  }
+  return -
+}
+
+proc spare_region {inst} {
+  expr {[$inst getGroup] eq "NULL" ? "switched" : [[$inst getGroup] getName]}
+}
+
+proc write_spare_list {path} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set file [open $path w]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [spare_cells]] {
+    lassign [$inst getLocation] x y
+    puts $file [format "%-34s %-22s %-8s %-12s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+      [spare_supply $inst] [spare_region $inst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  close $file
+}
+
+proc spare_faults {listing} {
+  set block [ord::get_db_block]
+  if {![file exists $listing]} {
+    return [list "no spare list $listing"]
+  }
+  set file [open $listing]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set faults {}
+  set listed [dict create]
+  foreach line $lines {
+    if {[llength $line] != 6} {
+      lappend faults "unread line in [file tail $listing]: $line"
+      continue
+    }
+    lassign $line name master supply region
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    set kind [[$inst getMaster] getName]
+    if {$kind ne $master} {
+      lappend faults "$name is a $kind, listed as $master"
+    }
+    if {[spare_region $inst] ne $region || [spare_supply $inst] ne $supply} {
+      lappend faults "$name is in [spare_region $inst] on [spare_supply $inst], listed in $region on $supply"
+    }
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+    }
+    set tie [string match TIE* $master]
+    if {!$tie && ![string match DFF* $master] && ![$inst isDoNotTouch]} {
+      lappend faults "$name lost dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        if {!$tie && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$name/$pin drives a load"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_inst $net]}]
+      if {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]
+          || [spare_island $driver] ne [spare_island $inst]} {
+        lappend faults "$name/$pin is not on a tie of its island"
+      }
+    }
+  }
+  foreach inst [spare_cells] {
+    if {![dict exists $listed [$inst getName]]} {
+      lappend faults "[$inst getName] is not in [file tail $listing]"
+    }
+  }
+  return $faults
+}
+
+# Stops the stage when a spare differs from the spares stage's list
+proc check_spares {} {
+  set faults [spare_faults $::env(STAGE_REPORTS)/spare_cells.txt]
+  if {[llength $faults] > 0} {
+    error "spares: [llength $faults] faults, first [join [lrange $faults 0 4] {; }]"
+  }
+  puts "spares: [llength [spare_cells]] spare cells as listed"
+}
+
 file mkdir $::env(STAGE_REPORTS)
