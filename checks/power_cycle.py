@@ -43,6 +43,19 @@ def read_netlist(netlist):
     return cells, drivers
 
 
+def named_elsewhere(cells, always_on):
+    """Cells whose name puts them in one domain and the layout's groups in the other.
+
+    Synthesis keeps the module's name of every register and clamp, and the
+    spare cells are named into their domain. A cell under u_aon outside the
+    groups sits on the switched supply, as a spare's tie cell would, since
+    it has no input that the flow could take its domain from.
+    """
+    aon = {name for name in cells if name.startswith("u_aon.")}
+    switched = {name for name in cells if name.startswith("u_sw.")}
+    return sorted((aon - always_on) | (switched & always_on))
+
+
 def switched_inputs(cells, drivers, always_on):
     """The switched-side input net of every clamp.
 
@@ -111,8 +124,12 @@ def state_models(models):
 
 
 def switched_state(cells, always_on, models):
-    """Every flop and clock gate of the switched domain, with its output and data pins"""
-    found = []
+    """Every flop and clock gate of the switched domain, with its output and data pins.
+
+    A flop whose output the netlist leaves unconnected, as on a spare, shows
+    no state and is counted apart.
+    """
+    found, unread = [], []
     for name, (master, pins) in cells.items():
         model = re.sub(r"_ASAP7_75t_(?:L|SL)$", "_ASAP7_75t_R", master)
         if model not in models:
@@ -124,12 +141,15 @@ def switched_state(cells, always_on, models):
         if not switched:
             continue
         data = [pin for pin in DATA_PINS if pin in pins]
+        if not OUTPUTS & set(pins) and len(data) == 1:
+            unread.append(name)
+            continue
         if models[model] not in pins or len(data) != 1:
             fail(CHECK, f"state cell {name} ({master}) has no {models[model]} pin or not one of {DATA_PINS}")
         found.append((name, models[model], data[0]))
     if not found:
         fail(CHECK, "no switched state cells in the netlist")
-    return sorted(found)
+    return sorted(found), unread
 
 
 def lose_state(flops):
@@ -275,6 +295,10 @@ def main():
     # RTL has lost some, and fails here.
     cells, drivers = read_netlist(args.build / "final.v")
     always_on = always_on_cells(args.build / "final.def")
+    misplaced = named_elsewhere(cells, always_on)
+    if misplaced:
+        fail(CHECK, f"{len(misplaced)} cells are named into one domain and grouped into the other: "
+                    + ", ".join(misplaced[:5]) + (" and more" if len(misplaced) > 5 else ""))
     nets = sorted(set(switched_inputs(cells, drivers, always_on)))
     crossing = fed_from_switched(cells, drivers, always_on)
     if crossing:
@@ -284,7 +308,7 @@ def main():
         fail(CHECK, f"{len(nets)} clamps on switched signals in the netlist, {args.clamps} in the RTL")
 
     # Switched state
-    flops = switched_state(cells, always_on, state_models(args.models))
+    flops, unread = switched_state(cells, always_on, state_models(args.models))
     macros = switched_macros(cells, macro_models())
     if len(macros) != args.macros:
         fail(CHECK, f"{len(macros)} SRAMs in the netlist, {args.macros} in the RTL")
@@ -305,7 +329,8 @@ def main():
         if line.startswith("POWER_CYCLE"):
             print(line)
     print(f"{CHECK}: {len(flops) - gates} flops, {gates} clock gates and {len(macros)} SRAMs of u_sw lose their "
-          f"state while off, {len(nets)} clamp inputs forced unknown, {elapsed:.0f} s")
+          f"state while off, {len(unread)} unread flops left out, {len(nets)} clamp inputs forced unknown, "
+          f"{elapsed:.0f} s")
 
     failures = sum(line.startswith("POWER_CYCLE FAIL") for line in lines)
     if status != 0 or failures or "POWER_CYCLE PASS" not in lines:
