@@ -42,6 +42,12 @@ Taps and fill are left out of both netlists. The SRAMs (``fakeram_256x64``,
 the GDS holds them as empty cells of their names, which integration fills
 with the memories' own layout.
 
+Both netlists and the layout also hold 819 spare cells for metal-only ECOs,
+in 63 islands named ``u_sw.u_spare_*`` and ``u_aon.u_spare_*``, each in its
+own domain. Their inputs are tied, their outputs are left open, and the
+spare flops appear as unclocked registers. ``doc/integration.rst`` (Spare
+cells) gives the mix and the places.
+
 Abstract
 --------
 

@@ -316,3 +316,108 @@ flop. Reset synchronizers are on no chain.
      - ``core_clk``
      - 1,447
      - inverted
+
+Spare cells
+-----------
+
+The block holds 819 spare cells for metal-only ECOs, about 1% of its 83,188
+cells, in 63 islands of 13 cells each. The ``spares`` stage places them after
+the chains are stitched, so no spare is on a chain. Every island has the same
+mix of LVT cells, with its own pair of tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - in each island
+     - inputs tied to
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - ``tielo``
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - ``tielo``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - ``tielo``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - ``tiehi``
+   * - ``ao22`` (the kit has no mux)
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - ``tiehi``
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - ``tiehi``
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - ``tiehi``
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - ``tielo`` (``D`` and ``CLK``)
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 2
+     - none
+
+Outputs are left unconnected. The gates, the ties and the two tie nets of an
+island carry dont_touch, so repair leaves them alone, and an ECO must clear
+it on the cells and nets that it rewires. The flops carry none, because the
+clock tree builder stops on a dont_touch flop. With its clock pin tied low, a
+spare flop is listed among the unclocked register pins of the timing reports
+(63 of them), and the equivalence check finds it without a partner in the RTL
+and passes, since nothing reads it.
+
+A switched island is named ``u_sw.u_spare_rROWcCOLUMN`` after its point on a
+grid of 10 by 10 over the switched core, from the west band's edge at x 6.48
+and the south band's edge at y 3.24, with a pitch of 19.66 by 18.20 um. Points
+on a macro, its halo, a channel between macros or the notch get no island,
+and every other island stands within half a pitch of its point. An always-on
+island is named ``u_aon.u_spare_BANDINDEX`` and stands in one band, in that
+band's group, so it is powered from ``VDD_AON``, and its ties stand there too.
+Each cell's name ends in its name from the table, for example
+``u_sw.u_spare_r3c4.ao22``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - supply
+     - islands
+     - cells
+   * - switched core
+     - ``VDD_SW``
+     - 53
+     - 689
+   * - ``AON_WEST``
+     - ``VDD_AON``
+     - 6, every 30.7 um of the band's height
+     - 78
+   * - ``AON_SOUTH``
+     - ``VDD_AON``
+     - 2
+     - 26
+   * - ``AON_NOTCH_H``
+     - ``VDD_AON``
+     - 1
+     - 13
+   * - ``AON_NOTCH_V``
+     - ``VDD_AON``
+     - 1, in three rows across the 2.16 um band
+     - 13
+
+An always-on ECO must take its cells from an always-on island, and a switched
+one from a switched island, because a spare has the supply of its own domain.
+``reports/spare_cells_final.txt`` lists every spare with its master, supply,
+region and lower-left corner in the final layout, and ``spare_summary.txt``
+counts them by island and by master. Detailed placement moved a spare by
+2.5 um at most from where the stage put it, and 0.3 um on average (R14).

@@ -154,6 +154,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 23,169
      - SIGNOFF PASS
+   * - R14
+     - ``db00c69``
+     - GDS, own checks, sign-off's lvs, placement, structure and grid
+     - +42.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 23,305
+     - spare cells in, 1,388 more hold buffers
 R1: first synthesis and placement
 ---------------------------------
 
@@ -578,3 +588,67 @@ into an entry of the same queue behind another clock gate, at +9.1 ps in
 every mode, and setup at SS the fetch unit's ``owed`` counter at +53.7 ps.
 The sign-off's deck ran on 80 of the die's 399 windows, and the grid stage's
 census found no M4 piece of an even height anywhere (``pdn_via_census.txt``).
+
+R14: spare cells
+----------------
+
+The ``spares`` stage (commit ``db00c69``) put 819 spare cells into the
+stitched placement, 63 islands of 13, and the flow ran from the RTL to the
+GDS on 4 threads. Each stage after it compared the spares with the stage's
+list and found them as created, and detailed placement moved none by more
+than 2.5 um. The checks on this build:
+
+.. code-block:: text
+
+   spares: 819 spare cells as listed
+   Verdict: EQUIVALENT (exit 0) ... mode strict, register by register
+   upf: PASS
+   power_cycle: 20268 flops, 280 clock gates and 24 SRAMs of u_sw lose their
+   state while off, 53 unread flops left out, 614 clamp inputs forced unknown
+   power_cycle: PASS workload of 16406 writes before and after
+   scan_shift: PASS all 16 chains
+   check_floorplan: 8 passed, 0 failed
+   check_flow: 18 of 18 items pass or are open
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         9 of 9 items passed
+   PASS  lvs          7 of 7 items passed
+
+Before the change the power-cycle check stopped on the first switched spare
+flop, whose output the netlist leaves unconnected (``state cell
+u_sw.u_spare_r0c0.flop (DFFHQNx1_ASAP7_75t_L) has no QN pin``). It now leaves
+such flops out and holds every ``u_aon`` cell to the always-on groups. With
+the two ties of ``west0`` taken out of their group in a copy of the DEF, it
+failed on them, and with an input of ``u_aon.u_spare_west0.nand2_0`` moved to
+a switched island's tie net in a copy of the netlist, it failed on that input.
+
+Against the same build without spares (the flow at ``74f74cd``, equal to R13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without spares
+     - R14
+   * - cells after layout
+     - 81,148
+     - 83,188
+   * - area
+     - 23,169 um2
+     - 23,305 um2
+   * - hold buffers
+     - 18,921 (1,566 um2)
+     - 20,309 (1,657 um2)
+   * - setup at SS, routed estimate
+     - +43.4 ps
+     - +42.4 ps
+   * - hold at FF, routed estimate
+     - +8.8 ps
+     - +11.8 ps
+
+The spares themselves take about 80 um2. Most of the rest is hold repair
+after global routing (5,932 buffers against 4,665), and that count is
+chaotic. With every switched island moved 1 um east, the flow up to global
+routing inserted 19,549 hold buffers in all, 760 fewer. Timing was not
+judged by the sign-off on this build, and the sign-off's other checks were
+not run.
