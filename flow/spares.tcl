@@ -184,9 +184,9 @@ proc find_spot {target_x target_y rows width box limit} {
 }
 
 # Islands
-# The switched islands stand on a regular grid of 10 by 10 over the switched core. A grid
-# point on a macro, its halo, a channel blockage or the notch gets no island,
-# since no logic lies there to use it. Each west band island serves a stretch
+# The switched islands stand on a regular grid of 10 by 10 over the switched
+# core. A grid point on a macro, its halo, a channel blockage or the notch
+# gets no island, since no logic lies there to use it. Each west band island serves a stretch
 # of the band's height, and the narrow bands get one or two each, because
 # their clamps sit far from the west band.
 set regions [dict create]
