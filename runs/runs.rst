@@ -156,10 +156,10 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - SIGNOFF PASS
    * - R14
      - ``db00c69``
-     - GDS, own checks, sign-off's lvs, placement, structure and grid
-     - +42.4
+     - GDS, own checks, eleven checks of the sign-off
+     - +52.1 (signoff)
      - 0
-     - +11.8
+     - +11.8 (signoff)
      - 0
      - 0
      - 23,305
@@ -613,6 +613,16 @@ than 2.5 um. The checks on this build:
    PASS  structure    7 of 7 items passed
    PASS  grid         9 of 9 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  constrained  26 of 26 items passed
+   reset_x: PASS 18 control outputs known
+   vt_mix: PASS SLVT share 14.4%, limit 28%
+   clock_tree: PASS port registers within their limits of each clock's mean
 
 Before the change the power-cycle check stopped on the first switched spare
 flop, whose output the netlist leaves unconnected (``state cell
@@ -649,6 +659,11 @@ Against the same build without spares (the flow at ``74f74cd``, equal to R13):
 The spares themselves take about 80 um2. Most of the rest is hold repair
 after global routing (5,932 buffers against 4,665), and that count is
 chaotic. With every switched island moved 1 um east, the flow up to global
-routing inserted 19,549 hold buffers in all, 760 fewer. Timing was not
-judged by the sign-off on this build, and the sign-off's other checks were
-not run.
+routing inserted 19,549 hold buffers in all, 760 fewer. The SLVT share
+rose from 11.8% to 14.4% with the same repair. The sign-off timed setup at
++52.1 ps and hold at +11.8 ps. Its checks of the bench, coverage, mutants,
+gate-level simulation, crossings, power, drop and DRC were not run on this
+build.
+
+Repair warns at every stage that the 126 tie outputs of the spares hold too
+many pins and were left so (RSZ-9918), which is the dont_touch at work.
