@@ -37,8 +37,8 @@ include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts scan_order cts_repair route_global \
-	route_detail hold_eco final
+STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
+	route_global route_detail hold_eco final
 SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
@@ -128,11 +128,18 @@ $(BUILD)/scan_stitch.sig: $(BUILD)/place_global.odb FORCE
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.sig
 	$(call layout,scan_stitch,STAGE_IN=$(BUILD)/place_global.odb)
 
-$(BUILD)/place_detail.sig: $(BUILD)/scan_stitch.odb FORCE
+# Spare cells for metal-only ECOs, off the chains
+$(BUILD)/spares.sig: $(BUILD)/scan_stitch.odb FORCE
+	$(call signature,spares,$< $(SDC_FUNC) flow/spares.tcl $(SETTINGS))
+
+$(BUILD)/spares.odb: $(BUILD)/spares.sig
+	$(call layout,spares,STAGE_IN=$(BUILD)/scan_stitch.odb)
+
+$(BUILD)/place_detail.sig: $(BUILD)/spares.odb FORCE
 	$(call signature,place_detail,$< $(SDC_FUNC) flow/place_detail.tcl $(SETTINGS))
 
 $(BUILD)/place_detail.odb: $(BUILD)/place_detail.sig
-	$(call layout,place_detail,STAGE_IN=$(BUILD)/scan_stitch.odb STAGE_OUT_DEF=$(BUILD)/place_detail.def)
+	$(call layout,place_detail,STAGE_IN=$(BUILD)/spares.odb STAGE_OUT_DEF=$(BUILD)/place_detail.def)
 
 # Clock trees and routing
 # Stages after the tree read the constraints with propagated clocks.
@@ -183,7 +190,9 @@ $(BUILD)/final.odb: $(BUILD)/final.sig
 		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
 		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
 
-$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb
+# The empty recipe makes make look at these files again once the final stage
+# has written them, so the GDS follows a new DEF in the same run
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb ;
 
 # GDS
 # The SRAMs' views have no layout, so only their cells may stay empty.

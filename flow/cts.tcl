@@ -148,4 +148,5 @@ detailed_placement
 check_placement -verbose
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)

@@ -83,6 +83,7 @@ set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)
 
 # Timing on the new wires

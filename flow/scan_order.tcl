@@ -250,4 +250,5 @@ close $summary
 puts "scan order: $removed buffers removed, $total_rising rising links"
 
 connect_supplies
+check_spares
 write_db $::env(STAGE_OUT)
