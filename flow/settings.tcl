@@ -83,12 +83,13 @@ foreach vt {L SL R} {
 # Stages after the floorplan time both corners, slow for setup and fast for
 # hold. The flow takes the functional mode with the scan controls free, so
 # that shift paths are repaired for hold along with the rest. Reports read
-# each mode as written.
-proc load_design {{scan_free 1}} {
+# each mode as written. A stage may add the typical corner for its power
+# figures.
+proc load_design {{scan_free 1} {corners {ss ff}}} {
   global dont_use
-  define_corners ss ff
-  foreach {corner kit_corner} {ss SS ff FF} {
-    foreach file [corner_libs $kit_corner] {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libs [string toupper $corner]] {
       read_liberty -corner $corner $file
     }
   }
