@@ -2,7 +2,8 @@
 #
 #   make synth           synthesized netlist
 #   make place           everything through detailed placement and its reports
-#   make final           clock trees, routing, fill, and the final DEF and netlist
+#   make final           clock trees, routing, leakage recovery, fill, and the final
+#                        DEF and netlist
 #   make gds             the merged GDS
 #   make report_routed   routed timing of every mode, with routing figures
 #   make check_flow      the routed reports held to signoff/pending
@@ -37,7 +38,7 @@ include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
 
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail final
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail leakage final
 SETTINGS := flow/settings.tcl $(filter-out flow/check_flow.py flow/gds.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
@@ -153,12 +154,20 @@ $(BUILD)/route_detail.sig: $(BUILD)/route_global.odb FORCE
 $(BUILD)/route_detail.odb: $(BUILD)/route_detail.sig
 	$(call layout,route_detail,STAGE_IN=$(BUILD)/route_global.odb STAGE_CLOCKS=propagated)
 
+# Leakage recovery
+# SLVT cells go back to LVT where setup allows; the routes stay as they are.
+$(BUILD)/leakage.sig: $(BUILD)/route_detail.odb FORCE
+	$(call signature,leakage,$< $(SDC_FUNC) flow/leakage.tcl $(SETTINGS))
+
+$(BUILD)/leakage.odb: $(BUILD)/leakage.sig
+	$(call layout,leakage,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated)
+
 # Fill and the final views
-$(BUILD)/final.sig: $(BUILD)/route_detail.odb FORCE
+$(BUILD)/final.sig: $(BUILD)/leakage.odb FORCE
 	$(call signature,final,$< $(SDC_FUNC) flow/final.tcl $(SETTINGS))
 
 $(BUILD)/final.odb: $(BUILD)/final.sig
-	$(call layout,final,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated \
+	$(call layout,final,STAGE_IN=$(BUILD)/leakage.odb STAGE_CLOCKS=propagated \
 		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
 		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
 
@@ -200,7 +209,8 @@ $(BUILD)/report_routed.sig: $(BUILD)/final.odb FORCE
 $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 	$(call report_modes,routed,$(BUILD)/final.odb,STAGE_CLOCKS=propagated)
 	@{ cat $(REPORTS)/routed_{func,shift,off}_summary.txt; \
-	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/final_figures.txt; } \
+	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/leakage_figures.txt \
+	       $(REPORTS)/final_figures.txt; } \
 	   | tee $(REPORTS)/routed_summary.txt
 	@cp $< $@
 
