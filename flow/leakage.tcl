@@ -2,10 +2,11 @@
 
 source flow/settings.tcl
 source flow/supplies.tcl
-load_design 1 {ss ff tt}
 
-set block [ord::get_db_block]
 set reports $::env(STAGE_REPORTS)
+file delete $reports/leakage_figures.txt $reports/leakage.txt
+
+load_design 1 {ss ff tt}
 set started [clock milliseconds]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -172,12 +173,19 @@ puts "leakage: [dict size $candidates] candidates; left alone: [join [lmap {key 
 
 # Footprints
 # A swap keeps the routes only if both flavours have the same outline, pin
-# shapes and obstructions.
+# shapes and metal obstructions. Some cells mark their threshold implant as
+# an obstruction, which differs by flavour on purpose and is left out.
 proc box_list {boxes} {
-  lmap box $boxes {
+  set result {}
+  foreach box $boxes {
     set layer [$box getTechLayer]
-    list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {$layer eq "NULL"} {
+      lappend result [list via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$layer getType] in {ROUTING CUT}} {
+      lappend result [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
+  return $result
 }
 
 proc shapes {master} {
