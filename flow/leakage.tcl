@@ -95,6 +95,10 @@ proc worst_hold {pins} {
 }
 
 set before [design_figures]
+if {[dict get $before setup_wns] < $setup_target} {
+  error [format "leakage: setup WNS %.1f ps at SS before any swap, under the target of %.1f ps" \
+    [dict get $before setup_wns] $setup_target]
+}
 set slew_limits [sta::max_slew_violation_count]
 set capacitance_limits [sta::max_capacitance_violation_count]
 puts "leakage: before [dict get $before slvt_cells] SLVT cells, setup WNS [format %.1f [dict get $before setup_wns]] ps"
@@ -242,11 +246,14 @@ while {1} {
   for {set first 0} {$first < [llength $ranked]} {incr first $batch_size} {
     set batch [lmap entry [lrange $ranked $first [expr {$first + $batch_size - 1}]] {lindex $entry 0}]
     incr batches
+    # Slacks are read before the first swap, since a read after a swap
+    # updates the timing first.
     set hold_before [dict create]
     foreach name $batch {
-      set candidate [dict get $candidates $name]
-      dict set hold_before $name [worst_hold [dict get $candidate pins]]
-      swap $name [dict get $candidate lvt]
+      dict set hold_before $name [worst_hold [dict get $candidates $name pins]]
+    }
+    foreach name $batch {
+      swap $name [dict get $candidates $name lvt]
     }
 
     set live $batch
