@@ -16,7 +16,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 # where the sign-off reads +53.7 ps, so the flow is 10.3 ps pessimistic on
 # the worst path. Endpoint by endpoint, none of the 20,000 or so that both
 # list under 400 ps of slack reads better here than at sign-off (2.8 ps worse
-# at the least). The guard against an optimistic flow is therefore 0 ps, and
+# at the least), and the same held after the swaps (+25.0 ps here, +29.2 ps
+# at sign-off). The guard against an optimistic flow is therefore 0 ps, and
 # the target stays the repair margin.
 set signoff_guard 0.0
 set setup_target [expr {$setup_margin + $signoff_guard}]
