@@ -218,7 +218,8 @@ dict for {slvt usable} $twins {
 # put back, as is any cell whose own hold slack fell below both its value
 # before and the hold margin. Should the design still miss the target, or a
 # slew or capacitance limit, the whole batch goes back. Cells put back are
-# tried again in smaller batches until a pass keeps none.
+# tried again in smaller batches until a pass keeps none. A pass of single
+# cells is the last, because later swaps only take slack away.
 proc swap {name lib_cell} {
   if {![replace_cell $name $lib_cell]} {
     error "leakage: $name cannot take $lib_cell"
@@ -308,10 +309,11 @@ if {[dict get $after setup_wns] < $setup_target} {
 }
 
 # Figures and report
-set figures [open $reports/leakage_figures.txt w]
 proc figure {value} {
   expr {[string is integer -strict $value] ? $value : [format %.4f $value]}
 }
+
+set figures [open $reports/leakage_figures.txt w]
 foreach key [dict keys $before] {
   puts $figures "${key}_before [figure [dict get $before $key]]"
   puts $figures "${key}_after [figure [dict get $after $key]]"
