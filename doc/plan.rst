@@ -505,6 +505,18 @@ hardly depends on their accesses and the write path switches more logic than
 the engine. Throughput is measured over those range writes, earlier in the
 same run.
 
+Timing repair reaches for SLVT cells wherever a path is short of its 25 ps
+margin, and more of them stay than the final slack needs. Once the routing is
+done, the leakage stage therefore swaps SLVT cells back to their LVT twins
+wherever every path through them keeps +25 ps of setup at SS. The twins share
+outline, pins and metal, so no route changes. The flow's SS setup reads below
+the sign-off's at every endpoint near the margin (10.3 ps on the worst path in
+R13), so the margin needs no guard for the difference. The stage leaves
+registers, clock-tree cells, the clock gates' enable cones, the clamps and the
+port buffers as they are. The SRAMs' typical views carry most of the block's
+leakage, so the swaps save 40% of the cells' leakage at TT but only 3% of the
+block's (run R14).
+
 RTL freeze
 ----------
 

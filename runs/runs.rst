@@ -154,6 +154,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 23,169
      - SIGNOFF PASS
+   * - R14
+     - ``53c10e5``
+     - GDS, sign-off's slack, power, limits
+     - +29.2 (signoff)
+     - 0
+     - +8.9 (signoff)
+     - 0
+     - 0
+     - 23,169
+     - SLVT cells back to LVT after routing
 R1: first synthesis and placement
 ---------------------------------
 
@@ -578,3 +588,91 @@ into an entry of the same queue behind another clock gate, at +9.1 ps in
 every mode, and setup at SS the fetch unit's ``owed`` counter at +53.7 ps.
 The sign-off's deck ran on 80 of the die's 399 windows, and the grid stage's
 census found no M4 piece of an even height anywhere (``pdn_via_census.txt``).
+
+R14: leakage recovery after detailed routing
+--------------------------------------------
+
+R13 left 11.8% of the cells in SLVT, against 5.6% in R7, because setup
+repair works to a 25 ps margin while the sign-off then read +53.7 ps. A new
+stage, ``leakage``, now runs between detailed routing and fill. It swaps SLVT
+cells for their LVT twins, which have the same outline, pins and metal, so the
+routes stay as they are and only the GDS changes. Cells are taken by the worst
+SS setup slack through them, most slack first, in batches of 1,000 that
+shrink by four each pass. After every batch the timer is updated
+incrementally, and a cell goes back when a path through it falls under
++25 ps, or when its own hold slack drops below both its value before and the
+16 ps hold margin. A pass that keeps no swap ends the stage, as does the pass
+of single cells.
+Registers and clock-tree cells, the fan-in of the clock gates' enables, the
+clamps and the port buffers are left alone (1,159 cells in all).
+
+On the release's final database the flow reads SS setup 10.3 ps worse than
+the sign-off (+43.4 against +53.7 ps), and no endpoint under 400 ps of slack
+reads better in the flow than at sign-off. The stage therefore adds no guard
+to the margin. That held after the swaps:
+
+.. code-block:: text
+
+   leakage: 8431 candidates; left alone: clock 251, clock_gate 266, clamp 316, port 326, spare 0, dont_touch 0, no_twin 0
+   leakage: pass 1, batches of 1000, 6181 of 8431 ranked cells swapped, 6181 in all, 10.4 s
+   leakage: pass 6, batches of 1, 77 of 977 ranked cells swapped, 7531 in all, 52.9 s
+   PASS  slack        69 of 69 items passed, 769 s
+   figures: period_ns=0.909 setup_slack_ns=0.029199 hold_slack_ns=0.008947
+
+The stage took 65 s on 4 threads, 53 s of it from extraction to the last
+batch, and swapped 7,531 cells. The figures come from the stage's own report
+(``leakage.txt``) on the R13 routing, and from ``signoff run`` with
+``--only slack`` and ``--only electrical,power`` on the final layout built
+from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup WNS at SS, flow / sign-off
+     - +43.4 / +53.7 ps
+     - +25.0 / +29.2 ps
+   * - hold WNS at FF, flow / sign-off
+     - +8.8 / +9.1 ps
+     - +8.8 / +8.9 ps
+   * - setup and hold TNS
+     - 0
+     - 0
+   * - SLVT cells
+     - 9,590 (11.8%)
+     - 2,059 (2.5%)
+   * - leakage at TT, cells / with the SRAMs
+     - 238 uW / 3.33 mW
+     - 144 uW / 3.24 mW
+   * - leakage at SS, cells / with the SRAMs
+     - 1,840 uW / 4.93 mW
+     - 1,301 uW / 4.39 mW
+   * - leakage at FF, cells
+     - 142 uW
+     - 81 uW
+   * - sign-off's leakage at TT
+     - 3.35 mW
+     - 3.26 mW
+   * - sign-off's power in the workload's window
+     - 141.2 mW
+     - 141.0 mW
+   * - sign-off's worst slew at SS (limit 320 ps)
+     - 227 ps
+     - 255 ps
+
+The cells' leakage falls by 40% at TT and 29% at SS, but the SRAMs' typical
+views hold 3.09 mW of leakage at every corner, so the whole block's leakage
+at TT falls by only 3%, and its power in the workload's window by 0.16 mW.
+Worst setup is now the address map's hold entry at +25.0 ps in the flow and
+fetch control's ``owed`` counter at +29.2 ps at sign-off.
+Hold at FF is the same scan shift path as in R13. A copy of the functional
+SDC with 20 ps more setup uncertainty, which starts the design at +23.4 ps,
+stops the stage with an error, and so does an SDC without clocks, whose hold
+figures cannot be computed.
+
+The sign-off's slack, electrical and power checks passed on this layout.
+Its other checks, DRC and LVS among them, and the netlist simulations were
+not run on it.
+
