@@ -2,7 +2,8 @@
 #
 #   make synth           synthesized netlist
 #   make place           everything through detailed placement and its reports
-#   make final           clock trees, routing, fill, and the final DEF and netlist
+#   make final           clock trees, routing, leakage recovery, fill, and the final
+#                        DEF and netlist
 #   make gds             the merged GDS
 #   make report_routed   routed timing of every mode, with routing figures
 #   make check_flow      the routed reports held to signoff/pending
@@ -38,7 +39,7 @@ include tools/flow.mk
 include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
-	route_global route_detail hold_eco final
+	route_global route_detail leakage hold_eco final
 SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
@@ -174,12 +175,20 @@ $(BUILD)/route_detail.sig: $(BUILD)/route_global.odb FORCE
 $(BUILD)/route_detail.odb: $(BUILD)/route_detail.sig
 	$(call layout,route_detail,STAGE_IN=$(BUILD)/route_global.odb STAGE_CLOCKS=propagated)
 
-# Hold repair to its target on the routed wires
-$(BUILD)/hold_eco.sig: $(BUILD)/route_detail.odb FORCE
+# Leakage recovery
+# SLVT cells go back to LVT where setup allows; the routes stay as they are.
+$(BUILD)/leakage.sig: $(BUILD)/route_detail.odb FORCE
+	$(call signature,leakage,$< $(SDC_FUNC) flow/leakage.tcl $(SETTINGS))
+
+$(BUILD)/leakage.odb: $(BUILD)/leakage.sig
+	$(call layout,leakage,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated)
+
+# Hold repair to its target on the routed wires, after the swaps
+$(BUILD)/hold_eco.sig: $(BUILD)/leakage.odb FORCE
 	$(call signature,hold_eco,$< $(SDC_FUNC) flow/hold_eco.tcl $(SETTINGS))
 
 $(BUILD)/hold_eco.odb: $(BUILD)/hold_eco.sig
-	$(call layout,hold_eco,STAGE_IN=$(BUILD)/route_detail.odb STAGE_CLOCKS=propagated)
+	$(call layout,hold_eco,STAGE_IN=$(BUILD)/leakage.odb STAGE_CLOCKS=propagated)
 
 # Fill and the final views
 $(BUILD)/final.sig: $(BUILD)/hold_eco.odb FORCE
@@ -230,8 +239,8 @@ $(BUILD)/report_routed.sig: $(BUILD)/final.odb FORCE
 $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 	$(call report_modes,routed,$(BUILD)/final.odb,STAGE_CLOCKS=propagated)
 	@{ cat $(REPORTS)/routed_{func,shift,off}_summary.txt; \
-	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/hold_eco_figures.txt \
-	     $(REPORTS)/final_figures.txt; } \
+	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/leakage_figures.txt \
+	     $(REPORTS)/hold_eco_figures.txt $(REPORTS)/final_figures.txt; } \
 	   | tee $(REPORTS)/routed_summary.txt
 	@cp $< $@
 
@@ -276,7 +285,7 @@ picture: $(BUILD)/$(VIEW).odb
 
 # Hold-fix cells by the pins their chains feed, with the tree's clocks once
 # it is built
-CLOCKED_VIEWS := cts scan_order cts_repair route_global route_detail hold_eco final
+CLOCKED_VIEWS := cts scan_order cts_repair route_global route_detail leakage hold_eco final
 HOLD_REPORT_NAME ?= $(VIEW)
 
 hold_cells: $(BUILD)/$(VIEW).odb
