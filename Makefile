@@ -2,14 +2,15 @@
 #
 #   make synth           synthesized netlist
 #   make place           everything through detailed placement and its reports
-#   make final           clock trees, routing, leakage recovery, fill, and the final
-#                        DEF and netlist
+#   make final           clock trees, chain order, routing, leakage recovery, the
+#                        hold ECO, fill, and the final DEF and netlist
 #   make gds             the merged GDS
 #   make report_routed   routed timing of every mode, with routing figures
 #   make check_flow      the routed reports held to signoff/pending
 #   make equiv           the final netlist proved equal to the RTL
 #   make early           sign-off's early checks on the placed DEF
 #   make ir picture check_floorplan hold_cells
+#   make power_windows   the sign-off's power in each of the workload's windows
 #   make ci              the test run of continuous integration
 #   make signoff_own     the project's own checks of the final netlist and layout
 #   make handoff         the views for chip integration, in $(BUILD)/handoff

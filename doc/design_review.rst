@@ -312,3 +312,65 @@ enables was reviewed again in the same way.
      - minor
      - At most ``RING_SIZE`` - 1 dwords pending; a zero-dword jump does nothing.
      - ``test=opcodes``
+
+Release 1.1 review
+------------------
+
+The plan for the first respin of the base layers (scan order, hold and
+leakage recovery, the peak-power window, spare cells) was reviewed in the
+same way, against the flow's stages. Five findings were taken in. A sixth
+claim, that shift-mode timing passes no clock edge through a clock gate held
+open by ``scan_en``, was not: R13's shift-mode hold report times the same
+gated queue links as the functional mode (+9.1 ps in both), so no fix
+follows from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The tree stage builds the tree and repairs hold in one step, so a
+       restitch on its database leaves every old buffer chain on its QN net,
+       still counted and still toggling.
+     - serious
+     - The tree stage builds the tree alone; ``scan_order`` restitches on it,
+       and ``cts_repair`` repairs after.
+     - R16: hold-fix cells by pin class after ``cts_repair`` and at the end
+   * - RR-2
+     - A routed hold ECO aimed at 0 or at +5 ps in the flow lands short,
+       since the flow read one path 1.4 ps kinder than the sign-off (R11).
+     - serious
+     - The ECO aims at 7 ps on extracted parasitics.
+     - R18: the whole sign-off's worst hold at FF in every mode
+   * - RR-3
+     - Downsizing a gate on a QN net speeds its clock-to-output and can take
+       an unbuffered link under its target; a size change on the routed
+       database also needs new wires.
+     - serious
+     - The leakage stage swaps thresholds only, and the hold ECO runs after
+       it, then fill.
+     - R18: hold reported after the leakage and hold ECO stages
+   * - RR-4
+     - The scan swap turns every plain flop into a scan flop and the stitch
+       traces every clock pin to its port, so a spare flop with a tied clock
+       stops them; a dont_touch spare flop stops the tree builder.
+     - serious
+     - Spares are created after the stitch, and their flops carry no
+       dont_touch.
+     - R14 and R18: the whole flow with spares, the chain report and the
+       scan shift check
+   * - RR-5
+     - A tie cell has no input net, so the rule that joins new cells to a
+       domain by their inputs leaves it switched, and an always-on spare then
+       takes a switched input; a spare named outside both hierarchies lands
+       in the wrong UPF domain.
+     - serious
+     - Each always-on island has its own ties in its always-on group, and
+       switched spares are named under ``u_sw``.
+     - R14 and R18: the power-cycle check with the spares in, which also
+       failed with an island's ties taken out of their group

@@ -320,8 +320,8 @@ flop. Reset synchronizers are on no chain.
 Spare cells
 -----------
 
-The block holds 819 spare cells for metal-only ECOs, about 1% of its 83,188
-cells, in 63 islands of 13 cells each. The ``spares`` stage places them after
+The block holds 819 spare cells for metal-only ECOs, 1.3% of its 64,458
+cells (R18), in 63 islands of 13 cells each. The ``spares`` stage places them after
 the chains are stitched, so no spare is on a chain. Every island has the same
 mix of LVT cells, with its own pair of tie cells.
 

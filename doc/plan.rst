@@ -433,9 +433,9 @@ about 56,000 cells (55,226 in the sign-off's count), far below the
 hold 22,900 cells, the engine 9,500, the event unit 6,300, the address map
 5,000 and fetch control 3,400. The depth is therefore 28 and the planned size
 is corrected to about 55,000 synthesized cells, with no logic added. Layout
-adds the scan flops (20,300 swapped), about 12,900 hold buffers (most on the
-shift paths), the clock trees, repair and 850 port buffers, for about 76,600
-cells in the routed netlist.
+adds the scan flops (20,300 swapped), about 1,600 hold-fix cells, the clock
+trees, repair, 850 port buffers and 819 spare cells, for about 64,500 cells
+in the routed netlist (R18).
 
 Floorplan
 ---------
@@ -488,22 +488,84 @@ Each bump feeds every strap under its 16 um pad.
 
 The IR limit is 3% at 1.25 times the peak draw, which the specification
 defines as the workload's sustained range writes with the engine running.
-Static drop scales with current, so this is 2.4% at the workload's power
-(16.8 mV at 0.7 V), the figure the sign-off measures. The decoder holds the
-stream behind every opcode packet until the firmware releases it, so range
-writes and the engine's instruction fetch take turns and never run at full
-rate together. The workload run therefore ends with 48 groups, each a
-``SET_CONTEXT``, a ``COND_EXEC`` on the last register of the group before, a
-met ``WAIT_FENCE`` in every fourth, and two range writes of 64 dwords. Power
-is taken from ``power_from_ns`` to ``power_to_ns``, which the run prints
-around 44 whole groups. There the buses carry a write in about half the
-cycles and stand behind the engine in the rest. That window measured
-141.2 mW in run R13, 121.2 mW of it in the macros (their Liberty power plus
-the specification's 2.0 and 1.2 mW each). A window over range writes alone
-gave 144.7 mW on the R7 layout (run R11's record), because the macros' power
-hardly depends on their accesses and the write path switches more logic than
-the engine. Throughput is measured over those range writes, earlier in the
-same run.
+Static drop scales with current, so this is 2.4% at the peak power (16.8 mV
+at 0.7 V), the figure the sign-off measures. The decoder holds the stream
+behind every opcode packet until the firmware releases it, so range writes
+and the engine's instruction fetch take turns and never run at full rate
+together, and the testbench has no window in which both do. The workload run
+has two windows instead:
+
+- the sustained range writes, from ``steady_from_ns`` to ``steady_to_ns``,
+  over which throughput is measured;
+- 44 groups of the run's last part, each a ``SET_CONTEXT``, a ``COND_EXEC``
+  on the last register of the group before, a met ``WAIT_FENCE`` in every
+  fourth, and two range writes of 64 dwords, from ``power_from_ns`` to
+  ``power_to_ns``. There the buses carry a write in about half the cycles
+  and stand behind the engine in the rest.
+
+Peak draw is the higher of the two, and ``make power_windows`` measures both
+with the sign-off's power check. On release 1.0's layout the sustained range
+writes drew 145.0 mW and the mixed window 141.2 mW, because the macros'
+placeholder views draw about the same whatever their accesses (121.3 mW with
+the specification's 2.0 and 1.2 mW each) and the write path switches more
+logic than the engine. The sign-off therefore takes its power and IR drop
+from the sustained range writes.
+
+Closure
+-------
+
+The layout flow runs these stages, each from the database of the one
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - ``floorplan``, ``pdn``
+     - outline, regions, macros, pins, rows and the grid
+   * - ``scan_swap``, ``place_global``, ``scan_stitch``
+     - scan flops, first placement, chains stitched by place
+   * - ``spares``
+     - spare-cell islands, after the chains (see the integration notes)
+   * - ``place_detail``
+     - port buffers, repair and legalization
+   * - ``cts``
+     - clock trees, with the SRAM clock pins hung on the register tree
+   * - ``scan_order``
+     - chains ordered by clock leaf, before any hold repair
+   * - ``cts_repair``
+     - setup and hold repair against the tree
+   * - ``route_global``, ``route_detail``
+     - routing, with repair on the global routes
+   * - ``leakage``
+     - SLVT cells back to LVT where setup allows
+   * - ``hold_eco``
+     - hold repair to its target on extracted parasitics
+   * - ``final``
+     - fill, checks of the layout, DEF and netlists
+
+Most hold repair in release 1.0 sat on scan links. The stitch orders each
+chain by place, so neighbouring flops often hang on different clock-tree
+leaves, and nearly always (99%) behind different clock gates. Such a link
+sees the 5% derate on the clock paths that the two flops do not share, about
+11 ps at FF after pessimism removal, while a link inside one leaf keeps about
+20 ps beyond the 8 ps uncertainty. The ``scan_order`` stage therefore keeps
+each chain's flops but stitches them leaf by leaf, the leaves in falling
+order of their clock arrival at FF and the flops of a leaf in a
+nearest-neighbour walk. Only the 600 or so links between leaves are left at
+risk, and each of those launches from a leaf clocked no earlier than the one
+that captures. The stage runs on the tree before any hold repair, since a
+restitch after repair would leave the old links' buffers on the QN nets.
+
+Hold is repaired to its target once, on the routed and extracted database.
+The block keeps +5 ps of hold at sign-off, and the flow has read one path
+1.4 ps kinder than the sign-off (R11), so the hold ECO aims at 7 ps. The tree
+and global-routing stages repair to the same 7 ps, which is what the global
+routes' estimate lacks against the sign-off (R13 read 15.7 ps on the global
+routes and 9.1 ps at sign-off), and leave the ECO the last paths. Hold
+repair alone may use the kit's LVT hold delay cells, since setup repair given
+them picked HB1xp67 as its rebuffer. Setup repair keeps its 25 ps margin.
 
 Timing repair reaches for SLVT cells wherever a path is short of its 25 ps
 margin, and more of them stay than the final slack needs. Once the routing is
@@ -513,9 +575,11 @@ outline, pins and metal, so no route changes. The flow's SS setup reads below
 the sign-off's at every endpoint near the margin (10.3 ps on the worst path in
 R13), so the margin needs no guard for the difference. The stage leaves
 registers, clock-tree cells, the clock gates' enable cones, the clamps and the
-port buffers as they are. The SRAMs' typical views carry most of the block's
-leakage, so the swaps save 40% of the cells' leakage at TT but only 3% of the
-block's (run R15).
+port buffers as they are. A slower cell can only give a data path more hold,
+but the hold ECO runs after the swaps anyway, and fill after both. The SRAMs'
+typical views carry most of the block's leakage, so the swaps save about 40%
+of the cells' leakage at TT but only 2 to 3% of the block's (runs R15 and
+R18). Sizes change only before detailed routing, in the repair stages.
 
 RTL freeze
 ----------

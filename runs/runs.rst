@@ -174,6 +174,27 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 23,169
      - SLVT cells back to LVT after routing
+   * - R16
+     - ``af99f37``
+     - GDS, sign-off's slack, electrical and clocks
+     - +55.5 (signoff)
+     - 0
+     - +8.9 (signoff)
+     - 0
+     - 0
+     - 21,733
+     - chains by clock leaf, hold ECO on the routed wires
+   * - R17
+     - ``5c1f339``
+     - GDS, sign-off's slack
+     - +52.4 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 21,684
+     - hold delay cells for hold repair alone
+
 R1: first synthesis and placement
 ---------------------------------
 
@@ -764,4 +785,91 @@ figures cannot be computed.
 The sign-off's slack, electrical and power checks passed on this layout.
 Its other checks, DRC and LVS among them, and the netlist simulations were
 not run on it.
+
+R16: chains by clock leaf, and hold repaired on the routed wires
+-----------------------------------------------------------------
+
+The hold-fix report (``make hold_cells``) on R13's final database, at FF with
+extracted parasitics and the scan controls free, traced every one of the
+18,921 hold buffers to the pins that its chain feeds:
+
+.. code-block:: text
+
+   class                 chains    BUFx2    BUFx4   cells   area um2   share
+   SI of a scan flop      14886    11951     5818   17769     1465.0   93.5%
+   D of a flop              208      229      260     489       43.2    2.8%
+   other logic              321      330      333     663       58.0    3.7%
+
+   pin  kind                     links    with without  with %
+   SI   same clock-tree leaf      6836    2038    4798    29.8
+   SI   across a clock gate      12224   12151      73    99.4
+   SI   across leaves             1334     697     637    52.2
+
+The midpoint skew of these links is near zero, so the buffers do not come
+from the flops' clock arrivals. They come from the 5% derate on the clock
+paths that the two flops do not share. On one link across a gate, late
+capture minus early launch was 24.6 ps, pessimism removal gave back 13.0 ps,
+and the 11.6 ps left took the link under the 16 ps repair margin. The stitch
+orders by place alone, so 12,224 of the 20,410 scan links crossed a clock
+gate.
+
+The tree stage now builds the tree alone, a new ``scan_order`` stage
+restitches every chain leaf by leaf on that database, and ``cts_repair``
+repairs after it. The leaves go in falling order of their mean arrival at FF,
+so each of the remaining links between leaves launches from a leaf clocked
+no earlier than the one that captures. The tree and global-routing stages
+repair hold to 7 ps, the difference between R13's global routes and its
+sign-off, and a ``hold_eco`` stage repairs the routed database on extracted
+parasitics to 7 ps, the 5 ps target plus the 1.4 ps of R11, rounded up.
+
+.. code-block:: text
+
+   scan order: 18 buffers without loads removed, 739 links capture over
+   1 ps later than they launch (worst 8.6 ps, inside a leaf)
+   hold eco: before_hold_ff 4.5 after_hold_ff 9.1 cells_added 152
+   nets_rerouted 292 route_drc 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13
+     - R16
+   * - hold-fix cells
+     - 18,921 (1,566 um2)
+     - 1,697 (139.3 um2)
+   * - of them after ``cts_repair``
+     - not measured
+     - 922 (75.7 um2): SI 284, D 182, other logic 456
+   * - scan links across a clock gate with a hold-fix cell
+     - 12,151 of 12,224
+     - 572 of 712
+   * - cells after layout
+     - 81,148
+     - 63,625
+   * - setup at SS, flow / sign-off
+     - +43.4 / +53.7 ps
+     - +48.1 / +55.5 ps
+   * - hold at FF, flow / sign-off
+     - +8.8 / +9.1 ps
+     - +9.1 / +8.9 ps
+
+The sign-off's slack, electrical and clocks checks passed on this layout
+(clock skew 34.7 ps, port skew 25.4 ps, clock slew 43.5 ps). The hold delay
+cells were meant to be free for repair here, but a filter that matched the
+names the wrong way round kept them barred, and none was used. The other
+sign-off checks and the own checks but the scan shift were not run.
+
+R17: hold delay cells for hold repair
+-------------------------------------
+
+With the filter mended and the kit's LVT hold delay cells free for every
+repair, setup repair at placement took HB1xp67 as the rebuffer of 887 nets
+and as the size of the AHB read data port buffers. The cells are now barred
+again and freed only around each hold repair. The flow then used 955
+HB1xp67, 164 HB2xp67 and 3 HB3xp67 with 382 BUFx2 and BUFx4, 1,506 hold-fix
+cells in 101.4 um2 (R16: 1,697 in 139.3 um2). The sign-off's slack check
+read setup +52.4 ps and hold +8.2 ps at FF, where the flow read +9.5 ps, so
+the flow was 1.3 ps kinder than the sign-off on hold, within the ECO's
+allowance. No other sign-off check was run.
 
