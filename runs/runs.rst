@@ -194,6 +194,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 21,684
      - hold delay cells for hold repair alone
+   * - R18
+     - ``bb01417``
+     - whole sign-off and own checks
+     - +30.2 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 21,766
+     - spares, leakage stage and hold ECO together: SIGNOFF PASS
 
 R1: first synthesis and placement
 ---------------------------------
@@ -872,4 +882,80 @@ cells in 101.4 um2 (R16: 1,697 in 139.3 um2). The sign-off's slack check
 read setup +52.4 ps and hold +8.2 ps at FF, where the flow read +9.5 ps, so
 the flow was 1.3 ps kinder than the sign-off on hold, within the ECO's
 allowance. No other sign-off check was run.
+
+R18: spares, chain order, leakage recovery and the hold ECO together
+---------------------------------------------------------------------
+
+With the spares and the leakage stage merged, the flow runs ``spares``
+after the stitch, ``scan_order`` and ``cts_repair`` after the tree, and
+``leakage`` and ``hold_eco`` after detailed routing, then fill. ``make
+signoff SIGNOFF_FLAGS=--record`` on the development build of ``bb01417``,
+whose flow equals that of ``3d857cc``, ended in SIGNOFF PASS (29 checks),
+and every own check passed. Hold in the flow, at FF, after each stage that
+can change it:
+
+.. code-block:: text
+
+   route_global  hold_wns 7.3
+   leakage       hold_wns_before 7.6071 hold_wns_after 7.6071
+                 setup_wns_before 40.6953 setup_wns_after 25.0154
+                 slvt_cells_before 8003 slvt_cells_after 1992 swaps 6011
+                 cell_leakage_tt_uw_before 204.4134 cell_leakage_tt_uw_after 131.0271
+   hold_eco      before_hold_ff 7.6 after_hold_ff 9.5 cells_added 153
+                 nets_rerouted 300 route_drc 0
+   SIGNOFF PASS carnation_cp: 29 passed; not applicable: frozen, antenna,
+   levels, faults, record
+
+The leakage stage's swaps left hold where it was, as a slower cell can
+only add to a data path, and the ECO then took the 7.6 ps to 9.5 ps with
+153 cells. The sign-off read +8.2 ps, 1.3 ps under the flow, within the
+ECO's allowance, and setup +30.2 ps, 5.1 ps over the flow. The hold-fix
+cells by the pins they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - after ``cts_repair``
+     - final
+   * - SI of a scan flop
+     - 306
+     - 758
+   * - D of a flop
+     - 147
+     - 238
+   * - other logic (SRAM inputs, port and clamp buffers)
+     - 528
+     - 613
+   * - all, and their area
+     - 981, 74.4 um2
+     - 1,609, 109.6 um2
+
+Of the 20,410 scan links, 19,497 stay inside one leaf and 18 of those need
+a hold-fix cell. Of the 695 that cross a clock gate between leaves, 582
+still do, one or two cells each. The spare cells passed every stage as
+created, and the power-cycle check left out the 53 unread switched spare
+flops and held every always-on spare to its group.
+
+The power of each window the workload offers, each from the sign-off's
+power check alone (``make power_windows``, and the same runs by hand on
+R13's build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - R13 (1.0)
+     - R18
+   * - sustained range writes, ``steady_from_ns`` to ``steady_to_ns``
+     - 145.0 mW
+     - 144.7 mW (121.3 in the macros)
+   * - range writes and opcode packets, ``power_from_ns`` to ``power_to_ns``
+     - 141.2 mW
+     - 140.9 mW (121.2 in the macros)
+
+The sustained range writes are the peak in both layouts, so the sign-off
+takes its power and IR drop from them. The testbench offers no window with
+range writes at full rate while the engine fetches, since the decoder holds
+the stream behind each opcode packet.
 
