@@ -85,18 +85,19 @@ states and the clamps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The power figure comes from the testbench's sustained range-write workload
-with the microcode engine running, simulated on the final netlist at 1.1 GHz
-with extracted parasitics, at the typical corner. Run R13 measured
-141.2 mW, 121.2 mW of it in the SRAMs. The SRAM views are placeholders
-with typical timing only, so each SRAM counts its own Liberty power (3 to
-6 mW) plus the specification's estimate (2.0 mW for each 256x64 or 128x64
-macro and 1.2 mW for each 256x32 macro). The figure is therefore on the high
-side, and it is an estimate like the SRAMs' own.
+The power figure comes from the testbench's workload, simulated on the final
+netlist at 1.1 GHz with extracted parasitics, at the typical corner, in the
+higher of its two windows: the sustained range writes, which draw more than
+the window in which range writes and opcode packets take turns. Run R19
+measured 144.7 mW, 121.3 mW of it in the SRAMs. The SRAM views are
+placeholders with typical timing only, so each SRAM counts its own Liberty
+power (3 to 6 mW) plus the specification's estimate (2.0 mW for each 256x64
+or 128x64 macro and 1.2 mW for each 256x32 macro). The figure is therefore on
+the high side, and it is an estimate like the SRAMs' own.
 
 The specification allows 3% of static drop per rail at 1.25 times the peak
 power. Because static drop scales with current, that is 2.4% at the
-measured power. The block's own drop in run R13, from the bumps to the
+measured power. The block's own drop in run R19, from the bumps to the
 cells, was:
 
 .. list-table::
@@ -107,17 +108,17 @@ cells, was:
      - at 1.25 times
      - left of 3% for the grid above
    * - ``VDD_SW``
-     - 1.99% (13.9 mV)
-     - 2.48%
-     - 0.52%
+     - 2.00% (14.0 mV)
+     - 2.50%
+     - 0.50%
    * - ``VSS``
-     - 1.65% (11.5 mV)
-     - 2.06%
-     - 0.94%
+     - 1.66% (11.6 mV)
+     - 2.08%
+     - 0.92%
    * - ``VDD_AON``
-     - 0.13% (0.9 mV)
-     - 0.16%
-     - 2.84%
+     - 0.21% (1.5 mV)
+     - 0.27%
+     - 2.73%
 
 The drops of the block and of the GPU's grid above it add, so the GPU's
 grid and package must keep their share within the last column.
@@ -241,7 +242,7 @@ The resets and the power handshake ports have no budget and are bounded by
 ``set_max_delay`` alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
-The block's timing in run R13, from the sign-off with extracted parasitics and
+The block's timing in run R19, from the sign-off with extracted parasitics and
 5% OCV:
 
 .. list-table::
@@ -250,14 +251,14 @@ The block's timing in run R13, from the sign-off with extracted parasitics and
    * - check
      - worst slack
    * - setup at SS, every mode
-     - +53.7 ps
+     - +30.2 ps
    * - hold at FF, every mode
-     - +9.1 ps
+     - +8.2 ps
 
 Hold inside a block has read 4 to 6 ps worse in a top's flat timing than
-the block alone on this kit, which the hold margin above covers. Paths into
-and out of the SRAMs rest on typical-only views, derated by 10% either way,
-and are estimates.
+the block alone on this kit, which the +8.2 ps covers. Paths into and out
+of the SRAMs rest on typical-only views, derated by 10% either way, and are
+estimates.
 
 Pins and the notch
 ------------------
