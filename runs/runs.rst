@@ -204,6 +204,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 21,766
      - spares, leakage stage and hold ECO together: SIGNOFF PASS
+   * - R19
+     - ``3d857cc``
+     - whole sign-off, clean build
+     - +30.2 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 21,766
+     - SIGNOFF PASS, release 1.1
 
 R1: first synthesis and placement
 ---------------------------------
@@ -958,4 +968,66 @@ The sustained range writes are the peak in both layouts, so the sign-off
 takes its power and IR drop from them. The testbench offers no window with
 range writes at full rate while the engine fetches, since the decoder holds
 the stream behind each opcode packet.
+
+R19: SIGNOFF PASS of release 1.1
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``3d857cc``
+with an empty build folder built the layout from the RTL on 8 threads, ran
+the whole sign-off with 8 jobs and then the project's own checks, in 30
+minutes in all:
+
+.. code-block:: text
+
+   SIGNOFF PASS carnation_cp: 29 passed; not applicable: frozen, antenna,
+   levels, faults, record
+   scan_shift: PASS all 16 chains
+   reset_x: PASS 18 control outputs known
+   vt_mix: PASS SLVT share 3.1%, limit 28%
+   clock_tree: PASS port registers within their limits of each clock's mean
+   power_cycle: PASS workload of 16406 writes before and after, 1000 writes
+   per 1000 cycles after the reload
+   upf: PASS
+   handoff_views: PASS (0 faults)
+   mutants: PASS 3 of 3 survivors answered
+
+Every figure of its report equals R18's but the RTL simulation's time, and
+the final figures are the same (64,458 cells, 1,609 hold-fix cells in
+109.6 um2). The run wrote its figures to ``runs/signoff.csv``, and
+``runs/layout.png`` is drawn from its final DEF by ``make picture``. Against
+release 1.0 (R13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13
+     - R19
+   * - worst setup at SS, every mode
+     - +53.7 ps
+     - +30.2 ps
+   * - worst hold at FF, every mode
+     - +9.1 ps
+     - +8.2 ps
+   * - hold-fix cells
+     - 18,921 (1,566 um2)
+     - 1,609 (109.6 um2)
+   * - cells after layout, standard-cell area
+     - 81,148, 13,619 um2
+     - 64,458, 12,215 um2
+   * - SLVT share
+     - 11.8%
+     - 3.1%
+   * - power in the sustained range writes
+     - 145.0 mW
+     - 144.7 mW
+   * - leakage at TT
+     - 3.35 mW
+     - 3.23 mW
+   * - drop VDD_SW / VSS / VDD_AON
+     - 1.99 / 1.65 / 0.13% at 141.2 mW
+     - 2.00 / 1.66 / 0.21% at 144.7 mW
+   * - clock skew, port-register skew, clock slew
+     - 33.4 ps, 24.1 ps, 43.0 ps
+     - 30.2 ps, 19.5 ps, 44.0 ps
 

@@ -9,16 +9,16 @@ carnation_cp,bench_steady_from_ns,5225
 carnation_cp,bench_steady_to_ns,12715
 carnation_cp,bench_write_latency_cycles,8
 carnation_cp,bench_writes_per_kcycle,1000
-carnation_cp,cell_area_um2,13618.9
+carnation_cp,cell_area_um2,12215.2
 carnation_cp,core_area_um2,37198.9
 carnation_cp,die_area_um2,38037.6
 carnation_cp,excepted_endpoints,24774
 carnation_cp,exceptions,54
-carnation_cp,hold_slack_ns,0.009059
+carnation_cp,hold_slack_ns,0.008221
 carnation_cp,max_delays_ns,18.409
 carnation_cp,period_ns,0.909
-carnation_cp,power_mw,141.179
-carnation_cp,setup_slack_ns,0.053707
+carnation_cp,power_mw,144.66
+carnation_cp,setup_slack_ns,0.030159
 carnation_cp,synth_cells,54763
 carnation_cp,timed_endpoints,129037
-carnation_cp,wire_length_um,524298
+carnation_cp,wire_length_um,539074
