@@ -1,13 +1,4 @@
-# Scan chains ordered by clock-tree leaf once the tree stands, before any hold repair
-#
-# The stitch after global placement orders each chain by place alone, so
-# neighbouring links cross leaves and clock gates and carry their skew and
-# the OCV of the clock paths that they do not share. Here each chain keeps
-# its flops but is stitched again leaf by leaf: the leaves in falling order
-# of their clock arrival at FF, and the flops of one leaf by place. A link
-# inside a leaf then shares its clock path up to the leaf net, and a link
-# between leaves launches from a leaf that is clocked no earlier than the
-# one that captures.
+# Scan chains stitched again leaf by leaf once the tree stands, before any hold repair
 
 source flow/settings.tcl
 source flow/supplies.tcl
@@ -147,6 +138,11 @@ proc tour {items x y} {
 }
 
 # Order and stitch
+# Each chain keeps its flops. Its leaves go in falling order of their clock
+# arrival at FF, so a link between leaves launches from a leaf clocked no
+# earlier than the one that captures, and a link inside a leaf shares its
+# clock path up to the leaf net, which leaves it clear of the derate on the
+# clock paths that two flops do not share.
 set table [open $reports/scan_chains.tsv w]
 set summary [open $reports/scan_chains.txt w]
 set order_report [open $reports/scan_order.txt w]
