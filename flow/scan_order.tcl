@@ -218,7 +218,7 @@ foreach chain $chains {
     [dict size $gates] $rising $worst]
 }
 close $table
-close $order_report
+close $summary
 
 # Buffers that served only the old links
 # Repair before the tree may have buffered a QN net for its SI load alone.
@@ -241,8 +241,8 @@ while {$changed} {
     set changed 1
   }
 }
-puts $summary "scan order: $removed buffers without loads removed, $total_rising links capture over 1 ps later than they launch"
-close $summary
+puts $order_report "scan order: $removed buffers without loads removed, $total_rising links capture over 1 ps later than they launch"
+close $order_report
 puts "scan order: $removed buffers removed, $total_rising rising links"
 
 connect_supplies
