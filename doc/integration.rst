@@ -88,7 +88,7 @@ Power and IR drop
 The power figure comes from the testbench's workload, simulated on the final
 netlist at 1.1 GHz with extracted parasitics, at the typical corner, in the
 higher of its two windows: the sustained range writes, which draw more than
-the window in which range writes and opcode packets take turns. Run R19
+the window in which range writes and opcode packets take turns. Run R20
 measured 144.7 mW, 121.3 mW of it in the SRAMs. The SRAM views are
 placeholders with typical timing only, so each SRAM counts its own Liberty
 power (3 to 6 mW) plus the specification's estimate (2.0 mW for each 256x64
@@ -97,7 +97,7 @@ the high side, and it is an estimate like the SRAMs' own.
 
 The specification allows 3% of static drop per rail at 1.25 times the peak
 power. Because static drop scales with current, that is 2.4% at the
-measured power. The block's own drop in run R19, from the bumps to the
+measured power. The block's own drop in run R20, from the bumps to the
 cells, was:
 
 .. list-table::
@@ -242,7 +242,7 @@ The resets and the power handshake ports have no budget and are bounded by
 ``set_max_delay`` alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
-The block's timing in run R19, from the sign-off with extracted parasitics and
+The block's timing in run R20, from the sign-off with extracted parasitics and
 5% OCV:
 
 .. list-table::
@@ -322,7 +322,7 @@ Spare cells
 -----------
 
 The block holds 819 spare cells for metal-only ECOs, 1.3% of its 64,458
-cells (R18), in 63 islands of 13 cells each. The ``spares`` stage places them after
+cells (R20), in 63 islands of 13 cells each. The ``spares`` stage places them after
 the chains are stitched, so no spare is on a chain. Every island has the same
 mix of LVT cells, with its own pair of tie cells.
 

@@ -213,6 +213,16 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 0
      - 21,766
+     - SIGNOFF PASS; continuous integration then failed
+   * - R20
+     - ``f4cd6c7``
+     - whole sign-off, clean build
+     - +30.2 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 21,766
      - SIGNOFF PASS, release 1.1
 
 R1: first synthesis and placement
@@ -969,7 +979,7 @@ takes its power and IR drop from them. The testbench offers no window with
 range writes at full rate while the engine fetches, since the decoder holds
 the stream behind each opcode packet.
 
-R19: SIGNOFF PASS of release 1.1
+R19: SIGNOFF PASS on ``3d857cc``
 --------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``3d857cc``
@@ -1030,4 +1040,23 @@ release 1.0 (R13):
    * - clock skew, port-register skew, clock slew
      - 33.4 ps, 24.1 ps, 43.0 ps
      - 30.2 ps, 19.5 ps, 44.0 ps
+
+R20: SIGNOFF PASS of release 1.1
+--------------------------------
+
+The ``--release`` run on R19's build passed, but continuous integration
+from a clean clone then failed in the floorplan check, which refused the
+summary line that the ``scan_order`` stage had added to the chain table
+(``check_floorplan: unread chain line scan order: 18 buffers without loads
+removed ...``). The line now goes to ``scan_order.txt``, and the stage's
+opening comment was shortened. Neither change touches the database: in the
+development build the stage ran again and ``cts_repair`` did not, since its
+input was the same.
+
+``make ci`` then passed from a clean clone of ``f4cd6c7`` in 907 s, beside
+the next run. ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+``f4cd6c7`` ended in SIGNOFF PASS (29 checks) with every own check passing,
+and its report equals R19's in every figure but the RTL simulation's time,
+as do its final figures and ``runs/signoff.csv``. The ``--release`` run on
+the same build passed with nothing open (30 checks).
 
