@@ -21,7 +21,7 @@ design. The whole check takes about two minutes.
    * - 12
      - all
      - ``rtl/cp_power_seq.sv:100``
-     - equivalent, proved by eqcheck on ``cp_power_seq``
+     - equivalent, proved by the equivalence checker on ``cp_power_seq``
    * - 17
      - all
      - ``rtl/cp_core.sv:210``
@@ -55,7 +55,7 @@ later.
 
    * - RTL
      - Verilator, ``ahb`` run
-     - Poppy, ``ahb`` run
+     - the simulator, ``ahb`` run
    * - design
      - pass
      - pass
@@ -83,12 +83,12 @@ for about a minute, left it undecided.
 The equivalence holds only from a reset. Entered with a count of 0 from some
 other start, the mutant would reach 15 after 11 cycles.
 
-eqcheck compares ``cp_power_seq`` and its mutated copy with every input
-free, which covers whatever the top drives, with registers free and both
-designs starting from ``rst_n`` and ``clamp_rst_n`` held low for four cycles.
-It ends ``EQUIVALENT`` (exit 0) in under a second, its certificate accepted by
-its checker. Given bit 0 in place of bit 2, which leaves the count stuck at 0,
-the same check ends ``NOT-EQUIVALENT`` (exit 1).
+The equivalence checker compares ``cp_power_seq`` and its mutated copy with
+every input free, which covers whatever the top drives, with registers free
+and both designs starting from ``rst_n`` and ``clamp_rst_n`` held low for four
+cycles. It ends ``EQUIVALENT`` (exit 0) in under a second, its certificate
+accepted by its checker. Given bit 0 in place of bit 2, which leaves the count
+stuck at 0, the same check ends ``NOT-EQUIVALENT`` (exit 1).
 
 Mutant 17: port flag open out of reset
 --------------------------------------
@@ -108,13 +108,13 @@ differ, neither gate has anything to pass.
 
 This holds in functional mode only. Scan mode forces the isolation off, and a
 change of ``scan_mode`` in operation opens and shuts the gate with no reset.
-With ``scan_mode`` free, eqcheck finds such a difference in the cut top
-described below.
+With ``scan_mode`` free, the equivalence checker finds such a difference in
+the cut top described below.
 
-eqcheck gave no answer with ``scan_en`` and ``scan_mode`` held at 0: on the
-whole top its 1,800-second budget ran out, and on the cut top it stopped
-after 821 seconds of search for a relation between the registers (exit 2
-both times). The proof is therefore made with Yosys and ABC, on the top with
+The equivalence checker gave no answer with ``scan_en`` and ``scan_mode`` held
+at 0: on the whole top its 1,800-second budget ran out, and on the cut top it
+stopped after 821 seconds of search for a relation between the registers (exit
+2 both times). The proof is therefore made with Yosys and ABC, on the top with
 ``scan_en`` and ``scan_mode`` tied to 0 and with the ten units that have no
 part in the gate cut out (engine, queues, event unit, address map, aligner,
 splitter, decoder, bridge core, AHB registers and doorbell), along with the
