@@ -166,7 +166,7 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - spare cells in, 1,388 more hold buffers
    * - R15
      - ``53c10e5``
-     - GDS, sign-off's slack, power, limits
+     - GDS, sign-off's slack, power, limits, DRC, LVS
      - +29.2 (signoff)
      - 0
      - +8.9 (signoff)
@@ -762,8 +762,8 @@ to the margin. That held after the swaps:
 The stage took 65 s on 4 threads, 53 s of it from extraction to the last
 batch, and swapped 7,531 cells. The figures come from the stage's own report
 (``leakage.txt``) on the R13 routing, and from ``signoff run`` with
-``--only slack`` and ``--only electrical,power`` on the final layout built
-from it:
+``--only slack``, ``--only electrical,power`` and ``--only drc,lvs`` on the
+final layout built from it:
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +812,11 @@ SDC with 20 ps more setup uncertainty, which starts the design at +23.4 ps,
 stops the stage with an error, and so does an SDC without clocks, whose hold
 figures cannot be computed.
 
-The sign-off's slack, electrical and power checks passed on this layout.
-Its other checks, DRC and LVS among them, and the netlist simulations were
-not run on it.
+The sign-off's slack, electrical, power, DRC and LVS checks passed on this
+layout. DRC found no violation in the 80 windows of its default draw, with
+the same 279,466 markers of stock rules as R13. The sign-off's other checks,
+the netlist simulations and the project's own checks apart from the SLVT
+share (2.5%) were not run on it.
 
 R16: chains by clock leaf, and hold repaired on the routed wires
 -----------------------------------------------------------------
