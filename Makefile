@@ -38,6 +38,7 @@ MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
+include eco/eco.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
 	route_global route_detail leakage hold_eco final
