@@ -264,11 +264,12 @@ Always-on registers answer with no wait state, except a read whose address
 phase falls in the data phase of a write (to any address), which gets one wait
 state so that it returns the written value. An ERROR response is two cycles,
 with ``ahb_hreadyout`` low in the first. Switched addresses cross to ``core_clk`` one
-transfer at a time. ``ahb_hreadyout`` is low until the answer has come back,
-and a second access waits in its address phase meanwhile. A switched access
-ends with ERROR when the switched domain is isolated, in reset or committed to
-power-off, or when a core reset overlapped it; a write that ends with ERROR
-may or may not have taken effect.
+transfer at a time. ``ahb_hreadyout`` is low until the answer has come back
+or the bridge has timed out, and a second access waits in its address phase
+meanwhile. A switched access ends with ERROR when the switched domain is
+isolated, in reset or committed to power-off, when a core reset overlapped it,
+when the core has not answered in time, or while a timed-out handshake is
+still open; a write that ends with ERROR may or may not have taken effect.
 
 Always-on registers
 ~~~~~~~~~~~~~~~~~~~
@@ -399,6 +400,67 @@ Writes already past that stage keep their bus, so the order of a map change
 against writes in flight is free. The ring registers must be written only while
 ``RING_CONTROL.ENABLE`` is 0. Reads of write-only registers return 0, and
 writes to read-only registers are ignored.
+
+Bridge time-out
+~~~~~~~~~~~~~~~
+
+The slave bounds its wait for the core. It counts the ``fabric_clk`` cycles
+in which its request to the core is up or the core's acknowledge has not yet
+been seen low again, and starts from zero with every switched access. Take
+the cycle after the address phase's sampling edge as data-phase cycle 1. The
+request rises at the end of cycle 1, so the count runs from cycle 2, and its
+32nd cycle is cycle 33. A handshake that has not returned to zero by the end
+of cycle 32 ends with ERROR as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - data-phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - 1 to 33
+     - 0
+     - 0
+   * - 34
+     - 0
+     - 1
+   * - 35
+     - 1
+     - 1
+
+A handshake that has returned to zero only by the end of cycle 33 is answered
+by the time-out too, although the core has served the access. An access
+answered in time has ``ahb_hreadyout`` high by cycle 34 with OKAY, or by cycle
+35 with an ERROR from the core side (an unmapped address, for example).
+
+The time-out does not withdraw the request. Its address, direction and data
+stay as they are, so the core can still take it, and the handshake finishes
+in the background. The request drops once the core acknowledges, and the
+handshake is closed once the acknowledge is low again. A core reset, the
+switched domain closing to AHB (committed to power-off, isolated, in reset or
+not ready) and ``fabric_rst_n`` also drop the request, and the handshake is
+then closed once the acknowledge is low. Until it is closed, every access
+to a switched address ends with the two-cycle ERROR at once and sends nothing
+to the core. Always-on registers answer as usual throughout. No register
+shows the open handshake, and no status bit or interrupt records a time-out.
+
+As with the other switched ERRORs, an access that ends with ERROR by time-out
+may or may not take effect in the core. A timed-out write can still land after
+its ERROR, when the core takes the request late, and a timed-out read's data
+is dropped. For the power handshake a timed-out access is no longer in flight,
+so the sequencer may commit while the core still holds the request, and the
+commit then closes the handshake.
+
+With ``core_clk`` at or above the lowest frequency that the integration notes
+give, every switched register answers within the count, with one exception. A
+shadow read waits for the splitter writes that were ahead of it when it
+started, so it can time out while a state bus is held without credits, or
+behind a long run of splitter writes to one shadow bank. Software therefore
+lets the state buses drain before it reads shadow registers over AHB (for
+example until ``POWER_STATUS`` shows core idle, which needs every queue empty
+and every credit back), or retries a read that ends with ERROR. A retry ends
+with ERROR at once until the timed-out read has finished in the background.
 
 Doorbell and ring
 -----------------
@@ -629,3 +691,6 @@ Ordering where requests meet
      - one wait state, and the written value is returned
    * - ``core_rst_n`` during an AHB switched access
      - ERROR; a write may or may not have taken effect
+   * - AHB shadow read while a state bus is held
+     - the read waits for the splitter writes ahead of it and can end with
+       ERROR by time-out (see Bridge time-out)
