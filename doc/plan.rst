@@ -333,10 +333,11 @@ commit.
 Any address with ``ahb_haddr[15:12]`` not zero goes to the bridge, which
 checks it against the switched map and answers unmapped ones with ERROR
 itself, as it answers ``CORE_CONTROL`` and ``CORE_STATUS``. A bridge transfer
-is answered only after the full return to zero of the handshake. There is no
-time-out, so a stopped ``core_clk`` without a reset would hang a switched
-access. The switched domain is open to AHB in the on and draining states with
-the synchronized ``core_ready`` high.
+is answered only after the full return to zero of the handshake, or by the
+time-out below. Release 1.1 has no time-out, so there a stopped ``core_clk``
+without a reset hangs a switched access. The switched domain is open to AHB
+(``switched_open``) in the on and draining states with the synchronized
+``core_ready`` and ``core_rst_n`` high.
 
 Two clamp enables are used. ``iso_status`` clamps the status signals into the
 always-on logic. It is active from the commit until the switched reset has
@@ -356,6 +357,181 @@ the port is released synchronously and a transfer may start in the first
 cycle after it. Only the isolation and switched-reset flops take it
 asynchronously, through a reset synchronizer, so they assert at once even
 without a clock edge.
+
+Bridge time-out
+~~~~~~~~~~~~~~~
+
+Release 1.2 bounds the wait with a count of fabric cycles in
+``cp_ahb_regs``, built from always-on spare cells as a metal-only change of
+release 1.1's layout. The count runs while the slave is in
+``PHASE_BRIDGE_REQUEST`` or ``PHASE_BRIDGE_RELEASE``, that is from the cycle
+after ``br_req`` rises until the synchronized acknowledge has been seen low,
+and is cleared in every other phase. When it has run ``TIMEOUT_CYCLES`` = 32
+cycles, the slave answers with the two-cycle ERROR and returns to idle. The
+count has 5 bits because ``fabric_clk``'s tree reaches only the west band,
+whose six islands hold one spare flop each (integration notes, Spare cells),
+and the sixth flop is the stale flag. A sticky ``BRIDGE_TIMEOUT`` bit
+(``IRQ_STATUS`` bit 3, with its enable in ``IRQ_ENABLE`` bit 3 and
+``ahb_irq``) would need flops that no reachable island has left, so it waits
+for the next base-layer release.
+
+The time-out does not cut the handshake short. ``br_req`` and the request
+fields stay as they are, and the stale flag that the time-out sets finishes
+the handshake in the background. ``br_req`` drops once the synchronized
+acknowledge rises, and the flag clears once ``br_req`` and the synchronized
+acknowledge are both low. A core reset seen through the core-reset flag's
+synchronizer, ``switched_open`` low (which covers the commit) and
+``fabric_rst_n`` also drop ``br_req``, and the flag then clears once the
+acknowledge is low. While the flag is set, every switched access is answered
+with ERROR at once and raises no request. Dropping the request at the
+time-out instead would let the old transfer's late acknowledge answer the
+next one, or let the core capture fields that the next transfer is
+rewriting.
+
+``bridge_busy`` keeps its meaning for the sequencer, so a transfer answered by
+the time-out is no longer in flight. The core can still take the stale
+request after the sequencer has sampled its idle bit, so here the idle bit
+can go stale between the sample and the commit, and the commit may meet a
+core that serves the request. The commit drops ``br_req``, isolates the
+domain and resets it, and the access is lost, which its ERROR allows.
+
+``TIMEOUT_CYCLES`` must cover the slowest answer of a live core, so that only
+a stopped or far too slow ``core_clk`` times out. The wait has the parts in
+the first table below, read from the RTL, each in its worst case. A level
+that crosses a two-flop synchronizer reaches the flop that acts on it within
+three cycles of the receiving clock. That is up to one cycle to the first
+sampling edge (the phase uncertainty, which also covers a metastable sample
+that resolves to the old value), one to the second flop and one to the
+acting flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 26 12 12
+
+   * - part of the wait
+     - where
+     - core cycles
+     - fabric cycles
+   * - ``br_req`` through the core's synchronizer
+     - ``u_sync_req``
+     - 3
+     -
+   * - accept (core side idle, request seen low before, ``core_ready``)
+     - ``cp_bridge_core``
+     - 0
+     -
+   * - register bus, slowest target (second table)
+     - the target's unit
+     - 10
+     -
+   * - ``br_ack`` through the fabric's synchronizer, ``br_req`` dropped
+     - ``u_sync_status``
+     -
+     - 3
+   * - ``br_req`` low through the core's synchronizer, ``br_ack`` dropped
+     - ``u_sync_req``
+     - 3
+     -
+   * - ``br_ack`` low through the fabric's synchronizer, wait ended
+     - ``u_sync_status``
+     -
+     - 3
+   * - total
+     -
+     - 16
+     - 6
+
+The accept adds no cycle. The core side is back in its idle state before the
+fabric side sees the previous acknowledge fall, it saw the request low at the
+end of the previous transfer, and a transfer starts only while the
+synchronized ``core_ready`` is high. A reset that drops ``core_ready`` meanwhile
+is caught by the core-reset flag and ends the transfer with ERROR.
+
+The register bus takes these cycles, from the accept edge to the edge that
+raises ``br_ack``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - target
+     - answered by
+     - core cycles
+   * - ``CORE_CONTROL``, ``CORE_STATUS``, unmapped addresses
+     - ``cp_bridge_core``, at the accept edge
+     - 0
+   * - ``RING_*``
+     - ``cp_fetch_ctrl``
+     - 2
+   * - ``MAP``, ``CREDIT_LIMIT``
+     - ``cp_addr_map``
+     - 2
+   * - ``EVT_LO``, ``EVT_HI``
+     - ``cp_event_unit``
+     - 2
+   * - firmware, scratch
+     - ``cp_engine``
+     - 4 halted, 3 refused while running
+   * - shadow, nothing in the way
+     - ``cp_shadow``
+     - 5
+   * - shadow behind an engine read, one bank retry each
+     - ``cp_shadow``
+     - 10
+
+Units that hold their registers in flops register ``reg_ack`` at the end of
+the cycle of ``reg_req``, and the bridge raises ``br_ack`` at the next edge.
+The engine reads its macro in the cycle after ``reg_req``, has the data a
+cycle later and registers ``reg_ack`` at the end of that cycle, so ``br_ack``
+rises four edges after the accept. A shadow read sets its pending flag,
+starts, launches the bank read, captures the data and answers, five cycles
+in all. The bus goes first when both wait, but an engine read that started
+in the cycle of ``reg_req`` is ahead of it, and each of the two reads can
+lose its launch cycle once to a splitter write in its bank, which gives 10.
+
+Two waits of the shadow read are left out. It also waits for splitter writes
+that were presented and stalled when it started, for as long as a held state
+bus stalls them, and a run of writes to its bank delays its launch for as
+long as the run lasts. No count of fabric cycles covers a consumer that
+withholds credits, so the interface states that such a read can time out.
+The shadow clear after a reset is no source either, because a switched
+access starts only while the synchronized ``core_ready`` is high, and
+``core_ready`` rises after the clear.
+
+The slave therefore waits at most W = 6 + (6 + n) T / 2.5 ns fabric cycles,
+with n the register bus cycles of the target and T the ``core_clk`` period,
+and W = 6 + 16 T / 2.5 ns for the slowest target. A handshake must end within
+31 of the count's cycles, because one that ends in the 32nd is answered by
+the time-out. W reaches 31 at T = 25 x 2.5 ns / 16 = 3.91 ns, or 256 MHz. We
+promise 400 MHz (2.5 ns) as the lowest ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 20 28
+
+   * - ``core_clk``
+     - period
+     - worst wait W
+     - left of 31
+   * - 1.1 GHz, nominal
+     - 0.909 ns
+     - 11.8
+     - 19 cycles
+   * - 400 MHz, lowest promised
+     - 2.5 ns
+     - 22
+     - 9 cycles (22.5 ns)
+   * - 256 MHz, where W meets the count
+     - 3.91 ns
+     - 31
+     - none
+
+``core_clk`` could fall to 256 MHz, 36% below the promise, before the worst
+answer meets the count. The 9 cycles left cover the flops' clock-to-output and
+the clamps' delays, which add a few tens of picoseconds to each crossing, and
+drift of ``core_clk``. The power-up already needs ``core_clk`` at 2.5 ns or
+less (interface document, Resets and the neighbours), so integration has one
+lowest frequency to meet.
 
 Verification
 ------------
@@ -590,3 +766,7 @@ report, a review or a failing test, and the run record that follows it says
 which. There has been one: commit ``da4a553`` makes the engine's decoder run
 encodings outside RV32I's base set as no-ops, as the engine section states,
 after the random instruction run failed on them (run R10).
+
+Release 1.2's bridge time-out is kept as a patch on the frozen RTL and built
+as a metal-only change. Its reason is the hang of a switched access on a
+stopped ``core_clk`` that the section on always-on control describes.
