@@ -260,6 +260,30 @@ the block alone on this kit, which the +8.2 ps covers. Paths into and out
 of the SRAMs rest on typical-only views, derated by 10% either way, and are
 estimates.
 
+Bridge time-out
+~~~~~~~~~~~~~~~
+
+From release 1.2 an AHB access to a switched address waits for the core
+only a fixed number of ``fabric_clk`` cycles, which the interface document
+gives (Bridge time-out). After that it ends with ERROR, the handshake with
+the core finishes in the background, and every switched access ends with
+ERROR at once until it has, while the always-on registers answer as usual. A
+stopped ``core_clk`` therefore no longer holds the AHB fabric. A timed-out
+write may still take effect later, and nothing but the ERROR response
+reports the time-out.
+
+``core_clk`` must run at 400 MHz (2.5 ns) or faster whenever the switched
+domain is on, which is the limit that the power-up already sets. Down to that
+frequency every switched register answers within the time-out with margin,
+apart from the shadow reads below (plan, Bridge time-out). Below it a core
+that works can be timed out, and software then sees ERROR for accesses that
+still take effect.
+
+Software should let the state buses drain before it reads shadow registers
+over AHB, or retry a read that ends with ERROR. A shadow read waits for the
+command stream's register writes ahead of it, so behind a state bus whose
+consumer returns no credits it ends with ERROR by time-out.
+
 Pins and the notch
 ------------------
 
