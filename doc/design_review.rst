@@ -374,3 +374,60 @@ follows from it.
        switched spares are named under ``u_sw``.
      - R14 and R18: the power-cycle check with the spares in, which also
        failed with an island's ties taken out of their group
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, the bridge time-out built from spare cells as a
+metal-only change of release 1.1's layout, was reviewed in the same way.
+Five findings were taken in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - With ``br_req`` dropped at the time-out, the stale flag would clear at
+       once in the commonest time-out, where the core waits on its register
+       bus with ``br_ack`` still low, and the old read's late acknowledge
+       would answer the next access.
+     - serious
+     - ``br_req`` and the request fields stay up after the time-out, and the
+       stale flag finishes the handshake in the background.
+     - ``test=bridge_timeout``: the core waiting on its register bus, then a
+       new access after the clock restarts
+   * - EC-2
+     - A live core is timed out under ordinary backpressure (a shadow read
+       behind held state buses), and no lowest ``core_clk`` was promised.
+     - serious
+     - ``TIMEOUT_CYCLES`` is derived for a core whose buses are not held, at
+       a stated lowest ``core_clk``, and the interface states that a shadow
+       read can time out while a bus is held.
+     - every other testbench run, which asserts that no time-out fires
+   * - EC-3
+     - Ten always-on spare flops are not ten usable ones, because
+       ``fabric_clk``'s tree reaches only the six islands of the west band.
+     - serious
+     - The shadow clear is left out of the derivation, the count is sized to
+       the reachable flops, and the status bit is added only if flops remain.
+     - the spare count of the ECO
+   * - EC-4
+     - Rerouting the touched nets would change M6 and M7.
+     - serious
+     - Only the grid (M8, M9, V7, V8) is held as a requirement. M6 and M7 are
+       kept where possible, by tapping nets wired on M2 to M5 and routing the
+       touched nets with every other wire held, and the layers that changed
+       are listed.
+     - the sign-off's frozen check, with its layers
+   * - EC-5
+     - An ECO configuration of another name fails the lock, since a
+       configuration must include the locked limits file of its own name.
+     - minor
+     - The locked files hold a limits file for the ECO's configuration with
+       the block's limits, and the ECO configuration includes it.
+     - the sign-off's lock check on the ECO configuration
