@@ -34,3 +34,25 @@ eco_bench: eco_bench-verilator eco_bench-poppy
 
 eco_bench-poppy eco_bench-verilator: eco_bench-%: $(ECO_SRC)/patched
 	@$(ECO_BENCH) bench-$*
+
+# Reference netlist of the patched RTL, by the 1.1 synthesis run on the copy
+.PHONY: eco_synth
+eco_synth: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" synth
+
+# The change mapped onto the always-on spares, checked against the patched
+# RTL's netlist, with the count, the plan and the layout's edit commands
+ECO_LIBERTY = $(filter-out %SRAM% %FAKE%,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*))
+BASE_BUILD := build/$(TOP)
+
+.PHONY: eco_plan
+eco_plan: $(ECO_BUILD)/eco_edits.tcl
+
+$(ECO_BUILD)/eco_edits.tcl: $(BASE_BUILD)/final.def eco_synth eco/timeout_plan.py eco/netlist.py
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 eco/timeout_plan.py --netlist $(BASE_BUILD)/final.v --def $(BASE_BUILD)/final.def \
+		--spares $(BASE_BUILD)/reports/spare_cells_final.txt --reference $(ECO_BUILD)/synth.v \
+		--liberty $(ECO_LIBERTY) --count $(ECO_BUILD)/reports/spare_count.txt \
+		--plan $(ECO_BUILD)/reports/eco_plan.txt --edits $@.part > $(ECO_BUILD)/reports/eco_plan.log
+	@grep '^check:' $(ECO_BUILD)/reports/eco_plan.log
+	@mv $@.part $@
