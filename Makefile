@@ -99,6 +99,11 @@ synth_units:
 		|| { tail -n 40 $(LOGS)/synth_units.log; exit 1; }
 	@cat $(REPORTS)/synth_units.txt
 
+# Layout stages
+# A build folder of the ECO (ECO_LAYOUT=1) takes its final database from the
+# ECO's script, so these rules are left out there.
+ifndef ECO_LAYOUT
+
 # Floorplan and power grid
 $(BUILD)/floorplan.sig: $(BUILD)/synth.v FORCE
 	$(call signature,floorplan,$< $(SDC_FUNC) flow/floorplan.tcl $(SETTINGS))
@@ -201,6 +206,8 @@ $(BUILD)/final.odb: $(BUILD)/final.sig
 		STAGE_OUT_DEF=$(BUILD)/final.def STAGE_OUT_NETLIST=$(BUILD)/final.v \
 		STAGE_OUT_NETLIST_CHECK=$(BUILD)/final_check.v)
 
+endif
+
 # The empty recipe makes make look at these files again once the final stage
 # has written them, so the GDS follows a new DEF in the same run
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_check.v: $(BUILD)/final.odb ;
@@ -235,14 +242,16 @@ $(BUILD)/report.done: $(BUILD)/report.sig
 	@cat $(REPORTS)/placed_{func,shift,off}_summary.txt | tee $(REPORTS)/summary.txt
 	@cp $< $@
 
+ROUTED_FIGURES ?= route_global_figures.txt route_detail_figures.txt leakage_figures.txt hold_eco_figures.txt \
+	final_figures.txt
+
 $(BUILD)/report_routed.sig: $(BUILD)/final.odb FORCE
 	$(call signature,report_routed,$< $(MODE_SDCS) flow/report.tcl $(SETTINGS))
 
 $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 	$(call report_modes,routed,$(BUILD)/final.odb,STAGE_CLOCKS=propagated)
 	@{ cat $(REPORTS)/routed_{func,shift,off}_summary.txt; \
-	   cat $(REPORTS)/route_global_figures.txt $(REPORTS)/route_detail_figures.txt $(REPORTS)/leakage_figures.txt \
-	     $(REPORTS)/hold_eco_figures.txt $(REPORTS)/final_figures.txt; } \
+	   cat $(addprefix $(REPORTS)/,$(ROUTED_FIGURES)); } \
 	   | tee $(REPORTS)/routed_summary.txt
 	@cp $< $@
 

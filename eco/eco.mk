@@ -56,3 +56,37 @@ $(ECO_BUILD)/eco_edits.tcl: $(BASE_BUILD)/final.def eco_synth eco/timeout_plan.p
 		--plan $(ECO_BUILD)/reports/eco_plan.txt --edits $@.part > $(ECO_BUILD)/reports/eco_plan.log
 	@grep '^check:' $(ECO_BUILD)/reports/eco_plan.log
 	@mv $@.part $@
+
+# The ECO stage on 1.1's final database
+# Its outputs take the final names in the ECO's build folder, where the
+# other targets (GDS, reports, hand-off views, own checks) run with
+# BUILD=$(ECO_BUILD) ECO_LAYOUT=1.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1 ROUTED_FIGURES=eco_figures.txt
+
+.PHONY: eco eco_gds eco_report_routed eco_signoff_own eco_handoff eco_check_handoff
+eco: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/eco.sig: $(ECO_BUILD)/eco_edits.tcl FORCE
+	@{ sha256sum $(BASE_BUILD)/final.odb $< eco/timeout.tcl $(SDC_FUNC) $(SETTINGS); \
+	   echo "$(TOOL_VERSIONS) $(THREADS)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.sig
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@cp $(BASE_BUILD)/reports/spare_cells.txt $(ECO_BUILD)/reports/spare_cells_base.txt
+	@echo "eco: $(ECO_BUILD)/logs/eco.log"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(TOP) MACROS="$(MACROS)" STAGE_SDC=$(SDC_FUNC) \
+		STAGE_CLOCKS=propagated STAGE_IN=$(BASE_BUILD)/final.odb STAGE_REPORTS=$(ECO_BUILD)/reports \
+		ECO_EDITS=$(ECO_BUILD)/eco_edits.tcl STAGE_OUT=$(ECO_BUILD)/final.part.odb \
+		STAGE_OUT_DEF=$(ECO_BUILD)/final.def STAGE_OUT_NETLIST=$(ECO_BUILD)/final.v \
+		STAGE_OUT_NETLIST_CHECK=$(ECO_BUILD)/final_check.v \
+		$(LAYOUT) eco/timeout.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
+		|| { tail -n 40 $(ECO_BUILD)/logs/eco.log; rm -f $(ECO_BUILD)/final.part.odb; exit 1; }
+	@mv $(ECO_BUILD)/final.part.odb $@
+	@tail -n 1 $(ECO_BUILD)/reports/eco_figures.txt > /dev/null
+
+eco_gds: eco
+	@$(ECO_MAKE) $(ECO_BUILD)/final.gds
+
+eco_report_routed: eco
+	@$(ECO_MAKE) $(ECO_BUILD)/report_routed.done
