@@ -12,6 +12,9 @@
 #   make ir picture check_floorplan hold_cells
 #   make power_windows   the sign-off's power in each of the workload's windows
 #   make ci              the test run of continuous integration
+#   make signoff         release 1.2's sign-off on the ECO's layout, with the own checks
+#   make signoff_base    release 1.1's sign-off on its rebuilt layout
+#   make eco             the bridge time-out on 1.1's final database (eco/eco.mk)
 #   make signoff_own     the project's own checks of the final netlist and layout
 #   make handoff         the views for chip integration, in $(BUILD)/handoff
 #   make check_handoff   the timing models and the abstract held to the block
@@ -364,10 +367,18 @@ check_mutants:
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
 		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Sign-off: the whole command on the final layout, then the project's own checks
-# SIGNOFF_FLAGS takes --record or --release.
+# Sign-off of release 1.2: the whole command on the ECO's layout, then the
+# project's own checks there. signoff_base runs release 1.1's configuration
+# on the final layout that the 1.1 flow rebuilds. SIGNOFF_FLAGS takes
+# --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: gds report_routed
+signoff: eco_gds eco_summary
+	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D start=$(BUILD) -j $(SIGNOFF_THREADS) \
+		$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
+	$(ECO_MAKE) signoff_own
+
+.PHONY: signoff_base
+signoff_base: gds report_routed
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory signoff_own
 

@@ -60,7 +60,8 @@ $(ECO_BUILD)/eco_edits.tcl: $(BASE_BUILD)/final.def eco_synth eco/timeout_plan.p
 # The ECO stage on 1.1's final database
 # Its outputs take the final names in the ECO's build folder, where the
 # other targets (GDS, reports, hand-off views, own checks) run with
-# BUILD=$(ECO_BUILD) ECO_LAYOUT=1.
+# BUILD=$(ECO_BUILD) ECO_LAYOUT=1. The chain tables are 1.1's, since the
+# change leaves the chains as they are.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1 ROUTED_FIGURES=eco_figures.txt
 
 .PHONY: eco eco_gds eco_report_routed eco_signoff_own eco_handoff eco_check_handoff
@@ -74,6 +75,7 @@ $(ECO_BUILD)/eco.sig: $(ECO_BUILD)/eco_edits.tcl FORCE
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.sig
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@cp $(BASE_BUILD)/reports/spare_cells.txt $(ECO_BUILD)/reports/spare_cells_base.txt
+	@cp $(BASE_BUILD)/reports/scan_chains.tsv $(BASE_BUILD)/reports/scan_chains.txt $(ECO_BUILD)/reports/
 	@echo "eco: $(ECO_BUILD)/logs/eco.log"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(TOP) MACROS="$(MACROS)" STAGE_SDC=$(SDC_FUNC) \
 		STAGE_CLOCKS=propagated STAGE_IN=$(BASE_BUILD)/final.odb STAGE_REPORTS=$(ECO_BUILD)/reports \
@@ -90,3 +92,17 @@ eco_gds: eco
 
 eco_report_routed: eco
 	@$(ECO_MAKE) $(ECO_BUILD)/report_routed.done
+
+# The ECO's own outputs beside 1.1's: hand-off views, own checks, picture
+eco_handoff eco_check_handoff eco_signoff_own: eco_%: eco
+	@$(ECO_MAKE) $*
+
+# What the change did to the layout, against 1.1
+$(ECO_BUILD)/reports/eco_layers.txt: $(ECO_BUILD)/final.odb eco/compare_layouts.py
+	@python3 eco/compare_layouts.py $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def -o $@ > /dev/null
+
+.PHONY: eco_summary
+eco_summary: report_routed eco_report_routed $(ECO_BUILD)/reports/eco_layers.txt
+	@$(MAKE) --no-print-directory check_clock_tree > /dev/null
+	@$(ECO_MAKE) check_clock_tree > /dev/null
+	@python3 eco/summary.py --base $(BASE_BUILD) --eco $(ECO_BUILD) -o $(ECO_BUILD)/reports/eco_summary.txt
