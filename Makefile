@@ -312,13 +312,18 @@ check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
 
 # Continuous integration
-# Every step must pass, in this order.
+# Every step must pass, in this order: release 1.1's configuration and flow,
+# then release 1.2's lock, design and bench, its ECO stage and the frozen check.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory check_flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory eco_sources
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci_eco
+	$(MAKE) --no-print-directory eco
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only frozen --out build/signoff_ci_eco_frozen
 
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a

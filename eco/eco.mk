@@ -106,3 +106,8 @@ eco_summary: report_routed eco_report_routed $(ECO_BUILD)/reports/eco_layers.txt
 	@$(MAKE) --no-print-directory check_clock_tree > /dev/null
 	@$(ECO_MAKE) check_clock_tree > /dev/null
 	@python3 eco/summary.py --base $(BASE_BUILD) --eco $(ECO_BUILD) -o $(ECO_BUILD)/reports/eco_summary.txt
+
+.PHONY: eco_picture
+eco_picture: eco
+	$(PYTHON_EXE) flow/picture.py $(ECO_BUILD)/final.def --platform $(PLATFORM_DIR) \
+		--used $(ECO_BUILD)/reports/eco_spares_used.txt -o $(ECO_BUILD)/reports/final.png

@@ -220,6 +220,11 @@ report_checks -path_delay max -scenes ss -through [get_nets u_aon.u_regs.eco_*] 
   > $reports/eco_setup_paths.txt
 report_checks -path_delay min -scenes ff -through [get_nets u_aon.u_regs.eco_*] -group_path_count 5 \
   > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+set file [open $reports/eco_electrical.txt]
+set electrical [regexp -all {\(VIOLATED\)} [read $file]]
+close $file
+lappend figures electrical_violations $electrical
 set file [open $reports/eco_figures.txt w]
 foreach {key value} $figures {
   puts $file "$key $value"
@@ -236,6 +241,9 @@ foreach bterm [$block getBTerms] {
 }
 write_verilog -remove_cells $physical $::env(STAGE_OUT_NETLIST_CHECK)
 
-if {$added || $removed || [llength $changed] || $violations || $unrouted} {
-  error "eco: $added cells added, $removed removed, [llength $changed] moved or resized, $violations violations, $unrouted nets unrouted"
+set setup [dict get $figures after_setup_ss]
+set hold [dict get $figures after_hold_ff]
+if {$added || $removed || [llength $changed] || $violations || $unrouted || $electrical || $setup < 0 || $hold < 0} {
+  error "eco: $added cells added, $removed removed, [llength $changed] moved or resized, $violations route\
+    violations, $unrouted nets unrouted, $electrical slew, load or fanout violations, setup $setup ps, hold $hold ps"
 }

@@ -329,6 +329,108 @@ def main():
                     return distance(place, located[name]) + (100.0 if upper else 0.0)
                 tap_nets[signal] = min(taps[signal], key=score)
 
+    # Wire length
+    # The greedy choice leaves far gates on long nets, so gates then trade
+    # spares (a free one, or another gate's of the same function) while the
+    # sum of the nets' half perimeters falls.
+    loads_of = collections.defaultdict(list)
+    for name, function, inputs in GATES:
+        for signal in inputs.values():
+            loads_of[signal].append(name)
+    for register, next_state, _ in FLOPS:
+        loads_of[next_state].append(register)
+    fixed_loads = collections.defaultdict(list)
+    for flop, gate in INTERCEPTS.items():
+        fixed_loads[gate].append(places[regs_flops[flop]])
+    for signal, gate in REPLACED.items():
+        for instance, _ in netlist.loads.get(taps[signal][0], []):
+            fixed_loads[gate].append(places[instance])
+    drivers_of = {name: name for name, _, _ in GATES}
+    for register, _, output in FLOPS:
+        drivers_of[output] = register
+
+    def net_length(signal):
+        points = [located[load] for load in loads_of[signal]] + fixed_loads[signal]
+        if signal in drivers_of:
+            points.append(located[drivers_of[signal]])
+        elif signal.startswith("old:"):
+            points.append(places[regs_flops[signal[4:]]])
+        elif signal in tap_nets:
+            points.append(driver_place(tap_nets[signal]) or anchor)
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def nets_of(name):
+        found = {signal for signal, loads in loads_of.items() if name in loads}
+        found |= {signal for signal, driver in drivers_of.items() if driver == name}
+        return found
+
+    function_of = {name: function for name, function, _ in GATES}
+    function_of.update({register: "DFF" for register, _, _ in FLOPS})
+
+    def fits(name, spare):
+        if function_of[name] == "DFF" and spare["group"] not in CLOCKED_ISLANDS:
+            return None
+        for master, pins in MASTERS[function_of[name]]:
+            if spare["master"] == master:
+                return master, pins
+        return None
+
+    def place(name, spare):
+        master, pins = fits(name, spare)
+        chosen[name] = (spare, master, pins)
+        located[name] = (spare["x"], spare["y"])
+        for register, _, output in FLOPS:
+            if register == name:
+                located[output] = located[name]
+
+    for sweep in range(20):
+        improved = False
+        for name in function_of:
+            affected = nets_of(name)
+            current = chosen[name][0]
+            best = (0.0, None, None)
+            before = sum(net_length(signal) for signal in affected)
+            options = [(spare, None) for spare in free if fits(name, spare)]
+            options += [(chosen[other][0], other) for other in function_of
+                         if other != name and function_of[other] == function_of[name]]
+            for spare, other in options:
+                touched_nets = affected | (nets_of(other) if other else set())
+                old_length = sum(net_length(signal) for signal in touched_nets)
+                place(name, spare)
+                if other:
+                    place(other, current)
+                gain = old_length - sum(net_length(signal) for signal in touched_nets)
+                place(name, current)
+                if other:
+                    place(other, spare)
+                if gain > best[0] + 1e-6:
+                    best = (gain, spare, other)
+            if best[1] is not None:
+                gain, spare, other = best
+                if other:
+                    place(other, current)
+                else:
+                    free.remove(spare)
+                    free.append(current)
+                place(name, spare)
+                improved = True
+        if not improved:
+            break
+    total = sum(net_length(signal) for signal in set(loads_of) | set(drivers_of))
+    print(f"placement: {sweep + 1} sweeps, {total:.0f} um of half perimeters")
+
+    # Taps again, nearest the gates' final places
+    for name, function, inputs in GATES:
+        for signal in inputs.values():
+            if signal in signals:
+                def score(net):
+                    place_point = driver_place(net) or anchor
+                    upper = bool(routed_layers.get(net, set()) & {"M6", "M7"})
+                    return distance(place_point, located[name]) + (100.0 if upper else 0.0)
+                tap_nets[signal] = min(taps[signal], key=score)
+
     # Nets after the change
     new_net = {name: f"{REGS}eco_{name}" for name, _, _ in GATES}
     for register, next_state, output in FLOPS:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture for the README: cells by domain, macros and the spare-cell islands"""
+"""Layout picture for the README: cells by domain, macros and the spare-cell islands, with the spares an ECO used"""
 
 import argparse
 import os
@@ -20,6 +20,8 @@ LAYERS = [
     ("macro", 0x6a3a7a, 0x9a6aaa),
     ("spare", 0xffff60, 0xffff60),
     ("island", 0x000000, 0xffff60),
+    ("used", 0x40e0ff, 0x40e0ff),
+    ("used_island", 0x000000, 0x40e0ff),
 ]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER)")
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--spares", default=r"^u_(sw|aon)\.u_spare_", help="pattern of the spare cells' names")
+    parser.add_argument("--used", help="list of the spares that an ECO used, a name at the start of each line")
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -58,6 +61,11 @@ def main():
                 top.shapes(index["aon_region"]).insert(kdb.DBox(*box))
 
     spare = re.compile(args.spares)
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in open(args.used) if line.strip()}
+        if not used:
+            sys.exit(f"picture: no spares in {args.used}")
     islands = {}
     extent = kdb.DBox()
     for name, (master, place) in design["components"].items():
@@ -73,7 +81,7 @@ def main():
         if master.startswith("fake"):
             layer = "macro"
         elif spare.search(name):
-            layer = "spare"
+            layer = "used" if name in used else "spare"
             islands.setdefault(spare_island(name), kdb.DBox())
             islands[spare_island(name)] += box
         elif name in always_on:
@@ -84,8 +92,13 @@ def main():
 
     # Each island gets a frame wide enough to show at the picture's scale
     margin = extent.width() / args.width * 3
-    for box in islands.values():
-        top.shapes(index["island"]).insert(box.enlarged(margin, margin))
+    used_islands = {spare_island(name) for name in used}
+    missing = used - set(name for name in design["components"])
+    if missing:
+        sys.exit(f"picture: {len(missing)} used spares are not in the DEF, first {sorted(missing)[0]}")
+    for island, box in islands.items():
+        frame = "used_island" if island in used_islands else "island"
+        top.shapes(index[frame]).insert(box.enlarged(margin, margin))
 
     view = klay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -98,14 +111,14 @@ def main():
         node.source = f"{number}/0@1"
         node.fill_color = fill
         node.frame_color = frame
-        node.dither_pattern = 1 if name == "island" else 0
-        node.width = 2 if name == "island" else 0
+        node.dither_pattern = 1 if name.endswith("island") else 0
+        node.width = 2 if name.endswith("island") else 0
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_box(extent.enlarged(2, 2))
     height = int(args.width * (extent.height() + 4) / (extent.width() + 4))
     view.save_image(args.output, args.width, height)
-    print(f"picture: {args.output}, {len(islands)} spare islands")
+    print(f"picture: {args.output}, {len(islands)} spare islands, {len(used)} spares marked as used")
 
 
 if __name__ == "__main__":
