@@ -321,7 +321,8 @@ high and both clocks at 100 MHz or slower. In scan mode the isolation
 enables and the switched reset are forced inactive, so the chains through
 the clamps shift, and ``core_rst_n`` replaces the core's synchronized reset.
 ASAP7's scan flop has only an inverted output, so a chain inverts once per
-flop. Reset synchronizers are on no chain.
+flop. Reset synchronizers are on no chain, and neither are the six flops of
+the bridge time-out (release 1.2), which are spare flops without a scan input.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +447,15 @@ one from a switched island, because a spare has the supply of its own domain.
 region and lower-left corner in the final layout, and ``spare_summary.txt``
 counts them by island and by master. Detailed placement moved a spare by
 2.5 um at most from where the stage put it, and 0.3 um on average (R14).
+
+Release 1.2 used 40 of the always-on spares for the bridge time-out, all in
+the six islands of ``AON_WEST``, whose flops ``fabric_clk``'s leaves reach:
+the six flops, 12 NOR2, 3 NAND2, 6 inverters, 4 OA21, 5 AO21 and 4 AO22
+(standing in for an AO21). ``reports/eco_spares_used.txt`` in the ECO's build
+folder lists them. Left for later ECOs are every switched spare (689 cells in
+53 islands) and 90 always-on cells: the whole of the four islands in the
+south band and the notch (44 gates and flops and their 8 ties), and in the
+west band the 6 buffers, 6 inverters, 9 NAND2, 2 OA21, 1 AO21 and 2 AO22,
+with the 12 ties that still hold them. No west-band flop and no west-band
+NOR2 is left, so a further always-on change with state needs clock spurs to
+the south or notch islands.
