@@ -77,8 +77,7 @@
       "+test=power_cycle +seed=1",
       "+test=power_handshake +seed=1",
       "+test=credits_events +seed=1",
-      "+test=engine_random +seed=1",
-      "+test=bridge_timeout +seed=1"
+      "+test=engine_random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

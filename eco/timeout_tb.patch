@@ -37,19 +37,22 @@
        ahb_data_valid = ahb_address_valid;
        ahb_data_seq = ahb_address_seq;
        ahb_hwdata <= ahb_address_valid && ahb_address_op.write ? ahb_address_op.data : $urandom;
-@@ -1061,11 +1070,27 @@
+@@ -1061,11 +1070,30 @@
    bit mon_error_first = 1'b0;
    int mon_waits = 0;
  
 +  // Switched data phases. The bridge time-out's ERROR takes the 34th and
 +  // 35th cycles of the data phase, so a switched transfer that reaches 34
-+  // wait cycles has met it, and only the time-out run allows that.
++  // wait cycles has met it. Only the time-out sequence allows that, one
++  // time-out for each transfer that it times out on purpose.
 +  localparam int TIMEOUT_WAITS = 34;
 +  bit          mon_data_switched = 1'b0;
 +  logic [15:0] mon_data_address = '0;
 +  int          mon_cycles = 0;
 +  int          mon_error_cycle = 0;
++  bit          timeout_sequence = 1'b0;
 +  int          timeouts_allowed = 0;
++  int          timeouts_seen = 0;
 +  int          switched_cycles = 0;
 +  int          switched_error_cycle = 0;
 +  int          switched_longest = 0;
@@ -65,7 +68,7 @@
      end else if (armed) begin
        if (ahb_hreadyout !== 1'b0 && ahb_hreadyout !== 1'b1) begin
          fail("ahb_hreadyout unknown");
-@@ -1084,8 +1109,19 @@
+@@ -1084,8 +1112,21 @@
          if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !mon_error_first) begin
            fail("AHB ERROR response of one cycle");
          end
@@ -76,23 +79,25 @@
          if (ahb_hreadyout === 1'b0) begin
            mon_waits++;
 +          if (mon_data_switched && mon_waits == TIMEOUT_WAITS) begin
-+            if (timeouts_allowed > 0) begin
++            timeouts_seen++;
++            if (timeout_sequence && timeouts_allowed > 0) begin
 +              timeouts_allowed--;
 +            end else begin
-+              fail($sformatf("switched transfer to 0x%04x met the bridge time-out: %0d wait cycles", mon_data_address, mon_waits));
++              fail($sformatf("switched transfer to 0x%04x met the bridge time-out: %0d wait cycles%0s", mon_data_address,
++                             mon_waits, timeout_sequence ? ", more than the time-out sequence caused" : ""));
 +            end
 +          end
            if (mon_data_always_on && ahb_hresp === 1'b0 && mon_waits > (mon_data_after_write ? 1 : 0)) begin
              fail("always-on register access with more wait states than allowed");
            end
-@@ -1096,6 +1132,17 @@
+@@ -1096,6 +1137,17 @@
        end
        mon_error_first = mon_data_phase && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
        if (ahb_hreadyout === 1'b1) begin
 +        if (mon_data_phase && mon_data_switched) begin
 +          switched_cycles = mon_cycles;
 +          switched_error_cycle = mon_error_cycle;
-+          if (mon_cycles > switched_longest) begin
++          if (!timeout_sequence && mon_cycles > switched_longest) begin
 +            switched_longest = mon_cycles;
 +          end
 +        end
@@ -103,12 +108,15 @@
          mon_data_after_write = mon_data_phase && mon_data_transfer && mon_data_write;
          mon_data_phase = ahb_hsel === 1'b1;
          mon_data_transfer = ahb_htrans[1] === 1'b1;
-@@ -2052,6 +2099,238 @@
+@@ -2050,6 +2102,329 @@
+     start_clean();
+     run_case("probe");
      ahb_tests();
-   endtask
- 
-+  // Bridge time-out run. core_clk is stopped without a core reset during
-+  // switched transfers to scratch, with the engine halted.
++    bridge_timeout_tests();
++  endtask
++
++  // Bridge time-out sequence. core_clk is stopped without a core reset
++  // during switched transfers to scratch, with the engine halted.
 +
 +  localparam real CORE_RESTART_NS = 0.6;
 +  localparam int STOP_UNTAKEN = 0;
@@ -313,12 +321,87 @@
 +    end
 +  endtask
 +
-+  task automatic run_bridge_timeout();
++  // Times out a switched read that the stopped core never takes, and checks
++  // that a second switched read is refused at once
++  task automatic untaken_timeout(input logic [15:0] target, input string what);
++    int seq;
++    bit ended;
++    core_clock_stopped = 1'b1;
++    wait_fabric(2);
++    timeouts_allowed = 1;
++    seq = ahb_push(HTRANS_NONSEQ, 1'b0, target, 32'h0);
++    ahb_wait(seq, ended);
++    @(negedge fabric_clk);
++    if (!ahb_response[seq[7:0]] || switched_error_cycle != TIMEOUT_WAITS || timeouts_allowed != 0) begin
++      fail($sformatf("%s: %s with its first ERROR cycle at %0d, expected the time-out's ERROR at %0d", what,
++                     ahb_response[seq[7:0]] ? "ERROR" : "OKAY", switched_error_cycle, TIMEOUT_WAITS));
++    end
++    expect_refused(1'b0, target, what);
++  endtask
++
++  // Waits for core ready after a reset, then expects a switched write and
++  // read to be answered again
++  task automatic expect_switched_answered(input logic [15:0] target, input logic [31:0] value, input string what);
++    bit response;
++    bit write_response;
++    logic [31:0] status;
++    int tries = 0;
++    do begin
++      ahb_access(1'b0, ADDR_POWER_STATUS, 32'h0, response, status);
++      tries++;
++      if (tries > 4000) begin
++        fail($sformatf("%s: core never reported ready", what));
++        return;
++      end
++    end while (response || (status & 32'h3F) != 32'h20);
++    ahb_access(1'b1, target, value, write_response, status);
++    ahb_access(1'b0, target, 32'h0, response, status);
++    if (write_response || response || status != value) begin
++      fail($sformatf("%s: switched write and read of 0x%04x ended %s and %s 0x%08x after the handshake was closed, expected OKAY 0x%08x",
++                     what, target, write_response ? "ERROR" : "OKAY", response ? "ERROR" : "OKAY", status, value));
++    end
++  endtask
++
++  // A core reset closes a handshake that the core never took. It is applied
++  // with core_clk stopped, so the request cannot be served before it drops.
++  task automatic timeout_closed_by_core_reset();
++    string what = "read, core_clk stopped, closed by a core reset";
++    logic [15:0] target = ADDR_SCRATCH + 16'h160;
++    untaken_timeout(target, what);
++    #0.05;
++    core_rst_n = 1'b0;
++    wait_fabric(4);
++    start_core_clock();
++    wait_core(4);
++    @(posedge core_clk);
++    core_rst_n <= 1'b1;
++    expect_switched_answered(target, 32'hC0DE_0160, what);
++  endtask
++
++  // A power-off closes a handshake that the core never took. The commit
++  // drops the request, and core_clk runs again only once the switched reset
++  // is held, so the core finds the request low after the wake.
++  task automatic timeout_closed_by_power_off();
++    string what = "read, core_clk stopped, closed by a power-off";
++    logic [15:0] target = ADDR_SCRATCH + 16'h170;
++    untaken_timeout(target, what);
++    @(posedge fabric_clk);
++    pwr_off_req <= 1'b1;
++    wait_ack(1'b1, 4000);
++    if (pwr_sw_rst_n !== 1'b0) begin
++      fail({what, ": power-off acknowledged with the switched reset released"});
++    end
++    start_core_clock();
++    complete_power_cycle(40);
++    expect_switched_answered(target, 32'hC0DE_0170, what);
++  endtask
++
++  task automatic bridge_timeout_tests();
 +    bit response;
 +    logic [31:0] value;
 +    int tries;
++    int seen;
 +
-+    start_clean();
 +    tries = 0;
 +    do begin
 +      ahb_access(1'b0, ADDR_POWER_STATUS, 32'h0, response, value);
@@ -331,18 +414,31 @@
 +    ahb_write(ADDR_CTRL, 32'h1);
 +    expect_core_idle(1'b1, "before the first time-out");
 +
++    // Time-outs are allowed from here to the end of the last case only
++    seen = timeouts_seen;
++    timeout_sequence = 1'b1;
 +    for (int write = 0; write < 2; write++) begin
 +      for (int stop = STOP_UNTAKEN; stop <= STOP_ACKNOWLEDGED; stop++) begin
 +        bridge_timeout_case(write[0], stop);
 +      end
 +    end
-+    run_case("probe");
++    timeout_closed_by_core_reset();
++    timeout_closed_by_power_off();
++    timeout_sequence = 1'b0;
++    timeouts_allowed = 0;
++    if (timeouts_seen - seen != 8) begin
++      fail($sformatf("time-out sequence: %0d time-outs seen, expected 8", timeouts_seen - seen));
++    end
 +  endtask
 +
++  task automatic run_bridge_timeout();
++    start_clean();
++    bridge_timeout_tests();
++    run_case("probe");
+   endtask
+ 
    initial begin
-     longint watchdog_ns;
-     watchdog_ns = 1_000_000;
-@@ -2090,10 +2369,12 @@
+@@ -2090,10 +2465,13 @@
          run_case("credits_events");
        end
        "engine_random": run_engine_random();
@@ -351,7 +447,8 @@
      endcase
      if (!finished) begin
        finished = 1'b1;
-+      $display("longest switched data phase %0d fabric cycles", switched_longest);
++      $display("longest switched data phase %0d fabric cycles outside the time-out sequence, %0d bridge time-outs",
++               switched_longest, timeouts_seen);
        $display("BENCH PASS");
        $finish;
      end
