@@ -399,8 +399,9 @@ Five findings were taken in.
      - serious
      - ``br_req`` and the request fields stay up after the time-out, and the
        stale flag finishes the handshake in the background.
-     - ``test=bridge_timeout``: the core waiting on its register bus, then a
-       new access after the clock restarts
+     - the time-out sequence of ``test=ahb`` (also run alone as
+       ``test=bridge_timeout``): the core waiting on its register bus, then a
+       new access after the clock restarts; runs R23 and R24
    * - EC-2
      - A live core is timed out under ordinary backpressure (a shadow read
        behind held state buses), and no lowest ``core_clk`` was promised.
@@ -408,14 +409,15 @@ Five findings were taken in.
      - ``TIMEOUT_CYCLES`` is derived for a core whose buses are not held, at
        a stated lowest ``core_clk``, and the interface states that a shadow
        read can time out while a bus is held.
-     - every other testbench run, which asserts that no time-out fires
+     - the monitor of every testbench run, which fails on a time-out outside
+       the time-out sequence; runs R23 and R24
    * - EC-3
      - Ten always-on spare flops are not ten usable ones, because
        ``fabric_clk``'s tree reaches only the six islands of the west band.
      - serious
      - The shadow clear is left out of the derivation, the count is sized to
        the reachable flops, and the status bit is added only if flops remain.
-     - the spare count of the ECO
+     - the spare count of the ECO (``eco/spare_count.txt``, run R21)
    * - EC-4
      - Rerouting the touched nets would change M6 and M7.
      - serious
@@ -423,11 +425,11 @@ Five findings were taken in.
        kept where possible, by tapping nets wired on M2 to M5 and routing the
        touched nets with every other wire held, and the layers that changed
        are listed.
-     - the sign-off's frozen check, with its layers
+     - the sign-off's frozen check, with its layers; runs R21 to R24
    * - EC-5
      - An ECO configuration of another name fails the lock, since a
        configuration must include the locked limits file of its own name.
      - minor
      - The locked files hold a limits file for the ECO's configuration with
        the block's limits, and the ECO configuration includes it.
-     - the sign-off's lock check on the ECO configuration
+     - the sign-off's lock check on the ECO configuration; run R24
