@@ -313,7 +313,8 @@ check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 
 # Continuous integration
 # Every step must pass, in this order: release 1.1's configuration and flow,
-# then release 1.2's lock, design and bench, its ECO stage and the frozen check.
+# then release 1.2's lock, design and bench, its ECO stage, the frozen check
+# and the equivalence of the ECO's netlist with the patched RTL.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory check_flow
@@ -324,6 +325,7 @@ ci:
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci_eco
 	$(MAKE) --no-print-directory eco
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only frozen --out build/signoff_ci_eco_frozen
+	$(MAKE) --no-print-directory eco_equiv
 
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a

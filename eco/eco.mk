@@ -38,7 +38,7 @@ eco_bench-poppy eco_bench-verilator: eco_bench-%: $(ECO_SRC)/patched
 # Reference netlist of the patched RTL, by the 1.1 synthesis run on the copy
 .PHONY: eco_synth
 eco_synth: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" synth
+	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1 RTL="$(ECO_RTL)" synth
 
 # The change mapped onto the always-on spares, checked against the patched
 # RTL's netlist, with the count, the plan and the layout's edit commands
@@ -62,7 +62,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(BASE_BUILD)/final.def eco_synth eco/timeout_plan.p
 # other targets (GDS, reports, hand-off views, own checks) run with
 # BUILD=$(ECO_BUILD) ECO_LAYOUT=1. The chain tables are 1.1's, since the
 # change leaves the chains as they are.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1 ROUTED_FIGURES=eco_figures.txt
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_LAYOUT=1 ROUTED_FIGURES=eco_figures.txt RTL="$(ECO_RTL)"
 
 .PHONY: eco eco_gds eco_report_routed eco_signoff_own eco_handoff eco_check_handoff
 eco: $(ECO_BUILD)/final.odb
@@ -111,3 +111,17 @@ eco_summary: report_routed eco_report_routed $(ECO_BUILD)/reports/eco_layers.txt
 eco_picture: eco
 	$(PYTHON_EXE) flow/picture.py $(ECO_BUILD)/final.def --platform $(PLATFORM_DIR) \
 		--used $(ECO_BUILD)/reports/eco_spares_used.txt -o $(ECO_BUILD)/reports/final.png
+
+# Equivalence of the ECO's netlist with the patched RTL's reference, with the
+# spare flops under the names of the registers that the plan put on them
+.PHONY: eco_equiv eco_equiv_paired
+eco_equiv: eco eco_synth
+	@python3 eco/pair_registers.py $(ECO_BUILD)/final_check.v --plan $(ECO_BUILD)/reports/eco_plan.txt \
+		--reference $(ECO_BUILD)/synth_words.v -o $(ECO_BUILD)/final_paired.v
+	@$(ECO_MAKE) eco_equiv_paired
+
+eco_equiv_paired:
+	@echo "equiv: $(LOGS)/equiv.log"
+	@$(call CHECK_EQUIVALENCE,$(BUILD)/final_paired.v) > $(LOGS)/equiv.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/equiv.log; exit 1; }
+	@tail -n 3 $(LOGS)/equiv.log

@@ -224,6 +224,46 @@ macros (9,550 um2) and without taps and fill; the synthesis row has no macros. A
      - 0
      - 21,766
      - SIGNOFF PASS, release 1.1
+   * - R21
+     - ``751ac77``
+     - ECO stage on R20's final layout
+     - +25.1 (flow)
+     - 0
+     - +9.5 (flow)
+     - n/a
+     - 0
+     - 21,766
+     - the time-out on 40 spares, routed with every other net held
+   * - R22
+     - ``65f4901``
+     - sign-off of the ECO, all but function
+     - +30.2 (signoff)
+     - 0
+     - +8.1 (signoff)
+     - n/a
+     - 0
+     - 21,766
+     - slew over at six pins of the time-out net; spares traded for length
+   * - R23
+     - ``5111c95``
+     - sign-off of the ECO, timing and function
+     - +30.2 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - n/a
+     - 0
+     - 21,766
+     - electrical passes; the time-out sequence moved into the ahb run
+   * - R24
+     - ``6a5a7ba``
+     - whole sign-off of the ECO, clean build
+     - +30.2 (signoff)
+     - 0
+     - +8.2 (signoff)
+     - 0
+     - 0
+     - 21,766
+     - SIGNOFF PASS, release 1.2
 
 R1: first synthesis and placement
 ---------------------------------
@@ -1062,3 +1102,106 @@ and its report equals R19's in every figure but the RTL simulation's time,
 as do its final figures and ``runs/signoff.csv``. The ``--release`` run on
 the same build passed with nothing open (30 checks).
 
+
+R21: the bridge time-out on the spares, and routing with every other wire held
+------------------------------------------------------------------------------
+
+Release 1.2 adds the bridge time-out to R20's final layout as a metal-only
+change. The patched RTL (``eco/timeout_rtl.patch``) was synthesized as the
+reference, and ``eco/timeout_plan.py`` mapped the change onto the spare mix by
+hand: a 5-bit count, the stale flag, and the changed next states of
+``phase``, ``ahb_hresp`` and ``br_req``, with ``switched_open`` gated by the
+flag where the slave reads it. That is 34 gates and 6 flops
+(``eco/spare_count.txt``, committed before the ECO script). The six flops are
+all that the west band holds, so the interrupt bit was left for the next
+base-layer release. The eleven existing signals the change reads were found by
+function: every net of R20's netlist was simulated over 512 random states and
+matched to the RTL's signal, for example ``~switched_open`` on ``_022547_``,
+whose one load is the slave's refusal logic. Simulated the same way, the
+next states of all 186 always-on registers equal those of the patched RTL's
+netlist. The first draft of the plan read ``fabric_rst_n`` where it needed its
+inverse, and this check caught it (75 of 512 states differed in
+``timeout_count[0]``).
+
+The ECO stage (``eco/timeout.tcl``) rewires the spares, adds and moves no
+cell, and routes the 71 nets whose pins changed. Routing decided the method:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing of the touched nets
+     - nets rerouted
+     - M6 and M7
+     - router violations
+   * - wires destroyed, incremental global route, detailed route
+     - 72 (one neighbour)
+     - changed on 16 nets
+     - 0
+   * - the same with the router's layers set to M2 to M5
+     - 9,642
+     - changed widely
+     - 22,228, setup -81 ps (flow)
+   * - guides on M2 to M5, the router's range restored
+     - 74 (three neighbours)
+     - changed on 17 nets
+     - 0
+   * - every other net made special, its wires copied as special wires
+     - 71
+     - only the old wire of ``clknet_leaf_4_fabric_clk``
+     - 0
+
+A lower top layer for the router re-routes the whole block, as the notes on
+the router warned, and guides alone do not keep the router off M6 and M7. The
+last method is the stage's: each untouched net becomes special for the
+router, with its wires copied into special wires, so only the touched nets
+are routed, on M2 to M5, and the copies are removed afterwards. The leaf of
+``fabric_clk`` that reaches the three southern west-band islands had M6 and
+M7 wiring and, being touched, was routed again below M6, so its old M6 and M7
+pieces are the only change on those layers. The grid layers did not change.
+The flow then read setup +25.1 ps at SS and hold +9.5 ps at FF in every mode,
+as for R20, with 0 router violations.
+
+R22: slew on the time-out net
+-----------------------------
+
+The sign-off of R21's layout (``--only logic,timing,layout,decks``) passed
+everything but ``electrical``::
+
+    fail slew/func/SS: 6 pins over; worst u_aon.u_spare_west4.ao21/A2 0.3253 ns (at most 0.32)
+
+The greedy plan had taken the time-out's NOR2 from the southmost island,
+``u_aon.u_spare_west0``, because the nearer NOR2s were gone, and that gate
+drove the six intercept inputs 125 um away. The flow's own electrical report
+had the same six pins, but the ECO stage did not read it. The plan now trades
+spares between gates of one function, and with free spares, while the sum of
+the nets' half perimeters falls (1,368 um after four sweeps), which puts the
+NOR2 in the island of its loads. The ECO stage now fails on any slew, load or
+fanout miss. Every other check passed: frozen, equivalence with the patched
+RTL's netlist, the RTL check, LVS, DRC, IR drop (2.00% on VDD_SW at
+144.66 mW) and timing (setup +30.2 ps, hold +8.1 ps at FF).
+
+R23: the time-out run within twelve runs
+----------------------------------------
+
+On the layout of ``5111c95`` the electrical, slack, clock, frozen and
+equivalence checks passed, with hold at FF back at +8.2 ps. The sign-off's
+design check then refused a thirteenth bench run ("13 runs (at most 12)"), so
+the time-out sequence now runs at the end of ``test=ahb``, where the monitor
+allows only the eight time-outs that the sequence causes, and also alone as
+``test=bridge_timeout`` for make. Two cases were added after a mutant of our
+own without the closed-domain term survived: a read timed out before the core
+took it, closed once by a core reset and once by a power-off. The function
+group on the patched design then passed: twelve runs in the bench, coverage
+of 98.7% of lines and 97.7% of branches with every line and branch of the new
+logic reached, mutants 28 of 30 and 20 of 20 (the survivors are 1.1's
+mutants 12 and 17, in files the change leaves alone, and mutant 93, in the
+flag, was caught), and the gate-level simulation of the twelve runs, in which
+the ahb run saw its eight time-outs. The own checks passed on the ECO's
+database (scan shift on 16 chains, reset, Vt mix 3.1%, clock tree, power
+cycle with the spares on ``VDD_AON``, UPF, hand-off views).
+
+Two more mutants of our own survive every run: the request drop without its
+core-reset term, and the request drop without ``timeout_stale``. Both look
+equivalent, because a core reset longer than one fabric cycle also lowers
+``switched_open`` and a transfer in flight already drops the request on its
+acknowledge, but neither is proved.
