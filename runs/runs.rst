@@ -1205,3 +1205,57 @@ core-reset term, and the request drop without ``timeout_stale``. Both look
 equivalent, because a core reset longer than one fabric cycle also lowers
 ``switched_open`` and a transfer in flight already drops the request on its
 acknowledge, but neither is proved.
+
+R24: SIGNOFF PASS of release 1.2
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of ``6a5a7ba``
+with an empty build folder first rebuilt release 1.1's layout, whose final
+DEF equals R20's byte for byte, then applied the ECO and signed off the ECO's
+configuration: SIGNOFF PASS (30 checks), with the frozen check, the change's
+own goals (setup at SS at least +25 ps and hold at FF at least +5 ps in every
+mode, no cell added, removed, moved or resized) and every own check passing
+on the ECO's database (scan shift on 16 chains, reset, Vt mix 3.1%, clock
+tree, power cycle, UPF, hand-off views, mutant answers). The run took 51
+minutes beside continuous integration, and its ECO layout equals R23's. It
+wrote the ECO configuration's figures to ``runs/signoff.csv``. On the same
+build ``make eco_equiv`` passed, and ``runs/layout.png`` is drawn from its
+final DEF by ``make eco_picture``. The ``--release`` run of the ECO's
+configuration on the same build passed with nothing open (SIGNOFF PASS, 31
+checks, its record among them), and ``make signoff_base`` then signed off
+release 1.1's configuration on the rebuilt layout (SIGNOFF PASS, 30 checks,
+with its record held within 2% of R20's figures) with every own check
+passing there too. ``make ci`` passed from a clean clone of
+``70c3981`` in 19 minutes (1,159 s), with release 1.2's lock, design, bench,
+ECO stage, frozen and equivalence steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R20 (1.1)
+     - R24 (1.2)
+   * - worst setup at SS, every mode
+     - +30.2 ps
+     - +30.2 ps
+   * - worst hold at FF / TT / SS
+     - +8.2 / +14.3 / +23.2 ps
+     - +8.2 / +14.6 / +23.2 ps
+   * - func setup at TT / FF
+     - +173.9 / +220.6 ps
+     - +173.5 / +220.2 ps
+   * - clock skew, port-register skew, clock slew
+     - 30.2 ps, 19.5 ps, 44.0 ps
+     - 30.3 ps, 19.5 ps, 44.0 ps
+   * - ``fabric_clk`` registers, skew at SS (own check)
+     - 180, 4.7 ps
+     - 186, 6.1 ps
+   * - power, drop VDD_SW / VSS / VDD_AON
+     - 144.66 mW, 2.00 / 1.66 / 0.21%
+     - 144.66 mW, 2.00 / 1.66 / 0.21%
+   * - synthesized cells (1.1's RTL, then the patched RTL)
+     - 54,763
+     - 54,705
+   * - nets rerouted, cells added or moved
+     - n/a
+     - 71, 0

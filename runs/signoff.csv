@@ -22,3 +22,26 @@ carnation_cp,setup_slack_ns,0.030159
 carnation_cp,synth_cells,54763
 carnation_cp,timed_endpoints,129037
 carnation_cp,wire_length_um,539074
+carnation_cp_eco,bench_power_context_changes,44
+carnation_cp_eco,bench_power_from_ns,14239
+carnation_cp_eco,bench_power_held_cycles,5522
+carnation_cp_eco,bench_power_holds,44
+carnation_cp_eco,bench_power_to_ns,24379
+carnation_cp_eco,bench_power_writes_per_kcycle,504
+carnation_cp_eco,bench_steady_from_ns,5225
+carnation_cp_eco,bench_steady_to_ns,12715
+carnation_cp_eco,bench_write_latency_cycles,8
+carnation_cp_eco,bench_writes_per_kcycle,1000
+carnation_cp_eco,cell_area_um2,12215.2
+carnation_cp_eco,core_area_um2,37198.9
+carnation_cp_eco,die_area_um2,38037.6
+carnation_cp_eco,excepted_endpoints,24812
+carnation_cp_eco,exceptions,54
+carnation_cp_eco,hold_slack_ns,0.008221
+carnation_cp_eco,max_delays_ns,18.409
+carnation_cp_eco,period_ns,0.909
+carnation_cp_eco,power_mw,144.665
+carnation_cp_eco,setup_slack_ns,0.030159
+carnation_cp_eco,synth_cells,54705
+carnation_cp_eco,timed_endpoints,129055
+carnation_cp_eco,wire_length_um,540362
