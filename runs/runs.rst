@@ -1124,7 +1124,9 @@ inverse, and this check caught it (75 of 512 states differed in
 ``timeout_count[0]``).
 
 The ECO stage (``eco/timeout.tcl``) rewires the spares, adds and moves no
-cell, and routes the 71 nets whose pins changed. Routing decided the method:
+cell, and routes the 71 nets whose pins changed. No old gate loses its loads,
+since each intercepted next-state net keeps its driver and now feeds a spare
+gate in place of its flop, so no old input needed tying. Routing decided the method:
 
 .. list-table::
    :header-rows: 1
