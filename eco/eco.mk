@@ -8,7 +8,7 @@ ECO_PATCHES := eco/timeout_rtl.patch $(wildcard eco/timeout_tb.patch)
 ECO_RTL = $(ECO_SRC)/rtl/cp_pkg.sv $(filter-out $(ECO_SRC)/rtl/cp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_BENCH_RUNS := $(BENCH_RUNS) bridge_timeout
 
-.PHONY: eco_sources eco_bench eco_bench-poppy eco_bench-verilator
+.PHONY: eco_sources eco_bench
 
 # Patched copies
 $(ECO_SRC)/sources.sig: FORCE
@@ -30,10 +30,8 @@ eco_sources: $(ECO_SRC)/patched
 ECO_BENCH = $(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(ECO_BUILD)/bench \
 	BENCH_RTL="$(ECO_RTL)" BENCH_TB=$(ECO_SRC)/tb/carnation_cp_tb.sv BENCH_RUNS="$(ECO_BENCH_RUNS)"
 
-eco_bench: eco_bench-verilator eco_bench-poppy
-
-eco_bench-poppy eco_bench-verilator: eco_bench-%: $(ECO_SRC)/patched
-	@$(ECO_BENCH) bench-$*
+eco_bench: $(ECO_SRC)/patched
+	@$(ECO_BENCH) bench
 
 # Reference netlist of the patched RTL, by the 1.1 synthesis run on the copy
 .PHONY: eco_synth
