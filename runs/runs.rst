@@ -1229,7 +1229,8 @@ release 1.1's configuration on the rebuilt layout (SIGNOFF PASS, 30 checks,
 with its record held within 2% of R20's figures) with every own check
 passing there too. ``make ci`` passed from a clean clone of
 ``70c3981`` in 19 minutes (1,159 s), with release 1.2's lock, design, bench,
-ECO stage, frozen and equivalence steps.
+ECO stage, frozen and equivalence steps, and again from a clean clone of
+``8e13767``, the last commit of code, in 18 minutes (1,090 s).
 
 .. list-table::
    :header-rows: 1
