@@ -12,9 +12,7 @@
 #   make ir picture check_floorplan hold_cells
 #   make power_windows   the sign-off's power in each of the workload's windows
 #   make ci              the test run of continuous integration
-#   make signoff         release 1.2's sign-off on the ECO's layout, with the own checks
-#   make signoff_base    release 1.1's sign-off on its rebuilt layout
-#   make eco             the bridge time-out on 1.1's final database (eco/eco.mk)
+#   make signoff         the sign-off of both grades on one build, with the own checks
 #   make signoff_own     the project's own checks of the final netlist and layout
 #   make handoff         the views for chip integration, in $(BUILD)/handoff
 #   make check_handoff   the timing models and the abstract held to the block
@@ -41,7 +39,6 @@ MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 include tools/flow.mk
 -include tools/bench.mk
 include tools/checks.mk
-include eco/eco.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
 	route_global route_detail leakage hold_eco final
@@ -312,20 +309,13 @@ check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
 
 # Continuous integration
-# Every step must pass, in this order: release 1.1's configuration and flow,
-# then release 1.2's lock, design and bench, its ECO stage, the frozen check
-# and the equivalence of the ECO's netlist with the patched RTL.
+# Every step must pass, in this order.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) --no-print-directory check_flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check_floorplan
-	$(MAKE) --no-print-directory eco_sources
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci_eco
-	$(MAKE) --no-print-directory eco
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --only frozen --out build/signoff_ci_eco_frozen
-	$(MAKE) --no-print-directory eco_equiv
 
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
@@ -374,18 +364,10 @@ check_mutants:
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
 		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Sign-off of release 1.2: the whole command on the ECO's layout, then the
-# project's own checks there. signoff_base runs release 1.1's configuration
-# on the final layout that the 1.1 flow rebuilds. SIGNOFF_FLAGS takes
-# --record or --release.
+# Sign-off: the whole command, then the project's own checks. SIGNOFF_FLAGS
+# takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: eco_gds eco_summary
-	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D start=$(BUILD) -j $(SIGNOFF_THREADS) \
-		$(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco
-	$(ECO_MAKE) signoff_own
-
-.PHONY: signoff_base
-signoff_base: gds report_routed
+signoff: gds report_routed
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory signoff_own
 

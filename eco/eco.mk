@@ -1,3 +1,15 @@
+# Metal-only ECO targets, as release 1.2 ran them (run R24, commit 6a5a7ba).
+# Release 1.3 folded the bridge time-out into rtl/ and tb/, so its patches
+# left the head and the main Makefile no longer includes this file. The
+# scripts it drives stay for the next change on release 1.3's layout: the
+# mapping onto spares (eco/timeout_plan.py with eco/netlist.py), the routing
+# of the touched nets with every other wire held (eco/timeout.tcl), the layer
+# comparison (eco/compare_layouts.py), the summary (eco/summary.py) and the
+# register pairing for equivalence (eco/pair_registers.py). A new change
+# brings its own patches in ECO_PATCHES and its own taps in the mapping
+# script, whose signatures are the time-out's. Release 1.2 itself is rebuilt
+# from its own commit.
+#
 # Release 1.2: the bridge time-out, built as a metal-only change of release
 # 1.1's layout. rtl/ and tb/ stay as 1.1 has them, and the patches below are
 # applied to copies in $(ECO_BUILD)/src.

@@ -1,4 +1,6 @@
-# Carnation-CP limits for the metal-only change of release 1.2: the same as the block's, from the specification
+# Carnation-CP limits of the 1.2 GHz speed grade: the specification's, with the core clock
+# at 1.2 GHz and the macros' power for IR analysis scaled by 1.2/1.1, since
+# their draw is dynamic
 kind = "block"
 kit = "asap7"
 cells = 160000                 # a ceiling: twice the 80,000-cell estimate
@@ -7,9 +9,9 @@ cells = 160000                 # a ceiling: twice the 80,000-cell estimate
 ir_drop_pct = 2.4              # 3% at 1.25 times the workload's power, since static drop scales with current
 
 [power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram7_256x32 = 1.2
+macro_mw.fakeram_256x64 = 2.2
+macro_mw.fakeregfile_128x64 = 2.2
+macro_mw.fakeram7_256x32 = 1.31
 
 [routing]
 top_layer = "M7"
@@ -19,7 +21,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "off"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
