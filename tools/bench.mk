@@ -10,7 +10,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.909
 BENCH_SEED ?= 1
 
-BENCH_RUNS := workload latency backpressure opcodes errors ahb resets_traffic \
+BENCH_RUNS := workload latency backpressure opcodes errors ahb bridge_timeout resets_traffic \
               resets_minimum power_cycle power_handshake credits_events engine_random
 
 BENCH_RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -60,7 +60,13 @@ if {$by_unit} {
 # Reads past the end of an array take a fixed value, which the word-level
 # reference of the equivalence check needs.
 read_rtl -top $top -ignore_assertions -undefined fixed {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The speed grade's file sets the core period as a variable of this script,
+# which read_sdc sees; the mode's constraints come last.
+set sdc_files $::env(SYNTH_SDC)
+foreach grade_sdc [lrange $sdc_files 0 end-1] {
+  source $grade_sdc
+}
+read_sdc -read_dir /opt/signoff [lindex $sdc_files end]
 
 # gatesyn times core_rst_n through the scan-mode reset select into every
 # switched register, although case analysis holds scan_mode at 0, and then
