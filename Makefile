@@ -33,7 +33,12 @@ LOGS := $(BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/func.sdc
+# Speed grade of the layout flow. The grade's file sets the core period and
+# is read ahead of each mode's constraints; shift has no core period.
+GRADE ?= 1200mhz
+SDC_GRADE := constraints/grade_$(GRADE).sdc
+SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
+mode_sdc = $(if $(filter shift,$(1)),constraints/shift.sdc,$(SDC_GRADE) constraints/$(1).sdc)
 MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
 
 include tools/flow.mk
@@ -43,7 +48,7 @@ include tools/checks.mk
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
 	route_global route_detail leakage hold_eco final
 SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc constraints/off.sdc
+MODE_SDCS := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
 	ir picture check_floorplan hold_cells ci clean $(STAGES) FORCE
@@ -69,7 +74,7 @@ define run_layout
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "$(1): $(LOGS)/$(1).log"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(TOP) MACROS="$(MACROS)" \
-		STAGE_SDC=$(SDC_FUNC) STAGE_REPORTS=$(REPORTS) STAGE_OUT=$(BUILD)/$(1).part.odb $(2) \
+		STAGE_SDC="$(SDC_FUNC)" STAGE_REPORTS=$(REPORTS) STAGE_OUT=$(BUILD)/$(1).part.odb $(2) \
 		$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 		|| { tail -n 40 $(LOGS)/$(1).log; rm -f $(BUILD)/$(1).part.odb; exit 1; }
 endef
@@ -109,7 +114,7 @@ $(BUILD)/floorplan.sig: $(BUILD)/synth.v FORCE
 	$(call signature,floorplan,$< $(SDC_FUNC) flow/floorplan.tcl $(SETTINGS))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig
-	$(call layout,floorplan,STAGE_IN_NETLIST=$(BUILD)/synth.v STAGE_IN_SDC=$(SDC_FUNC))
+	$(call layout,floorplan,STAGE_IN_NETLIST=$(BUILD)/synth.v STAGE_IN_SDC="$(SDC_FUNC)")
 
 $(BUILD)/pdn.sig: $(BUILD)/floorplan.odb FORCE
 	$(call signature,pdn,$< $(SDC_FUNC) flow/pdn.tcl $(SETTINGS))
@@ -171,7 +176,7 @@ $(BUILD)/cts_repair.odb: $(BUILD)/cts_repair.sig
 	$(call layout,cts_repair,STAGE_IN=$(BUILD)/scan_order.odb STAGE_CLOCKS=propagated)
 
 $(BUILD)/route_global.sig: $(BUILD)/cts_repair.odb FORCE
-	$(call signature,route_global,$< $(SDC_FUNC) flow/route_global.tcl $(SETTINGS))
+	$(call signature,route_global,$< $(SDC_FUNC) flow/route_global.tcl flow/slack_table.tcl $(SETTINGS))
 
 $(BUILD)/route_global.odb: $(BUILD)/route_global.sig
 	$(call layout,route_global,STAGE_IN=$(BUILD)/cts_repair.odb STAGE_CLOCKS=propagated)
@@ -230,7 +235,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 # $(call report_modes,STAGE,DATABASE,VARIABLES)
 define report_modes
 	$(foreach mode,func shift off,
-	$(call run_layout,report,STAGE_IN=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) STAGE_SDC=constraints/$(mode).sdc $(3))
+	$(call run_layout,report,STAGE_IN=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) STAGE_SDC="$(call mode_sdc,$(mode))" $(3))
 	@mv $(LOGS)/report.log $(LOGS)/report_$(1)_$(mode).log)
 endef
 
@@ -308,6 +313,16 @@ check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def \
 		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
 
+# The testbench at each grade's core period, every run in both simulators,
+# the time-out sequence's own run among them
+BENCH_PERIODS := 0.909 0.833
+.PHONY: bench_grades
+bench_grades:
+	@for period in $(BENCH_PERIODS); do \
+		echo "bench at $$period ns"; \
+		$(MAKE) --no-print-directory -f tools/bench.mk BENCH_PERIOD_NS=$$period BENCH_DIR=build/bench_$$period bench || exit 1; \
+	done
+
 # Continuous integration
 # Every step must pass, in this order.
 ci:
@@ -341,7 +356,7 @@ check_vt_mix:
 
 check_clock_tree:
 	@mkdir -p $(LOGS) $(REPORTS)
-	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC=$(SDC_FUNC) \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC="$(SDC_FUNC)" \
 		STAGE_CLOCKS=propagated STAGE_REPORTS=$(REPORTS) $(CHECK_LAYOUT) checks/clock_tree.tcl \
 		> $(LOGS)/check_clock_tree.log 2>&1 || { tail -n 20 $(LOGS)/check_clock_tree.log; exit 1; }
 	@sed -n '/^Clock tree at/,$$p' $(LOGS)/check_clock_tree.log
@@ -415,10 +430,10 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figur
 # Constraints of each mode at each corner, with plain budgets
 # $(call handoff_sdc,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF)/sdc/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SPEF) constraints/$(1).sdc flow/handoff_sdc.tcl flow/handoff_sdc.py $(SETTINGS)
-	$$(call handoff_layout,handoff_sdc,handoff_sdc_$(1)_$(2),STAGE_SDC=constraints/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+$(HANDOFF)/sdc/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SPEF) $(call mode_sdc,$(1)) flow/handoff_sdc.tcl flow/handoff_sdc.py $(SETTINGS)
+	$$(call handoff_layout,handoff_sdc,handoff_sdc_$(1)_$(2),STAGE_SDC="$(call mode_sdc,$(1))" HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
 	python3 flow/handoff_sdc.py --evaluated $(HANDOFF_WORK)/$(1)_$(2)_evaluated.sdc \
-		--references $(HANDOFF_WORK)/$(1)_$(2)_references.txt --source constraints/$(1).sdc --corner $(2) \
+		--references $(HANDOFF_WORK)/$(1)_$(2)_references.txt --source "$(call mode_sdc,$(1))" --corner $(2) \
 		-o $$@ $(if $(filter func,$(1)),--model-output $(HANDOFF_WORK)/func_$(2)_model.sdc)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
@@ -447,7 +462,7 @@ CHECK_CORNERS := ss ff
 $(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(SDC_FUNC) checks/handoff_timing.tcl $(SETTINGS)
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
 	@echo "handoff_timing_$*: $(LOGS)/handoff_timing_$*.log"
-	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC=$(SDC_FUNC) \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC="$(SDC_FUNC)" \
 		STAGE_REPORTS=$(REPORTS) HANDOFF_CORNER=$* CHECK_OUT=$@.part $(CHECK_LAYOUT) checks/handoff_timing.tcl \
 		> $(LOGS)/handoff_timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/handoff_timing_$*.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
@@ -459,7 +474,7 @@ $(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_SPEF) $(filter %.sdc,$(HANDOFF_VIEWS)) $(
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
 	@echo "handoff_slack_$*: $(LOGS)/handoff_slack_$*.log"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_REPORTS=$(REPORTS) \
-		STAGE_SDC=$(if $(filter committed,$(word 1,$(handoff_words))),constraints/$(word 2,$(handoff_words)).sdc,$(HANDOFF)/sdc/$(TOP)_$(word 2,$(handoff_words))_$(word 3,$(handoff_words)).sdc) \
+		STAGE_SDC="$(if $(filter committed,$(word 1,$(handoff_words))),$(call mode_sdc,$(word 2,$(handoff_words))),$(HANDOFF)/sdc/$(TOP)_$(word 2,$(handoff_words))_$(word 3,$(handoff_words)).sdc)" \
 		HANDOFF_CORNER=$(word 3,$(handoff_words)) HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_OUT=$@.part \
 		$(CHECK_LAYOUT) checks/handoff_sdc.tcl > $(LOGS)/handoff_slack_$*.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/handoff_slack_$*.log; rm -f $@.part; exit 1; }
@@ -470,7 +485,7 @@ HANDOFF_SLACKS := $(foreach kind,committed plain,$(foreach mode,$(HANDOFF_MODES)
 
 check_handoff: $(HANDOFF_VIEWS) $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt) $(HANDOFF_SLACKS)
 	python3 checks/handoff_views.py --views $(HANDOFF) --flat $(HANDOFF_WORK) --corners $(CHECK_CORNERS) \
-		--sdc $(SDC_FUNC) --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
+		--sdc constraints/func.sdc --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
 		--slacks $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --sdc-corners $(HANDOFF_CORNERS)
 
 clean:

@@ -14,7 +14,9 @@ read_db $::env(STAGE_IN)
 # registers from routed timing, and again after them for the loads
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
+foreach sdc $::env(STAGE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 

@@ -16,7 +16,9 @@ read_db $::env(STAGE_IN)
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 0
-read_sdc $::env(STAGE_SDC)
+foreach sdc $::env(STAGE_SDC) {
+  read_sdc $sdc
+}
 rename ::set_driving_cell ""
 rename ::sdc_set_driving_cell ::set_driving_cell
 set ::clock_tree_built 1

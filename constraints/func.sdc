@@ -1,7 +1,14 @@
 # Carnation-CP functional mode (times in ps, loads in fF)
 
+# The core period is the speed grade's, from the grade's file that is read
+# first: constraints/grade_1200mhz.sdc or constraints/grade_1100mhz.sdc.
+# Every bound of one core period below follows it.
+if {![info exists core_period]} {
+  error "read a grade's constraints (constraints/grade_*.sdc) before func.sdc"
+}
+
 # Clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -69,11 +76,11 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # The clocks are asynchronous and every crossing passes a two-flop synchronizer
 # or a handshake that holds its data, so only a bound of one core period
 # applies, which keeps the skew of a bus under the faster sampling clock.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Same bound for the way back
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
@@ -81,7 +88,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The resets assert asynchronously and are released by the reset
 # synchronizers, so the ports need a bound of one period of the clock they
 # reach and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, bounded above
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound of one fabric period into the always-on reset synchronizer
@@ -103,7 +110,7 @@ set_false_path -hold -to [get_ports {pwr_off_ack pwr_wake_req pwr_sw_rst_n}]
 # The chains are idle in this mode and the tester is no synchronous
 # neighbour, so the chain ends have a bound of one core period instead of a
 # port budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Chain inputs, bounded above
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The chain outputs have no path here: their clamps pass only in scan mode,

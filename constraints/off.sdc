@@ -1,10 +1,17 @@
 # Carnation-CP with the switched domain off (times in ps, loads in fF)
 
+# The core period is the speed grade's, from the grade's file that is read
+# first: constraints/grade_1200mhz.sdc or constraints/grade_1100mhz.sdc.
+# Every bound of one core period below follows it.
+if {![info exists core_period]} {
+  error "read a grade's constraints (constraints/grade_*.sdc) before off.sdc"
+}
+
 # Clocks
 # The switched rail is off but core_clk keeps running, as it must during any
 # reset, and the switched registers keep their clock so that every register
 # is clocked in every mode.
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -53,14 +60,14 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 # budgets hold in functional mode only, so the ports get a bound of one core
 # period and no hold check.
 set core_in [get_ports {cmd_valid cmd_data[*] cmd_tag[*] fetch_req_ready sb*_credit evt_pulse[*]}]
-set_max_delay 909 -ignore_clock_latency -from $core_in
+set_max_delay $core_period -ignore_clock_latency -from $core_in
 # Switched inputs, bounded above
 set_false_path -hold -from $core_in
 
 # Scan ports
 # The chains are idle in this mode, so the chain ends have a bound of one core
 # period instead of a port budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # Chain inputs, bounded above
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The chain outputs have no path here: their clamps pass only in scan mode,
@@ -70,7 +77,7 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # Signals from the switched domain stop at the clamps, so only the way from
 # the always-on side is left. It passes two-flop synchronizers or a handshake
 # that holds its data, and is bounded by one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
@@ -78,7 +85,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The resets assert asynchronously and are released by the reset
 # synchronizers, so the ports need a bound of one period of the clock they
 # reach and no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, bounded above
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound of one fabric period into the always-on reset synchronizer

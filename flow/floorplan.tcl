@@ -10,7 +10,9 @@ foreach lib $lib_files {
 }
 read_verilog $::env(STAGE_IN_NETLIST)
 link_design carnation_cp
-read_sdc $::env(STAGE_IN_SDC)
+foreach sdc $::env(STAGE_IN_SDC) {
+  read_sdc $sdc
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

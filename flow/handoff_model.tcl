@@ -16,7 +16,9 @@ read_db $::env(STAGE_IN)
 # The constraints hold plain budgets and no driving cells, so that no port's
 # driver counts into the arcs, the clock's least of all. The model keeps the
 # derates and leaves the clock uncertainty to the top.
-read_sdc $::env(STAGE_SDC)
+foreach sdc $::env(STAGE_SDC) {
+  read_sdc $sdc
+}
 read_spef $::env(HANDOFF_SPEF)
 
 write_timing_model -corner $corner -library_name carnation_cp_$corner -cell_name carnation_cp \

@@ -19,7 +19,9 @@ read_db $::env(STAGE_IN)
 # the next reading.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
+foreach sdc $::env(STAGE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 

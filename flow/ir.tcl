@@ -7,7 +7,9 @@ foreach file [corner_libs TT] {
   read_liberty $file
 }
 read_db $::env(STAGE_IN)
-read_sdc $::env(STAGE_SDC)
+foreach sdc $::env(STAGE_SDC) {
+  read_sdc $sdc
+}
 source $platform_dir/setRC.tcl
 set reports $::env(STAGE_REPORTS)
 

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/supplies.tcl
+source flow/slack_table.tcl
 load_design
 
 set reports $::env(STAGE_REPORTS)
@@ -55,6 +56,7 @@ puts $figures [format "setup_tns %.1f" [total_negative_slack -max -scene ss]]
 puts $figures [format "hold_wns %.1f" [worst_slack -min -scene ff]]
 puts $figures [format "hold_tns %.1f" [total_negative_slack -min -scene ff]]
 close $figures
+slack_table $reports/route_global_slack_table.txt ss $setup_margin
 
 connect_supplies
 check_spares

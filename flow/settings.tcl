@@ -124,14 +124,21 @@ proc repair_hold {margin args} {
 # The port budgets follow the mean clock arrival once the tree is built, so
 # the constraints are read again after the tree.
 proc read_constraints {{scan_free 1}} {
-  read_sdc $::env(STAGE_SDC)
+  foreach sdc $::env(STAGE_SDC) {
+    read_sdc $sdc
+  }
+  # The scan controls are steady in every mode that the sign-off times and
+  # change only between shift cycles, so their bound here is the one that
+  # shift.sdc gives every port, half a shift period. One core period, as
+  # before, made the flow repair paths from scan_mode to the state-bus
+  # outputs that no mode has (trial at 0.833 ns, R25).
   if {$scan_free} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
   }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
-    if {[file tail $::env(STAGE_SDC)] eq "func.sdc"} {
+    if {[file tail [lindex $::env(STAGE_SDC) end]] eq "func.sdc"} {
       input_hold_at_fast_mean
     }
   }
