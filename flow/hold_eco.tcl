@@ -30,6 +30,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_hold $hold_margin_eco {*}$::routed_repair_options
+# A hold delay cell is weak, and one that pads several macro pins on a long
+# wire broke the slew limit (two HB1xp67 on the scratch macro's write data,
+# 0.41 ns against 0.32, R26), so the slew and load limits are repaired on the
+# extracted wires once the hold cells stand.
+repair_design
 join_domains $before
 foreach inst [$block getInsts] {
   if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -28,7 +28,25 @@ set island_cells {
   tielo   TIELOx1_ASAP7_75t_L  -
   tiehi   TIEHIx1_ASAP7_75t_L  -
 }
-foreach {cell master tie} $island_cells {
+# Islands of the west band hold two more flip-flops each, on one tie each.
+# fabric_clk's leaves lie in that band, and release 1.2's time-out used the
+# one flop of each of its six islands, so at least twelve always-on flops
+# are left within the tree's reach.
+set region_cells {
+  AON_WEST {
+    flop_1  DFFHQNx1_ASAP7_75t_L low
+    flop_2  DFFHQNx1_ASAP7_75t_L high
+  }
+}
+proc cells_of {region} {
+  global island_cells region_cells
+  if {[dict exists $region_cells $region]} {
+    return [concat $island_cells [dict get $region_cells $region]]
+  }
+  return $island_cells
+}
+
+foreach {cell master tie} [cells_of AON_WEST] {
   if {[$db findMaster $master] eq "NULL"} {
     error "spares: no master $master"
   }
@@ -122,15 +140,15 @@ proc common_spans {a b} {
 }
 
 # Cells of an island in rows of about equal width, widest cell first
-proc pack {rows} {
-  global db island_cells
+proc pack {rows cells_list} {
+  global db
   set loads {}
   for {set index 0} {$index < $rows} {incr index} {
     lappend loads 0
     set members($index) {}
   }
   set cells {}
-  foreach {cell master tie} $island_cells {
+  foreach {cell master tie} $cells_list {
     lappend cells [list $cell [[$db findMaster $master] getWidth]]
   }
   foreach entry [lsort -integer -decreasing -index 1 $cells] {
@@ -288,10 +306,11 @@ foreach island $islands {
   # Two rows where the region is wide enough, more in a narrow band
   set box_width [expr {[lindex $box 2] - [lindex $box 0]}]
   set rows 2
-  while {[lindex [pack $rows] 0] > $box_width - 4 * $site_width && $rows < 6} {
+  set cells_list [cells_of $region]
+  while {[lindex [pack $rows $cells_list] 0] > $box_width - 4 * $site_width && $rows < 6} {
     incr rows
   }
-  lassign [pack $rows] width members
+  lassign [pack $rows $cells_list] width members
   # A switched island must stand within half a grid pitch of its point
   set limit [expr {$region eq "switched" ? min($pitch_x, $pitch_y) / 2 : $box_width + [lindex $box 3] - [lindex $box 1]}]
   set spot [find_spot $target_x $target_y $rows $width $box $limit]
@@ -310,7 +329,7 @@ foreach island $islands {
     dict set nets $tie [odb::dbNet_create $block $prefix.$tie]
   }
   set insts [dict create]
-  foreach {cell master tie} $island_cells {
+  foreach {cell master tie} $cells_list {
     set inst [odb::dbInst_create $block [$db findMaster $master] $prefix.$cell]
     dict set insts $cell $inst
     if {$group ne "NULL"} {
@@ -394,7 +413,7 @@ if {[llength $faults] > 0} {
 # Lists
 write_spare_list $reports/spare_cells.txt
 set summary [open $reports/spare_summary.txt w]
-puts $summary [format "%-9s %-12s %-8s %9s %9s %6s" island region supply x y cells]
+puts $summary [format "%-9s %-12s %-8s %9s %9s %6s  %s" island region supply x y cells kinds]
 set count [dict create]
 foreach island $islands {
   lassign $island name domain region
@@ -404,11 +423,14 @@ foreach island $islands {
   }]
   set x [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] xMin}]]
   set y [tcl::mathfunc::min {*}[lmap inst $members {[$inst getBBox] yMin}]]
-  puts $summary [format "%-9s %-12s %-8s %9.3f %9.3f %6d" $name $region [spare_supply [lindex $members 0]] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $members]]
+  set kinds [dict create]
   foreach inst $members {
     dict incr count [list [[$inst getMaster] getName] $domain]
+    dict incr kinds [lindex [split [[$inst getMaster] getName] _] 0]
   }
+  puts $summary [format "%-9s %-12s %-8s %9.3f %9.3f %6d  %s" $name $region [spare_supply [lindex $members 0]] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $members] \
+    [join [lmap kind [lsort [dict keys $kinds]] {string cat $kind " " [dict get $kinds $kind]}] ", "]]
 }
 puts $summary ""
 puts $summary [format "%-22s %8s %8s %8s" master switched aon total]
