@@ -368,6 +368,24 @@ set west_width [snap $west_width $site_width]
 set queue_top [snap $queue_top $row_height]
 set notch_x [snap $notch_x $site_width]
 set notch_y [snap $notch_y $pair_height]
+puts [format "floorplan: the present netlist would give a core of %.3f x %.3f um, notch corner %.3f %.3f" \
+  $core_width $core_height $notch_x $notch_y]
+
+# The outline was fixed at RTL freeze, and every release keeps it with the
+# regions, the pins and their order and the grid, so that chip integration
+# sees the same abstract. The solve above serves as a report for the present
+# netlist, and the stage stops if the fixed outline leaves a region over 70%.
+set fixed_outline {
+  core_width  202.014
+  core_height 184.140
+  west_width  5.400
+  queue_top   44.280
+  notch_x     138.510
+  notch_y     92.340
+}
+dict for {name value} $fixed_outline {
+  set $name $value
+}
 if {$notch_x >= $core_width - 10 || $notch_y - $band_height <= $queue_top} {
   error "floorplan: no room for the south-east quarter"
 }
@@ -656,6 +674,9 @@ set contents(L) $total_area
 foreach region {aon bands queues west stream L} {
   puts [format "floorplan: region %-6s %9.1f um2 of %9.1f um2, %5.1f%%" $region \
     $contents($region) $region_area($region) [expr {100.0 * $contents($region) / $region_area($region)}]]
+  if {$contents($region) > 0.70 * $region_area($region)} {
+    error "floorplan: region $region over 70% in the fixed outline"
+  }
 }
 
 # Pins
