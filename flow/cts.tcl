@@ -116,7 +116,10 @@ dict for {key iterms} $pins_of {
   }
   set leaf [lindex $best 0]
   set parent [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$count]
+  # A macro's clock pin loads 25 fF, ten times a flop's, and a leaf's BUFx4
+  # gave the scratch macros' two pins 81 ps of slew at TT (R27), so every
+  # SRAM clock buffer is the tree's largest.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_sram_$count]
   set net [odb::dbNet_create $block clknet_sram_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
