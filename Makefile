@@ -324,9 +324,13 @@ bench_grades:
 	done
 
 # Continuous integration
-# Every step must pass, in this order.
+# Every step must pass, in this order: the function group of the 1.1 GHz
+# configuration, lock, design and bench of the 1.2 GHz one, then the flow
+# on the 1.2 GHz constraints through the routed reports, equivalence, the
+# early check and the floorplan check.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(TOP)_1200mhz.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci_1200mhz
 	$(MAKE) --no-print-directory check_flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
@@ -335,7 +339,9 @@ ci:
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff mutants
+OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff mutants abstract_pins
+# Core periods of the 1.1 and 1.2 GHz grades for the netlist simulations
+CHECK_PERIODS := 0.909 0.833
 UPF ?= constraints/$(TOP).upf
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
@@ -346,20 +352,53 @@ check_scan_shift:
 	python3 checks/scan_shift.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
 
 check_reset_x:
-	python3 checks/reset_x.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
+	@[ -n "$(strip $(CHECK_PERIODS))" ] || { echo "check_reset_x: FAIL no core period in CHECK_PERIODS"; exit 1; }
+	@failed=""; \
+	for period in $(CHECK_PERIODS); do \
+		python3 checks/reset_x.py --build $(BUILD) --core-period-ns $$period --simulator '$(CHECK_NETLIST_SIM)' \
+			--models $(CELL_MODELS) || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_reset_x: FAIL at$$failed ns"; exit 1; fi
 
 check_power_cycle:
-	python3 checks/power_cycle.py --build $(BUILD) --simulator '$(CHECK_NETLIST_SIM)' --models $(CELL_MODELS)
+	@[ -n "$(strip $(CHECK_PERIODS))" ] || { echo "check_power_cycle: FAIL no core period in CHECK_PERIODS"; exit 1; }
+	@failed=""; \
+	for period in $(CHECK_PERIODS); do \
+		python3 checks/power_cycle.py --build $(BUILD) --core-period-ns $$period --simulator '$(CHECK_NETLIST_SIM)' \
+			--models $(CELL_MODELS) || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_power_cycle: FAIL at$$failed ns"; exit 1; fi
+
+# The outline, the pins and their order held to release 1.2's, from the
+# record that checks/abstract_pins.py wrote from R24's final DEF
+check_abstract_pins:
+	python3 checks/abstract_pins.py check --def $(BUILD)/final.def --record checks/release_1.2_pins.txt
 
 check_vt_mix:
 	python3 checks/vt_mix.py --build $(BUILD) --limit 0.28
 
+# Every mode at every corner, and the modes with a core period at both
+# grades, each in its own session
+CLOCK_CHECKS := func:1200mhz off:1200mhz func:1100mhz off:1100mhz shift:
+
 check_clock_tree:
 	@mkdir -p $(LOGS) $(REPORTS)
-	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC="$(SDC_FUNC)" \
-		STAGE_CLOCKS=propagated STAGE_REPORTS=$(REPORTS) $(CHECK_LAYOUT) checks/clock_tree.tcl \
-		> $(LOGS)/check_clock_tree.log 2>&1 || { tail -n 20 $(LOGS)/check_clock_tree.log; exit 1; }
-	@sed -n '/^Clock tree at/,$$p' $(LOGS)/check_clock_tree.log
+	@failed=""; \
+	for check in $(CLOCK_CHECKS); do \
+		mode=$${check%%:*}; grade=$${check#*:}; \
+		sdc="$${grade:+constraints/grade_$$grade.sdc }constraints/$$mode.sdc"; \
+		label=$$mode$${grade:+_$$grade}; \
+		log=$(LOGS)/check_clock_tree_$$label.log; \
+		start=$$(date +%s); \
+		if env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC="$$sdc" \
+			STAGE_CLOCKS=propagated STAGE_REPORTS=$(REPORTS) $(CHECK_LAYOUT) checks/clock_tree.tcl > $$log 2>&1; then \
+			sed -n '/^Clock tree at/,$$p' $$log; \
+		else \
+			tail -n 20 $$log; failed="$$failed $$label"; \
+		fi; \
+		echo "check_clock_tree $$label: $$log, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_clock_tree: FAIL in$$failed"; exit 1; fi
 
 check_upf:
 	@mkdir -p $(LOGS)
@@ -375,14 +414,17 @@ MUTANT_CELL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SIMPLE_RVT_
 
 .PHONY: check_mutants
 check_mutants:
-	python3 checks/mutants.py --build build/mutants --threads $(CHECK_THREADS) \
+	python3 checks/mutants.py --build build/mutants --threads $(CHECK_THREADS) --core-periods $(CHECK_PERIODS) \
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
 		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Sign-off: the whole command, then the project's own checks. SIGNOFF_FLAGS
+# Sign-off: both grades' configurations on the one build, then the project's
+# own checks, those with a core period at both grades' periods. SIGNOFF_FLAGS
 # takes --record or --release.
 SIGNOFF_FLAGS ?=
 signoff: gds report_routed
+	signoff run signoff/$(TOP)_1200mhz.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+		--out build/signoff/$(TOP)_1200mhz
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory signoff_own
 

@@ -285,8 +285,19 @@ def main():
     parser.add_argument("--clamps", type=int, default=614, help="clamps of the RTL on switched signals")
     parser.add_argument("--macros", type=int, default=24, help="SRAM macros of the RTL")
     parser.add_argument("--throughput", type=int, default=1000, help="least writes per 1,000 core cycles")
+    parser.add_argument("--core-period-ns", type=float, required=True, help="core_clk period of the speed grade")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+
+    # The bench splits the period into two phases of whole picoseconds. Past
+    # 2.5 ns the power-up sequence no longer holds the switched reset long
+    # enough (interface document, Resets and the neighbours).
+    period_ns = args.core_period_ns
+    period = f"{period_ns:g}"
+    if not 0 < period_ns <= 2.5 or abs(period_ns * 1000 - round(period_ns * 1000)) > 1e-6:
+        fail(CHECK, f"core period {period} ns is not a whole number of picoseconds up to 2.5 ns")
+    work = args.build / "checks" / f"{CHECK}_{period}"
+    print(f"{CHECK}: core_clk at {period} ns, work in {work}")
 
     # Clamp inputs
     # Every signal that leaves the domain passes a clamp, the status into the
@@ -315,7 +326,6 @@ def main():
     gates = sum(pin == "GCLK" for name, pin, data in flops)
     held = sum(pin != "GCLK" and bool({"RESETN", "SETN"} & set(cells[name][1])) for name, pin, data in flops)
 
-    work = args.build / "checks" / CHECK
     work.mkdir(parents=True, exist_ok=True)
     forces = work / "switched_forces.sv"
     with open(forces, "w") as out:
@@ -323,8 +333,8 @@ def main():
 
     files = file_list(CHECK, work, args.build / "final.v", args.models, CHECKS / "power_cycle_tb.sv", [forces],
                       lose_state(flops))
-    status, lines, elapsed = simulate(CHECK, args.simulator, files, "power_cycle_tb", [], work / "sim.log",
-                                      args.timeout)
+    status, lines, elapsed = simulate(CHECK, args.simulator, files, "power_cycle_tb", [f"+core_period_ns={period}"],
+                                      work / "sim.log", args.timeout)
     for line in lines:
         if line.startswith("POWER_CYCLE"):
             print(line)
@@ -334,7 +344,13 @@ def main():
 
     failures = sum(line.startswith("POWER_CYCLE FAIL") for line in lines)
     if status != 0 or failures or "POWER_CYCLE PASS" not in lines:
-        fail(CHECK, f"{failures} failures in the bench, simulator status {status}, see {work / 'sim.log'}")
+        fail(CHECK, f"at {period} ns: {failures} failures in the bench, simulator status {status}, "
+                    f"see {work / 'sim.log'}")
+    ran = [re.fullmatch(r"POWER_CYCLE PERIOD ([\d.]+) over (\d+) cycles", line.strip()) for line in lines]
+    ran = [match for match in ran if match]
+    if len(ran) != 1 or abs(float(ran[0][1]) - period_ns) > 0.0005:
+        fail(CHECK, f"the bench ran core_clk at {ran[0][1] + ' ns' if ran else 'an unreported period'}, "
+                    f"{period} ns asked")
     rounds = {}
     for line in lines:
         match = re.fullmatch(r"POWER_CYCLE ROUND (before|after) writes (\d+) of (\d+) fetches (\d+) of (\d+) "
@@ -364,7 +380,7 @@ def main():
     if not any(re.fullmatch(r"POWER_CYCLE SAMPLES unknown 0 isolated [1-9]\d* off [1-9]\d*", line.strip())
                for line in lines):
         fail(CHECK, "unknown outputs, or no samples while isolated and off")
-    print(f"{CHECK}: PASS workload of {rounds['after'][1]} writes before and after, "
+    print(f"{CHECK}: PASS at {period} ns, workload of {rounds['after'][1]} writes before and after, "
           f"{rounds['after'][4]} writes per 1000 cycles after the reload")
 
 

@@ -51,12 +51,40 @@ module power_cycle_tb;
   localparam int MAX_UNKNOWN = 1000;
 
   // Clocks of the interface document
-  always #0.4545 core_clk = ~core_clk;
+  // The core period comes from the check alone, as each speed grade has its
+  // own. Its two phases are whole picoseconds, so the period is exact at the
+  // bench's time precision.
+  real core_period_ns;
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "POWER_CYCLE no core period, +core_period_ns=<ns> is required");
+    end
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(core_low_ns) core_clk = 1;
+      #(core_high_ns) core_clk = 0;
+    end
+  end
+
   always #1.25 fabric_clk = ~fabric_clk;
   always @* ahb_hready = ahb_hreadyout;
 
   longint core_cycle = 0;
-  always @(posedge core_clk) core_cycle++;
+  realtime first_edge_ns;
+  realtime last_edge_ns;
+  always @(posedge core_clk) begin
+    if (core_cycle == 0) begin
+      first_edge_ns = $realtime;
+    end
+    last_edge_ns = $realtime;
+    core_cycle++;
+  end
 
   // A run that has gone wrong stops early, so that a broken netlist does not
   // sit out every wait of the script.
@@ -685,6 +713,8 @@ module power_cycle_tb;
     run_round("after");
     ahb_expect(ADDR_DOORBELL_STATUS, 32'h0);
 
+    $display("POWER_CYCLE PERIOD %0.4f over %0d cycles", (last_edge_ns - first_edge_ns) / (core_cycle - 1),
+             core_cycle - 1);
     $display("POWER_CYCLE SAMPLES unknown %0d isolated %0d off %0d", unknown_samples, isolated_samples, off_samples);
     if (failures == 0) begin
       $display("POWER_CYCLE PASS");

@@ -12,6 +12,7 @@ module reset_x_tb;
   int unknown [OUTPUTS];
   real first_unknown [OUTPUTS];
   real released_ns;
+  real first_edge_ns;
   real port_open_ns = -1;
   real switched_reset_off_ns = -1;
   string names [OUTPUTS] = '{"cmd_ready", "fetch_req_valid",
@@ -25,7 +26,27 @@ module reset_x_tb;
   bit checking = 0;
 
   // Clocks of the interface document
-  always #0.4545 core_clk = ~core_clk;
+  // The core period comes from the check alone, as each speed grade has its
+  // own. Its two phases are whole picoseconds, so the period is exact at the
+  // bench's time precision.
+  real core_period_ns;
+  real core_high_ns;
+  real core_low_ns;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $fatal(1, "RESET_X no core period, +core_period_ns=<ns> is required");
+    end
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(core_low_ns) core_clk = 1;
+      #(core_high_ns) core_clk = 0;
+    end
+  end
+
   always #1.25 fabric_clk = ~fabric_clk;
 
   // Sampled mid-cycle of either clock, where every output has settled
@@ -78,9 +99,12 @@ module reset_x_tb;
     released_ns = $realtime;
     checking = 1;
 
-    repeat (core_cycles) @(posedge core_clk);
+    @(posedge core_clk);
+    first_edge_ns = $realtime;
+    repeat (core_cycles - 1) @(posedge core_clk);
     checking = 0;
 
+    $display("RESET_X PERIOD %0.4f", ($realtime - first_edge_ns) / (core_cycles - 1));
     $display("RESET_X SAMPLES %0d", samples);
     $display("RESET_X RELEASED %0.3f", released_ns);
     $display("RESET_X SWITCHED_RESET_OFF %0.3f", switched_reset_off_ns);

@@ -30,10 +30,10 @@ def slack_rows(reports):
 
 
 def clock_rows(reports, clock):
-    text = need(reports / "clock_tree.txt")
+    text = need(reports / "clock_tree_func_1200mhz.txt")
     rows = re.findall(rf"^{clock} (\w+) .*registers (\d+) .*skew ([\d.]+)", text, re.M)
     if not rows:
-        raise SystemExit(f"summary: no {clock} line in clock_tree.txt")
+        raise SystemExit(f"summary: no {clock} line in clock_tree_func_1200mhz.txt")
     return {corner: (int(registers), float(skew)) for corner, registers, skew in rows}
 
 
