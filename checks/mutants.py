@@ -22,7 +22,6 @@ RTL = ["rtl/cp_pkg.sv"] + sorted(str(path.relative_to(ROOT)) for path in (ROOT /
 BENCH = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "sram").glob("*.sv")) + [
     "tb/cells/asap7_cells.sv", "tb/carnation_cp_tb.sv"]
 CELL_MODELS = ROOT / "tb" / "cells" / "asap7_cells.sv"
-CORE_PERIOD_NS = 0.909
 
 # Shortest reset of either port, in cycles of its clock
 RESET_CYCLES = 4
@@ -33,10 +32,24 @@ GATE_UNRELATED = ["cp_engine", "cp_sb_queue", "cp_event_unit", "cp_addr_map", "c
                   "cp_decoder", "cp_bridge_core", "cp_ahb_regs", "cp_doorbell"]
 MACROS = ["fakeram", "fakeregfile"]
 
+# Units with no part in the bridge handshake, the core's ready flag or the
+# clamps, cut out of the top for the proofs of the time-out mutants
+BRIDGE_UNRELATED = ["cp_engine", "cp_sb_queue", "cp_event_unit", "cp_addr_map", "cp_aligner", "cp_splitter",
+                    "cp_decoder", "cp_doorbell", "cp_stream_buffer", "cp_fetch_ctrl"]
+
+# Interface rules that the environment proofs assume (Resets and the
+# neighbours, and the clock limits of the integration notes)
+CORE_RESET_FABRIC_EDGES = 3
+CORE_RESET_CORE_EDGES = 4
+FABRIC_RESET_EDGES = 4
+# Most core_clk edges in one fabric_clk period: 3 at 909 ps, and 4 leaves
+# room for the 1.2 GHz limits
+CORE_EDGES_PER_FABRIC = 4
+
 
 @dataclass
 class Survivor:
-    number: int
+    number: object
     answer: str
     run: str = ""
     top: str = ""
@@ -48,6 +61,7 @@ class Survivor:
     lemma: str = ""
     relation: str = ""
     differing: list = field(default_factory=list)
+    interface: bool = False
 
 
 SURVIVORS = [
@@ -65,6 +79,15 @@ SURVIVORS = [
              differing=["u_sw.port_open"]),
 
     Survivor(96, "run", run="ahb"),
+
+    # The mutant keeps a timed-out request up through a core reset until
+    # switched_open falls. The lemma, which needs the interface's reset and
+    # clock rules, says that switched_open is already low whenever the reset
+    # marker is seen with the handshake open, so the two designs never part.
+    Survivor("timeout_drop_reset", "induction", top="carnation_cp", files=RTL, cut=BRIDGE_UNRELATED,
+             held={"scan_en": 0, "scan_mode": 0}, interface=True,
+             lemma="!(g.u_aon.u_regs.timeout_stale && g.u_aon.u_regs.core_reset_sync && !g.u_aon.u_regs.ack_sync "
+                   "&& g.u_aon.u_regs.switched_open)"),
 ]
 
 
@@ -129,11 +152,11 @@ def bench_outcome(log, status):
     return "pass"
 
 
-def bench(rtl_dir, name, run_name, work, simulator, threads):
+def bench(rtl_dir, name, run_name, work, simulator, threads, period_ns):
     """Runs one bench run in Verilator and in the four-state simulator; returns both outcomes"""
     work.mkdir(parents=True, exist_ok=True)
     sources = [str(Path(rtl_dir) / Path(path).name) for path in RTL] + [str(ROOT / path) for path in BENCH]
-    plusargs = [f"+test={run_name}", "+seed=1", f"+period_ns={CORE_PERIOD_NS}"]
+    plusargs = [f"+test={run_name}", "+seed=1", f"+period_ns={period_ns}"]
 
     binary = work / "verilator" / "tb"
     status = run(["verilator", "--binary", "--timing", "-j", str(threads), "--output-split", "20000",
@@ -154,16 +177,22 @@ def bench(rtl_dir, name, run_name, work, simulator, threads):
 
 def answer_with_run(survivor, patch, work, args):
     mutant_rtl = mutated_copy(patch, work / "mutant")
-    original = bench(ROOT / "rtl", "original", survivor.run, work / "original", args.simulator, args.threads)
-    mutant = bench(mutant_rtl, "mutated", survivor.run, work / "mutant", args.simulator, args.threads)
-    for simulator in original:
-        print(f"  {simulator:<10} original: {original[simulator]}")
-        print(f"  {simulator:<10} mutant:   {mutant[simulator]}")
-    problems = [f"run {survivor.run} does not pass on the original RTL in {simulator}"
-                for simulator, outcome in original.items() if outcome != "pass"]
-    problems += [f"run {survivor.run} passes on the mutant in {simulator}"
-                 for simulator, outcome in mutant.items() if outcome == "pass"]
-    return problems, f"caught by run {survivor.run}"
+    problems = []
+    # The run must catch the mutant at each grade's core period
+    for period in args.core_periods:
+        original = bench(ROOT / "rtl", "original", survivor.run, work / f"original_{period}", args.simulator,
+                         args.threads, period)
+        mutant = bench(mutant_rtl, "mutated", survivor.run, work / f"mutant_{period}", args.simulator,
+                       args.threads, period)
+        for simulator in original:
+            print(f"  {period} ns {simulator:<10} original: {original[simulator]}")
+            print(f"  {period} ns {simulator:<10} mutant:   {mutant[simulator]}")
+        problems += [f"run {survivor.run} does not pass on the original RTL in {simulator} at {period} ns"
+                     for simulator, outcome in original.items() if outcome != "pass"]
+        problems += [f"run {survivor.run} passes on the mutant in {simulator} at {period} ns"
+                     for simulator, outcome in mutant.items() if outcome == "pass"]
+    periods = " and ".join(f"{period} ns" for period in args.core_periods)
+    return problems, f"caught by run {survivor.run} at {periods}"
 
 
 # Designs for the proofs
@@ -243,7 +272,7 @@ def ports(design_json, module):
     return [(name, len(port["bits"]), port["direction"]) for name, port in table.items()]
 
 
-def wrapper(name, instances, port_list, body):
+def wrapper(name, instances, port_list, body, declarations=()):
     """A module that drives every instance from the same inputs and names their outputs PREFIX_NAME"""
     inputs = [(port, width) for port, width, direction in port_list if direction == "input"]
     outputs = [(port, width) for port, width, direction in port_list if direction == "output"]
@@ -255,8 +284,56 @@ def wrapper(name, instances, port_list, body):
         connections = [f".{escaped(port)}({escaped(port)})" for port, _ in inputs]
         connections += [f".{escaped(port)}({escaped(prefix + '_' + port)})" for port, _ in outputs]
         lines.append(f"  {module} {prefix} ({', '.join(connections)});")
+    lines += [f"  {line}" for line in declarations]
     lines += ["  always @* begin"] + [f"    {line}" for line in body] + ["  end", "endmodule"]
     return "\n".join(lines) + "\n"
+
+
+# Interface rules for a lemma that holds only in what the neighbours may do.
+# The clocks stay free inputs of every step, and these assumptions only bound
+# them. An edge at a step samples the inputs of the step before it.
+
+def environment():
+    """Declarations and assumptions of the environment, for a wrapper around the design as g"""
+    declarations = [
+        "reg started, fabric_clk_before, core_clk_before, core_reset_before, fabric_reset_before, in_reset_before;",
+        "reg [2:0] core_edges, core_reset_fabric_edges, core_reset_core_edges, fabric_reset_edges;",
+        "wire fabric_edge = fabric_clk && !fabric_clk_before;",
+        "wire core_edge = core_clk && !core_clk_before;",
+        "wire [3:0] core_edges_now = core_edges + core_edge;",
+        "wire [3:0] core_reset_fabric_now = core_reset_fabric_edges + (fabric_edge && !core_reset_before);",
+        "wire [3:0] core_reset_core_now = core_reset_core_edges + (core_edge && !core_reset_before);",
+        "wire [3:0] fabric_reset_now = fabric_reset_edges + (fabric_edge && !fabric_reset_before);",
+        "wire in_reset = !core_rst_n || !fabric_rst_n || !g_pwr_sw_rst_n;",
+        "function [2:0] capped(input [3:0] count);",
+        "  capped = count > 4'd7 ? 3'd7 : count[2:0];",
+        "endfunction",
+        "always @($global_clock) begin",
+        "  started <= 1'b1;",
+        "  fabric_clk_before <= fabric_clk;",
+        "  core_clk_before <= core_clk;",
+        "  core_reset_before <= core_rst_n;",
+        "  fabric_reset_before <= fabric_rst_n;",
+        "  in_reset_before <= in_reset;",
+        "  core_edges <= fabric_edge ? 3'd0 : capped(core_edges_now);",
+        "  core_reset_fabric_edges <= core_rst_n ? 3'd0 : capped(core_reset_fabric_now);",
+        "  core_reset_core_edges <= core_rst_n ? 3'd0 : capped(core_reset_core_now);",
+        "  fabric_reset_edges <= fabric_rst_n ? 3'd0 : capped(fabric_reset_now);",
+        "end",
+    ]
+
+    # Both resets from the first step, each held for its shortest length,
+    # both clocks running in any reset and core_clk no faster than its limit.
+    # Outside a reset core_clk may stop, as in a time-out.
+    body = [
+        "if (!started) assume(!core_rst_n && !fabric_rst_n);",
+        f"if (started && core_rst_n && !core_reset_before) assume(core_reset_fabric_now >= {CORE_RESET_FABRIC_EDGES} "
+        f"&& core_reset_core_now >= {CORE_RESET_CORE_EDGES});",
+        f"if (started && fabric_rst_n && !fabric_reset_before) assume(fabric_reset_now >= {FABRIC_RESET_EDGES});",
+        f"if (fabric_edge) assume(core_edges_now <= {CORE_EDGES_PER_FABRIC});",
+        "if (fabric_edge && in_reset_before) assume(core_edges_now >= 1);",
+    ]
+    return declarations, body
 
 
 def answer_with_induction(survivor, patch, work, args):
@@ -272,15 +349,17 @@ def answer_with_induction(survivor, patch, work, args):
     yosys(work / "lemma_design.ys", [f"read_rtlil {work}/gold.il",
                                      "expose " + " ".join(f"w:{name}" for name in names),
                                      f"write_rtlil {work}/lemma_design.il", f"write_json {work}/lemma_design.json"])
+    declarations, assumptions = environment() if survivor.interface else ([], [])
     text = wrapper("lemma_check", [("g", "gold")], ports(work / "lemma_design.json", "gold"),
-                      [f"assert({formula(survivor.lemma)});"])
+                   assumptions + [f"assert({formula(survivor.lemma)});"], declarations)
     (work / "lemma_check.v").write_text(text)
     yosys(work / "lemma.ys", [f"read_rtlil {work}/lemma_design.il", f"read_verilog -formal {work}/lemma_check.v",
                               "hierarchy -top lemma_check", "proc", "flatten", "clk2fflogic", "opt -fast",
                               "techmap", "opt -fast", "dffunmap", "setundef -undriven -zero",
                               "setundef -init -zero", "aigmap", "opt_clean", f"write_aiger -zinit {work}/lemma.aig"])
     start = time.monotonic()
-    status = run(["yosys-abc", "-c", f"read_aiger {work}/lemma.aig; &get; &scl; &put; print_stats; "
+    fold = "fold; strash; " if survivor.interface else ""
+    status = run(["yosys-abc", "-c", f"read_aiger {work}/lemma.aig; {fold}&get; &scl; &put; print_stats; "
                   f"pdr -T {args.proof_timeout}; inv_print"], work / "lemma_proof.log", args.proof_timeout + 60)
     lemma_log = (work / "lemma_proof.log").read_text(errors="replace")
     proved = status == 0 and "Property proved." in lemma_log
@@ -300,7 +379,8 @@ def answer_with_induction(survivor, patch, work, args):
     if port_list != ports(work / "gate_exposed.json", "gate"):
         return ["the two designs do not have the same ports once their registers are exposed"], ""
     outputs = [port for port, _, direction in port_list if direction == "output" and port not in survivor.differing]
-    body = [f"assume({formula(survivor.lemma)});", f"assert({formula(survivor.relation)});"]
+    body = [f"assume({formula(survivor.lemma)});"]
+    body += [f"assert({formula(survivor.relation)});"] if survivor.relation else []
     body += [f"assert({escaped('g_' + port)} == {escaped('m_' + port)});" for port in outputs]
     text = wrapper("alike", [("g", "gold"), ("m", "gate")], port_list, body)
     (work / "alike.v").write_text(text)
@@ -317,12 +397,12 @@ def answer_with_induction(survivor, patch, work, args):
         return [f"induction over both designs failed, see {log}"], ""
     held = ", ".join(f"{name} at {value}" for name, value in survivor.held.items())
     return [], (f"equivalent to the design at {survivor.top} with {len(survivor.cut)} units cut"
-                f"{', ' + held if held else ''}")
+                f"{', ' + held if held else ''}{', under the interface rules' if survivor.interface else ''}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("numbers", nargs="*", type=int, help="survivors to answer; all by default")
+    parser.add_argument("numbers", nargs="*", help="survivors to answer, by number or name; all by default")
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--simulator", required=True, help="four-state simulator command with {files} and {top}")
     parser.add_argument("--equivalence", required=True,
@@ -331,13 +411,15 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True, help="libraries of the macros")
     parser.add_argument("--patch", type=Path, help="another mutation in place of the survivor's own")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--core-periods", nargs="+", required=True,
+                        help="core periods in ns at which a bench run must catch its mutant")
     parser.add_argument("--proof-timeout", type=int, default=3600)
     args = parser.parse_args()
 
-    unknown = sorted(set(args.numbers) - {survivor.number for survivor in SURVIVORS})
+    unknown = sorted(set(args.numbers) - {str(survivor.number) for survivor in SURVIVORS})
     if unknown:
-        fail(f"no survivor numbered {unknown}")
-    chosen = [survivor for survivor in SURVIVORS if not args.numbers or survivor.number in args.numbers]
+        fail(f"no survivor named {unknown}")
+    chosen = [survivor for survivor in SURVIVORS if not args.numbers or str(survivor.number) in args.numbers]
     if args.patch and len(chosen) != 1:
         fail("--patch needs exactly one survivor")
     answers = {"run": answer_with_run, "equivalence": answer_with_equivalence, "induction": answer_with_induction}

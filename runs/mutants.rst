@@ -8,7 +8,8 @@ survived. Each of them is now answered by ``make check_mutants``
 (``checks/mutants.py``), which applies the mutation as a patch from
 ``checks/mutants/`` to a copy of ``rtl/`` under ``build/mutants/`` and then
 either runs the bench run that catches it or proves it equivalent to the
-design. The whole check takes about two minutes.
+design. The three drawn survivors take about two minutes, and the time-out
+mutant below adds about two more.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,16 @@ design. The whole check takes about two minutes.
      - control
      - ``rtl/cp_engine.sv:461`` (at ``de0a4aa``)
      - caught by the ``ahb`` run
+   * - ``timeout_drop_reset``
+     - by hand
+     - ``rtl/cp_ahb_regs.sv:290``
+     - equivalent under the interface's reset and clock rules, proved by
+       Yosys and ABC on the top
+   * - ``timeout_drop_stale``
+     - by hand
+     - ``rtl/cp_ahb_regs.sv:290``
+     - open: differs at ``br_req`` of the AHB registers, not shown to reach a
+       port, and left out of the check
 
 Mutant 96: a kill that leaves execute valid
 -------------------------------------------
@@ -149,6 +160,107 @@ with a shadow clear of four rows, IC3 reaches ``request_valid`` high in frame
 after a beat is offered, it finds the lemma false in frame 62. Given the
 mutation ``port_open <= port_open_next && !cmd_valid``, which does change the
 design, the check fails at the second step.
+
+Time-out request drop
+---------------------
+
+Two mutants of the bridge time-out's request drop were written by hand and
+survive every bench run. The design drops a timed-out request with
+``timeout_stale && (ack_sync || core_reset_sync || !switched_open)``. Mutant
+``timeout_drop_reset`` leaves out ``core_reset_sync``, and mutant
+``timeout_drop_stale`` leaves out ``timeout_stale``, so that it drops the
+request in every cycle out of reset. Their patches are in
+``checks/mutants/``, named by the mutation.
+
+``br_req`` goes only to the core, so neither mutant can be judged at the AHB
+registers or at ``cp_aon``. The top is the smallest module whose outputs are
+all ports. Both proofs run on it with ``scan_en`` and ``scan_mode`` tied to 0
+and with ten units cut out (engine, queues, event unit, address map, aligner,
+splitter, decoder, doorbell, stream buffer and fetch control), which have no
+part in the handshake, the core's ready flag or the clamps. The shadow stays
+in, because its clear holds ``core_ready`` low after a reset.
+
+The clocks are free inputs at every step, as for mutant 17. With nothing
+more, ``timeout_drop_reset`` can differ at the AHB port. A core reset pulse
+that no fabric edge samples, with ``core_clk`` stopped through it and for two
+fabric cycles after, sets the reset marker but leaves ``switched_open`` high.
+The design then drops the request and clears its stale flag, while the mutant
+keeps both, so the next switched access ends with the immediate ERROR where
+the design starts a transfer. This case was worked out from the RTL and not
+run as a trace. The interface forbids it twice over, since such a reset is
+too short and both clocks must run during it. The lemma is therefore proved
+under the rules of Resets and the neighbours in the interface document, which
+the check states as assumptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - assumed as
+   * - both resets asserted at the start
+     - ``core_rst_n`` and ``fabric_rst_n`` low in the first step
+   * - ``core_rst_n`` at least 4 ``core_clk`` and 3 ``fabric_clk`` periods
+     - released only after 4 core and 3 fabric edges have sampled it low
+   * - ``fabric_rst_n`` at least 4 ``fabric_clk`` periods
+     - released only after 4 fabric edges have sampled it low
+   * - both clocks run during any reset and the power-up
+     - at least one core edge in each fabric period while ``core_rst_n``,
+       ``fabric_rst_n`` or ``pwr_sw_rst_n`` is low
+   * - ``core_clk`` no faster than its limit
+     - at most 4 core edges in a fabric period (3 at 909 ps)
+
+Outside a reset ``core_clk`` may stop, as it does in the bench's time-out
+sequence. The AHB and power controller inputs are free.
+
+For ``timeout_drop_reset`` the two conditions differ only in a cycle with the
+stale flag and the reset marker high, the acknowledge low and
+``switched_open`` high. The lemma says that such a cycle never comes. A core
+reset that a fabric edge samples lowers ``switched_open`` through
+``core_rst_sync_n`` in the same cycle that the marker's synchronizer rises.
+The marker can stay high one cycle after the release, and by then the core
+has cleared ``core_ready``, which stays low for the 256-cycle shadow clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - step
+     - claim
+     - result
+   * - lemma, on the design, under the rules above
+     - never ``timeout_stale``, ``core_reset_sync`` and ``switched_open``
+       high with ``ack_sync`` low
+     - proved by ABC's IC3, 100 to 113 seconds in two runs
+   * - both designs, lemma assumed of the design
+     - all 405 outputs, cut-unit inputs and registers agree
+     - proved by Yosys's induction in one step, 4 to 7 seconds
+
+Every register agrees, so the mutant is equivalent to the design at every
+signal, not only at the ports. The whole survivor takes about two minutes
+(``checks/mutants.py timeout_drop_reset``). Given the mutation
+``timeout_stale && (core_reset_sync || !switched_open)``, which keeps the
+request up after the core has acknowledged it, the lemma is still proved and
+the second step fails (``Reached maximum number of time steps``, 33 seconds).
+
+``timeout_drop_stale`` is not proved. Its lemma, that the extra drop never
+meets a request that is up or about to be raised, fails under the same rules
+in frame 599. In the trace a core reset is asserted in the fabric cycle
+before the address phase of a switched read, so the transfer is taken with
+``switched_open`` still high. In its capture cycle ``core_reset_sync`` is
+high, the mutant keeps ``br_req`` low, and the design raises it for one
+fabric cycle before it drops it with the ERROR. Both designs answer the
+access alike. The core is in reset all through that cycle, its request
+synchronizer reads high until it has seen the request low, and it takes
+nothing until ``core_ready`` rises after the shadow clear, so the pulse
+should reach no port. The proof of that over both designs did not finish.
+IC3 on the whole product (1,367 latches) was still undecided after 1,200
+seconds at frame 603, so the mutant stays out of ``make check_mutants``.
+
+The trace also shows that this failure is reached in about 600 steps, with a
+power-up and an AHB transfer, under the rules above. So the rules leave
+real behaviour to the first proof and do not make it vacuous. Which of the
+rules the first proof needs was not checked one by one.
 
 The sign-off's rerun
 --------------------
