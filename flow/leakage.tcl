@@ -17,9 +17,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing
 # the worst path. Endpoint by endpoint, none of the 20,000 or so that both
 # list under 400 ps of slack reads better here than at sign-off (2.8 ps worse
 # at the least), and the same held after the swaps (+25.0 ps here, +29.2 ps
-# at sign-off). The guard against an optimistic flow is therefore 0 ps, and
-# the target stays the repair margin.
-set signoff_guard 0.0
+# at sign-off). At 0.833 ns that no longer holds: on R28's final database
+# this flow read +24.9 ps and the sign-off +23.6 ps, on the crossing from the
+# port clamps' enable (iso_port_q) to a state-bus output, so the flow is at
+# least 1.3 ps optimistic there. The stage therefore keeps 3 ps beyond the
+# repair margin, so that the paths keep +25 ps at sign-off.
+set signoff_guard 3.0
 set setup_target [expr {$setup_margin + $signoff_guard}]
 
 # Figures of the design
