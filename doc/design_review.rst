@@ -433,3 +433,54 @@ Five findings were taken in.
      - The locked files hold a limits file for the ECO's configuration with
        the block's limits, and the ECO configuration includes it.
      - the sign-off's lock check on the ECO configuration; run R24
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, one layout signed off at 1.2 GHz and at 1.1 GHz,
+was reviewed in the same way, with the two locked limits files, and its
+budgets were recomputed at 0.833 ns. Three findings were taken in. The
+time-out count at a faster core, the locked testbench at 0.833 ns, one
+layout under two configurations, the state-bus output budget and the IR
+estimate were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The port-register skew target was 1.1 GHz's 45 ps. A tree that leaves
+       the state-bus port registers 43 ps apart passes that target and the
+       1.1 GHz configuration, and fails only the 1.2 GHz sign-off, which
+       holds them within 5% of the period at every corner.
+     - serious
+     - The target is 5% of the period at every corner, 41 ps at 0.833 ns.
+     - the port skew at each corner in the own clock-tree check, runs R28
+       and R30; the 1.2 GHz configuration's clocks check, run R30
+   * - SG-2
+     - The macro budgets (about 560 ps after a macro output, 750 ps before a
+       macro input) left out the capturing flop's setup, the 10% derate of a
+       typical-only instance and the padding for the macro's 50 ps hold.
+     - serious
+     - Budgets restated as estimates on the placeholder views: about 480 to
+       500 ps after a macro output, and about 580 ps before a macro input
+       once the padding is paid. Macro addresses are registered where the
+       trial shows padding in series with logic. R26's table has no
+       register-to-macro endpoint under +25 ps, so none is.
+     - the trial's table by path class, runs R25 and R26
+   * - SG-3
+     - The lock holds release 1.3's limits and testbench and no longer the
+       ECO's limits, so a rebuild of release 1.2 from its commit fails the
+       lock, and so does release 1.1, whose RTL also fails the locked
+       testbench's time-out sequence.
+     - minor
+     - An earlier release is rebuilt from its own commit, with the lock of
+       its release kept beside the checkout, or with none, when the sign-off
+       compares nothing.
+     - none needed; the README's table of releases says how each release is
+       rebuilt

@@ -42,18 +42,16 @@ Taps and fill are left out of both netlists. The SRAMs (``fakeram_256x64``,
 the GDS holds them as empty cells of their names, which integration fills
 with the memories' own layout.
 
-Release 1.2 is a metal-only change of this layout, and its views are the
-ECO's own. ``make eco_handoff`` writes the same files, under the same names,
-into ``build/carnation_cp_eco/handoff/`` from the ECO's routed database, and
-``make eco_check_handoff`` holds them to that layout as above. The views of
-release 1.1 stay in ``build/carnation_cp/handoff/``. The two layouts share
-every cell and its place, the pins and the outline, so the LEF abstracts
-are the same, and the GDS, netlists, SPEF and timing models differ in the
-bridge time-out's 40 spare cells and 71 rerouted nets. The time-out's six
-flops (``u_aon.u_spare_west0.flop`` to ``u_aon.u_spare_west5.flop``) are
-clocked by ``fabric_clk`` and are on no scan chain.
+The SDC and timing models are written from the 1.2 GHz grade's constraints
+(``core_clk`` at 833 ps), the grade that the layout flow closes. The 1.1 GHz
+grade uses the same layout, abstract, netlists, SPEF and UPF; its
+constraints differ in the core period alone, and a top that runs the block
+at 909 ps may take the 1.2 GHz views, whose core-clock checks are the
+stricter ones, or write its own from ``constraints/grade_1100mhz.sdc``.
+Since release 1.3 the bridge time-out is ordinary logic of
+``cp_ahb_regs``, and its flops are on the always-on scan chains like the rest.
 
-Both netlists and the layout also hold 819 spare cells for metal-only ECOs,
+Both netlists and the layout also hold 831 spare cells for metal-only ECOs,
 in 63 islands named ``u_sw.u_spare_*`` and ``u_aon.u_spare_*``, each in its
 own domain. Their inputs are tied, their outputs are left open, and the
 spare flops appear as unclocked registers. ``doc/integration.rst`` (Spare

@@ -93,7 +93,9 @@ measured 144.7 mW, 121.3 mW of it in the SRAMs. The SRAM views are
 placeholders with typical timing only, so each SRAM counts its own Liberty
 power (3 to 6 mW) plus the specification's estimate (2.0 mW for each 256x64
 or 128x64 macro and 1.2 mW for each 256x32 macro). The figure is therefore on
-the high side, and it is an estimate like the SRAMs' own.
+the high side, and it is an estimate like the SRAMs' own. These are release
+1.2's figures at 1.1 GHz, and Speed grades below gives release 1.3's at each
+grade.
 
 The specification allows 3% of static drop per rail at 1.25 times the peak
 power. Because static drop scales with current, that is 2.4% at the
@@ -210,6 +212,52 @@ output from the commit until the rail is good again.
    * - ``scan_out``
      - 0 outside scan mode, in every state
 
+Speed grades
+------------
+
+From release 1.3 one layout is signed off in two speed grades, ``core_clk``
+at 1.2 GHz (833 ps) and at the specification's 1.1 GHz (909 ps), as a binned
+part is tested at both. The two grades share the final database, so the LEF
+abstract, the pins and their order, the supply grid and the UPF are the
+same, and so are ``fabric_clk``, scan shift and the port budgets. The grades
+differ in the core period, the power and the timing figures. Release 1.3's
+figures come from the sign-off of both grades on one build, run R30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.2 GHz grade
+     - 1.1 GHz grade
+   * - ``core_clk`` period, ``func`` and ``off`` modes
+     - 833 ps
+     - 909 ps
+   * - port-register skew allowed, every corner
+     - 41 ps
+     - 45 ps
+   * - each SRAM's power estimate for IR analysis (256x64 and 128x64,
+       256x32)
+     - 2.2 and 1.31 mW
+     - 2.0 and 1.2 mW
+   * - power in the peak window
+     - 157.8 mW
+     - 144.8 mW
+   * - worst setup and hold
+     - timing table below
+     - timing table below
+
+The SRAMs' estimates scale with the clock because their draw is dynamic. At
+the 1.2 GHz peak the static drop on ``VDD_SW`` is 2.18% (VSS 1.88%, ``VDD_AON`` 0.25%), against the
+2.4% that the specification's 3% at 1.25 times the peak allows (the plan
+estimated about 158 mW and 2.2%). The 1.1 GHz grade draws less, so the GPU's
+grid and package must keep their share within what the 1.2 GHz drop leaves
+of that 3%.
+
+``make handoff`` writes the stand-alone SDC at the 1.2 GHz grade, on which
+the layout was built. At the 1.1 GHz grade the core clock and every bound of
+one core period read 909 ps instead of 833 ps, and nothing else changes.
+
 Clocks and port budgets
 -----------------------
 
@@ -227,38 +275,52 @@ next to their pins.
      - clocks
      - external delays
    * - ``func``
-     - ``core_clk`` 909 ps, ``fabric_clk`` 2.5 ns
+     - ``core_clk`` 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz),
+       ``fabric_clk`` 2.5 ns
      - ``cmd_`` and ``fetch_`` 360 ps, state buses and credits 500 ps,
        ``evt_pulse`` 450 ps, AHB-Lite 1.1 ns, in and out
    * - ``shift``
      - both at 10 ns, ``scan_mode`` and ``scan_en`` high
      - every port bounded by 5 ns, ``scan_in`` and ``scan_out`` included
    * - ``off``
-     - ``fabric_clk`` 2.5 ns, ``core_clk`` 909 ps, the clamps active
+     - ``fabric_clk`` 2.5 ns, ``core_clk`` 833 ps or 909 ps as in ``func``,
+       the clamps active
      - AHB-Lite 1.1 ns. The switched domain's inputs reach nothing powered
        and are bounded by one core period.
 
-The resets and the power handshake ports have no budget and are bounded by
+The core period is the grade's, and the budgets are the same at both grades,
+because they are the neighbours' delays and the flight across the GPU. The
+resets and the power handshake ports have no budget and are bounded by
 ``set_max_delay`` alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
-The block's timing in run R20, from the sign-off with extracted parasitics and
-5% OCV:
+The block's timing from the sign-off with extracted parasitics and 5% OCV,
+for release 1.3 at each grade, from the run named above, and for release 1.2
+(R24):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - worst slack
+     - 1.2 GHz grade
+     - 1.1 GHz grade
+     - release 1.2, 1.1 GHz
    * - setup at SS, every mode
+     - +27.8 ps
+     - +103.8 ps
      - +30.2 ps
    * - hold at FF, every mode
+     - +9.0 ps
+     - +9.0 ps
      - +8.2 ps
 
+The 1.2 GHz grade is held to at least +25 ps of setup at SS and +5 ps of hold
+at FF in every mode, the margins that release 1.2 kept at 1.1 GHz.
+
 Hold inside a block has read 4 to 6 ps worse in a top's flat timing than
-the block alone on this kit, which the +8.2 ps covers. Paths into and out
-of the SRAMs rest on typical-only views, derated by 10% either way, and are
-estimates.
+the block alone on this kit, which release 1.2's +8.2 ps covered. Paths into
+and out of the SRAMs rest on typical-only views, derated by 10% either way,
+and are estimates.
 
 Bridge time-out
 ~~~~~~~~~~~~~~~
@@ -270,7 +332,8 @@ the core finishes in the background, and every switched access ends with
 ERROR at once until it has, while the always-on registers answer as usual. A
 stopped ``core_clk`` therefore no longer holds the AHB fabric. A timed-out
 write may still take effect later, and nothing but the ERROR response
-reports the time-out.
+reports the time-out. In release 1.3 the time-out is ordinary logic of the
+always-on register file and behaves as in release 1.2.
 
 ``core_clk`` must run at 400 MHz (2.5 ns) or faster whenever the switched
 domain is on, which is the limit that the power-up already sets. Down to that
@@ -321,8 +384,9 @@ high and both clocks at 100 MHz or slower. In scan mode the isolation
 enables and the switched reset are forced inactive, so the chains through
 the clamps shift, and ``core_rst_n`` replaces the core's synchronized reset.
 ASAP7's scan flop has only an inverted output, so a chain inverts once per
-flop. Reset synchronizers are on no chain, and neither are the six flops of
-the bridge time-out (release 1.2), which are spare flops without a scan input.
+flop. Reset synchronizers are on no chain. In release 1.2 the six flops of the
+bridge time-out were spare flops without a scan input, and from release 1.3
+they are ordinary flops on the always-on chains.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +399,7 @@ the bridge time-out (release 1.2), which are spare flops without a scan input.
    * - 0 and 1
      - PD_AON
      - ``fabric_clk``
-     - 76
+     - 79 (R30), 76 in release 1.2
      - as shifted in
    * - 2 to 15
      - PD_SW
@@ -346,10 +410,13 @@ the bridge time-out (release 1.2), which are spare flops without a scan input.
 Spare cells
 -----------
 
-The block holds 819 spare cells for metal-only ECOs, 1.3% of its 64,458
-cells (R20), in 63 islands of 13 cells each. The ``spares`` stage places them after
-the chains are stitched, so no spare is on a chain. Every island has the same
-mix of LVT cells, with its own pair of tie cells.
+The block holds spare cells for metal-only ECOs in 63 islands. The ``spares``
+stage places them after the chains are stitched, so no spare is on a chain.
+Every island has the same mix of 13 LVT cells, with its own pair of tie
+cells, and from release 1.3 the six islands of the west band hold two more
+flops each. Release 1.3's layout holds 831: 689 switched and 142
+always-on spares, ties included (R30). Releases 1.1 and 1.2 held 819, 1.3% of 64,458 cells
+(R20).
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +453,10 @@ mix of LVT cells, with its own pair of tie cells.
      - ``AO21x1_ASAP7_75t_L``
      - 1
      - ``tiehi``
-   * - ``flop``
+   * - ``flop``, and ``flop_1`` and ``flop_2`` in the west band
      - ``DFFHQNx1_ASAP7_75t_L``
-     - 1
-     - ``tielo`` (``D`` and ``CLK``)
+     - 1, 3 in the west band
+     - ``tielo`` (``D`` and ``CLK``), ``tiehi`` for ``flop_2``
    * - ``tielo``, ``tiehi``
      - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
      - 2
@@ -398,10 +465,10 @@ mix of LVT cells, with its own pair of tie cells.
 Outputs are left unconnected. The gates, the ties and the two tie nets of an
 island carry dont_touch, so repair leaves them alone, and an ECO must clear
 it on the cells and nets that it rewires. The flops carry none, because the
-clock tree builder stops on a dont_touch flop. With its clock pin tied low, a
-spare flop is listed among the unclocked register pins of the timing reports
-(63 of them), and the equivalence check finds it without a partner in the RTL
-and passes, since nothing reads it.
+clock tree builder stops on a dont_touch flop. With its clock pin tied, a
+spare flop is listed among the unclocked register pins of the timing reports,
+and the equivalence check finds it without a partner in the RTL and passes,
+since nothing reads it.
 
 A switched island is named ``u_sw.u_spare_rROWcCOLUMN`` after its point on a
 grid of 10 by 10 over the switched core, from the west band's edge at x 6.48
@@ -427,7 +494,7 @@ Each cell's name ends in its name from the table, for example
    * - ``AON_WEST``
      - ``VDD_AON``
      - 6, every 30.7 um of the band's height
-     - 78
+     - 90 (78 before release 1.3)
    * - ``AON_SOUTH``
      - ``VDD_AON``
      - 2
@@ -448,14 +515,10 @@ region and lower-left corner in the final layout, and ``spare_summary.txt``
 counts them by island and by master. Detailed placement moved a spare by
 2.5 um at most from where the stage put it, and 0.3 um on average (R14).
 
-Release 1.2 used 40 of the always-on spares for the bridge time-out, all in
-the six islands of ``AON_WEST``, whose flops ``fabric_clk``'s leaves reach:
-the six flops, 12 NOR2, 3 NAND2, 6 inverters, 4 OA21, 5 AO21 and 4 AO22
-(standing in for an AO21). ``reports/eco_spares_used.txt`` in the ECO's build
-folder lists them. Left for later ECOs are every switched spare (689 cells in
-53 islands) and 90 always-on cells: the whole of the four islands in the
-south band and the notch (44 gates and flops and their 8 ties), and in the
-west band the 6 buffers, 6 inverters, 9 NAND2, 2 OA21, 1 AO21 and 2 AO22,
-with the 12 ties that still hold them. No west-band flop and no west-band
-NOR2 is left, so a further always-on change with state needs clock spurs to
-the south or notch islands.
+Release 1.2 built the bridge time-out from 40 always-on spares of the six
+west-band islands, among them all six flops, which left no always-on flop
+within reach of ``fabric_clk``'s leaves. In release 1.3 the time-out is
+ordinary logic, and the ``spares`` stage runs again on the new layout, so
+every spare is free for later ECOs. With three flops in each west-band
+island, 18 always-on flops lie within reach of ``fabric_clk``'s leaves for a
+later always-on change with state.

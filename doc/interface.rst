@@ -20,7 +20,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 909 ps
+     - core clock, 833 ps at the 1.2 GHz grade, 909 ps at the 1.1 GHz grade
    * - ``core_rst_n``
      - in
      - async

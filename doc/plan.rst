@@ -11,7 +11,8 @@ always-on part keeps the AHB-Lite register file, the doorbell, the power
 sequencer and the isolation clamps alive while the switched rail is off.
 
 The block is one flat level, ``carnation_cp``, in ASAP7. The core clock runs at
-1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C. What the neighbours see at
+1.1 GHz (909 ps) at the SS corner, 0.63 V and 100 C, and from release 1.3 the
+same layout also closes a 1.2 GHz grade (833 ps). What the neighbours see at
 the ports and registers is in the interface document; this plan covers how the
 block is built.
 
@@ -361,19 +362,21 @@ without a clock edge.
 Bridge time-out
 ~~~~~~~~~~~~~~~
 
-Release 1.2 bounds the wait with a count of fabric cycles in
-``cp_ahb_regs``, built from always-on spare cells as a metal-only change of
-release 1.1's layout. The count runs while the slave is in
+A count of fabric cycles in ``cp_ahb_regs`` bounds the wait. Release 1.2
+built it from always-on spare cells as a metal-only change of release 1.1's
+layout, and release 1.3 has the same logic as ordinary RTL. The count runs
+while the slave is in
 ``PHASE_BRIDGE_REQUEST`` or ``PHASE_BRIDGE_RELEASE``, that is from the cycle
 after ``br_req`` rises until the synchronized acknowledge has been seen low,
 and is cleared in every other phase. When it has run ``TIMEOUT_CYCLES`` = 32
 cycles, the slave answers with the two-cycle ERROR and returns to idle. The
-count has 5 bits because ``fabric_clk``'s tree reaches only the west band,
-whose six islands hold one spare flop each (integration notes, Spare cells),
-and the sixth flop is the stale flag. A sticky ``BRIDGE_TIMEOUT`` bit
-(``IRQ_STATUS`` bit 3, with its enable in ``IRQ_ENABLE`` bit 3 and
-``ahb_irq``) would need flops that no reachable island has left, so it waits
-for the next base-layer release.
+count has 5 bits because in release 1.2 ``fabric_clk``'s tree reached only
+the west band, whose six islands held one spare flop each (integration notes,
+Spare cells), and the sixth flop is the stale flag. A sticky
+``BRIDGE_TIMEOUT`` bit (``IRQ_STATUS`` bit 3, with its enable in
+``IRQ_ENABLE`` bit 3 and ``ahb_irq``) would have needed flops that no
+reachable island had left. Release 1.3 keeps release 1.2's function, so the
+bit is still absent.
 
 The time-out does not cut the handshake short. ``br_req`` and the request
 fields stay as they are, and the stale flag that the time-out sets finishes
@@ -513,6 +516,10 @@ promise 400 MHz (2.5 ns) as the lowest ``core_clk``:
      - period
      - worst wait W
      - left of 31
+   * - 1.2 GHz grade
+     - 0.833 ns
+     - 11.3
+     - 19 cycles
    * - 1.1 GHz, nominal
      - 0.909 ns
      - 11.8
@@ -747,15 +754,229 @@ Timing repair reaches for SLVT cells wherever a path is short of its 25 ps
 margin, and more of them stay than the final slack needs. Once the routing is
 done, the leakage stage therefore swaps SLVT cells back to their LVT twins
 wherever every path through them keeps +25 ps of setup at SS. The twins share
-outline, pins and metal, so no route changes. The flow's SS setup reads below
-the sign-off's at every endpoint near the margin (10.3 ps on the worst path in
-R13), so the margin needs no guard for the difference. The stage leaves
+outline, pins and metal, so no route changes. At 0.909 ns the flow's SS
+setup read below the sign-off's at every endpoint near the margin (10.3 ps on
+the worst path in R13), and the stage kept no guard. At 0.833 ns the flow
+read the crossing from the port clamps' enable into a state-bus output 1.3 ps
+kinder than the sign-off (R28: +24.9 against +23.6 ps), so the stage now
+keeps +28 ps, 3 ps beyond the margin, and R30 reads +27.8 ps. The stage leaves
 registers, clock-tree cells, the clock gates' enable cones, the clamps and the
 port buffers as they are. A slower cell can only give a data path more hold,
 but the hold ECO runs after the swaps anyway, and fill after both. The SRAMs'
 typical views carry most of the block's leakage, so the swaps save about 40%
 of the cells' leakage at TT but only 2 to 3% of the block's (runs R15 and
 R18). Sizes change only before detailed routing, in the repair stages.
+
+The functional constraints hold ``scan_mode`` and ``scan_en`` at 0. The flow
+frees them in every stage, so that shift paths get their hold repair, and
+bounds them by half a shift period (5 ns), as ``shift.sdc`` bounds every
+port. The scan controls are steady in every mode that the sign-off times and
+change only between shift cycles, so they need no tighter bound. Release
+1.2's flow bounded them by one core period. At 0.833 ns that left a path
+from ``scan_mode`` to a state-bus output 333 ps after its 500 ps budget, and
+in the trial R25 the setup repair spent itself on 904 such paths, which no
+sign-off mode has (Speed grade of 1.2 GHz, Trials).
+
+Speed grade of 1.2 GHz
+----------------------
+
+Release 1.3 closes the block with ``core_clk`` at 1.2 GHz (0.833 ns) and
+signs off one layout twice, at 1.2 GHz under
+``signoff/carnation_cp_1200mhz.toml`` and at the specification's 1.1 GHz
+under ``signoff/carnation_cp.toml``, as a binned part is tested at both. The
+two configurations read the same RTL, testbench, netlists and final database.
+What they share is in ``signoff/carnation_cp.common.toml``, and each names
+its own limits file, design file and grade. The function is release 1.2's.
+
+The two grades' constraints differ in the core period alone.
+``constraints/grade_1200mhz.sdc`` and ``constraints/grade_1100mhz.sdc`` each
+set ``core_period`` (833 or 909 ps), and ``func.sdc`` and ``off.sdc`` take
+the clock period and every bound of one core period from it. ``shift.sdc``
+has no core period, since both clocks shift at 10 ns. The layout flow runs on
+the 1.2 GHz grade, so setup repair keeps its 25 ps margin at 0.833 ns, and
+the leakage stage keeps 3 ps beyond it, since the flow read one crossing
+1.3 ps kinder than the sign-off at this period (R28). The 1.1 GHz constraints serve sign-off only. The
+testbench runs at the period of its design file's first clock, so the 1.2 GHz
+configuration reads ``design_1200mhz.json``, which differs from
+``design.json`` only in ``core_clk``'s period and target. Its bench and its
+power workload therefore run at 0.833 ns.
+
+The 1.2 GHz limits are the specification's with two changes. ``core_clk`` is
+at 0.833 ns in ``func`` and ``off``, and the macros' power for IR analysis is
+scaled by 1.2/1.1, because a macro's draw is dynamic (2.2 mW for each 256x64
+and 128x64 macro, 1.31 mW for each 256x32). The uncertainties (27 ps for
+setup, 8 ps for hold), the 5% OCV, ``fabric_clk`` at 2.5 ns, shift at 10 ns,
+the port budgets, the 2.4% IR bar, the 28% SLVT cap, the cell ceiling, the
+testbench's goals and the outline are unchanged. The 1.2 GHz configuration
+also holds the layout to the margins that the 1.1 GHz layout keeps, setup at
+SS of at least +25 ps and hold at FF of at least +5 ps in every mode.
+
+Register paths
+~~~~~~~~~~~~~~
+
+At 0.833 ns a register-to-register path has 833 - 27 = 806 ps before OCV and
+the capturing flop's setup, 76 ps less than at 1.1 GHz. A path that keeps
++25 ps at 0.833 ns reads +101 ps at 0.909 ns (the 76 ps of period and the
+25 ps margin). R13's routed database read +53.7 ps with 11.8% SLVT cells, and
+R24 reads +30.2 ps with 3.1%, after the leakage stage spent what lay beyond
+the margin. Measured from R13 the gap is about 50 ps, and from R24 about
+70 ps. It was to be shared three ways:
+
+- RTL restructuring for paths short by more than about 30 ps. Such a change
+  moves logic between the same registers, or across internal registers where
+  no port's cycle timing changes, and names the path report that called
+  for it.
+- SLVT cells up to the 28% cap, which the leakage stage swaps back wherever
+  +25 ps remains at 0.833 ns.
+- Sizing and placement for the rest.
+
+The worst paths at 1.1 GHz were counters and compares: fetch control's count
+of owed beats with its 20-bit ring adders, and the address map's hold entry
+into the reservation counters. Precomputed next values, split compares and
+one-hot selects were the first remedies for them. The trials below showed
+that none was needed.
+
+Macro paths
+~~~~~~~~~~~
+
+The SRAMs' placeholder views give 218 ps clock to output, 50 ps setup and
+50 ps hold at every corner, and the sign-off derates an instance with only a
+typical view by 10%. The budgets below rest on those views, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - path
+     - logic and wire at SS
+     - from
+   * - macro output to register
+     - about 480 to 500 ps
+     - 833 - 27 uncertainty - 25 margin - 240 clock to output with the
+       derate - 30 flop setup = 511 ps, less the 5% late derate on the path
+   * - register to macro input
+     - about 660 ps, 580 ps with hold padding
+     - 806 ps less the margin, the launching flop and the macro's 50 ps
+       setup, then the padding
+
+A macro input's 50 ps hold meets a launching flop whose clock to output is
+about 36 ps at FF, so the input needs about 20 ps of padding. That padding
+costs 40 to 60 ps at SS, which leaves about 580 ps. Macro addresses were to
+be registered wherever the trial showed padding in series with logic (SG-2).
+The trial table of R26 has no register-to-macro endpoint under +25 ps, so
+every macro address stays as it was.
+
+Ports
+~~~~~
+
+The port budgets are the neighbours' delays and the flight across the GPU,
+which do not shrink with the core clock, so they stay in ns. What is left
+inside the block shrinks by the 76 ps of period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - inside at 0.909 ns
+     - inside at 0.833 ns
+   * - ``cmd_`` and ``fetch_``, in and out
+     - 360 ps
+     - 522 ps
+     - 446 ps
+   * - state buses and credits, in and out
+     - 500 ps
+     - 382 ps
+     - 306 ps
+   * - ``evt_pulse``
+     - 450 ps
+     - 432 ps
+     - 356 ps
+   * - AHB-Lite, on ``fabric_clk``
+     - 1.1 ns
+     - 1,325 ps
+     - 1,325 ps
+
+The inside figures are the period less the budget and the setup
+uncertainty (75 ps for ``fabric_clk``). The sign-off holds the registers on
+port paths within 5% of the period of the clock's mean arrival at every
+corner, which is 41 ps at 0.833 ns and 45 ps at 0.909 ns, so the tree is held
+to 41 ps (SG-1). A tree that left the state-bus port registers 43 ps apart
+would pass at 1.1 GHz and fail only at 1.2 GHz. R24's tree kept them within
+19.5 ps.
+
+Power and function
+~~~~~~~~~~~~~~~~~~
+
+The dynamic part of the power grows with the clock, about 9% at 1.2 GHz, and
+the macros' estimates grow with it. From R24's 144.7 mW in the peak window
+the 1.2 GHz peak is near 158 mW, and the drop on ``VDD_SW`` near 2.2%
+against the 2.4% bar, so the grid stays as it is.
+
+The testbench is the locked one. Every run of it passes at 0.909 ns and at
+0.833 ns in both simulators (``make bench_grades``, 13 runs in two simulators
+at two periods, 52 passes). In R25's function check the sign-off's function
+group of the 1.2 GHz configuration (lock, design, bench, coverage, mutants)
+passed at 0.833 ns with 1,000 writes per 1,000 cycles and a write latency of
+8 cycles against the limit of 9. The surviving mutants are the known 12 and
+17. The time-out count needs no change, because a faster core only shortens
+its answer (Bridge time-out, above).
+
+Trials
+~~~~~~
+
+Before any RTL work, trials ran the folded RTL at 0.833 ns through global
+routing on release 1.2's floorplan. The global-routing stage writes every
+setup endpoint under +25 ps to ``route_global_slack_table.txt`` with counts
+and worst slack by unit and by path class, and that table was to decide the
+RTL work.
+
+R25 ran with the flow as release 1.2 left it. It read -56.2 ps at the global
+routes, with 1,150 endpoints under +25 ps, and 904 of them came from
+``scan_mode`` (559 at state-bus outputs, 345 at queue registers). No
+sign-off mode has those paths. The flow frees the scan controls for hold
+repair and bounded them by one core period, and the repair had spent itself
+on them. R26 bounds them by half a shift period instead (Closure).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints under +25 ps at the global routes
+     - R25
+     - R26
+   * - from ``scan_mode``
+     - 904
+     - 0
+   * - register to register
+     - 242, worst -44.2 ps
+     - 0
+   * - register to macro
+     - 2, worst -35.0 ps
+     - 0
+   * - macro to register, other inputs
+     - 0
+     - 0
+   * - outputs
+     - 2, worst +24.9 ps
+     - 0
+   * - every class, worst setup
+     - 1,150, -56.2 ps
+     - 0, +35.6 ps
+
+In R25 the register-to-register endpoints were worst in fetch control
+(``u_sw.u_fetch``, -44.2 ps), the address map (-39.6 ps), the engine
+(-39.0 ps, ``memory_rd`` into the scratch macro's write mask) and the event
+unit (-31.3 ps). In R26 no unit and no class has an endpoint under +25 ps,
+so no RTL change was called for.
+
+The flow then routed R26's layout with 0 DRC violations. After the leakage
+stage it read +25.0 ps of setup at SS in ``func`` and ``off`` on its own
+extraction, and +9.1 ps of hold at FF after the hold ECO. The SLVT share was
+17.3% before the leakage stage and 4.1% after it (2,718 of 66,046 cells), and
+the final layout holds 66,266 cells with 21,957 um2 of standard cells. The
+sign-off's figures at both grades are in the integration notes (Speed
+grades).
 
 RTL freeze
 ----------
@@ -767,6 +988,10 @@ which. There has been one: commit ``da4a553`` makes the engine's decoder run
 encodings outside RV32I's base set as no-ops, as the engine section states,
 after the random instruction run failed on them (run R10).
 
-Release 1.2's bridge time-out is kept as a patch on the frozen RTL and built
-as a metal-only change. Its reason is the hang of a switched access on a
-stopped ``core_clk`` that the section on always-on control describes.
+Release 1.2 kept the bridge time-out as a patch on the frozen RTL and built
+it as a metal-only change. Release 1.3 folds it into ``rtl/cp_ahb_regs.sv``
+as ordinary RTL, so it is no longer a patch, and the locked testbench
+carries its time-out sequence. Its reason is the hang of a switched access on
+a stopped ``core_clk`` that the section on always-on control describes. The
+1.2 GHz grade needed no RTL change for speed, because R26's trial table
+has no path short of the margin (Speed grade of 1.2 GHz, Trials).
