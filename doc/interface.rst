@@ -270,6 +270,8 @@ meanwhile. A switched access ends with ERROR when the switched domain is
 isolated, in reset or committed to power-off, when a core reset overlapped it,
 when the core has not answered in time, or while a timed-out handshake is
 still open; a write that ends with ERROR may or may not have taken effect.
+Every ERROR response drives ``ahb_hrdata`` to zero in both of its cycles, so a
+read that is refused or times out returns no stale data.
 
 Always-on registers
 ~~~~~~~~~~~~~~~~~~~
@@ -285,7 +287,8 @@ Always-on registers
    * - 0x0000
      - ``ID``
      - R
-     - 0x43500001
+     - [31:16] 0x4350, [15:0] revision: 0x0002 from release 1.4, 0x0001 in
+       releases 1.0 to 1.3
    * - 0x0004
      - ``CTRL``
      - RW
@@ -298,11 +301,14 @@ Always-on registers
    * - 0x000C
      - ``IRQ_STATUS``
      - R, W1C
-     - [0] ``STREAM_ERROR``, [1] ``ENGINE_ERROR``, [2] ``STACK_ERROR``
+     - [0] ``STREAM_ERROR``, [1] ``ENGINE_ERROR``, [2] ``STACK_ERROR``,
+       [3] ``BRIDGE_TIMEOUT``, [4] ``BRIDGE_CLOSED`` (see Bridge time-out);
+       reset 0
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
-     - the same bits, reset 0
+     - [4:0] the same bits, reset 0. ``ahb_irq`` is high while any bit is set
+       in both registers.
    * - 0x0014
      - ``DOORBELL``
      - RW
@@ -311,6 +317,16 @@ Always-on registers
      - ``DOORBELL_STATUS``
      - R
      - [0] pending
+   * - 0x001C
+     - ``BRIDGE_STATUS``
+     - R
+     - record of the last recorded time-out: [0] ``OPEN``, [1] ``WRITE``,
+       [2] ``TAKEN``, [3] ``REFUSED``, [4] ``DROPPED``; reset 0 (see Bridge
+       time-out)
+   * - 0x0020
+     - ``BRIDGE_TIMEOUT_ADDR``
+     - R
+     - [15:2] ``haddr[15:2]`` of the recorded access, other bits 0; reset 0
 
 A doorbell stays pending until the core has taken its write pointer. A write
 to ``DOORBELL`` while one is pending is kept and passed on after the first, so
@@ -442,8 +458,9 @@ switched domain closing to AHB (committed to power-off, isolated, in reset or
 not ready) and ``fabric_rst_n`` also drop the request, and the handshake is
 then closed once the acknowledge is low. Until it is closed, every access
 to a switched address ends with the two-cycle ERROR at once and sends nothing
-to the core. Always-on registers answer as usual throughout. No register
-shows the open handshake, and no status bit or interrupt records a time-out.
+to the core. Always-on registers answer as usual throughout. Withdrawing the
+request at the time-out instead would race across the two clocks with the
+core's sampling edge, so the record below is how software learns the outcome.
 
 As with the other switched ERRORs, an access that ends with ERROR by time-out
 may or may not take effect in the core. A timed-out write can still land after
@@ -452,15 +469,87 @@ is dropped. For the power handshake a timed-out access is no longer in flight,
 so the sequencer may commit while the core still holds the request, and the
 commit then closes the handshake.
 
+Time-out record and interrupts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``IRQ_STATUS.BRIDGE_TIMEOUT`` (bit 3) is set by the edge that starts the
+time-out's ERROR (the end of data-phase cycle 33 above), at every time-out,
+and ``ahb_irq`` follows one cycle later if the bit is enabled. A time-out
+that finds the bit clear also records its access: it sets
+``BRIDGE_STATUS.OPEN``, sets ``WRITE`` to the access's direction, clears
+``TAKEN``, ``REFUSED`` and ``DROPPED``, and writes the access's
+``haddr[15:2]`` into ``BRIDGE_TIMEOUT_ADDR``. A time-out that finds the bit set changes no
+field of the record. No time-out can occur while ``OPEN`` is set, since every
+switched access is then refused at once.
+
+When the recorded access's handshake closes (request and acknowledge both low
+again), ``OPEN`` clears, exactly one outcome bit is set, and
+``IRQ_STATUS.BRIDGE_CLOSED`` (bit 4) is set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - outcome
+     - how the handshake closed
+   * - ``DROPPED``
+     - a core reset or the switched domain closing to AHB (the commit to
+       power-off among them) was seen between the start of the access and the
+       close. The request was dropped without an acknowledge, or the reset
+       came after the acknowledge, when it also undid what the core did. A
+       write counts as not taken.
+   * - ``TAKEN``
+     - otherwise, the core acknowledged the access with no error, before or
+       after the ERROR. A write took effect.
+   * - ``REFUSED``
+     - otherwise, the core acknowledged the access with an error (a firmware
+       or scratch access while the engine runs, for example). Nothing was
+       written.
+
+A handshake that closes with the acknowledge before the time-out, in the
+release phase, is recorded the same way: a write served and acknowledged
+whose acknowledge the fabric side saw fall too late is ``TAKEN``.
+
+Writing one to ``IRQ_STATUS`` bit 3 or bit 4 clears that bit and nothing
+else: the record stays until a later time-out that finds bit 3 clear
+replaces it. ``fabric_rst_n`` clears the record, ``BRIDGE_TIMEOUT_ADDR``, both
+bits and their enables with the other always-on registers, and drops the
+request; every field then reads zero, since no outcome of a handshake cut by
+the always-on reset is recorded.
+
+A handler for ``BRIDGE_TIMEOUT``:
+
+1. reads ``BRIDGE_STATUS`` and ``BRIDGE_TIMEOUT_ADDR``, and clears bit 3,
+   which drops ``ahb_irq`` while ``OPEN`` stands;
+2. if ``OPEN`` was set, waits for ``BRIDGE_CLOSED`` (by its interrupt, or by
+   reading ``IRQ_STATUS``), reads ``BRIDGE_STATUS`` again and clears bit 4;
+3. acts on the outcome: a ``TAKEN`` write landed; a ``REFUSED`` or
+   ``DROPPED`` write did not, and may be written again once the domain
+   answers. A timed-out read's data is lost in every case.
+
 With ``core_clk`` at or above the lowest frequency that the integration notes
-give, every switched register answers within the count, with one exception. A
-shadow read waits for the splitter writes that were ahead of it when it
-started, so it can time out while a state bus is held without credits, or
-behind a long run of splitter writes to one shadow bank. Software therefore
-lets the state buses drain before it reads shadow registers over AHB (for
-example until ``POWER_STATUS`` shows core idle, which needs every queue empty
-and every credit back), or retries a read that ends with ERROR. A retry ends
-with ERROR at once until the timed-out read has finished in the background.
+give, every switched register answers within the count, shadow registers
+included (see Shadow reads over AHB), so a time-out means a stopped or far
+too slow ``core_clk``.
+
+Shadow reads over AHB
+^^^^^^^^^^^^^^^^^^^^^
+
+A read of the shadow window (0x8000 to 0xBFFF) returns the shadow as it
+stands: every register write that has left the splitter before the read takes
+its bank is included, and writes still in the splitter or held behind a state
+bus without credits are not waited for. Software that needs a given write in
+the answer waits until ``POWER_STATUS`` shows the core idle first.
+
+The read has its own state in the shadow, apart from the engine's shadow
+reads, and shares only the banks with them; where both take one bank in the
+same cycle the register bus goes first. It yields its bank to a splitter
+write in that bank; after four such cycles it holds the splitter for one
+cycle and takes the bank in the cycle after. Counted from the ``core_clk``
+edge at which the bridge accepts the access, the answer reaches the bridge on
+the fourth edge with nothing in the way and on the ninth at the most. Each
+such read costs the splitter at most one cycle, so the sustained rate is one
+write per cycle in any stretch without register-bus shadow reads.
 
 Doorbell and ring
 -----------------
@@ -560,8 +649,13 @@ The decoder stops behind every opcode packet until ``RELEASE`` is written.
 Other accesses to unmapped addresses read 0 and are otherwise ignored.
 
 A shadow read returns the value after every register write that the splitter
-issued before the load. If the splitter writes the same bank in that cycle,
-the write goes first and the read retries in the next cycle. After a switched
+issued before the load. At its start the read counts the writes still in the
+splitter (its output register and its skid entry) and waits until that many
+have left, then retries while the splitter writes its bank. If the splitter
+writes the same bank in a cycle, the write goes first and the read retries in
+the next cycle; a register-bus shadow read on the same bank in the same cycle
+also goes first. Releases 1.0 to 1.3 waited for one stalled write only, so a
+read could miss a write held in the skid entry. After a switched
 reset, shadow reads wait until the 256-cycle clear has finished, and every
 register reads 0.
 
@@ -660,7 +754,10 @@ Ordering where requests meet
      - outcome
    * - engine or AHB shadow read and splitter write to one bank in one cycle
      - the write goes first, the read retries next cycle and returns the
-       written value if the register is the same
+       written value if the register is the same; an AHB read holds the
+       splitter for one cycle after four such retries
+   * - engine and AHB shadow reads on one bank in one cycle
+     - the AHB read goes first, the engine's retries next cycle
    * - AHB firmware or scratch access while the engine runs
      - ERROR, nothing written
    * - AHB map write while writes are in flight
@@ -692,5 +789,13 @@ Ordering where requests meet
    * - ``core_rst_n`` during an AHB switched access
      - ERROR; a write may or may not have taken effect
    * - AHB shadow read while a state bus is held
-     - the read waits for the splitter writes ahead of it and can end with
-       ERROR by time-out (see Bridge time-out)
+     - the read does not wait for the splitter and answers within its bound
+       (see Shadow reads over AHB); writes still in the splitter are not in
+       its answer
+   * - time-out and the acknowledge in one cycle
+     - ERROR by time-out; the acknowledge is recorded as the outcome
+       (``TAKEN`` or ``REFUSED``) when the handshake closes
+   * - time-out while ``IRQ_STATUS.BRIDGE_TIMEOUT`` is set
+     - the bit stays set and the record is not changed
+   * - write of one to ``IRQ_STATUS`` bit 3 or 4 and the same bit's setting
+     - the set wins

@@ -14,6 +14,8 @@ IRQ_STATUS = 0x000C
 IRQ_ENABLE = 0x0010
 DOORBELL = 0x0014
 DOORBELL_STATUS = 0x0018
+BRIDGE_STATUS = 0x001C
+BRIDGE_TIMEOUT_ADDR = 0x0020
 
 # Switched registers
 RING_BASE_LO = 0x1000
@@ -28,7 +30,23 @@ CREDIT_LIMIT_BASE = 0x1200
 EVT_BASE = 0x1300
 SHADOW_BASE = 0x8000
 
-ID_VALUE = 0x43500001
+ID_VALUE = 0x43500002
+
+IRQ_BITS = 0x1F
+BRIDGE_TIMEOUT = 1 << 3
+BRIDGE_CLOSED = 1 << 4
+
+# BRIDGE_STATUS fields
+BRIDGE_OPEN = 1 << 0
+BRIDGE_WRITE = 1 << 1
+BRIDGE_TAKEN = 1 << 2
+BRIDGE_REFUSED = 1 << 3
+BRIDGE_DROPPED = 1 << 4
+
+# Outcomes of a timed-out handshake, in the order in which they are decided
+OUTCOME_DROPPED = "dropped"
+OUTCOME_TAKEN = "taken"
+OUTCOME_REFUSED = "refused"
 
 STREAM_ERROR = 1 << 0
 ENGINE_ERROR = 1 << 1
@@ -110,6 +128,9 @@ class CommandProcessor:
         self.irq_enable = 0
         self.doorbell_wptr = 0
         self.doorbell_pending = False
+        self.bridge_status = 0
+        self.bridge_timeout_addr = 0
+        self.bridge_recorded_open = False
         self.reset_switched()
 
     # Resets and power
@@ -144,6 +165,47 @@ class CommandProcessor:
         self.ctrl_halt = 1
         self.reset_switched()
 
+    def fabric_reset(self):
+        """fabric_rst_n: the always-on registers and the time-out record clear,
+        and the switched domain restarts with them."""
+        self.ctrl_halt = 1
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.doorbell_wptr = 0
+        self.doorbell_pending = False
+        self.bridge_status = 0
+        self.bridge_timeout_addr = 0
+        self.bridge_recorded_open = False
+        self.reset_switched()
+
+    # Bridge time-out record
+
+    def bridge_timeout(self, write, address):
+        """A switched access is answered ERROR by the time-out. It is recorded
+        only if BRIDGE_TIMEOUT is clear; the bit is set either way."""
+        if self.bridge_status & BRIDGE_OPEN:
+            raise ModelError("a time-out while a recorded handshake is open")
+        if not self.irq_status & BRIDGE_TIMEOUT:
+            self.bridge_status = BRIDGE_OPEN | (BRIDGE_WRITE if write else 0)
+            self.bridge_timeout_addr = address & 0xFFFC
+            self.bridge_recorded_open = True
+        self.irq_status |= BRIDGE_TIMEOUT
+
+    def bridge_closed(self, outcome):
+        """The timed-out handshake has closed. outcome is DROPPED when a core
+        reset or the closing of the domain was seen before the close, else
+        TAKEN or REFUSED by the acknowledge's error bit."""
+        if not self.bridge_recorded_open:
+            return
+        bit = {OUTCOME_DROPPED: BRIDGE_DROPPED, OUTCOME_TAKEN: BRIDGE_TAKEN,
+               OUTCOME_REFUSED: BRIDGE_REFUSED}[outcome]
+        self.bridge_status = (self.bridge_status & BRIDGE_WRITE) | bit
+        self.bridge_recorded_open = False
+        self.irq_status |= BRIDGE_CLOSED
+
+    def irq(self):
+        return bool(self.irq_status & self.irq_enable)
+
     # Register access
 
     def write_register(self, address, data):
@@ -153,7 +215,7 @@ class CommandProcessor:
         elif address == IRQ_STATUS:
             self.irq_status &= ~data
         elif address == IRQ_ENABLE:
-            self.irq_enable = data & 7
+            self.irq_enable = data & IRQ_BITS
         elif address == DOORBELL:
             self.doorbell(data & 0xFFFFF)
         elif address == RING_BASE_LO:
@@ -200,6 +262,10 @@ class CommandProcessor:
             return self.doorbell_wptr
         if address == DOORBELL_STATUS:
             return int(self.doorbell_pending)
+        if address == BRIDGE_STATUS:
+            return self.bridge_status
+        if address == BRIDGE_TIMEOUT_ADDR:
+            return self.bridge_timeout_addr
         if address == RING_CONTROL:
             return int(self.ring_enable)
         if address == CORE_CONTROL:
