@@ -59,7 +59,9 @@
     "files": [
       "tb/carnation_cp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "fw/firmware.hex",
       "tests/cases"

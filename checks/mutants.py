@@ -155,7 +155,8 @@ def bench_outcome(log, status):
 def bench(rtl_dir, name, run_name, work, simulator, threads, period_ns):
     """Runs one bench run in Verilator and in the four-state simulator; returns both outcomes"""
     work.mkdir(parents=True, exist_ok=True)
-    sources = [str(Path(rtl_dir) / Path(path).name) for path in RTL] + [str(ROOT / path) for path in BENCH]
+    sources = [f"+incdir+{ROOT / 'tb'}"] + [str(Path(rtl_dir) / Path(path).name) for path in RTL] + [
+        str(ROOT / path) for path in BENCH]
     plusargs = [f"+test={run_name}", "+seed=1", f"+period_ns={period_ns}"]
 
     binary = work / "verilator" / "tb"

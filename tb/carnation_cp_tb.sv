@@ -40,6 +40,7 @@ module carnation_cp_tb;
   localparam int FIRMWARE_ROWS = 1024;
   localparam logic [63:0] EMPTY_ROW = 64'hFFFF_FFFF_FFFF_FFFF;
 
+  localparam logic [31:0] ID_VALUE = 32'h4350_0002;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
   localparam logic [15:0] ADDR_POWER_STATUS = 16'h0008;
@@ -1152,7 +1153,7 @@ module carnation_cp_tb;
         mon_data_phase = ahb_hsel === 1'b1;
         mon_data_transfer = ahb_htrans[1] === 1'b1;
         mon_data_write = ahb_hwrite === 1'b1;
-        mon_data_always_on = ahb_haddr < 16'h001C && ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00 && ahb_htrans[1];
+        mon_data_always_on = ahb_haddr < 16'h0024 && ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00 && ahb_htrans[1];
         mon_waits = 0;
       end
     end
@@ -1556,7 +1557,7 @@ module carnation_cp_tb;
       end
     end
     ahb_read_check(ADDR_MAP, 32'h0, 32'h0, 1);
-    ahb_read_check(ADDR_ID, 32'h4350_0001);
+    ahb_read_check(ADDR_ID, ID_VALUE);
     wait_ack(1'b0, 4000);
     wait_fabric(2);
     if (pwr_wake_req !== 1'b0) begin
@@ -1593,13 +1594,13 @@ module carnation_cp_tb;
     void'(ahb_push(HTRANS_IDLE, 1'b0, ADDR_CTRL, 32'h0));
     void'(ahb_push(HTRANS_NONSEQ, 1'b0, ADDR_ID, 32'h0));
     ahb_wait(first + 13, ended);
-    expected[0] = 32'h4350_0001;
+    expected[0] = ID_VALUE;
     expected[1] = 32'h0;
     expected[2] = 32'h7;
     expected[5] = 32'h5;
     expected[8] = 32'h6;
     expected[10] = 32'h0;
-    expected[13] = 32'h4350_0001;
+    expected[13] = ID_VALUE;
     foreach (expected[k]) begin
       if (k inside {0, 1, 2, 5, 8, 10, 13}) begin
         if (ahb_response[(first + k) % 256] || ahb_read_data[(first + k) % 256] != expected[k]) begin
@@ -1654,7 +1655,7 @@ module carnation_cp_tb;
         fail($sformatf("AHB check transfer %0d ended with %s", k, ahb_response[(first + k) % 256] ? "ERROR" : "OKAY"));
       end
     end
-    if (ahb_read_data[(first + 1) % 256] != 32'h4350_0001 || ahb_read_data[(first + 9) % 256] != 32'h6) begin
+    if (ahb_read_data[(first + 1) % 256] != ID_VALUE || ahb_read_data[(first + 9) % 256] != 32'h6) begin
       fail("read after an ERROR response returned the wrong value");
     end
 
@@ -1689,7 +1690,7 @@ module carnation_cp_tb;
 
     // Writes to read-only registers are ignored, write-only registers read 0
     ahb_write(ADDR_ID, 32'h1234_5678);
-    ahb_read_check(ADDR_ID, 32'h4350_0001);
+    ahb_read_check(ADDR_ID, ID_VALUE);
     ahb_write(16'h000C, 32'h0);
     ahb_read_check(ADDR_CORE_CONTROL, 32'h0);
     ahb_write(ADDR_DOORBELL_STATUS, 32'h1);
@@ -1752,7 +1753,7 @@ module carnation_cp_tb;
       release_fabric_reset();
       begin
         @(negedge fabric_clk);
-        ahb_read_check(ADDR_ID, 32'h4350_0001);
+        ahb_read_check(ADDR_ID, ID_VALUE);
       end
     join
     ahb_read_check(ADDR_CTRL, 32'h1);
@@ -2103,6 +2104,7 @@ module carnation_cp_tb;
     run_case("probe");
     ahb_tests();
     bridge_timeout_tests();
+    bridge_record_tests();
   endtask
 
   // Bridge time-out sequence. core_clk is stopped without a core reset
@@ -2227,13 +2229,13 @@ module carnation_cp_tb;
     end
 
     // Stopped: the always-on registers answer, switched accesses are refused
-    ahb_read_check(ADDR_ID, 32'h4350_0001);
+    ahb_read_check(ADDR_ID, ID_VALUE);
     expect_core_idle(stop == STOP_UNTAKEN, {what, ", after the time-out"});
     expect_refused(1'b0, other, what);
     expect_refused(1'b1, target, what);
     wait_fabric(100);
     expect_refused(1'b0, target, what);
-    ahb_read_check(ADDR_ID, 32'h4350_0001);
+    ahb_read_check(ADDR_ID, ID_VALUE);
 
     // Six core cycles, then stopped again. Only a core that held its
     // acknowledge is idle after them: it drops the acknowledge on the third
@@ -2266,7 +2268,7 @@ module carnation_cp_tb;
     end
     ahb_wait(first + 15, ended);
     for (int k = 0; k < 16; k++) begin
-      if (ahb_response[(first + k) % 256] || ahb_read_data[(first + k) % 256] != 32'h4350_0001) begin
+      if (ahb_response[(first + k) % 256] || ahb_read_data[(first + k) % 256] != ID_VALUE) begin
         fail($sformatf("%s: ID read %0d after the restart: %s 0x%08x", what, k,
                        ahb_response[(first + k) % 256] ? "ERROR" : "OKAY", ahb_read_data[(first + k) % 256]));
       end
@@ -2424,8 +2426,12 @@ module carnation_cp_tb;
   task automatic run_bridge_timeout();
     start_clean();
     bridge_timeout_tests();
+    bridge_record_tests();
     run_case("probe");
   endtask
+
+  `include "bridge_record.svh"
+  `include "shadow_reads.svh"
 
   initial begin
     longint watchdog_ns;
@@ -2463,6 +2469,11 @@ module carnation_cp_tb;
       "credits_events": begin
         start_clean();
         run_case("credits_events");
+        shadow_read_tests();
+      end
+      "shadow_reads": begin
+        start_clean();
+        shadow_read_tests();
       end
       "engine_random": run_engine_random();
       "bridge_timeout": run_bridge_timeout();
