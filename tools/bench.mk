@@ -10,13 +10,15 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.909
 BENCH_SEED ?= 1
 
-BENCH_RUNS := workload latency backpressure opcodes errors ahb bridge_timeout resets_traffic \
+BENCH_RUNS := workload latency backpressure opcodes errors ahb bridge_timeout shadow_reads resets_traffic \
               resets_minimum power_cycle power_handshake credits_events engine_random
 
 BENCH_RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard tb/sram/*.sv)) tb/cells/asap7_cells.sv
 BENCH_TB := tb/carnation_cp_tb.sv
+BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+BENCH_INCDIR := +incdir+tb
 BENCH_DATA := $(wildcard tests/cases/*.hex) fw/firmware.hex
 
 # A random start state for the run that applies the shortest resets first
@@ -26,16 +28,16 @@ POPPY_START_resets_minimum := --two-state=random:$(BENCH_SEED) --two-state-modul
 
 bench: bench-verilator bench-poppy
 
-$(BENCH_DIR)/files.f: $(BENCH_SOURCES)
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_SOURCES) > $@
+	@printf '%s\n' $(BENCH_INCDIR) $(BENCH_SOURCES) > $@
 
 # Verilator: one build, then every run from the project's root
 
-$(BENCH_DIR)/verilator/carnation_cp_tb: $(BENCH_SOURCES)
+$(BENCH_DIR)/verilator/carnation_cp_tb: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) --output-split 20000 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module carnation_cp_tb -Mdir $(BENCH_DIR)/verilator -o carnation_cp_tb $(BENCH_SOURCES)
+	  --top-module carnation_cp_tb -Mdir $(BENCH_DIR)/verilator -o carnation_cp_tb $(BENCH_INCDIR) $(BENCH_SOURCES)
 
 bench-verilator: $(addprefix verilator-,$(BENCH_RUNS))
 
