@@ -544,12 +544,12 @@ the answer waits until ``POWER_STATUS`` shows the core idle first.
 The read has its own state in the shadow, apart from the engine's shadow
 reads, and shares only the banks with them; where both take one bank in the
 same cycle the register bus goes first. It yields its bank to a splitter
-write in that bank; after four such cycles it holds the splitter for one
-cycle and takes the bank in the cycle after. Counted from the ``core_clk``
-edge at which the bridge accepts the access, the answer reaches the bridge on
-the fourth edge with nothing in the way and on the ninth at the most. Each
-such read costs the splitter at most one cycle, so the sustained rate is one
-write per cycle in any stretch without register-bus shadow reads.
+write in that bank. Once it has yielded, it holds the splitter for one cycle,
+so it takes the bank in the cycle after that at the latest. Counted from the
+``core_clk`` edge at which the bridge accepts the access, the bridge raises its
+acknowledge on the fourth edge with nothing in the way and on the sixth at the
+most. Each such read costs the splitter at most one cycle, so the sustained
+rate is one write per cycle in any stretch without register-bus shadow reads.
 
 Doorbell and ring
 -----------------
@@ -754,8 +754,8 @@ Ordering where requests meet
      - outcome
    * - engine or AHB shadow read and splitter write to one bank in one cycle
      - the write goes first, the read retries next cycle and returns the
-       written value if the register is the same; an AHB read holds the
-       splitter for one cycle after four such retries
+       written value if the register is the same; an AHB read that has
+       yielded holds the splitter for the next cycle
    * - engine and AHB shadow reads on one bank in one cycle
      - the AHB read goes first, the engine's retries next cycle
    * - AHB firmware or scratch access while the engine runs
