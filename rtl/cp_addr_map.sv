@@ -3,7 +3,8 @@
 // enabled entry that covers the offset wins) and checked against the chosen
 // queue's reservation count in the same cycle, and then registered for a
 // one-hot broadcast to the queues. A write that no entry covers goes to the
-// shadow only. A two-entry hold buffer keeps split_ready a register.
+// shadow only. A two-entry hold buffer keeps split_ready a register, gated
+// only by the shadow's one-cycle hold for a register-bus read.
 module cp_addr_map
   import cp_pkg::*;
 (
@@ -14,6 +15,7 @@ module cp_addr_map
   // splitter
   input  logic                      split_valid,
   output logic                      split_ready,
+  input  logic                      split_hold,
   input  logic [11:0]               split_offset,
   input  logic [31:0]               split_data,
   input  logic [3:0]                split_context,
@@ -58,6 +60,7 @@ module cp_addr_map
 
   // hold buffer
   logic [1:0]   hold_count;
+  logic         ready_q;
   write_t       hold_entry [2];
   write_t       incoming;
   write_t       head;
@@ -100,12 +103,14 @@ module cp_addr_map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= 2'd0;
-      split_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       hold_count <= hold_count_next;
-      split_ready <= enable && (hold_count_next != 2'd2);
+      ready_q <= enable && (hold_count_next != 2'd2);
     end
   end
+
+  assign split_ready = ready_q && !split_hold;
 
   always_ff @(posedge clk) begin
     if ((hold_count == 2'd0 && push) || (pop && hold_count != 2'd2 && push)) begin

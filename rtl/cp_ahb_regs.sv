@@ -6,6 +6,8 @@
 // and end with ERROR if a core reset overlapped any part of the transfer or
 // the core has not answered within TIMEOUT_CYCLES. A timed-out handshake is
 // finished in the background, and switched accesses get ERROR until it is.
+// The first time-out while BRIDGE_TIMEOUT is clear is recorded, and its
+// outcome is filled in when the handshake closes.
 module cp_ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,16 +51,20 @@ module cp_ahb_regs (
   output logic        bridge_busy
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4350_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4350_0002;
   localparam int TIMEOUT_CYCLES = 32;
 
-  localparam logic [2:0] REG_ID = 3'd0;
-  localparam logic [2:0] REG_CTRL = 3'd1;
-  localparam logic [2:0] REG_POWER_STATUS = 3'd2;
-  localparam logic [2:0] REG_IRQ_STATUS = 3'd3;
-  localparam logic [2:0] REG_IRQ_ENABLE = 3'd4;
-  localparam logic [2:0] REG_DOORBELL = 3'd5;
-  localparam logic [2:0] REG_DOORBELL_STATUS = 3'd6;
+  localparam logic [3:0] REG_ID = 4'd0;
+  localparam logic [3:0] REG_CTRL = 4'd1;
+  localparam logic [3:0] REG_POWER_STATUS = 4'd2;
+  localparam logic [3:0] REG_IRQ_STATUS = 4'd3;
+  localparam logic [3:0] REG_IRQ_ENABLE = 4'd4;
+  localparam logic [3:0] REG_DOORBELL = 4'd5;
+  localparam logic [3:0] REG_DOORBELL_STATUS = 4'd6;
+  localparam logic [3:0] REG_BRIDGE_STATUS = 4'd7;
+  localparam logic [3:0] REG_BRIDGE_TIMEOUT_ADDR = 4'd8;
+
+  localparam int IRQ_BRIDGE_TIMEOUT = 3;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -72,9 +78,10 @@ module cp_ahb_regs (
   } phase_t;
 
   phase_t      phase;
-  logic [2:0]  register_index;
-  logic [2:0]  irq_status;
-  logic [2:0]  irq_enable;
+  logic [3:0]  register_index;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_set;
   logic [2:0]  error_sync;
   logic [2:0]  error_previous;
   logic        ack_sync;
@@ -88,11 +95,23 @@ module cp_ahb_regs (
   logic [4:0]  timeout_count;
   logic        switched_ready;
 
+  // time-out record
+  logic        handshake_acked;
+  logic        handshake_ack_error;
+  logic        handshake_dropped;
+  logic        handshake_close;
+  logic        record_open;
+  logic        record_write;
+  logic        record_taken;
+  logic        record_refused;
+  logic        record_dropped;
+  logic [15:2] record_addr;
+
   logic        transfer;
   logic        size_error;
   logic        switched;
   logic        aon_mapped;
-  logic [2:0]  address_index;
+  logic [3:0]  address_index;
   logic        aon_write;
   logic [31:0] read_data;
   logic [31:0] wait_read_data;
@@ -124,8 +143,8 @@ module cp_ahb_regs (
   assign transfer = ahb_hsel && ahb_hready && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11));
   assign size_error = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'b00);
   assign switched = (ahb_haddr[15:12] != 4'd0);
-  assign address_index = ahb_haddr[4:2];
-  assign aon_mapped = (ahb_haddr[11:5] == 7'd0) && (address_index <= REG_DOORBELL_STATUS);
+  assign address_index = ahb_haddr[5:2];
+  assign aon_mapped = (ahb_haddr[11:6] == 6'd0) && (address_index <= REG_BRIDGE_TIMEOUT_ADDR);
   assign switched_ready = switched_open && !timeout_stale;
 
   // bridge time-out
@@ -156,15 +175,17 @@ module cp_ahb_regs (
   end
 
   // read data
-  function automatic logic [31:0] register_value(input logic [2:0] index);
+  function automatic logic [31:0] register_value(input logic [3:0] index);
     case (index)
       REG_ID: register_value = ID_VALUE;
       REG_CTRL: register_value = {31'd0, engine_halt};
       REG_POWER_STATUS: register_value = {25'd0, power_status};
-      REG_IRQ_STATUS: register_value = {29'd0, irq_status};
-      REG_IRQ_ENABLE: register_value = {29'd0, irq_enable};
+      REG_IRQ_STATUS: register_value = {27'd0, irq_status};
+      REG_IRQ_ENABLE: register_value = {27'd0, irq_enable};
       REG_DOORBELL: register_value = {12'd0, doorbell_value};
       REG_DOORBELL_STATUS: register_value = {31'd0, doorbell_waiting};
+      REG_BRIDGE_STATUS: register_value = {27'd0, record_dropped, record_refused, record_taken, record_write, record_open};
+      REG_BRIDGE_TIMEOUT_ADDR: register_value = {16'd0, record_addr, 2'b00};
       default: register_value = '0;
     endcase
   endfunction
@@ -283,6 +304,7 @@ module cp_ahb_regs (
 
       if (timeout) begin
         ahb_hresp <= 1'b1;
+        ahb_hrdata <= '0;
         phase <= PHASE_ERROR;
       end
 
@@ -300,6 +322,57 @@ module cp_ahb_regs (
       write_before <= 1'b0;
     end else if ((phase == PHASE_IDLE) || (phase == PHASE_WRITE)) begin
       write_before <= transfer && ahb_hwrite;
+    end
+  end
+
+  // handshake outcome
+  // Kept for every transfer and read at the close of a timed-out one. A core
+  // reset or a closed domain seen before the close makes it a drop, because
+  // a reset can zero the answer fields while the acknowledge is still in
+  // its synchronizer.
+  assign handshake_close = timeout_stale && !br_req && !ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_acked <= 1'b0;
+      handshake_ack_error <= 1'b0;
+      handshake_dropped <= 1'b0;
+    end else if (phase == PHASE_BRIDGE_CAPTURE) begin
+      handshake_acked <= 1'b0;
+      handshake_ack_error <= 1'b0;
+      handshake_dropped <= 1'b0;
+    end else begin
+      if (br_req && ack_sync && !handshake_acked) begin
+        handshake_acked <= 1'b1;
+        handshake_ack_error <= br_err;
+      end
+      if ((bridge_waiting || timeout_stale) && (core_reset_sync || !switched_open)) begin
+        handshake_dropped <= 1'b1;
+      end
+    end
+  end
+
+  // time-out record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_open <= 1'b0;
+      record_write <= 1'b0;
+      record_taken <= 1'b0;
+      record_refused <= 1'b0;
+      record_dropped <= 1'b0;
+      record_addr <= '0;
+    end else if (timeout && !irq_status[IRQ_BRIDGE_TIMEOUT]) begin
+      record_open <= 1'b1;
+      record_write <= br_write;
+      record_taken <= 1'b0;
+      record_refused <= 1'b0;
+      record_dropped <= 1'b0;
+      record_addr <= br_addr;
+    end else if (handshake_close && record_open) begin
+      record_open <= 1'b0;
+      record_dropped <= handshake_dropped;
+      record_taken <= !handshake_dropped && handshake_acked && !handshake_ack_error;
+      record_refused <= !handshake_dropped && handshake_acked && handshake_ack_error;
     end
   end
 
@@ -322,13 +395,15 @@ module cp_ahb_regs (
         engine_halt <= ahb_hwdata[0];
       end
       if (aon_write && (register_index == REG_IRQ_ENABLE)) begin
-        irq_enable <= ahb_hwdata[2:0];
+        irq_enable <= ahb_hwdata[4:0];
       end
     end
   end
 
   // Errors are sticky in the core until a flush, so the status bits are set
   // on the rising edge only. A clear before the flush then stays cleared.
+  assign irq_set = {handshake_close && record_open, timeout, error_sync & ~error_previous};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_previous <= '0;
@@ -337,9 +412,9 @@ module cp_ahb_regs (
     end else begin
       error_previous <= error_sync;
       if (aon_write && (register_index == REG_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~ahb_hwdata[2:0]) | (error_sync & ~error_previous);
+        irq_status <= (irq_status & ~ahb_hwdata[4:0]) | irq_set;
       end else begin
-        irq_status <= irq_status | (error_sync & ~error_previous);
+        irq_status <= irq_status | irq_set;
       end
       ahb_irq <= |(irq_status & irq_enable);
     end

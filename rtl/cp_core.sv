@@ -120,6 +120,8 @@ module cp_core
   // split writes
   logic        split_valid;
   logic        split_ready;
+  logic        split_skid;
+  logic        split_hold;
   logic [11:0] split_offset;
   logic [31:0] split_data;
   logic [3:0]  split_context;
@@ -317,6 +319,7 @@ module cp_core
     .split_offset    (split_offset),
     .split_data      (split_data),
     .split_context   (split_context),
+    .split_skid      (split_skid),
     .split_ready     (split_ready),
     .idle            (split_idle)
   );
@@ -328,6 +331,7 @@ module cp_core
     .enable        (core_ready),
     .split_valid   (split_valid),
     .split_ready   (split_ready),
+    .split_hold    (split_hold),
     .split_offset  (split_offset),
     .split_data    (split_data),
     .split_context (split_context),
@@ -374,8 +378,10 @@ module cp_core
     .rst_n        (rst_n),
     .split_valid  (split_valid),
     .split_ready  (split_ready),
+    .split_skid   (split_skid),
     .split_offset (split_offset),
     .split_data   (split_data),
+    .split_hold   (split_hold),
     .shd_req      (shd_req),
     .shd_index    (shd_index),
     .shd_ack      (shd_ack),

@@ -1,10 +1,12 @@
 // Shadow of the 4,096 context registers in sixteen 256x32 banks.
 // Every write that leaves the splitter is registered and written to bank
-// offset[3:0], row offset[11:4], in the next cycle. Reads from the engine and
-// from the register bus share one read sequence that waits for the splitter's
-// earlier writes, yields a bank to a write in the same cycle, and answers two
-// cycles after the bank is read. After reset all banks are cleared in parallel
-// before any read is taken.
+// offset[3:0], row offset[11:4], in the next cycle, and always owns its bank.
+// The engine's read waits for the writes that were still in the splitter when
+// it started. The register bus has a read of its own that does not wait for
+// the splitter: it yields its bank to a write once, then holds the splitter
+// for a cycle, and goes first where both reads meet in one bank. Each read
+// answers two cycles after its bank is read. After reset all banks are
+// cleared in parallel before any read is taken.
 module cp_shadow (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,8 +14,10 @@ module cp_shadow (
   // splitter transfer
   input  logic        split_valid,
   input  logic        split_ready,
+  input  logic        split_skid,
   input  logic [11:0] split_offset,
   input  logic [31:0] split_data,
+  output logic        split_hold,
 
   // engine read
   input  logic        shd_req,
@@ -43,6 +47,7 @@ module cp_shadow (
   } read_state_t;
 
   // write register
+  logic        split_take;
   logic        write_valid;
   logic [3:0]  write_bank;
   logic [7:0]  write_row;
@@ -51,18 +56,23 @@ module cp_shadow (
   // clear
   logic [7:0]  clear_row;
 
-  // read sequence
-  read_state_t read_state;
-  logic        read_from_bus;
-  logic [11:0] read_index;
-  logic        read_wait_split;
-  logic        read_start;
-  logic        read_launch;
-  logic        bank_conflict;
-  logic [31:0] read_data;
-  logic        bus_read_pending;
+  // engine read
+  read_state_t engine_state;
+  logic [11:0] engine_index;
+  logic [1:0]  engine_ahead;
+  logic [1:0]  split_count;
+  logic        engine_start;
+  logic        engine_launch;
+  logic [31:0] engine_data;
+
+  // register-bus read
+  read_state_t bus_state;
+  logic [11:0] bus_index;
+  logic [1:0]  bus_yields;
+  logic        bus_start;
+  logic        bus_launch;
   logic        bus_write_error;
-  logic        bus_answer;
+  logic [31:0] bus_data;
   logic        window_hit;
 
   // banks
@@ -73,16 +83,18 @@ module cp_shadow (
   logic [NUM_BANKS-1:0][31:0] bank_rdata;
 
   // write register
+  assign split_take = split_valid && split_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= split_valid && split_ready;
+      write_valid <= split_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (split_valid && split_ready) begin
+    if (split_take) begin
       write_bank <= split_offset[3:0];
       write_row <= split_offset[11:4];
       write_data <= split_data;
@@ -100,98 +112,133 @@ module cp_shadow (
     end
   end
 
-  // register bus requests to the window
-  assign window_hit = reg_req && (reg_addr[15:14] == 2'b10);
+  // engine read
+  // The writes still in the splitter at the start are ahead of the load: the
+  // output register and the skid entry, less one leaving in that cycle, which
+  // the write register then holds.
+  assign split_count = {1'b0, split_valid} + {1'b0, split_skid} - {1'b0, split_take};
+  assign engine_start = (engine_state == READ_IDLE) && clear_done && shd_req;
+  assign engine_launch = (engine_state == READ_LAUNCH) && (engine_ahead == 2'd0)
+                         && !(write_valid && (write_bank == engine_index[3:0]))
+                         && !(bus_launch && (bus_index[3:0] == engine_index[3:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bus_read_pending <= 1'b0;
-      bus_write_error <= 1'b0;
+      engine_state <= READ_IDLE;
+      engine_ahead <= '0;
     end else begin
-      bus_write_error <= window_hit && reg_write;
-      if (window_hit && !reg_write) begin
-        bus_read_pending <= 1'b1;
-      end else if (read_start) begin
-        bus_read_pending <= 1'b0;
-      end
-    end
-  end
-
-  // read sequence
-  // The bus goes first when both wait. It sends one access at a time, so the
-  // engine is never held off for more than one read.
-  assign read_start = (read_state == READ_IDLE) && clear_done && (bus_read_pending || shd_req);
-  assign bank_conflict = write_valid && (write_bank == read_index[3:0]);
-  assign read_launch = (read_state == READ_LAUNCH) && !read_wait_split && !bank_conflict;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_state <= READ_IDLE;
-      read_wait_split <= 1'b0;
-    end else begin
-      case (read_state)
+      case (engine_state)
         READ_IDLE: begin
-          if (read_start) begin
-            read_state <= READ_LAUNCH;
+          if (engine_start) begin
+            engine_state <= READ_LAUNCH;
+            engine_ahead <= split_count;
           end
-          read_wait_split <= split_valid && !split_ready;
         end
 
         READ_LAUNCH: begin
-          if (read_launch) begin
-            read_state <= READ_CAPTURE;
+          if (engine_launch) begin
+            engine_state <= READ_CAPTURE;
           end
-          if (split_valid && split_ready) begin
-            read_wait_split <= 1'b0;
+          if (split_take && (engine_ahead != 2'd0)) begin
+            engine_ahead <= engine_ahead - 2'd1;
           end
         end
 
         READ_CAPTURE: begin
-          read_state <= READ_ANSWER;
+          engine_state <= READ_ANSWER;
         end
 
         default: begin
-          read_state <= READ_IDLE;
+          engine_state <= READ_IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_start) begin
-      read_from_bus <= bus_read_pending;
-      read_index <= bus_read_pending ? reg_addr[13:2] : shd_index;
+    if (engine_start) begin
+      engine_index <= shd_index;
+    end
+    if (engine_state == READ_CAPTURE) begin
+      engine_data <= bank_rdata[engine_index[3:0]];
+    end
+  end
+
+  assign shd_ack = (engine_state == READ_ANSWER);
+  assign shd_data = engine_data;
+
+  // register-bus read
+  // After a yield to a write, the splitter is held for one cycle. A second
+  // yield can only be to the write that left before the hold, so the bank is
+  // free in the cycle after, whatever the state buses do.
+  assign window_hit = reg_req && (reg_addr[15:14] == 2'b10);
+  assign bus_start = window_hit && !reg_write;
+  assign bus_launch = (bus_state == READ_LAUNCH) && clear_done && !(write_valid && (write_bank == bus_index[3:0]));
+  assign split_hold = (bus_state == READ_LAUNCH) && (bus_yields == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_state <= READ_IDLE;
+      bus_yields <= '0;
+      bus_write_error <= 1'b0;
+    end else begin
+      bus_write_error <= window_hit && reg_write;
+      case (bus_state)
+        READ_IDLE: begin
+          if (bus_start) begin
+            bus_state <= READ_LAUNCH;
+          end
+          bus_yields <= '0;
+        end
+
+        READ_LAUNCH: begin
+          if (bus_launch) begin
+            bus_state <= READ_CAPTURE;
+          end else if (clear_done && (bus_yields != 2'd2)) begin
+            bus_yields <= bus_yields + 2'd1;
+          end
+        end
+
+        READ_CAPTURE: begin
+          bus_state <= READ_ANSWER;
+        end
+
+        default: begin
+          bus_state <= READ_IDLE;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_state == READ_CAPTURE) begin
-      read_data <= bank_rdata[read_index[3:0]];
+    if (bus_start) begin
+      bus_index <= reg_addr[13:2];
+    end
+    if (bus_state == READ_CAPTURE) begin
+      bus_data <= bank_rdata[bus_index[3:0]];
     end
   end
 
-  // answers
-  assign shd_ack = (read_state == READ_ANSWER) && !read_from_bus;
-  assign shd_data = read_data;
-  assign bus_answer = (read_state == READ_ANSWER) && read_from_bus;
-  assign reg_ack = bus_answer || bus_write_error;
+  assign reg_ack = (bus_state == READ_ANSWER) || bus_write_error;
   assign reg_err = bus_write_error;
-  assign reg_rdata = bus_answer ? read_data : '0;
+  assign reg_rdata = (bus_state == READ_ANSWER) ? bus_data : '0;
 
-  assign idle = clear_done && !write_valid && (read_state == READ_IDLE) && !bus_read_pending;
+  assign idle = clear_done && !write_valid && (engine_state == READ_IDLE) && (bus_state == READ_IDLE);
 
   // bank ports
-  // The clear owns every bank, then a pending write owns its bank, and a
-  // read takes a bank only when no write is there.
+  // The clear owns every bank, then a pending write owns its bank, then the
+  // register bus's read, then the engine's.
   assign bank_wdata = clear_done ? write_data : '0;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic write_here;
-    logic read_here;
+    logic bus_here;
+    logic engine_here;
 
     assign write_here = write_valid && (write_bank == 4'(b));
-    assign read_here = read_launch && (read_index[3:0] == 4'(b));
-    assign bank_enable[b] = !clear_done || write_here || read_here;
+    assign bus_here = bus_launch && (bus_index[3:0] == 4'(b));
+    assign engine_here = engine_launch && (engine_index[3:0] == 4'(b));
+    assign bank_enable[b] = !clear_done || write_here || bus_here || engine_here;
     assign bank_write[b] = !clear_done || write_here;
 
     always_comb begin
@@ -199,8 +246,10 @@ module cp_shadow (
         bank_addr[b] = clear_row;
       end else if (write_here) begin
         bank_addr[b] = write_row;
+      end else if (bus_here) begin
+        bank_addr[b] = bus_index[11:4];
       end else begin
-        bank_addr[b] = read_index[11:4];
+        bank_addr[b] = engine_index[11:4];
       end
     end
 

@@ -16,6 +16,7 @@ module cp_splitter (
   output logic [11:0] split_offset,
   output logic [31:0] split_data,
   output logic [3:0]  split_context,
+  output logic        split_skid,
   input  logic        split_ready,
 
   output logic        idle
@@ -67,6 +68,7 @@ module cp_splitter (
     end
   end
 
+  assign split_skid = skid_valid;
   assign idle = ~split_valid;
 
 endmodule
