@@ -369,10 +369,10 @@ check_power_cycle:
 	done; \
 	if [ -n "$$failed" ]; then echo "check_power_cycle: FAIL at$$failed ns"; exit 1; fi
 
-# The outline, the pins and their order held to release 1.2's, from the
-# record that checks/abstract_pins.py wrote from R24's final DEF
+# The outline, the pins and their order held to release 1.3's, from the
+# record that checks/abstract_pins.py wrote from release 1.3's final DEF
 check_abstract_pins:
-	python3 checks/abstract_pins.py check --def $(BUILD)/final.def --record checks/release_1.2_pins.txt
+	python3 checks/abstract_pins.py check --def $(BUILD)/final.def --record checks/release_1.3_pins.txt
 
 check_vt_mix:
 	python3 checks/vt_mix.py --build $(BUILD) --limit 0.28
