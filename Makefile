@@ -435,14 +435,23 @@ signoff: gds report_routed
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func shift off
 HANDOFF_SPEF := $(HANDOFF)/spef/$(TOP).spef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Constraints and timing models of both grades. Shift reads no core period,
+# so its constraints are written once, without a grade in the name, and
+# serve both grades.
+HANDOFF_GRADES := 1200mhz 1100mhz
+HANDOFF_CONSTRAINTS := $(foreach grade,$(HANDOFF_GRADES),$(grade)_func $(grade)_off) shift
+# $(call handoff_sources,NAME): the committed files of GRADE_MODE or shift
+handoff_sources = $(strip $(if $(filter shift,$(1)),constraints/shift.sdc,\
+	constraints/grade_$(firstword $(subst _, ,$(1))).sdc constraints/$(lastword $(subst _, ,$(1))).sdc))
+HANDOFF_SOURCES := $(sort $(foreach name,$(HANDOFF_CONSTRAINTS),$(call handoff_sources,$(name))))
+
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).upf \
 	$(HANDOFF)/netlist/$(TOP).v $(HANDOFF)/netlist/$(TOP)_supplies.v $(HANDOFF_SPEF) $(HANDOFF)/README.rst \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(TOP)_$(corner).lib \
-		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(TOP)_$(mode)_$(corner).sdc))
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(TOP)_$(grade)_$(corner).lib)) \
+	$(foreach name,$(HANDOFF_CONSTRAINTS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(TOP)_$(name)_$(corner).sdc))
 
 # $(call handoff_layout,SCRIPT,LOG,VARIABLES) runs flow/SCRIPT.tcl on the final
 # database and prints its wall time
@@ -457,8 +466,13 @@ define handoff_layout
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
+# Models and constraints under names that the flow no longer writes, from an
+# older run in the same folder, are removed so that no top picks them up.
 .PHONY: handoff check_handoff
 handoff: $(HANDOFF_VIEWS)
+	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/lib/* $(HANDOFF)/sdc/*)); do \
+		echo "handoff: removed $$file, which is no view of this flow"; rm -f $$file; \
+	done
 	@ls -l $(HANDOFF) $(HANDOFF)/*/
 
 # Abstract, netlist with supplies and parasitics
@@ -469,23 +483,28 @@ $(HANDOFF_SPEF) $(HANDOFF)/netlist/$(TOP)_supplies.v $(HANDOFF_WORK)/abstract.le
 $(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figures.txt flow/handoff_lef.py
 	python3 flow/handoff_lef.py --abstract $< --figures $(HANDOFF_WORK)/layout_figures.txt -o $@
 
-# Constraints of each mode at each corner, with plain budgets
-# $(call handoff_sdc,MODE,CORNER)
+# Constraints of each grade and mode at each corner, with plain budgets
+# $(call handoff_sdc,NAME,CORNER)
 define handoff_sdc
-$(HANDOFF)/sdc/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SPEF) $(call mode_sdc,$(1)) flow/handoff_sdc.tcl flow/handoff_sdc.py $(SETTINGS)
-	$$(call handoff_layout,handoff_sdc,handoff_sdc_$(1)_$(2),STAGE_SDC="$(call mode_sdc,$(1))" HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+$(HANDOFF)/sdc/$(TOP)_$(1)_$(2).sdc: $(HANDOFF_SPEF) $(call handoff_sources,$(1)) flow/handoff_sdc.tcl flow/handoff_sdc.py $(SETTINGS)
+	$$(call handoff_layout,handoff_sdc,handoff_sdc_$(1)_$(2),STAGE_SDC="$(call handoff_sources,$(1))" HANDOFF_NAME=$(1) HANDOFF_CORNER=$(2))
 	python3 flow/handoff_sdc.py --evaluated $(HANDOFF_WORK)/$(1)_$(2)_evaluated.sdc \
-		--references $(HANDOFF_WORK)/$(1)_$(2)_references.txt --source "$(call mode_sdc,$(1))" --corner $(2) \
-		-o $$@ $(if $(filter func,$(1)),--model-output $(HANDOFF_WORK)/func_$(2)_model.sdc)
+		--references $(HANDOFF_WORK)/$(1)_$(2)_references.txt --source "$(call handoff_sources,$(1))" --corner $(2) \
+		-o $$@ $(if $(filter %_func,$(1)),--model-output $(HANDOFF_WORK)/$(1)_$(2)_model.sdc)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+$(foreach name,$(HANDOFF_CONSTRAINTS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(name),$(corner)))))
 
-# Timing models, one session a corner
-$(HANDOFF)/lib/$(TOP)_%.lib: $(HANDOFF)/sdc/$(TOP)_func_%.sdc $(HANDOFF_WORK)/layout_figures.txt \
+# Timing models, one session a grade and corner
+# $(call handoff_model,GRADE,CORNER)
+define handoff_model
+$(HANDOFF)/lib/$(TOP)_$(1)_$(2).lib: $(HANDOFF)/sdc/$(TOP)_$(1)_func_$(2).sdc $(HANDOFF_WORK)/layout_figures.txt \
 		flow/handoff_model.tcl flow/handoff_liberty.py
-	$(call handoff_layout,handoff_model,handoff_model_$*,STAGE_SDC=$(HANDOFF_WORK)/func_$*_model.sdc HANDOFF_CORNER=$*)
-	python3 flow/handoff_liberty.py --model $(HANDOFF_WORK)/$(TOP)_$*_written.lib \
-		--figures $(HANDOFF_WORK)/layout_figures.txt --corner $* -o $@
+	$$(call handoff_layout,handoff_model,handoff_model_$(1)_$(2),STAGE_SDC=$(HANDOFF_WORK)/$(1)_func_$(2)_model.sdc \
+		HANDOFF_GRADE=$(1) HANDOFF_CORNER=$(2))
+	python3 flow/handoff_liberty.py --model $(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_written.lib \
+		--figures $(HANDOFF_WORK)/layout_figures.txt --grade $(1) --corner $(2) -o $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(grade),$(corner)))))
 
 # Copies
 $(HANDOFF)/$(TOP).odb: $(BUILD)/final.odb
@@ -497,38 +516,46 @@ $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/netlist/$(TOP).v $(HANDOF
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-# The models against the flat block at the slow and fast corners, and the
-# abstract against the final DEF
+# The models of each grade against the flat block at that grade's period, at
+# the slow and fast corners, and the abstract against the final DEF
 CHECK_CORNERS := ss ff
 
-$(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(SDC_FUNC) checks/handoff_timing.tcl $(SETTINGS)
+# The stem is GRADE_CORNER
+$(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(HANDOFF_SOURCES) checks/handoff_timing.tcl $(SETTINGS)
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
 	@echo "handoff_timing_$*: $(LOGS)/handoff_timing_$*.log"
-	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_SDC="$(SDC_FUNC)" \
-		STAGE_REPORTS=$(REPORTS) HANDOFF_CORNER=$* CHECK_OUT=$@.part $(CHECK_LAYOUT) checks/handoff_timing.tcl \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb \
+		STAGE_SDC="constraints/grade_$(firstword $(subst _, ,$*)).sdc constraints/func.sdc" \
+		STAGE_REPORTS=$(REPORTS) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) CHECK_OUT=$@.part \
+		$(CHECK_LAYOUT) checks/handoff_timing.tcl \
 		> $(LOGS)/handoff_timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/handoff_timing_$*.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
-# Port slacks of each mode and corner, under the committed constraints and
-# under the hand-off's; the stem is KIND_MODE_CORNER
-handoff_words = $(subst _, ,$*)
-$(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_SPEF) $(filter %.sdc,$(HANDOFF_VIEWS)) $(MODE_SDCS) checks/handoff_sdc.tcl $(SETTINGS)
+# Port slacks of each set of constraints and corner, under the committed
+# files and under the hand-off's; the stem is KIND_NAME_CORNER
+slack_kind = $(firstword $(subst _, ,$*))
+slack_corner = $(lastword $(subst _, ,$*))
+slack_name = $(patsubst $(slack_kind)_%_$(slack_corner),%,$*)
+$(HANDOFF_WORK)/slack_%.txt: $(HANDOFF_SPEF) $(filter %.sdc,$(HANDOFF_VIEWS)) $(HANDOFF_SOURCES) checks/handoff_sdc.tcl $(SETTINGS)
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF_WORK)
 	@echo "handoff_slack_$*: $(LOGS)/handoff_slack_$*.log"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" STAGE_IN=$(BUILD)/final.odb STAGE_REPORTS=$(REPORTS) \
-		STAGE_SDC="$(if $(filter committed,$(word 1,$(handoff_words))),$(call mode_sdc,$(word 2,$(handoff_words))),$(HANDOFF)/sdc/$(TOP)_$(word 2,$(handoff_words))_$(word 3,$(handoff_words)).sdc)" \
-		HANDOFF_CORNER=$(word 3,$(handoff_words)) HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_OUT=$@.part \
+		STAGE_SDC="$(if $(filter committed,$(slack_kind)),$(call handoff_sources,$(slack_name)),$(HANDOFF)/sdc/$(TOP)_$(slack_name)_$(slack_corner).sdc)" \
+		HANDOFF_CORNER=$(slack_corner) HANDOFF_SPEF=$(HANDOFF_SPEF) CHECK_OUT=$@.part \
 		$(CHECK_LAYOUT) checks/handoff_sdc.tcl > $(LOGS)/handoff_slack_$*.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/handoff_slack_$*.log; rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
-HANDOFF_SLACKS := $(foreach kind,committed plain,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	$(HANDOFF_WORK)/slack_$(kind)_$(mode)_$(corner).txt)))
+HANDOFF_FLAT := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(grade)_$(corner).txt))
+HANDOFF_SLACKS := $(foreach kind,committed plain,$(foreach name,$(HANDOFF_CONSTRAINTS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_WORK)/slack_$(kind)_$(name)_$(corner).txt)))
 
-check_handoff: $(HANDOFF_VIEWS) $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt) $(HANDOFF_SLACKS)
-	python3 checks/handoff_views.py --views $(HANDOFF) --flat $(HANDOFF_WORK) --corners $(CHECK_CORNERS) \
-		--sdc constraints/func.sdc --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
-		--slacks $(HANDOFF_WORK) --modes $(HANDOFF_MODES) --sdc-corners $(HANDOFF_CORNERS)
+check_handoff: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) $(HANDOFF_SLACKS)
+	python3 checks/handoff_views.py --views $(HANDOFF) --flat $(HANDOFF_WORK) \
+		--grades $(foreach grade,$(HANDOFF_GRADES),$(grade)=constraints/grade_$(grade).sdc) \
+		--corners $(HANDOFF_CORNERS) --flat-corners $(CHECK_CORNERS) --sdc constraints/func.sdc \
+		--def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
+		--slacks $(HANDOFF_WORK) --constraints $(HANDOFF_CONSTRAINTS)
 
 clean:
 	rm -rf $(BUILD)

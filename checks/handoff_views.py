@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views held to the block: timing models, stand-alone constraints and LEF abstract"""
+"""Hand-off views held to the block: both grades' timing models and stand-alone constraints, and the LEF abstract"""
 
 import argparse
 import re
@@ -170,7 +170,7 @@ def table_value(table, templates, point):
 
 
 def model_arcs(path, external_load, derates):
-    """Arcs of the model: {(kind, port, clock, edge, side): value} and the pins' supplies."""
+    """Arcs of the model: {(kind, port, clock, edge, side): value}, the pins' supplies and the library's name."""
     library = read_liberty(path)
     templates = {}
     for group in library[3]:
@@ -236,7 +236,7 @@ def model_arcs(path, external_load, derates):
                     if key in arcs:
                         fail(f"{path}: pin {name} has two {side} arcs from {clock}")
                     arcs[key] = value
-    return arcs, rails, supplies, skipped
+    return arcs, rails, supplies, skipped, library[1][0] if library[1] else None
 
 
 def read_flat(path):
@@ -256,7 +256,7 @@ def read_flat(path):
             fail(f"{path}:{number}: unread line '{line}'")
     if not figures or not clocks:
         fail(f"{path} holds no port figures")
-    return figures
+    return figures, clocks
 
 
 def read_sdc_terms(path):
@@ -273,39 +273,71 @@ def read_sdc_terms(path):
     return derates, float(loads[0])
 
 
-def compare_timing(corner, model_path, flat_path, derates, load, limit, report):
-    arcs, rails, supplies, skipped = model_arcs(model_path, load, derates)
-    flat = read_flat(flat_path)
+def read_grade(path):
+    """The core period in ps that a grade's constraint file sets."""
+    periods = re.findall(r"^set core_period ([0-9.]+)\s*$", read(path), re.M)
+    if len(periods) != 1:
+        fail(f"{path} sets core_period {len(periods)} times")
+    return float(periods[0])
+
+
+def stray_views(views, grades, corners, names):
+    """Models and constraints that the flow does not write, from an older run or a copy."""
+    expected = {f"lib/carnation_cp_{grade}_{corner}.lib" for grade in grades for corner in corners}
+    expected |= {f"sdc/carnation_cp_{name}_{corner}.sdc" for name in names for corner in corners}
+    found = {f"{folder}/{path.name}" for folder in ("lib", "sdc") for path in (views / folder).glob("*")}
+    return [f"{path} is no view of the flow" for path in sorted(found - expected)]
+
+
+def compare_timing(grade, period, corner, model_path, flat_path, derates, load, limit, report):
+    """A model's name and supplies, and its arcs against the flat block where flat_path is given."""
+    arcs, rails, supplies, skipped, library = model_arcs(model_path, load, derates)
     faults = []
+    label = f"{grade} {corner}"
+
+    # A model copied over another grade's or corner's keeps its own name, and
+    # the arcs alone would not show it: both grades' models hold the same arcs.
+    expected = f"carnation_cp_{grade}_{corner}"
+    if library != expected:
+        faults.append(f"{label}: {model_path.name} holds library {library}, where {expected} was expected")
 
     # Supplies
     if sorted(supplies.get("primary_power", [])) != ["VDD_AON", "VDD_SW"] or supplies.get("primary_ground") != ["VSS"]:
-        faults.append(f"{corner}: supply pins {supplies}, where VDD_AON and VDD_SW power and VSS ground were expected")
+        faults.append(f"{label}: supply pins {supplies}, where VDD_AON and VDD_SW power and VSS ground were expected")
     for name, (direction, power, ground) in sorted(rails.items()):
         switched = direction == "input" and any(re.fullmatch(pattern, name) for pattern in SWITCHED_INPUTS)
-        expected = "VDD_SW" if switched else "VDD_AON"
-        if power != expected or ground != "VSS":
-            faults.append(f"{corner}: {name} relates to {power} and {ground}, where {expected} and VSS were expected")
+        expected_rail = "VDD_SW" if switched else "VDD_AON"
+        if power != expected_rail or ground != "VSS":
+            faults.append(f"{label}: {name} relates to {power} and {ground}, where {expected_rail} and VSS were expected")
+
+    if flat_path is None:
+        report.append(f"{grade} {corner.upper()}: {model_path.name}, library {library}, {len(arcs)} arcs, "
+                      f"supplies read; arcs not compared at this corner")
+        return faults
 
     # Arcs
+    flat, clocks = read_flat(flat_path)
+    if clocks.get("core_clk") != period:
+        faults.append(f"{label}: {flat_path.name} times core_clk at {clocks.get('core_clk')} ps, "
+                      f"where the grade's period is {period:g} ps")
     worst = {}
     for key, value in flat.items():
         kind = {"input": key[-1], "output": "clock to output", "clock_period": "clock period",
                 "clock_tree": "clock insertion"}[key[0]]
         if key not in arcs:
-            faults.append(f"{corner}: the model has no {' '.join(key)} arc, which the block has at {value:.1f} ps")
+            faults.append(f"{label}: the model has no {' '.join(key)} arc, which the block has at {value:.1f} ps")
             continue
         difference = arcs[key] - value
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key, arcs[key], value)
         if abs(difference) > limit:
-            faults.append(f"{corner}: {' '.join(key)}: model {arcs[key]:.1f} ps, block {value:.1f} ps, "
+            faults.append(f"{label}: {' '.join(key)}: model {arcs[key]:.1f} ps, block {value:.1f} ps, "
                           f"{difference:+.1f} ps apart")
     for key in sorted(set(arcs) - set(flat)):
-        faults.append(f"{corner}: the model has a {' '.join(key)} arc that the block lacks")
+        faults.append(f"{label}: the model has a {' '.join(key)} arc that the block lacks")
 
-    report.append(f"{corner.upper()}: {len(flat)} port figures of the block against {len(arcs)} arcs of "
-                  f"{model_path.name}; not compared: "
+    report.append(f"{grade} {corner.upper()}: {len(flat)} port figures of the block at core_clk "
+                  f"{clocks.get('core_clk', 0):g} ps against {len(arcs)} arcs of {model_path.name}; not compared: "
                   f"{', '.join(f'{count} {kind}' for kind, count in sorted(skipped.items()))}")
     for kind in ("setup", "hold", "clock to output", "clock period", "clock insertion"):
         if kind in worst:
@@ -333,40 +365,61 @@ def signed(value):
     return f"{value:+.2f}" if round(value, 2) != 0 else "0.00"
 
 
-def compare_sdc(folder, modes, corners, report):
+def core_clock_period(path):
+    periods = re.findall(r"^create_clock -name core_clk -period ([0-9.]+) ", read(path), re.M)
+    if len(periods) != 1:
+        fail(f"{path} creates core_clk {len(periods)} times")
+    return float(periods[0])
+
+
+def compare_sdc(views, folder, names, corners, grades, report):
     """Port slacks under the hand-off constraints against those under the committed ones.
 
-    An input's slack must be the same. An output's may only be lower, by the
-    clock reconvergence credit that a plain budget cannot carry.
+    A name is GRADE_MODE, or a mode without a core period. An input's slack
+    must be the same. An output's may only be lower, by the clock
+    reconvergence credit that a plain budget cannot carry.
     """
     faults = []
     tolerance = 0.05
     lines = []
-    for mode in modes:
+    for name in names:
+        if "_" in name and name.split("_")[0] not in grades:
+            fail(f"constraints {name} name no grade of {sorted(grades)}")
+    for grade in grades:
+        if not any(name.startswith(f"{grade}_") for name in names):
+            fail(f"no constraints of grade {grade} among {names}")
+    for name in names:
+        grade = name.split("_")[0] if name.split("_")[0] in grades else None
         for corner in corners:
-            committed = read_slacks(folder / f"slack_committed_{mode}_{corner}.txt")
-            plain = read_slacks(folder / f"slack_plain_{mode}_{corner}.txt")
+            if grade is not None:
+                path = views / "sdc" / f"carnation_cp_{name}_{corner}.sdc"
+                period = core_clock_period(path)
+                if period != grades[grade]:
+                    faults.append(f"{name} {corner}: {path.name} clocks core_clk at {period:g} ps, "
+                                  f"where the grade's period is {grades[grade]:g} ps")
+            committed = read_slacks(folder / f"slack_committed_{name}_{corner}.txt")
+            plain = read_slacks(folder / f"slack_plain_{name}_{corner}.txt")
             if set(committed) != set(plain):
-                faults.append(f"{mode} {corner}: the constraints time different ports")
+                faults.append(f"{name} {corner}: the constraints time different ports")
                 continue
             largest = {"input": 0.0, "output": 0.0}
             for key, before in committed.items():
                 after = plain[key]
                 if (before is None) != (after is None):
-                    faults.append(f"{mode} {corner}: {' '.join(key)} timed under one file only")
+                    faults.append(f"{name} {corner}: {' '.join(key)} timed under one file only")
                     continue
                 if before is None:
                     continue
                 difference = after - before
                 if key[1] == "input" and abs(difference) > tolerance:
-                    faults.append(f"{mode} {corner}: input {key[0]} {key[2]} slack {after:.2f} ps, committed {before:.2f} ps")
+                    faults.append(f"{name} {corner}: input {key[0]} {key[2]} slack {after:.2f} ps, committed {before:.2f} ps")
                 if key[1] == "output" and difference > tolerance:
-                    faults.append(f"{mode} {corner}: output {key[0]} {key[2]} slack {after:.2f} ps, "
+                    faults.append(f"{name} {corner}: output {key[0]} {key[2]} slack {after:.2f} ps, "
                                   f"above the committed {before:.2f} ps")
                 if abs(difference) > abs(largest[key[1]]):
                     largest[key[1]] = difference
             timed = sum(1 for value in committed.values() if value is not None)
-            lines.append(f"  {mode:5s} {corner}: {timed:4d} port slacks, largest change inputs "
+            lines.append(f"  {name:12s} {corner}: {timed:4d} port slacks, largest change inputs "
                          f"{signed(largest['input'])} ps, outputs {signed(largest['output'])} ps")
     report.append(f"Constraints with plain budgets against the committed ones, port by port "
                   f"(inputs within {tolerance} ps, outputs no better):")
@@ -663,16 +716,17 @@ def compare_lef(lef_path, def_path, tech_path, sources_path, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True, help="the hand-off folder")
-    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat block's figures, one file a corner")
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--sdc", type=Path, required=True, help="the mode's committed SDC")
+    parser.add_argument("--flat", type=Path, required=True, help="folder of the flat block's figures, one file a grade and corner")
+    parser.add_argument("--grades", nargs="+", required=True, help="GRADE=FILE, the grade's committed core period")
+    parser.add_argument("--corners", nargs="+", required=True, help="corners of the models and constraints")
+    parser.add_argument("--flat-corners", nargs="+", required=True, help="corners at which the models meet the flat block")
+    parser.add_argument("--sdc", type=Path, required=True, help="the functional mode's committed SDC")
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--sources", type=Path, required=True, help="the bump feed points of the supply nets")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference in ps")
     parser.add_argument("--slacks", type=Path, required=True, help="folder of the port slacks under both constraints")
-    parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--sdc-corners", nargs="+", required=True)
+    parser.add_argument("--constraints", nargs="+", required=True, help="GRADE_MODE of each grade's modes, and shift")
     args = parser.parse_args()
 
     report, faults = [], []
@@ -680,10 +734,22 @@ def main():
         derates, load = read_sdc_terms(args.sdc)
         report.append(f"Models at the port: ideal drivers, {load} fF on each output, delays derated "
                       f"{derates['early']} early and {derates['late']} late; limit {args.limit} ps")
-        for corner in args.corners:
-            faults += compare_timing(corner, args.views / "lib" / f"carnation_cp_{corner}.lib",
-                                     args.flat / f"flat_{corner}.txt", derates, load, args.limit, report)
-        faults += compare_sdc(args.slacks, args.modes, args.sdc_corners, report)
+        grades = {}
+        for entry in args.grades:
+            grade, _, path = entry.partition("=")
+            if not grade or not path:
+                fail(f"--grades takes GRADE=FILE, not '{entry}'")
+            grades[grade] = read_grade(Path(path))
+        report.append("Grades: " + ", ".join(f"{grade} core_clk {period:g} ps" for grade, period in grades.items()))
+        if not set(args.flat_corners) <= set(args.corners):
+            fail(f"flat corners {args.flat_corners} outside the models' corners {args.corners}")
+        faults += stray_views(args.views, grades, args.corners, args.constraints)
+        for grade, period in grades.items():
+            for corner in args.corners:
+                flat = args.flat / f"flat_{grade}_{corner}.txt" if corner in args.flat_corners else None
+                faults += compare_timing(grade, period, corner, args.views / "lib" / f"carnation_cp_{grade}_{corner}.lib",
+                                         flat, derates, load, args.limit, report)
+        faults += compare_sdc(args.views, args.slacks, args.constraints, args.corners, grades, report)
         faults += compare_lef(args.views / "carnation_cp.lef", args.def_path, args.tech_lef, args.sources, report)
     except Failed as error:
         print("\n".join(report))

@@ -4,9 +4,11 @@ Carnation-CP hand-off views
 Chip integration takes ``carnation_cp`` as a hard block: an L-shaped
 outline of 204.174 by 186.3 um with the north-east quarter from
 (139.536, 93.42) um left to the fetch unit, two supply domains and 852
-signal pins. ``make handoff`` writes the views below from the final routed
-database into ``handoff/`` beside it, and ``make check_handoff`` holds the
-timing models and the abstract to the block they stand for.
+signal pins. One layout serves two speed grades, ``core_clk`` at 1.2 GHz
+(833 ps) and at 1.1 GHz (909 ps). ``make handoff`` writes the views below
+from the final routed database into ``handoff/`` beside it, and ``make
+check_handoff`` holds the timing models, the constraints and the abstract to
+the block they stand for.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +23,9 @@ timing models and the abstract to the block they stand for.
      - the merged GDS
    * - ``carnation_cp.lef``
      - the LEF abstract
-   * - ``lib/carnation_cp_ss.lib``, ``_tt``, ``_ff``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
+   * - ``lib/carnation_cp_GRADE_CORNER.lib``
+     - timing models of each grade at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C)
    * - ``netlist/carnation_cp.v``
      - the final netlist without supplies
    * - ``netlist/carnation_cp_supplies.v``
@@ -31,9 +33,11 @@ timing models and the abstract to the block they stand for.
        and every cell's supply pins connected
    * - ``spef/carnation_cp.spef``
      - parasitics of the routed block
-   * - ``sdc/carnation_cp_MODE_CORNER.sdc``
-     - constraints of the ``func``, ``shift`` and ``off`` modes at each
+   * - ``sdc/carnation_cp_GRADE_MODE_CORNER.sdc``
+     - constraints of the ``func`` and ``off`` modes of each grade at each
        corner, each complete in itself
+   * - ``sdc/carnation_cp_shift_CORNER.sdc``
+     - constraints of the ``shift`` mode at each corner, for both grades
    * - ``carnation_cp.upf``
      - the power intent, as the block was signed off with it
 
@@ -42,20 +46,60 @@ Taps and fill are left out of both netlists. The SRAMs (``fakeram_256x64``,
 the GDS holds them as empty cells of their names, which integration fills
 with the memories' own layout.
 
-The SDC and timing models are written from the 1.2 GHz grade's constraints
-(``core_clk`` at 833 ps), the grade that the layout flow closes. The 1.1 GHz
-grade uses the same layout, abstract, netlists, SPEF and UPF; its
-constraints differ in the core period alone, and a top that runs the block
-at 909 ps may take the 1.2 GHz views, whose core-clock checks are the
-stricter ones, or write its own from ``constraints/grade_1100mhz.sdc``.
-Since release 1.3 the bridge time-out is ordinary logic of
-``cp_ahb_regs``, and its flops are on the always-on scan chains like the rest.
-
 Both netlists and the layout also hold 831 spare cells for metal-only ECOs,
 in 63 islands named ``u_sw.u_spare_*`` and ``u_aon.u_spare_*``, each in its
 own domain. Their inputs are tied, their outputs are left open, and the
-spare flops appear as unclocked registers. ``doc/integration.rst`` (Spare
-cells) gives the mix and the places.
+spare flops appear as unclocked registers. The integration notes (Spare
+cells) give the mix and the places.
+
+Speed grades
+------------
+
+The layout, the abstract, both netlists, the SPEF and the UPF are written
+once and serve both grades. The timing models and the ``func`` and ``off``
+constraints are written for each grade, with the grade in the file name,
+and each of the files below exists for ``CORNER`` ``ss``, ``tt`` and ``ff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 34 44
+
+   * - grade
+     - ``core_clk``
+     - timing models
+     - constraints
+   * - ``1200mhz``
+     - 833 ps
+     - ``lib/carnation_cp_1200mhz_CORNER.lib``
+     - ``sdc/carnation_cp_1200mhz_func_CORNER.sdc``,
+       ``sdc/carnation_cp_1200mhz_off_CORNER.sdc``
+   * - ``1100mhz``
+     - 909 ps
+     - ``lib/carnation_cp_1100mhz_CORNER.lib``
+     - ``sdc/carnation_cp_1100mhz_func_CORNER.sdc``,
+       ``sdc/carnation_cp_1100mhz_off_CORNER.sdc``
+   * - both
+     -
+     -
+     - ``sdc/carnation_cp_shift_CORNER.sdc``
+
+A top that runs the block at 1.1 GHz and signs off at SS, for example,
+reads ``lib/carnation_cp_1100mhz_ss.lib`` and, for the block alone,
+``sdc/carnation_cp_1100mhz_func_ss.sdc``.
+
+The two grades' constraints differ in the core clock's period, in every
+bound of one core period and in the bounds between the clocks that are
+restated for the budgeted ports (see Constraints). The ``shift`` mode has
+its own 10 ns clocks and reads no core period, so its files would be the
+same at both grades and are written once.
+
+The two grades' models hold the same arcs, apart from rounding in the
+fourth decimal place of a picosecond. Setup, hold, clock to output,
+clock insertion and the least period are the block's own delays, and none
+of them depends on the core period, which the top sets with its own clock.
+We still write a model for each grade, so that each grade's views are
+complete, and the library name tells them apart (``carnation_cp_1200mhz_ss``
+and ``carnation_cp_1100mhz_ss``). The cell is ``carnation_cp`` in both.
 
 Abstract
 --------
@@ -116,8 +160,8 @@ Timing models
 -------------
 
 Each model was written in a session that held its corner's libraries
-alone, the block's parasitics and the functional constraints with plain
-budgets and no driving cells, so no port's driver counts into an arc.
+alone, the block's parasitics and its grade's functional constraints with
+plain budgets and no driving cells, so no port's driver counts into an arc.
 
 .. list-table::
    :header-rows: 1
@@ -164,38 +208,100 @@ Constraints
 The committed constraints count each port budget from the mean clock
 arrival at the registers, through a script of the sign-off tools. The
 hand-off files hold the same constraints as the timer evaluated them on the
-final layout, one file for each mode and corner, with each budget turned
-into a plain number against the clock port. An input budget takes the
-reference register's late arrival for ``-max`` and its early arrival for
-``-min``, and an output budget the early one for ``-max`` and the late one
-for ``-min``.
+final layout, one file for each grade, mode and corner (``shift`` once), with
+each budget turned into a plain number against the clock port. An input
+budget takes the reference register's late arrival for ``-max`` and its
+early arrival for ``-min``, and an output budget the early one for ``-max``
+and the late one for ``-min``.
 
 The bounds between the clocks ignore clock latency, and a plain budget no
 longer shows which part of it is latency, so each bound is restated for the
 budgeted ports with their arrival folded in. Input timing then matches the
 committed constraints. Output timing loses the clock reconvergence credit
 between the launching register and the reference register, so an output's
-slack can only fall, by up to 20 ps at SS. The ``shift`` mode has no
-budgets.
+slack can only fall. On release 1.4's layout it falls by up to 16 ps in
+setup and 39 ps in hold, both at SS in ``func``, and no output's slack under
+the hand-off files is below +30 ps in setup or +29 ps in hold at any corner
+of either grade. The ``shift`` mode has no budgets.
 
 Check
 -----
 
 ``make check_handoff`` times the flat block at SS and FF from the same
-database with a fresh extraction, under the functional constraints with
-ideal drivers and no clock uncertainty. It compares each setup and hold
-arc at zero slews, each clock-to-output arc at the constraints' 3 fF load
-and each clock's insertion delays, the last two with the block's derates
-applied, and each clock's least period with its setup uncertainty. It fails
-at a difference over 5 ps, at an arc on one side only, or at a pin without
-the supply named above. The pulse widths are not compared.
+database with a fresh extraction, under each grade's functional constraints
+with ideal drivers and no clock uncertainty, and holds that grade's models
+to it. It compares each setup and hold arc at zero slews, each
+clock-to-output arc at the constraints' 3 fF load and each clock's insertion
+delays, the last two with the block's derates applied, and each clock's
+least period with its setup uncertainty. It fails at a difference over
+5 ps, at an arc on one side only, or at a pin without the supply named
+above. The pulse widths are not compared, and the TT models are read for
+their name and supplies only.
 
-It times every mode at every corner under the committed constraints and
-under the hand-off files, and fails where an input's slack through its port
-moves by more than 0.05 ps or an output's rises by more than that.
+Because both grades' models hold the same arcs, the arcs cannot show a model
+of one grade copied over the other's. The check therefore also fails where a
+model's library name is not ``carnation_cp_GRADE_CORNER`` of its file, where
+a grade's constraints clock ``core_clk`` at another period than the grade's
+file sets, and where ``lib/`` or ``sdc/`` holds a file that the flow does
+not write. ``make handoff`` removes such files, left from an older run.
+
+It times each grade's ``func`` and ``off`` constraints and the ``shift``
+constraints at every corner, under the committed files and under the
+hand-off files, and fails where an input's slack through its port moves by
+more than 0.05 ps or an output's rises by more than that.
 
 It also holds the abstract to the final DEF: the size against the die,
 every signal pin's shapes, layer and edge, the supply pins against the M9
 straps and the bump feed points of the power grid, the L closed on every
-layer up to M9, and the notch free on every layer. A missing file or a line that it cannot read
-fails the check.
+layer up to M9, and the notch free on every layer. A missing file or a line
+that it cannot read fails the check.
+
+Release 1.4 for software
+------------------------
+
+Release 1.4 changes the AHB-Lite register file and the shadow reads. No port
+changed, so the abstract, the pins and the models' pins are those of
+release 1.3. The Carnation-CP interface (Always-on registers, Bridge
+time-out, Shadow reads over AHB) gives the full rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - address
+     - register
+     - change
+   * - 0x0000
+     - ``ID``
+     - reads 0x43500002 (revision 2), 0x43500001 in releases 1.0 to 1.3
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - new bits 3 ``BRIDGE_TIMEOUT`` and 4 ``BRIDGE_CLOSED``, cleared by
+       writing one
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - enables for bits 3 and 4
+   * - 0x001C
+     - ``BRIDGE_STATUS``
+     - new, the record of the last recorded time-out: [0] ``OPEN``,
+       [1] ``WRITE``, [2] ``TAKEN``, [3] ``REFUSED``, [4] ``DROPPED``
+   * - 0x0020
+     - ``BRIDGE_TIMEOUT_ADDR``
+     - new, ``haddr[15:2]`` of the recorded access
+
+A bridge time-out sets ``BRIDGE_TIMEOUT`` and, when that bit was clear,
+records the access with ``OPEN`` set. When the handshake with the core has
+closed, ``OPEN`` clears, one outcome bit is set and ``BRIDGE_CLOSED`` is set.
+Every ERROR response now drives ``ahb_hrdata`` to zero, so a refused or
+timed-out read returns no stale data.
+
+Shadow reads over AHB (0x8000 to 0xBFFF) no longer wait for the state
+buses. A read returns the shadow as it stands, without the register writes
+still in the splitter. Counted from the ``core_clk`` edge at which the core
+takes the read, its acknowledge rises on the sixth edge at the most, so it
+never times out behind a consumer that withholds credits. Software that
+needs a given write in the answer waits until ``POWER_STATUS`` shows the
+core idle first.
+
+Since release 1.3 the bridge time-out is ordinary logic of ``cp_ahb_regs``,
+and its flops are on the always-on scan chains like the rest.

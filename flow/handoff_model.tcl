@@ -1,10 +1,11 @@
-# Timing model of the block at one corner
+# Timing model of the block at one grade and corner
 #
 # A session holds a single corner: with several loaded, the model of the
 # fast corner took the slow corner's delays.
 
 source flow/settings.tcl
 
+set grade $::env(HANDOFF_GRADE)
 set corner $::env(HANDOFF_CORNER)
 
 define_corners $corner
@@ -21,5 +22,5 @@ foreach sdc $::env(STAGE_SDC) {
 }
 read_spef $::env(HANDOFF_SPEF)
 
-write_timing_model -corner $corner -library_name carnation_cp_$corner -cell_name carnation_cp \
-  $::env(HANDOFF_WORK)/carnation_cp_${corner}_written.lib
+write_timing_model -corner $corner -library_name carnation_cp_${grade}_$corner -cell_name carnation_cp \
+  $::env(HANDOFF_WORK)/carnation_cp_${grade}_${corner}_written.lib

@@ -1,10 +1,10 @@
-# One mode's constraints as evaluated at one corner, with the clock arrival
-# at each register that a port budget counts from
+# One grade's mode, or shift, as evaluated at one corner, with the clock
+# arrival at each register that a port budget counts from
 
 source flow/settings.tcl
 
 set corner $::env(HANDOFF_CORNER)
-set mode $::env(HANDOFF_MODE)
+set name $::env(HANDOFF_NAME)
 set work $::env(HANDOFF_WORK)
 
 define_corners $corner
@@ -25,7 +25,7 @@ foreach sdc $::env(STAGE_SDC) {
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
-set evaluated $work/${mode}_${corner}_evaluated.sdc
+set evaluated $work/${name}_${corner}_evaluated.sdc
 write_sdc -digits 4 $evaluated
 
 # Reference registers
@@ -36,18 +36,18 @@ set text [read $file]
 close $file
 set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
 
-set arrivals [open $work/${mode}_${corner}_references.txt w]
+set arrivals [open $work/${name}_${corner}_references.txt w]
 foreach reference $pins {
-  regexp {\{([^\}]+)\}} $reference -> name
-  with_output_to_variable report [list report_arrival -digits 4 [get_pins $name]]
+  regexp {\{([^\}]+)\}} $reference -> pin
+  with_output_to_variable report [list report_arrival -digits 4 [get_pins $pin]]
   set found 0
   foreach {line clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $report] {
-    puts $arrivals "$name $clock $early $late"
+    puts $arrivals "$pin $clock $early $late"
     incr found
   }
   if {$found == 0} {
-    error "handoff_sdc: no rising clock arrival at $name: $report"
+    error "handoff_sdc: no rising clock arrival at $pin: $report"
   }
 }
 close $arrivals
-puts "handoff_sdc: $mode at $corner, [llength $pins] reference registers"
+puts "handoff_sdc: $name at $corner, [llength $pins] reference registers"
