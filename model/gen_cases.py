@@ -104,6 +104,9 @@ ENGINE_REGISTERS = -2048
 PKT_STATUS = 0x00
 PKT_POP = 0x04
 RELEASE = 0x08
+CONTEXT = 0x0C
+SHADOW_INDEX = 0x10
+SHADOW_DATA = 0x14
 ERROR = 0x30
 
 ZERO, S0, T1, T2, T3, T4, A3 = 0, 8, 6, 7, 28, 29, 13
@@ -111,6 +114,10 @@ ZERO, S0, T1, T2, T3, T4, A3 = 0, 8, 6, 7, 28, 29, 13
 
 def addi(rd, rs1, imm):
     return ((imm & 0xFFF) << 20) | (rs1 << 15) | (rd << 7) | 0x13
+
+
+def lui(rd, imm):
+    return ((imm & 0xFFFFF) << 12) | (rd << 7) | 0x37
 
 
 def lw(rd, rs1, imm):
@@ -151,6 +158,28 @@ def skid_program(dwords, code):
         sw(ZERO, S0, RELEASE),
         addi(T1, T1, 4),
         bne(T1, T2, -16),
+        addi(A3, ZERO, code),
+        sw(A3, S0, ERROR),
+        jal(ZERO, 0),
+        addi(ZERO, ZERO, 0),
+    ]
+
+
+def shadow_watch_program(context, offset, value, code):
+    """Set the context, then read one shadow register over and over, and
+    report the code as an engine error if it ever differs from the value."""
+    upper = (value + 0x800) >> 12
+    return [
+        addi(S0, ZERO, ENGINE_REGISTERS),
+        addi(T1, ZERO, context),
+        sw(T1, S0, CONTEXT),
+        addi(T1, ZERO, offset - 4096 if offset >= 2048 else offset),
+        sw(T1, S0, SHADOW_INDEX),
+        lui(T4, upper),
+        addi(T4, T4, value - (upper << 12)),
+        lw(T2, S0, SHADOW_DATA),            # read
+        bne(T2, T4, 8),
+        jal(ZERO, -8),
         addi(A3, ZERO, code),
         sw(A3, S0, ERROR),
         jal(ZERO, 0),
@@ -1056,6 +1085,118 @@ def case_mixed():
     return case
 
 
+def case_shadow_skid():
+    """COND_EXEC on the last register of a range that a bus short of credits
+    leaves in the splitter, and register-bus shadow reads behind that wait."""
+    depth = queue_depth()
+    case = Case("shadow_skid", 15)
+    case.op(OP_DEPTH, depth)
+    case.bring_up()
+
+    # With the consumer holding every credit, a range of this length fills the
+    # bus, the queue's reservation and the map stage's two-entry hold buffer,
+    # and leaves its last two writes in the splitter's output register and
+    # skid entry
+    bus = 4
+    limit = 2
+    count = limit + depth + 2 + 2
+    base = window(bus) + 100
+    last = base + count - 1
+    neighbour = UNMAPPED + 16 * 3 + (last & 0xF)
+    case.submit(range_write(base, case.data(count)) + range_write(neighbour, [0x5EED0F0F]))
+
+    def held_range(function, reference, probe=False):
+        old = [case.model.shadow[base + k] for k in range(count)]
+        values = case.data(count)
+        assert values[-1] != old[-1] and values[-2] != old[-2]
+        follower = range_write(window(7) + 40, case.data(3))
+        words = range_write(base, values)
+        words += cond_exec(last, function, reference(old[-1], values[-1]), len(follower)) + follower
+        words += range_write(window(7) + 50, case.data(2))
+        case.credit_limit(bus, limit)
+        case.consumer(bus, CONSUMER_STALLED)
+        first = len(case.model.writes)
+        case.submit(words, wait=False)
+        case.op(OP_WAIT_WRITES, 0, first + limit, 4000)
+        case.hold(300)
+        if probe:
+            # Writes that have left the splitter are in the answer, the two
+            # still in it are not
+            for offset in (base, base + limit + 10, last - 2, last - 16, neighbour):
+                case.read(cp.SHADOW_BASE + 4 * offset)
+            for offset, value in ((last - 1, old[-2]), (last, old[-1])):
+                case.op(OP_READ, cp.SHADOW_BASE + 4 * offset, value, 0xFFFFFFFF, RESP_OKAY)
+        case.consumer(bus, CONSUMER_FIXED, 2)
+        case.wait_done()
+
+    # The condition follows the skid entry's write: met, then not met
+    held_range(0, lambda old, new: new)
+    held_range(0, lambda old, new: old)
+
+    # Register-bus reads while the engine's read waits for the splitter
+    held_range(1, lambda old, new: old, probe=True)
+    for offset in (last - 1, last):
+        case.read(cp.SHADOW_BASE + 4 * offset)
+    return case
+
+
+# Context of the shadow_stream case's sustained writes, by which the bench
+# finds the stretch that it measures
+STREAM_CONTEXT = 13
+
+
+def case_shadow_stream():
+    """Register-bus shadow reads during sustained writes that reach the
+    read's bank in every cycle, with an engine read of that bank waiting."""
+    case = Case("shadow_stream", 16)
+    case.bring_up(ring_dwords=8192, latency=2)
+    bank = 6
+
+    # Registers of the bank that the stream leaves alone, all shadow only
+    watched = [UNMAPPED + 16 * row + bank for row in (0, 7, 15)]
+    watched += [0xA00 + 16 * row + bank for row in (3, 12)] + [0xE00 + 16 * row + bank for row in (1, 9)]
+    elsewhere = [UNMAPPED + 16 * 5 + (bank + 1) % 16, 0xE00 + 16 * 4 + (bank + 9) % 16]
+    words = []
+    for offset in watched + elsewhere:
+        words += range_write(offset, case.data(1))
+    case.submit(words)
+
+    # The engine reads the first watched register over and over. The stream
+    # starves that read, and each register-bus read's hold frees the bank for
+    # one cycle, in which the register-bus read must take it alone.
+    code = 0x5B
+    program = shadow_watch_program(STREAM_CONTEXT, watched[0], case.model.shadow[watched[0]], code)
+    case.write(cp.CTRL, 1)
+    for row in range(0, len(program), 2):
+        case.op(OP_WRITE, FIRMWARE_BASE + 4 * row, program[row], RESP_OKAY)
+        case.op(OP_WRITE, FIRMWARE_BASE + 4 * row + 4, program[row + 1], RESP_OKAY)
+    case.write(cp.CTRL, 0)
+    # The program sets the context, which the model does not run
+    case.model.context = STREAM_CONTEXT
+
+    # One write a cycle, every one to the same bank and rotating over the
+    # buses. The first eight registers are written once only.
+    once = [0xB00 + 16 * row + bank for row in range(8)]
+    words = []
+    for offset in once:
+        words += range_write(offset, case.data(1))
+    for j in range(1600):
+        words += range_write(window(j % 10) + 16 * ((j // 10) % 16) + bank, case.data(1))
+    first = len(case.model.writes)
+    case.append(words)
+    case.doorbell()
+    case.op(OP_WAIT_WRITES, 0, first + 150, 20000)
+    checked = watched[1:] + once[:4] + elsewhere
+    for k in range(24):
+        case.read(cp.SHADOW_BASE + 4 * checked[k % len(checked)])
+    case.wait_done()
+    for bus in (0, 9):
+        case.read(cp.SHADOW_BASE + 4 * (window(bus) + 16 * 15 + bank))
+    case.read(cp.SHADOW_BASE + 4 * once[-1])
+    case.read(cp.CORE_STATUS, 0xFF3E)
+    case.read(cp.IRQ_STATUS)
+    return case
+
 CASES = [
     case_workload,
     case_latency,
@@ -1070,6 +1211,8 @@ CASES = [
     case_bridge,
     case_credits_events,
     case_mixed,
+    case_shadow_skid,
+    case_shadow_stream,
 ]
 
 
