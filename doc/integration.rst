@@ -254,9 +254,9 @@ estimated about 158 mW and 2.2%). The 1.1 GHz grade draws less, so the GPU's
 grid and package must keep their share within what the 1.2 GHz drop leaves
 of that 3%.
 
-``make handoff`` writes the stand-alone SDC at the 1.2 GHz grade, on which
-the layout was built. At the 1.1 GHz grade the core clock and every bound of
-one core period read 909 ps instead of 833 ps, and nothing else changes.
+``make handoff`` writes the stand-alone SDC and the timing models of both
+grades. At the 1.1 GHz grade the core clock and every bound of one core
+period read 909 ps instead of 833 ps, and nothing else changes.
 
 Clocks and port budgets
 -----------------------
@@ -330,22 +330,44 @@ only a fixed number of ``fabric_clk`` cycles, which the interface document
 gives (Bridge time-out). After that it ends with ERROR, the handshake with
 the core finishes in the background, and every switched access ends with
 ERROR at once until it has, while the always-on registers answer as usual. A
-stopped ``core_clk`` therefore no longer holds the AHB fabric. A timed-out
-write may still take effect later, and nothing but the ERROR response
-reports the time-out. In release 1.3 the time-out is ordinary logic of the
-always-on register file and behaves as in release 1.2.
+stopped ``core_clk`` therefore no longer holds the AHB fabric.
+
+From release 1.4 software learns about a time-out and its outcome. The
+time-out sets ``IRQ_STATUS.BRIDGE_TIMEOUT`` (bit 3) and records the access in
+``BRIDGE_STATUS`` and ``BRIDGE_TIMEOUT_ADDR`` with ``OPEN`` set. When the
+handshake has closed, ``BRIDGE_CLOSED`` (bit 4) is set and the record holds
+one outcome. An interrupt handler that has both bits enabled works like this:
+
+1. On ``BRIDGE_TIMEOUT``, read the record and clear bit 3. ``OPEN`` still
+   stands while the core owes its answer, and clearing bit 3 leaves the
+   record alone.
+2. On ``BRIDGE_CLOSED``, read the record again and clear bit 4.
+3. Act on the outcome. ``TAKEN`` means that the core served the access, so a
+   write landed. ``REFUSED`` means that the core answered with an error and
+   wrote nothing. ``DROPPED`` means that a core reset or a power-off closed
+   the handshake, and a write counts as not done. Data of a timed-out read is
+   lost in every case.
+
+Only the first time-out after bit 3 was cleared is recorded. A
+``fabric_rst_n`` clears the record with every other always-on register, so a
+handshake that it cuts leaves no outcome. An ERROR response returns
+``ahb_hrdata`` zero from release 1.4 on, and ``ID`` reads 0x43500002, so
+software can tell release 1.4 from earlier base layers, which report no
+time-out.
 
 ``core_clk`` must run at 400 MHz (2.5 ns) or faster whenever the switched
 domain is on, which is the limit that the power-up already sets. Down to that
-frequency every switched register answers within the time-out with margin,
-apart from the shadow reads below (plan, Bridge time-out). Below it a core
-that works can be timed out, and software then sees ERROR for accesses that
-still take effect.
+frequency every switched register, the shadow window included, answers
+within the time-out with margin (plan, Bridge time-out). Below it a core that
+works can be timed out, and software then sees ERROR for accesses that may
+still take effect, which the record then shows as ``TAKEN``.
 
-Software should let the state buses drain before it reads shadow registers
-over AHB, or retry a read that ends with ERROR. A shadow read waits for the
-command stream's register writes ahead of it, so behind a state bus whose
-consumer returns no credits it ends with ERROR by time-out.
+Shadow reads over AHB no longer wait for the command stream's register
+writes, so they need no drained state buses and never time out behind a
+consumer that withholds credits. A read returns the shadow as it stands,
+without the writes still in the splitter. Software that needs a given write
+in the answer waits until ``POWER_STATUS`` shows the core idle first. Each
+such read costs the command stream at most one cycle of write rate.
 
 Pins and the notch
 ------------------

@@ -167,11 +167,28 @@ completes on one side only. A fetch request waiting when the port closes is
 kept and shown again when it reopens. The output data flops are reset, so no
 port is unknown after reset.
 
-Shadow reads from the engine and from AHB share one read sequence, AHB first.
-A read is answered 3 cycles after its request when nothing is in the way. It
-waits only for splitter writes that were already presented when it started, so
-later writes cannot hold it back, but a long run of writes to the same bank
-delays it for as long as the run lasts.
+The shadow has two read sequences, one for the engine and one for AHB, which
+share only the bank ports. A splitter write always owns its bank in the
+cycle after it leaves the splitter, and where both reads want one bank in
+the same cycle the AHB read goes first. Each read answers two cycles after
+its bank is read.
+
+The engine's read keeps program order. At its start it counts the writes
+still in the splitter, in its output register and its skid entry, and
+launches only after that many have left, then retries while the write
+register holds a write to its bank. Releases 1.0 to 1.3 waited for one
+stalled transfer only, so with a bus short of credits a ``COND_EXEC`` on the
+last register of a range could read the register's old value while its write
+sat in the skid entry.
+
+The AHB read does not wait for the splitter. It reads the shadow as it
+stands, so a write still in the splitter or behind a held bus is not in its
+answer. It yields its bank to a write once, and then holds the splitter's
+ready low for one cycle. The write that left before the hold is the only one
+that can still meet it, so the bank is free a cycle later whatever the state
+buses do. The hold costs the splitter at most one cycle for each AHB shadow
+read, and none for reads that meet no write. The acknowledge reaches the
+bridge 4 core cycles after the accept with nothing in the way and 6 at most.
 
 Fetch control starts with tag 0 after reset. It captures the doorbell pointer
 into a core register in the cycle the synchronized pending flag is first seen,
@@ -372,11 +389,9 @@ and is cleared in every other phase. When it has run ``TIMEOUT_CYCLES`` = 32
 cycles, the slave answers with the two-cycle ERROR and returns to idle. The
 count has 5 bits because in release 1.2 ``fabric_clk``'s tree reached only
 the west band, whose six islands held one spare flop each (integration notes,
-Spare cells), and the sixth flop is the stale flag. A sticky
-``BRIDGE_TIMEOUT`` bit (``IRQ_STATUS`` bit 3, with its enable in
-``IRQ_ENABLE`` bit 3 and ``ahb_irq``) would have needed flops that no
-reachable island had left. Release 1.3 keeps release 1.2's function, so the
-bit is still absent.
+Spare cells), and the sixth flop is the stale flag. Releases 1.2 and 1.3 had
+no status bit for the time-out, since the bit and its record would have
+needed flops that no reachable island had left.
 
 The time-out does not cut the handshake short. ``br_req`` and the request
 fields stay as they are, and the stale flag that the time-out sets finishes
@@ -390,6 +405,33 @@ with ERROR at once and raises no request. Dropping the request at the
 time-out instead would let the old transfer's late acknowledge answer the
 next one, or let the core capture fields that the next transfer is
 rewriting.
+
+Release 1.4 records the time-out for software, in 27 always-on flops of
+``cp_ahb_regs``. Three flags follow every transfer from its capture: the
+first acknowledge seen while the request is up, that acknowledge's error
+bit, and a drop flag, set by the synchronized core-reset marker or by
+``switched_open`` low in any cycle from the request to the close. A time-out
+that finds ``IRQ_STATUS`` bit 3 clear copies the direction and ``br_addr``
+into the record and sets ``OPEN``. The close is the cycle in which the stale
+flag sees the request and the synchronized acknowledge both low, and there
+``OPEN`` gives way to one outcome: ``DROPPED`` if the drop flag is set, else
+``TAKEN`` or ``REFUSED`` by the acknowledge's error bit. The close also sets
+bit 4.
+
+The drop flag wins over an acknowledge because the answer fields are taken
+without a synchronizer behind the synchronized acknowledge. A core reset that
+zeroes ``br_err`` while ``br_ack`` is still in the fabric's synchronizer could
+make a refused write look taken. The core-reset marker crosses by the same
+depth of synchronizer, and the close comes at least three fabric cycles after
+the acknowledge is first seen, so such a reset is always seen before the
+close. A write that was taken and then lost to a later reset is reported as
+dropped, which is what software needs to know.
+
+A time-out in the release phase, after the core has answered, is recorded in
+the same way, so a write that was served and acknowledged but whose
+acknowledge the fabric saw fall too late reads ``TAKEN``. An ERROR answer now
+also clears ``ahb_hrdata`` in the time-out's path, where the acknowledge of
+the same cycle used to load the read data.
 
 ``bridge_busy`` keeps its meaning for the sequencer, so a transfer answered by
 the time-out is no longer in flight. The core can still take the stale
@@ -477,36 +519,35 @@ raises ``br_ack``:
      - 4 halted, 3 refused while running
    * - shadow, nothing in the way
      - ``cp_shadow``
-     - 5
-   * - shadow behind an engine read, one bank retry each
+     - 4
+   * - shadow, one yield to a write and one cycle of hold
      - ``cp_shadow``
-     - 10
+     - 6
 
 Units that hold their registers in flops register ``reg_ack`` at the end of
 the cycle of ``reg_req``, and the bridge raises ``br_ack`` at the next edge.
 The engine reads its macro in the cycle after ``reg_req``, has the data a
 cycle later and registers ``reg_ack`` at the end of that cycle, so ``br_ack``
-rises four edges after the accept. A shadow read sets its pending flag,
-starts, launches the bank read, captures the data and answers, five cycles
-in all. The bus goes first when both wait, but an engine read that started
-in the cycle of ``reg_req`` is ahead of it, and each of the two reads can
-lose its launch cycle once to a splitter write in its bank, which gives 10.
-
-Two waits of the shadow read are left out. It also waits for splitter writes
-that were presented and stalled when it started, for as long as a held state
-bus stalls them, and a run of writes to its bank delays its launch for as
-long as the run lasts. No count of fabric cycles covers a consumer that
-withholds credits, so the interface states that such a read can time out.
-The shadow clear after a reset is no source either, because a switched
-access starts only while the synchronized ``core_ready`` is high, and
-``core_ready`` rises after the clear.
+rises four edges after the accept. A shadow read enters its launch state at
+the first edge, reads its bank in the next cycle, captures the data and
+answers, four cycles in all. It waits for nothing in the splitter and goes
+ahead of the engine's read, so only a write to its bank can delay it. After
+one yield it holds the splitter for a cycle, in which it can yield once more
+to the write that left before the hold, and then the bank is free, which
+gives 6. Releases 1.0 to 1.3 left out a shadow read's wait for the splitter,
+which a consumer that withholds credits can stretch without bound, and the
+interface then allowed such a read to time out. That exception is gone. The
+shadow clear after a reset is no source either, because a switched access
+starts only while the synchronized ``core_ready`` is high, and ``core_ready``
+rises after the clear.
 
 The slave therefore waits at most W = 6 + (6 + n) T / 2.5 ns fabric cycles,
 with n the register bus cycles of the target and T the ``core_clk`` period,
-and W = 6 + 16 T / 2.5 ns for the slowest target. A handshake must end within
-31 of the count's cycles, because one that ends in the 32nd is answered by
-the time-out. W reaches 31 at T = 25 x 2.5 ns / 16 = 3.91 ns, or 256 MHz. We
-promise 400 MHz (2.5 ns) as the lowest ``core_clk``:
+and W = 6 + 12 T / 2.5 ns for the slowest target, the shadow. A handshake
+must end within 31 of the count's cycles, because one that ends in the 32nd
+is answered by the time-out. W reaches 31 at T = 25 x 2.5 ns / 12 = 5.21 ns,
+or 192 MHz. We keep ``TIMEOUT_CYCLES`` at 32 and promise 400 MHz (2.5 ns) as
+the lowest ``core_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -518,23 +559,23 @@ promise 400 MHz (2.5 ns) as the lowest ``core_clk``:
      - left of 31
    * - 1.2 GHz grade
      - 0.833 ns
-     - 11.3
-     - 19 cycles
+     - 10.0
+     - 21 cycles
    * - 1.1 GHz, nominal
      - 0.909 ns
-     - 11.8
-     - 19 cycles
+     - 10.4
+     - 20 cycles
    * - 400 MHz, lowest promised
      - 2.5 ns
-     - 22
-     - 9 cycles (22.5 ns)
-   * - 256 MHz, where W meets the count
-     - 3.91 ns
+     - 18
+     - 13 cycles (32.5 ns)
+   * - 192 MHz, where W meets the count
+     - 5.21 ns
      - 31
      - none
 
-``core_clk`` could fall to 256 MHz, 36% below the promise, before the worst
-answer meets the count. The 9 cycles left cover the flops' clock-to-output and
+``core_clk`` could fall to 192 MHz, 52% below the promise, before the worst
+answer meets the count. The 13 cycles left cover the flops' clock-to-output and
 the clamps' delays, which add a few tens of picoseconds to each crossing, and
 drift of ``core_clk``. The power-up already needs ``core_clk`` at 2.5 ns or
 less (interface document, Resets and the neighbours), so integration has one
