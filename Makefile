@@ -9,7 +9,7 @@
 #   make check_flow      the routed reports held to signoff/pending
 #   make equiv           the final netlist proved equal to the RTL
 #   make early           sign-off's early checks on the placed DEF
-#   make ir picture check_floorplan hold_cells
+#   make ir picture check_floorplan hold_cells gap_table
 #   make power_windows   the sign-off's power in each of the workload's windows
 #   make ci              the test run of continuous integration
 #   make signoff         the sign-off of both grades on one build, with the own checks
@@ -47,11 +47,11 @@ include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
 	route_global route_detail leakage hold_eco final
-SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
+SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/gap_compare.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
-	ir picture check_floorplan hold_cells ci clean $(STAGES) FORCE
+	ir picture check_floorplan hold_cells gap_table ci clean $(STAGES) FORCE
 all: gds report_routed handoff
 synth: $(BUILD)/synth.v
 place: $(BUILD)/report.done
@@ -308,6 +308,15 @@ hold_cells: $(BUILD)/$(VIEW).odb
 	$(call run_layout,hold_cells,STAGE_IN=$(BUILD)/$(VIEW).odb HOLD_REPORT_NAME=$(HOLD_REPORT_NAME) \
 		$(if $(filter $(VIEW),$(CLOCKED_VIEWS)),STAGE_CLOCKS=propagated))
 	@tail -n 1 $(LOGS)/hold_cells.log
+
+# Setup slack of each endpoint of the final database under the flow's own
+# parasitics and under a sign-off run's, read in one timer
+GAP_SPEF ?= build/signoff/carnation_cp_1200mhz/parasitics/SS.spef
+
+gap_table: $(BUILD)/final.odb
+	$(call run_layout,gap_table,STAGE_IN=$(BUILD)/final.odb STAGE_CLOCKS=propagated \
+		GAP_TABLE=$(REPORTS)/gap GAP_MARGIN=60 GAP_SPEF=$(GAP_SPEF))
+	python3 flow/gap_compare.py --flow $(REPORTS)/gap.flow --signoff $(REPORTS)/gap.signoff
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def \

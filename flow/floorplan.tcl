@@ -206,6 +206,80 @@ foreach name [array names aon_cell] {
   }
 }
 
+# Port clamps' enable
+# The enable register drives all 562 port clamps through one gate and a
+# buffer tree. Fenced in the west band with the rest of the sequencer, its
+# tree spanned the whole south edge and was the worst path of the 1.2 GHz
+# grade (R32, R33). The register and the cells of its tree that feed clamps
+# in more than one band stand in the south band, which holds 480 of them.
+set enable {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_aon[./]u_power[./]iso_port_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend enable [$inst getName]
+  }
+}
+if {[llength $enable] != 1} {
+  error "floorplan: [llength $enable] registers match the port clamps' enable"
+}
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+proc enable_cone_cell {inst} {
+  if {[[$inst getMaster] isSequential] || [regexp {^u_aon[./]u_iso[./]} [$inst getName]]} {
+    return 0
+  }
+  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $::scan_mode_net} {
+      return 1
+    }
+  }
+  return 0
+}
+proc feeds_clamp {inst depth} {
+  if {$depth > 12} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set next [$load getInst]
+      if {$next eq $inst} continue
+      if {[regexp {^u_aon[./]u_iso[./]u_clamp_(cmd|fetch|sb)} [$next getName]]} {
+        return 1
+      }
+      if {[enable_cone_cell $next] && [feeds_clamp $next [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set enable_inst [$block findInst [lindex $enable 0]]
+set in_band([$enable_inst getName]) AON_SOUTH
+set cone_moved 0
+set frontier [list $enable_inst]
+set seen [dict create]
+while {[llength $frontier]} {
+  set inst [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set next [$load getInst]
+      set name [$next getName]
+      if {[dict exists $seen $name] || ![enable_cone_cell $next] || ![feeds_clamp $next 0]} continue
+      dict set seen $name 1
+      lappend frontier $next
+      if {![info exists in_band($name)]} {
+        set in_band($name) AON_SOUTH
+        incr cone_moved
+      }
+    }
+  }
+}
+puts "floorplan: port clamps' enable and $cone_moved cells of its tree in AON_SOUTH"
+
 proc named_class {name} {
   if {[info exists ::in_band($name)]} {
     return band

@@ -12,18 +12,12 @@ set started [clock milliseconds]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::timing_extraction_options
 
 # Setup target
-# On the release's final database this session reads +43.4 ps of SS setup
-# where the sign-off reads +53.7 ps, so the flow is 10.3 ps pessimistic on
-# the worst path. Endpoint by endpoint, none of the 20,000 or so that both
-# list under 400 ps of slack reads better here than at sign-off (2.8 ps worse
-# at the least), and the same held after the swaps (+25.0 ps here, +29.2 ps
-# at sign-off). At 0.833 ns that no longer holds: on R28's final database
-# this flow read +24.9 ps and the sign-off +23.6 ps, on the crossing from the
-# port clamps' enable (iso_port_q) to a state-bus output, so the flow is at
-# least 1.3 ps optimistic there. The stage therefore keeps 3 ps beyond the
-# repair margin, so that the paths keep +25 ps at sign-off.
-set signoff_guard 3.0
-set setup_target [expr {$setup_margin + $signoff_guard}]
+# The flow reads register, input and macro endpoints slower than the
+# sign-off does, so the stage keeps the repair's margin. The one crossing
+# that it read faster, from the port clamps' enable, is bounded tighter
+# in the flow's constraints (settings.tcl), which replaced a guard of 3 ps
+# here (R29, R31).
+set setup_target $setup_margin
 
 # Figures of the design
 proc finite {value what} {
@@ -97,6 +91,95 @@ proc worst_hold {pins} {
   }
   return $worst
 }
+
+# Footprints
+# A swap keeps the routes only if both flavours have the same outline, pin
+# shapes and metal obstructions. Some cells mark their threshold implant as
+# an obstruction, which differs by flavour on purpose and is left out.
+proc box_list {boxes} {
+  set result {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      lappend result [list via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[$layer getType] in {ROUTING CUT}} {
+      lappend result [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $result
+}
+
+proc shapes {master} {
+  set result [list [$master getWidth] [$master getHeight] [box_list [$master getObstructions]]]
+  foreach mterm [$master getMTerms] {
+    lappend result [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      lappend result [box_list [$mpin getGeometry]]
+    }
+  }
+  return $result
+}
+
+# Speed-up on the worst paths
+# Extraction can leave a few endpoints just under the target that repair on
+# the global routes met. Their LVT cells take the SLVT twin, worst path
+# first, which keeps the routes. Registers and clock cells are left alone.
+proc path_cells {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc faster_twin {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match u_*spare* $name]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[sta::is_clock $pin]} {
+      return ""
+    }
+  }
+  set twin [regsub {_L$} $master _SL]
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  if {[shapes $twin_master] ne [shapes [$inst getMaster]]} {
+    return ""
+  }
+  return $twin
+}
+
+set sped_up {}
+while {[worst_slack -max -scene ss] < $setup_target} {
+  set path_end [lindex [find_timing_paths -path_delay max -scene ss -group_path_count 1] 0]
+  set changed 0
+  foreach name [path_cells $path_end] {
+    set twin [faster_twin $name]
+    if {$twin ne ""} {
+      dict set sped_up $name $twin
+      if {![replace_cell $name $twin]} {
+        error "leakage: $name cannot take $twin"
+      }
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+puts "leakage: [dict size $sped_up] LVT cells on paths under the target took their SLVT twins"
 
 set before [design_figures]
 if {[dict get $before setup_wns] < $setup_target} {
@@ -178,34 +261,6 @@ foreach inst [standard_cells] {
   dict set candidates $name [dict create pins $pins slvt $master_name lvt $twin]
 }
 puts "leakage: [dict size $candidates] candidates; left alone: [join [lmap {key value} $kept {string cat $key " " $value}] {, }]"
-
-# Footprints
-# A swap keeps the routes only if both flavours have the same outline, pin
-# shapes and metal obstructions. Some cells mark their threshold implant as
-# an obstruction, which differs by flavour on purpose and is left out.
-proc box_list {boxes} {
-  set result {}
-  foreach box $boxes {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL"} {
-      lappend result [list via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } elseif {[$layer getType] in {ROUTING CUT}} {
-      lappend result [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $result
-}
-
-proc shapes {master} {
-  set result [list [$master getWidth] [$master getHeight] [box_list [$master getObstructions]]]
-  foreach mterm [$master getMTerms] {
-    lappend result [$mterm getName]
-    foreach mpin [$mterm getMPins] {
-      lappend result [box_list [$mpin getGeometry]]
-    }
-  }
-  return $result
-}
 
 dict for {slvt usable} $twins {
   if {!$usable} continue
@@ -322,6 +377,7 @@ foreach key [dict keys $before] {
   puts $figures "${key}_after [figure [dict get $after $key]]"
 }
 puts $figures "setup_target $setup_target"
+puts $figures "sped_up [dict size $sped_up]"
 puts $figures "candidates [dict size $candidates]"
 puts $figures "swaps [dict size $swapped]"
 puts $figures "put_back $put_back"

@@ -79,6 +79,7 @@ set clock_max_skew 40
 # hold read 15.7 ps on the global routes and 9.1 ps at the sign-off, 6.6 ps
 # apart, so they repair to 7 ps and leave the ECO the last few paths.
 set setup_margin 25
+set clamp_enable_guard 8
 set hold_margin_placed 7
 set hold_margin_global 7
 set hold_margin_eco 7
@@ -135,6 +136,20 @@ proc read_constraints {{scan_free 1}} {
   if {$scan_free} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+  }
+  # The flow's extraction reads the long nets of the port clamps' enable tree
+  # 3.7 to 4.6 ps faster than the sign-off's parasitics do in one timer, and
+  # every other class of endpoint slower or within 0.5 ps (R31, R32). The
+  # flow therefore bounds that crossing tighter than the constraints, by the
+  # larger gap and 3 ps more, so that repair leaves the sign-off its margin
+  # there. Reports read the constraints as written.
+  if {$scan_free && [info exists ::core_period]} {
+    set enable [get_cells -quiet -filter "ref_name =~ DFF*" {u_aon.u_power.iso_port_q*}]
+    if {[llength $enable] != 1} {
+      error "read_constraints: [llength $enable] cells match the port clamps' enable register"
+    }
+    set_max_delay [expr {$::core_period - $::clamp_enable_guard}] -ignore_clock_latency \
+      -from $enable -to [get_clocks core_clk]
   }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
