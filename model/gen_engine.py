@@ -8,6 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import cp_model as cp  # noqa: E402
+import gen_cases  # noqa: E402
 import rv32i  # noqa: E402
 from rv32i import MASK, immediate_i, immediate_s  # noqa: E402
 
@@ -33,6 +35,15 @@ LINKS = (1, 5)
 # Engine registers as offsets from x0
 WINDOW = rv32i.WINDOW_BASE - (1 << 32)
 WINDOW_UNMAPPED = (0x34, 0x38, 0x3C, 0xC0, 0xD4, 0xFC)
+
+# Shadow registers and event counters that the bench loads before the run:
+# runs of neighbouring registers with data, and single registers added as the
+# program needs them, holding scratch or code addresses
+SHADOW_RUNS = 4
+SHADOW_RUN_LENGTH = 10
+RING_DWORDS = 256
+WINDOW_LOADS = ("lw", "lw", "lw", "lh", "lhu", "lb", "lbu")
+STALLED_ROLES = ("alu", "store", "address", "branch")
 
 BRANCHES = ("beq", "bne", "blt", "bge", "bltu", "bgeu")
 LOADS = {"lb": (0, 1), "lh": (1, 2), "lw": (2, 4), "lbu": (4, 1), "lhu": (5, 2)}
@@ -173,8 +184,36 @@ class Generator:
         self.forced_branches = [(name, taken) for name in BRANCHES for taken in (False, True)]
         self.random.shuffle(self.forced_branches)
         self.forced_misaligned = {"lh", "lw", "lhu", "sh", "sw"}
-        self.forced = {"loaded base", "link use", "absolute target"}
+        self.forced = {"loaded base", "link use", "absolute target", "shadow twice", "index behind read",
+                       "shadow sub-word", "counter sub-word", "fence equal", "stalled behind stalled"}
         self.outside_kinds = []
+        self.pointer_kinds = []
+        self.stalled_roles = list(STALLED_ROLES)
+        self.random.shuffle(self.stalled_roles)
+
+        # Contents of the shadow and the counters, from a generator of their own
+        images = random.Random(seed * 104729 + 29)
+        self.shadow = {}
+        for _ in range(SHADOW_RUNS):
+            base = images.randrange(0, rv32i.SHADOW_SIZE - SHADOW_RUN_LENGTH + 1)
+            for offset in range(base, base + SHADOW_RUN_LENGTH):
+                value = 0
+                while value == 0:
+                    value = images.choice(EDGE_VALUES) if images.random() < 0.3 else images.getrandbits(32)
+                self.shadow[offset] = value
+        self.data_offsets = sorted(self.shadow)
+        self.empty_offsets = set()
+        self.counters = []
+        for _ in range(rv32i.NUM_COUNTERS):
+            kind = images.random()
+            if kind < 0.15:
+                self.counters.append(images.getrandbits(32))
+            elif kind < 0.25:
+                self.counters.append((images.getrandbits(32) << 32) | MASK)
+            elif kind < 0.3:
+                self.counters.append(0)
+            else:
+                self.counters.append(images.getrandbits(64))
 
     def first(self, feature):
         """True the first time a forced feature is asked for."""
@@ -290,10 +329,13 @@ class Generator:
         self.asm.upper("lui", rd, high)
         self.asm.immediate_op("addi", rd, rd, low)
 
-    def consumer(self, register):
-        """An instruction that reads register, in a random role."""
+    def consumer(self, register, role=None):
+        """An instruction that reads register, in a random role or the given one."""
         rng = self.random
-        role = rng.random()
+        if role is None:
+            role = rng.random()
+        else:
+            role = {"alu": 0.0, "store": 0.5, "address": 0.7, "branch": 0.85}[role]
         if role < 0.5:
             sources = rng.choice(((register, self.source()), (self.source(), register), (register, register)))
             self.alu(self.destination(), sources)
@@ -409,6 +451,197 @@ class Generator:
             self.asm.store(store, self.source(), base, offset & ~(STORES[store][1] - 1))
         else:
             self.asm.load(load, self.destination(), base, offset & ~(LOADS[load][1] - 1))
+
+    # Engine registers that hold the memory stage
+
+    def load_constant(self, rd, value):
+        value &= MASK
+        if value < 0x800 or value >= 0xFFFFF800:
+            self.asm.immediate_op("addi", rd, 0, rv32i.signed(value))
+        else:
+            high, low = split(value)
+            self.asm.upper("lui", rd, high)
+            self.asm.immediate_op("addi", rd, rd, low)
+
+    def window_base(self, avoid=()):
+        """Base and offset for the engine registers: x0, or a register set just before."""
+        if self.random.random() < 0.7:
+            return 0, WINDOW
+        base = self.destination(avoid=(0,) + tuple(avoid))
+        self.asm.immediate_op("addi", base, 0, WINDOW)
+        return base, 0
+
+    def stalled_use(self, register):
+        """Use a result straight after the load that waited for it, first in
+        each role once."""
+        if self.stalled_roles:
+            role = self.stalled_roles.pop()
+        elif self.random.random() < 0.8:
+            role = None
+        else:
+            return
+        self.consumer(register, role)
+
+    def shadow_offset(self):
+        """A shadow register with data, or one that the bench leaves at zero."""
+        rng = self.random
+        if rng.random() < 0.75:
+            return rng.choice(self.data_offsets)
+        offset = rng.randrange(rv32i.SHADOW_SIZE)
+        if offset not in self.shadow:
+            self.empty_offsets.add(offset)
+        return offset
+
+    def free_offset(self):
+        while True:
+            offset = self.random.randrange(rv32i.SHADOW_SIZE)
+            if offset not in self.shadow and offset not in self.empty_offsets:
+                return offset
+
+    def index_register(self, offset, avoid=()):
+        """A register holding offset, sometimes with bits above the index's twelve."""
+        register = self.destination(avoid=(0,) + tuple(avoid))
+        value = offset
+        if self.random.random() < 0.3:
+            value |= self.random.getrandbits(20) << 12
+        self.load_constant(register, value)
+        return register
+
+    def store_index(self, register):
+        base, offset = self.window_base(avoid=(register,))
+        self.asm.store("sw", register, base, offset + rv32i.SHADOW_INDEX)
+
+    def shadow_load(self, rd, name=None):
+        name = name or self.random.choice(WINDOW_LOADS)
+        size = LOADS[name][1]
+        base, offset = self.window_base()
+        self.asm.load(name, rd, base, offset + rv32i.SHADOW_DATA + self.random.randrange(0, 4, size))
+
+    def shadow_snippet(self):
+        """SHADOW_INDEX, then SHADOW_DATA, whose load waits for the shadow."""
+        rng = self.random
+        self.store_index(self.index_register(self.shadow_offset()))
+        for _ in range(rng.choice((0, 0, 1, 2))):
+            self.simple()
+        style = rng.random()
+        if self.first("shadow twice") or style < 0.15:
+            # The same register twice, straight after each other
+            first = self.destination()
+            self.asm.load(rng.choice(WINDOW_LOADS), first, 0, WINDOW + rv32i.SHADOW_DATA)
+            rd = self.destination()
+            self.asm.load("lw", rd, 0, WINDOW + rv32i.SHADOW_DATA)
+        elif self.first("index behind read") or style < 0.3:
+            # The next index stored right behind a read, then its read
+            following = self.index_register(self.shadow_offset())
+            first = self.destination(avoid=(following,))
+            self.asm.load(rng.choice(WINDOW_LOADS), first, 0, WINDOW + rv32i.SHADOW_DATA)
+            self.asm.store("sw", following, 0, WINDOW + rv32i.SHADOW_INDEX)
+            rd = self.destination()
+            self.shadow_load(rd)
+        elif self.first("shadow sub-word"):
+            rd = self.destination()
+            self.shadow_load(rd, rng.choice(("lh", "lhu", "lb", "lbu")))
+        else:
+            rd = self.destination()
+            self.shadow_load(rd)
+        if rd:
+            self.stalled_use(rd)
+
+    def shadow_pointer(self):
+        """A shadow register holding an address, loaded and used at once as a
+        load or store base or as a jump target."""
+        rng = self.random
+        if not self.pointer_kinds:
+            self.pointer_kinds = ["load", "store", "jump"]
+            rng.shuffle(self.pointer_kinds)
+        kind = self.pointer_kinds.pop()
+        offset = self.free_offset()
+        if kind == "jump":
+            target = self.asm.label()
+            high_bits = rng.getrandbits(19) if rng.random() < 0.4 else 0
+            self.shadow[offset] = lambda labels: (labels[target] + (high_bits << 13)) & MASK
+        else:
+            self.shadow[offset] = rng.randrange(0x100, 0x600, 4)
+        self.store_index(self.index_register(offset))
+        pointer = self.destination(avoid=(0,))
+        self.asm.load("lw", pointer, 0, WINDOW + rv32i.SHADOW_DATA)
+        if kind == "jump":
+            self.asm.jalr(self.destination(), pointer, 0)
+            self.junk(rng.randrange(1, 3))
+            self.asm.place(target)
+        elif kind == "load":
+            name = rng.choice(list(LOADS))
+            self.asm.load(name, self.destination(), pointer, rng.randrange(-0x100, 0x100, LOADS[name][1]))
+        else:
+            name = rng.choice(list(STORES))
+            self.asm.store(name, self.source(), pointer, rng.randrange(-0x100, 0x100, STORES[name][1]))
+
+    def counter_snippet(self):
+        """EVT_LO of a counter, which latches its high word, and often EVT_HI."""
+        rng = self.random
+        counter = rng.randrange(rv32i.NUM_COUNTERS)
+        low = rv32i.EVT_FIRST + 8 * counter
+        name = rng.choice(("lh", "lhu", "lb", "lbu")) if self.first("counter sub-word") else rng.choice(WINDOW_LOADS)
+        behind = self.first("stalled behind stalled")
+        if behind:
+            self.store_index(self.index_register(self.shadow_offset()))
+        base, offset = self.window_base()
+        rd = self.destination()
+        self.asm.load(name, rd, base, offset + low + rng.randrange(0, 4, LOADS[name][1]))
+        if behind:
+            # A shadow read straight behind the counter read
+            self.asm.load("lw", self.destination(avoid=(rd,)), 0, WINDOW + rv32i.SHADOW_DATA)
+        if rd:
+            self.stalled_use(rd)
+        if rng.random() < 0.6:
+            name = rng.choice(WINDOW_LOADS)
+            high = self.destination()
+            self.asm.load(name, high, 0, WINDOW + low + 4 + rng.randrange(0, 4, LOADS[name][1]))
+            if high:
+                self.stalled_use(high)
+
+    def fence_snippet(self):
+        """A fence value at or below a counter, so that FENCE_WAIT ends."""
+        rng = self.random
+        counter = rng.randrange(rv32i.NUM_COUNTERS)
+        count = self.counters[counter]
+        choice = rng.random()
+        if self.first("fence equal") or choice < 0.35:
+            fence = count
+        elif choice < 0.5:
+            fence = 0
+        elif choice < 0.75:
+            fence = count - rng.randrange(min(count, 1 << 32) + 1)
+        else:
+            fence = (count & ~MASK) | rng.randrange((count & MASK) + 1)
+        halves = [(rv32i.FENCE_LO, fence & MASK), (rv32i.FENCE_HI, fence >> 32)]
+        rng.shuffle(halves)
+        for register, value in halves:
+            data = self.destination(avoid=(0,))
+            self.load_constant(data, value)
+            base, offset = self.window_base(avoid=(data,))
+            self.asm.store("sw", data, base, offset + register)
+        index = self.destination(avoid=(0,))
+        self.load_constant(index, counter | (rng.getrandbits(28) << 4 if rng.random() < 0.3 else 0))
+        self.asm.store("sw", index, 0, WINDOW + rv32i.FENCE_WAIT)
+        if rng.random() < 0.7:
+            self.consumer(index)
+
+    def empty_jump(self):
+        """An indirect buffer address and a jump of zero dwords, which does nothing."""
+        rng = self.random
+        for register in (rv32i.IB_ADDR_LO, rv32i.IB_ADDR_HI):
+            if rng.random() < 0.6:
+                data = self.destination(avoid=(0,))
+                self.load_constant(data, rng.getrandbits(32))
+                self.asm.store("sw", data, 0, WINDOW + register)
+        if rng.random() < 0.5:
+            self.asm.store("sw", 0, 0, WINDOW + rv32i.IB_JUMP)
+        else:
+            # Bits above the 20-bit count are not part of it
+            dwords = self.destination(avoid=(0,))
+            self.load_constant(dwords, rng.randrange(1, 1 << 12) << 20)
+            self.asm.store("sw", dwords, 0, WINDOW + rv32i.IB_JUMP)
 
     def forced_operands(self, name, taken):
         """Two constants whose comparison gives the wanted outcome."""
@@ -624,6 +857,11 @@ class Generator:
             (3, self.jalr_computed),
             (2, self.jalr_loaded),
             (2, self.no_operation),
+            (4, self.shadow_snippet),
+            (2, self.shadow_pointer),
+            (3, self.counter_snippet),
+            (2, self.fence_snippet),
+            (1, self.empty_jump),
         ]
         if self.foreign:
             kinds.append((4, self.foreign_encoding))
@@ -678,6 +916,8 @@ class Generator:
         if len(words) % 2:
             words.append(encode_i(0, 0, 0, 0, rv32i.OP_IMM))
         assert len(words) <= FIRMWARE_WORDS, "program of %d words" % len(words)
+        self.shadow = {offset: value(asm.labels) if callable(value) else value
+                       for offset, value in self.shadow.items()}
         return words, dump_pc
 
 
@@ -694,9 +934,31 @@ class Coverage:
         self.accesses = {}
         self.writer = {}
         self.index = 0
+        self.previous = ()
+
+    @staticmethod
+    def window_places(engine, load, register, size, data):
+        """What an access to an engine register exercised, seen after it ran."""
+        if load and register == rv32i.SHADOW_DATA:
+            places = ["shadow data" if engine.shadow.get(engine.shadow_index, 0) else "shadow zero"]
+            return places + (["shadow sub-word"] if size < 4 else [])
+        if load and rv32i.EVT_FIRST <= register < rv32i.EVT_LIMIT:
+            places = ["counter high" if register & 4 else "counter low"]
+            return places + (["counter sub-word"] if size < 4 else [])
+        if not load and register == rv32i.SHADOW_INDEX:
+            return ["shadow index"]
+        if not load and register in (rv32i.FENCE_LO, rv32i.FENCE_HI):
+            return ["fence value"]
+        if not load and register == rv32i.FENCE_WAIT:
+            fence = (engine.fence[1] << 32) | engine.fence[0]
+            return ["fence wait"] + (["fence equal"] if engine.counters[data & 0xF] == fence else [])
+        if not load and register in (rv32i.IB_ADDR_LO, rv32i.IB_ADDR_HI, rv32i.IB_JUMP):
+            return ["empty jump" if register == rv32i.IB_JUMP else "indirect buffer address"]
+        return ["engine register"]
 
     def observe(self, engine, word, name, taken, next_pc):
         name = name or "other"
+        result_kind = self.KINDS.get(name, "alu")
         self.instructions[name] = self.instructions.get(name, 0) + 1
         if name in BRANCHES or name in ("jal", "jalr"):
             key = (name, taken is not False, taken is not False and next_pc <= engine.pc)
@@ -707,13 +969,29 @@ class Coverage:
             offset = immediate_i(word) if name in LOADS else immediate_s(word)
             address = (engine.x[(word >> 15) & 0x1F] + offset) & MASK
             if address < rv32i.SCRATCH_BYTES:
-                place = "misaligned" if address % size else "scratch"
+                places = ["misaligned" if address % size else "scratch"]
             elif rv32i.WINDOW_BASE <= address < rv32i.WINDOW_BASE + rv32i.WINDOW_BYTES:
-                place = "engine register"
+                register = (address - rv32i.WINDOW_BASE) & ~3
+                places = self.window_places(engine, name in LOADS, register, size, engine.x[(word >> 20) & 0x1F])
             else:
-                place = "unmapped"
-            key = ("load" if name in LOADS else "store", place)
-            self.accesses[key] = self.accesses.get(key, 0) + 1
+                places = ["unmapped"]
+
+            # Pairs of accesses straight after each other
+            stalled = {"shadow data", "shadow zero", "counter low", "counter high"}
+            if "shadow index" in places and ({"shadow data", "shadow zero"} & set(self.previous)):
+                places.append("index behind read")
+            if {"shadow data", "shadow zero"} & set(places) and {"shadow data", "shadow zero"} & set(self.previous):
+                places.append("shadow twice")
+            if stalled & set(places) and stalled & set(self.previous):
+                places.append("stalled behind stalled")
+            self.previous = places
+            for place in places:
+                key = ("load" if name in LOADS else "store", place)
+                self.accesses[key] = self.accesses.get(key, 0) + 1
+            if stalled & set(places):
+                result_kind = "stalled"
+        else:
+            self.previous = ()
 
         rs1 = (word >> 15) & 0x1F
         rs2 = (word >> 20) & 0x1F
@@ -741,7 +1019,7 @@ class Coverage:
         rd = (word >> 7) & 0x1F
         writes = name in self.KINDS or name in REGISTER_OPS or name in IMMEDIATE_OPS or name in SHIFT_OPS
         if writes and rd:
-            self.writer[rd] = (self.index, self.KINDS.get(name, "alu"))
+            self.writer[rd] = (self.index, result_kind)
         self.index += 1
 
     def missing(self):
@@ -762,11 +1040,20 @@ class Coverage:
                   ("upper", "jalr", 1), ("alu", "jalr", 1), ("load", "jalr", 1),
                   ("load", "store data", 1), ("alu", "store data", 1),
                   ("load", "load address", 1), ("alu", "load address", 1),
-                  ("alu", "store address", 1), ("load", "store address", 1), ("link", "alu", 1)]
+                  ("alu", "store address", 1), ("load", "store address", 1), ("link", "alu", 1),
+                  ("stalled", "alu", 1), ("stalled", "branch", 1), ("stalled", "jalr", 1),
+                  ("stalled", "store data", 1), ("stalled", "load address", 1), ("stalled", "store address", 1)]
         gaps += ["%s to %s at %d" % key for key in needed if key not in self.hazards]
         gaps += ["%s %s" % (kind, place) for kind in ("load", "store")
                  for place in ("misaligned", "engine register", "unmapped")
                  if (kind, place) not in self.accesses]
+        gaps += ["load %s" % place for place in ("shadow data", "shadow zero", "shadow sub-word", "shadow twice",
+                                                 "counter low", "counter high", "counter sub-word",
+                                                 "stalled behind stalled")
+                 if ("load", place) not in self.accesses]
+        gaps += ["store %s" % place for place in ("shadow index", "index behind read", "fence value", "fence wait",
+                                                  "fence equal", "indirect buffer address", "empty jump")
+                 if ("store", place) not in self.accesses]
         return gaps
 
     def summary(self):
@@ -781,7 +1068,7 @@ class Coverage:
             if key[2] == 1 or key[0] == key[1] == "alu":
                 lines.append("  %-6s to %-13s at %d: %d" % (key + (self.hazards[key],)))
         for key in sorted(self.accesses):
-            lines.append("  %-5s %-15s %d" % (key + (self.accesses[key],)))
+            lines.append("  %-5s %-23s %d" % (key + (self.accesses[key],)))
         return lines
 
 
@@ -790,10 +1077,45 @@ def scratch_image(seed):
     return [rng.getrandbits(32) for _ in range(SCRATCH_WORDS)]
 
 
+def preload_case(seed, shadow, counters):
+    """Range writes that fill the shadow, and preloads of the counters, for
+    the bench to run before it starts the program. With no map entry
+    enabled the writes reach the shadow only."""
+    case = gen_cases.Case("engine_random_%d" % seed, seed)
+    ring = case.allocate(RING_DWORDS)
+    case.ring, case.ring_size = ring, RING_DWORDS
+    address = case.byte_address(ring)
+    case.write(cp.RING_BASE_LO, address & MASK)
+    case.write(cp.RING_BASE_HI, address >> 32)
+    case.write(cp.RING_SIZE, RING_DWORDS)
+    case.write(cp.RING_CONTROL, 1)
+
+    words = []
+    offsets = sorted(shadow)
+    start = 0
+    for k in range(1, len(offsets) + 1):
+        if k == len(offsets) or offsets[k] != offsets[k - 1] + 1:
+            words += gen_cases.range_write(offsets[start], [shadow[offset] for offset in offsets[start:k]])
+            start = k
+    assert len(words) < RING_DWORDS
+    case.submit(words)
+
+    for counter, value in enumerate(counters):
+        case.write(cp.EVT_BASE + 8 * counter, value & MASK)
+        case.write(cp.EVT_BASE + 8 * counter + 4, value >> 32)
+    for offset in offsets[::7]:
+        case.read(cp.SHADOW_BASE + 4 * offset)
+    for counter in (0, 15):
+        case.read(cp.EVT_BASE + 8 * counter)
+        case.read(cp.EVT_BASE + 8 * counter + 4)
+    return case
+
+
 def build_case(seed, foreign=False):
-    program, dump_pc = Generator(seed, foreign).build()
+    generator = Generator(seed, foreign)
+    program, dump_pc = generator.build()
     scratch = scratch_image(seed)
-    engine = rv32i.Engine(program, scratch)
+    engine = rv32i.Engine(program, scratch, generator.shadow, generator.counters)
     coverage = Coverage()
     engine.observer = coverage.observe
     engine.run(stop_pc=dump_pc)
@@ -806,11 +1128,11 @@ def build_case(seed, foreign=False):
         gaps.append("encodings outside RV32I")
     if gaps:
         raise rv32i.ModelError("seed %d leaves out: %s" % (seed, ", ".join(gaps)))
-    return program, scratch, registers, engine, coverage
+    return program, scratch, registers, engine, coverage, preload_case(seed, generator.shadow, generator.counters)
 
 
 def write_case(seed, out, foreign=False):
-    program, scratch, registers, engine, coverage = build_case(seed, foreign)
+    program, scratch, registers, engine, coverage, preload = build_case(seed, foreign)
     header = "// Generated by %s --seed %d%s from the RV32I reference; do not edit\n" % (
         COMMAND, seed, " --foreign" if foreign else "")
     name = os.path.join(out, "engine_random_%d" % seed)
@@ -823,11 +1145,17 @@ def write_case(seed, out, foreign=False):
         handle.write("".join("%08x\n" % word for word in scratch))
     with open(name + ".state.hex", "w") as handle:
         handle.write(header)
-        handle.write("// seed, firmware rows, instructions, end code, dump address, x0 to x31, scratch\n")
-        fields = [seed, len(rows), engine.retired, END_CODE, DUMP] + registers + engine.scratch_words()
+        handle.write("// seed, firmware rows, instructions, end code, dump address, shadow loads, counter loads,"
+                     " fence waits, x0 to x31, scratch\n")
+        waits = [engine.waits[kind] for kind in ("shadow", "counter", "fence")]
+        fields = [seed, len(rows), engine.retired, END_CODE, DUMP] + waits + registers + engine.scratch_words()
         handle.write("".join("%08x\n" % word for word in fields))
-    print("engine_random seed %d: %d instructions in %d rows, %d retired" % (
-        seed, len(program), len(rows), engine.retired))
+    for kind, lines in preload.files().items():
+        with open("%s.%s.hex" % (name, kind), "w") as handle:
+            handle.write(header)
+            handle.write("\n".join(lines) + "\n")
+    print("engine_random seed %d: %d instructions in %d rows, %d retired, %d shadow loads, %d counter loads, "
+          "%d fence waits" % ((seed, len(program), len(rows), engine.retired) + tuple(waits)))
     return coverage
 
 

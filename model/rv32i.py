@@ -24,6 +24,8 @@ IB_JUMP = 0x2C
 ERROR = 0x30
 EVT_FIRST = 0x40
 EVT_LIMIT = 0xC0
+NUM_COUNTERS = 16
+SHADOW_SIZE = 4096
 
 MAPPED = (PKT_STATUS, PKT_POP, RELEASE, CONTEXT, SHADOW_INDEX, SHADOW_DATA, FENCE_LO, FENCE_HI,
           FENCE_WAIT, IB_ADDR_LO, IB_ADDR_HI, IB_JUMP, ERROR)
@@ -117,11 +119,13 @@ class Engine:
     """Architectural state of the engine: x0 to x31, the PC, scratch and the
     engine registers that a program may use without a neighbour.
 
-    No stream feeds the packet FIFO here, so PKT_STATUS reads 0 and a pop
-    waits. The model has no notion of cycles: at such a wait it stops.
+    No opcode packet reaches the engine here, so PKT_STATUS reads 0 and a pop
+    waits. The model has no notion of cycles: at such a wait it stops. The
+    shadow and the event counters hold what the bench loaded before the run
+    and do not change during it, so a fence wait either ends or never does.
     """
 
-    def __init__(self, program, scratch=None):
+    def __init__(self, program, scratch=None, shadow=None, counters=None):
         self.program = [word & MASK for word in program]
         self.x = [0] * 32
         self.pc = 0
@@ -129,8 +133,15 @@ class Engine:
         if scratch is not None:
             for index, word in enumerate(scratch):
                 self.scratch[4 * index:4 * index + 4] = (word & MASK).to_bytes(4, "little")
+        self.shadow = dict(shadow or {})
+        self.counters = list(counters or [0] * NUM_COUNTERS)
         self.context = 0
         self.error_code = None
+        self.shadow_index = None
+        # Counter whose high word the engine's one latch holds
+        self.latched = None
+        self.fence = [None, None]
+        self.waits = {"shadow": 0, "counter": 0, "fence": 0}
         self.retired = 0
         self.waiting = False
         self.observer = None
@@ -147,7 +158,23 @@ class Engine:
             return None
         if offset == CONTEXT:
             return self.context
-        if offset in MAPPED or EVT_FIRST <= offset < EVT_LIMIT:
+        if offset == SHADOW_DATA:
+            if self.shadow_index is None:
+                raise ModelError("a SHADOW_DATA load before any SHADOW_INDEX store")
+            self.waits["shadow"] += 1
+            return self.shadow.get(self.shadow_index, 0)
+        if EVT_FIRST <= offset < EVT_LIMIT:
+            counter = (offset - EVT_FIRST) // 8
+            self.waits["counter"] += 1
+            if offset & 4:
+                # Only the high word latched by this counter's own low-word read
+                if self.latched != counter:
+                    raise ModelError("an EVT_HI[%d] load without its EVT_LO[%d] load just before" % (counter, counter))
+                self.latched = None
+                return self.counters[counter] >> 32
+            self.latched = counter
+            return self.counters[counter] & MASK
+        if offset in MAPPED:
             raise ModelError("no model of a load from engine register 0x%02x" % offset)
         return 0
 
@@ -158,6 +185,26 @@ class Engine:
             # The first code is kept until a flush
             if self.error_code is None:
                 self.error_code = value & 0xFF
+        elif offset == SHADOW_INDEX:
+            self.shadow_index = value & (SHADOW_SIZE - 1)
+        elif offset == FENCE_LO:
+            self.fence[0] = value & MASK
+        elif offset == FENCE_HI:
+            self.fence[1] = value & MASK
+        elif offset == FENCE_WAIT:
+            counter = value & 0xF
+            if None in self.fence:
+                raise ModelError("a FENCE_WAIT store before both halves of the fence value")
+            fence = (self.fence[1] << 32) | self.fence[0]
+            if self.counters[counter] < fence:
+                raise ModelError("FENCE_WAIT on counter %d waits for events that never come" % counter)
+            self.waits["fence"] += 1
+        elif offset in (IB_ADDR_LO, IB_ADDR_HI):
+            pass
+        elif offset == IB_JUMP:
+            # A jump of zero dwords does nothing; any other needs a fetch unit
+            if value & 0xFFFFF:
+                raise ModelError("an IB_JUMP of %d dwords" % (value & 0xFFFFF))
         elif offset in MAPPED or EVT_FIRST <= offset < EVT_LIMIT:
             raise ModelError("no model of a store to engine register 0x%02x" % offset)
 

@@ -1543,9 +1543,13 @@ module carnation_cp_tb;
         break;
       end
     end
-    pwr_rail_good <= 1'b1;
+    // Rail and request change just after the edge, so the next edge is the
+    // first to sample them in every simulator and coverage build
+    #0.05;
+    pwr_rail_good = 1'b1;
     wait_fabric(3);
-    pwr_off_req <= 1'b0;
+    #0.05;
+    pwr_off_req = 1'b0;
 
     // A switched access in the first cycle after the switched reset ends
     cycles = 0;
@@ -1960,7 +1964,8 @@ module carnation_cp_tb;
       fail("switched domain not held while the rail is off after a fabric reset");
     end
     @(posedge fabric_clk);
-    pwr_rail_good <= 1'b1;
+    #0.05;
+    pwr_rail_good = 1'b1;
     run_case("probe");
   endtask
 
@@ -1981,12 +1986,15 @@ module carnation_cp_tb;
     run_case("probe");
   endtask
 
-  // Random instruction run of the engine for the run's seed. The program
-  // stores every register to scratch, reports an end code through ERROR and
-  // waits on PKT_POP, and scratch is read back with the engine halted.
+  // Random instruction run of the engine for the run's seed. The bench fills
+  // shadow registers and preloads the event counters before the start, the
+  // program reads them and fences on the counters, stores every register to
+  // scratch, reports an end code through ERROR and waits on PKT_POP, and
+  // scratch is read back with the engine halted.
 
   localparam int SCRATCH_WORDS = 512;
-  localparam int STATE_REGISTERS = 5;
+  localparam int STATE_WAITS = 5;
+  localparam int STATE_REGISTERS = 8;
   localparam int STATE_SCRATCH = STATE_REGISTERS + 32;
   localparam int STATE_WORDS = STATE_SCRATCH + SCRATCH_WORDS;
   localparam int MISMATCHES_SHOWN = 40;
@@ -2003,6 +2011,7 @@ module carnation_cp_tb;
     int dump_word;
     int tries;
     int mismatches;
+    longint start_cycle;
     bit response;
     logic [31:0] value;
 
@@ -2020,6 +2029,8 @@ module carnation_cp_tb;
     end_code = engine_state[3][7:0];
     dump_word = int'(engine_state[4]) / 4;
     $display("engine_random: seed %0d, %0d firmware rows, %0d instructions to retire", program_seed, rows, retired);
+    $display("engine_random: seed %0d, %0d SHADOW_DATA loads, %0d EVT loads and %0d FENCE_WAIT stores, each of which holds the memory stage",
+             program_seed, engine_state[STATE_WAITS], engine_state[STATE_WAITS + 1], engine_state[STATE_WAITS + 2]);
 
     start_clean();
     tries = 0;
@@ -2043,9 +2054,13 @@ module carnation_cp_tb;
     end
     no_traffic = 1'b0;
 
+    // Shadow registers and counters
+    run_case($sformatf("engine_random_%0d", program_seed));
+
     // Run to the end code. A poll is some 40 core cycles, and a retired
-    // instruction costs at most four.
+    // instruction costs under two on average, waits included.
     ahb_write(ADDR_CTRL, 32'h0);
+    start_cycle = core_cycle;
     tries = 0;
     do begin
       ahb_access(1'b0, ADDR_CORE_STATUS, 32'h0, response, value);
@@ -2059,6 +2074,12 @@ module carnation_cp_tb;
       fail($sformatf("engine_random seed %0d: engine error code 0x%02x, expected the end code 0x%02x", program_seed, value[15:8], end_code));
       return;
     end
+    // Jumps of zero dwords leave the stream on the ring
+    if ((value & 32'h3A) != 32'h0) begin
+      fail($sformatf("engine_random seed %0d: CORE_STATUS 0x%08x shows a stream or stack error or a buffer level", program_seed, value));
+      return;
+    end
+    $display("engine_random: seed %0d, end code within %0d core cycles of the start", program_seed, core_cycle - start_cycle);
 
     // The engine sits in its PKT_POP wait; nothing may change behind it
     wait_core(200);
