@@ -607,9 +607,23 @@ and scratch word. The run takes two programs from its ``+seed``: the seed's
 own, of base instructions alone, and that of the seed plus 100, which mixes in
 encodings outside RV32I's base set (``MUL``, shifts by an immediate with
 another ``funct7``, loads with ``funct3`` 3, 6 and 7, stores with ``funct3``
-3 to 7). Seeds 1 to 4 and 101 to 104 are
-generated. Seed 1, the sign-off's, retires 3,678 instructions and seed 101
-2,976, in about 3 s of Verilator together.
+3 to 7).
+
+From release 1.4 the programs also use the engine registers whose reads
+stall the memory stage or have side effects, where the reference can predict
+them without a packet stream. Before the start the bench writes shadow
+registers with range packets that no map entry covers and preloads the
+sixteen event counters over AHB (case ``engine_random_<seed>``). The programs
+store ``SHADOW_INDEX`` and load ``SHADOW_DATA`` at every width, read
+``EVT_LO`` and then ``EVT_HI`` of the same counter, wait on fences that are
+already met, and take ``IB_JUMP`` with no dwords. Every stalled result is
+used at distance one as an operand, a branch input, store data, a load or
+store address and a ``JALR`` target. ``PKT_POP`` (which waits on an empty
+FIFO), ``RELEASE`` and ``IB_JUMP`` with dwords need a packet stream and are
+left out. Seeds 1 to 4 and 101 to 104 are generated. Seed 1, the
+sign-off's, retires 4,324 instructions with 87 shadow loads, 55 counter
+loads and 40 fence waits, and seed 101 retires 2,499, in about 3 s of
+Verilator together.
 
 Seed 101 found that the engine decoded only the major opcode, ``funct3`` and
 bit 30, so that ``MUL`` ran as ``ADD`` and the other encodings above ran as
