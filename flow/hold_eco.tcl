@@ -97,10 +97,12 @@ proc eco_round {label repair} {
 # A hold delay cell is weak, and one that pads several macro pins on a long
 # wire broke the slew limit (two HB1xp67 on the scratch macro's write data,
 # 0.41 ns against 0.32, R26), so the slew and load limits are repaired on the
-# extracted wires once the hold cells stand.
+# extracted wires once the hold cells stand. The sign-off read two pins of
+# the scan-enable tree 2% over the slew limit that this repair had met
+# (R34), so it keeps 5% below the limits.
 lassign [eco_round hold {
   repair_hold $hold_margin_eco {*}$::routed_repair_options
-  repair_design
+  repair_design -slew_margin 5 -cap_margin 5
 }] added touched violations
 lappend figures {*}[hold_figures hold_round]
 

@@ -205,7 +205,8 @@ proc set_wire_values {} {
 
 # Cells that repair adds belong to no domain. Each new cell joins the
 # always-on group of its driver, or for a port's net that of its loads, so it
-# is legalized inside that fence. The rest stay switched.
+# is legalized inside that fence, unless it is a buffer of switched loads
+# alone. The rest stay switched.
 #
 # Repair itself puts a new buffer into the group of the cells it drives. In
 # front of an isolation clamp that makes an always-on buffer fed from the
@@ -254,6 +255,42 @@ proc drives_clamp {inst} {
   return 0
 }
 
+# Whether every load that a buffer reaches, through other buffers, is
+# switched
+proc switched_loads {inst {depth 0}} {
+  set name [$inst getName]
+  if {[dict exists $::switched_memo $name]} {
+    return [dict get $::switched_memo $name]
+  }
+  if {$depth > 20} {
+    return 0
+  }
+  set result [switched_loads_of $inst $depth]
+  dict set ::switched_memo $name $result
+  return $result
+}
+
+proc switched_loads_of {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      set next [$load getInst]
+      if {$next eq $inst} continue
+      if {[$next getGroup] ne "NULL"} {
+        return 0
+      }
+      if {[is_buffer $next] && ![switched_loads $next [expr {$depth + 1}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc join_domains {before} {
   set block [ord::get_db_block]
   set added [lmap inst [$block getInsts] {
@@ -281,12 +318,17 @@ proc join_domains {before} {
     }
   }
 
+  # A buffer whose loads are all switched stays switched where repair put
+  # it. Fenced with its always-on driver, the slew buffer of the scan-enable
+  # tree went back to the west band and drove 150 um of wire (R34).
   set joined 0
   set changed 1
+  set ::switched_memo [dict create]
   while {$changed} {
     set changed 0
     foreach inst $added {
       if {[$inst getGroup] ne "NULL"} continue
+      if {[is_buffer $inst] && [switched_loads $inst]} continue
       set net [input_net $inst]
       if {$net eq "NULL"} continue
       set group NULL
@@ -306,6 +348,7 @@ proc join_domains {before} {
         $group addInst $inst
         incr joined
         set changed 1
+        set ::switched_memo [dict create]
       }
     }
   }
