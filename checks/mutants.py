@@ -377,7 +377,9 @@ def answer_with_induction(survivor, patch, work, args):
             "expose " + " ".join(f"w:{signal}" for signal in survivor.differing + names),
             f"write_rtlil {work}/{name}_exposed.il", f"write_json {work}/{name}_exposed.json"])
     port_list = ports(work / "gold_exposed.json", "gold")
-    if port_list != ports(work / "gate_exposed.json", "gate"):
+    # Yosys may list the exposed registers in another order, and the wrapper
+    # connects them by name
+    if sorted(port_list) != sorted(ports(work / "gate_exposed.json", "gate")):
         return ["the two designs do not have the same ports once their registers are exposed"], ""
     outputs = [port for port, _, direction in port_list if direction == "output" and port not in survivor.differing]
     body = [f"assume({formula(survivor.lemma)});"]
