@@ -610,7 +610,7 @@ module power_cycle_tb;
     logic [31:0] value;
     logic [31:0] enable;
 
-    always_on_expect(ADDR_ID, 32'h4350_0001);
+    always_on_expect(ADDR_ID, 32'h4350_0002);
     always_on_expect(ADDR_POWER_STATUS, 32'h5A, 32'h7F);
     always_on_expect(ADDR_CTRL, 32'h1);
     always_on_expect(ADDR_IRQ_STATUS, 32'h0);

@@ -345,8 +345,8 @@ one outcome. An interrupt handler that has both bits enabled works like this:
 3. Act on the outcome. ``TAKEN`` means that the core served the access, so a
    write landed. ``REFUSED`` means that the core answered with an error and
    wrote nothing. ``DROPPED`` means that a core reset or a power-off closed
-   the handshake, and a write counts as not done. Data of a timed-out read is
-   lost in every case.
+   the handshake before the core answered, and a write counts as not done.
+   Data of a timed-out read is lost in every case.
 
 Only the first time-out after bit 3 was cleared is recorded. A
 ``fabric_rst_n`` clears the record with every other always-on register, so a

@@ -494,13 +494,14 @@ again), ``OPEN`` clears, exactly one outcome bit is set, and
      - how the handshake closed
    * - ``DROPPED``
      - a core reset or the switched domain closing to AHB (the commit to
-       power-off among them) was seen between the start of the access and the
-       close. The request was dropped without an acknowledge, or the reset
-       came after the acknowledge, when it also undid what the core did. A
-       write counts as not taken.
+       power-off among them) closed the handshake without an acknowledge. A
+       reset seen by the slave within two ``fabric_clk`` cycles after it saw
+       the acknowledge also counts, since the reset can clear the answer's
+       error bit before the slave reads it. A write counts as not taken.
    * - ``TAKEN``
      - otherwise, the core acknowledged the access with no error, before or
-       after the ERROR. A write took effect.
+       after the ERROR. A write took effect, and a later reset or power-off
+       does not change the outcome.
    * - ``REFUSED``
      - otherwise, the core acknowledged the access with an error (a firmware
        or scratch access while the engine runs, for example). Nothing was

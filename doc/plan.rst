@@ -406,11 +406,12 @@ time-out instead would let the old transfer's late acknowledge answer the
 next one, or let the core capture fields that the next transfer is
 rewriting.
 
-Release 1.4 records the time-out for software, in 27 always-on flops of
+Release 1.4 records the time-out for software, in 29 always-on flops of
 ``cp_ahb_regs``. Three flags follow every transfer from its capture: the
 first acknowledge seen while the request is up, that acknowledge's error
 bit, and a drop flag, set by the synchronized core-reset marker or by
-``switched_open`` low in any cycle from the request to the close. A time-out
+``switched_open`` low in any cycle from the request to the acknowledge or in
+the two cycles after it. A time-out
 that finds ``IRQ_STATUS`` bit 3 clear copies the direction and ``br_addr``
 into the record and sets ``OPEN``. The close is the cycle in which the stale
 flag sees the request and the synchronized acknowledge both low, and there
@@ -418,14 +419,15 @@ flag sees the request and the synchronized acknowledge both low, and there
 ``TAKEN`` or ``REFUSED`` by the acknowledge's error bit. The close also sets
 bit 4.
 
-The drop flag wins over an acknowledge because the answer fields are taken
-without a synchronizer behind the synchronized acknowledge. A core reset that
-zeroes ``br_err`` while ``br_ack`` is still in the fabric's synchronizer could
-make a refused write look taken. The core-reset marker crosses by the same
-depth of synchronizer, and the close comes at least three fabric cycles after
-the acknowledge is first seen, so such a reset is always seen before the
-close. A write that was taken and then lost to a later reset is reported as
-dropped, which is what software needs to know.
+The drop flag wins over an acknowledge seen up to two cycles before it,
+because the answer fields are taken without a synchronizer behind the
+synchronized acknowledge. A core reset that zeroes ``br_err`` while
+``br_ack`` is still in the fabric's synchronizer could make a refused write
+look taken. The core-reset marker crosses by a synchronizer of the same
+depth, so such a reset reaches the slave at most two cycles after the
+acknowledge. A reset after that window leaves a ``TAKEN`` or ``REFUSED``
+outcome as it is: the core did answer, and the scratch and firmware macros
+keep a taken write through a core reset.
 
 A time-out in the release phase, after the core has answered, is recorded in
 the same way, so a write that was served and acknowledged but whose

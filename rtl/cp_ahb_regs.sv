@@ -99,6 +99,7 @@ module cp_ahb_regs (
   logic        handshake_acked;
   logic        handshake_ack_error;
   logic        handshake_dropped;
+  logic [1:0]  handshake_ack_age;
   logic        handshake_close;
   logic        record_open;
   logic        record_write;
@@ -327,26 +328,32 @@ module cp_ahb_regs (
 
   // handshake outcome
   // Kept for every transfer and read at the close of a timed-out one. A core
-  // reset or a closed domain seen before the close makes it a drop, because
-  // a reset can zero the answer fields while the acknowledge is still in
-  // its synchronizer.
+  // reset or a closed domain seen before the acknowledge, or in the two
+  // cycles after it, makes it a drop, because a reset can zero the answer
+  // fields while the acknowledge is still in its synchronizer, and the
+  // reset marker takes as long to cross.
   assign handshake_close = timeout_stale && !br_req && !ack_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handshake_acked <= 1'b0;
       handshake_ack_error <= 1'b0;
+      handshake_ack_age <= '0;
       handshake_dropped <= 1'b0;
     end else if (phase == PHASE_BRIDGE_CAPTURE) begin
       handshake_acked <= 1'b0;
       handshake_ack_error <= 1'b0;
+      handshake_ack_age <= '0;
       handshake_dropped <= 1'b0;
     end else begin
       if (br_req && ack_sync && !handshake_acked) begin
         handshake_acked <= 1'b1;
         handshake_ack_error <= br_err;
+      end else if (handshake_acked && (handshake_ack_age != 2'd2)) begin
+        handshake_ack_age <= handshake_ack_age + 2'd1;
       end
-      if ((bridge_waiting || timeout_stale) && (core_reset_sync || !switched_open)) begin
+      if ((bridge_waiting || timeout_stale) && (core_reset_sync || !switched_open)
+          && (!handshake_acked || (handshake_ack_age != 2'd2))) begin
         handshake_dropped <= 1'b1;
       end
     end
