@@ -484,3 +484,88 @@ estimate were worked through and held.
        compares nothing.
      - none needed; the README's table of releases says how each release is
        rebuilt
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4, the time-out record and shadow reads that no
+longer wait for the splitter, was worked through the released RTL of
+``cp_shadow``, ``cp_splitter``, ``cp_decoder``, ``cp_addr_map``,
+``cp_ahb_regs``, ``cp_bridge_core`` and ``cp_aon``, with a time-out, a
+register-bus shadow read and a ``COND_EXEC`` under backpressure, resets and
+an interrupt handler. Five findings were taken in. One of them, FN-3, is a
+fault of every release before 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FN-1
+     - Bus 3 withholds credits, so the splitter's output register holds a
+       write. The firmware loads ``SHADOW_DATA`` for a ``COND_EXEC`` and the
+       one shared read sequence waits in its launch state. A host read of
+       0x8000 cannot start behind it and ends with ERROR by time-out. A run
+       of same-bank writes does the same.
+     - serious
+     - The register-bus read has its own state and index and shares only
+       the bank ports, going first where both reads meet. It yields once to
+       a write and then holds the splitter for a cycle, so it is answered on
+       the sixth core edge at the most. ``TIMEOUT_CYCLES`` stays 32, derived
+       again with no exception for shadow reads.
+     - run ``test=credits_events`` (the held-bus round of case ``shadow_skid``, with the engine's read waiting, and case ``shadow_stream``, 1,608 same-bank writes with 27 reads) and the bench's own run ``test=shadow_reads``, each read held to the bound; R36
+   * - FN-2
+     - A write is served and acknowledged and the core's clock stops before
+       it sees the request fall, so the time-out comes in the release phase
+       although the write took effect, and ``TAKEN`` as first planned stayed
+       0. A scratch write refused while the engine runs would have set it.
+     - serious
+     - ``TAKEN`` is an acknowledge with no error before or after the ERROR,
+       and ``REFUSED`` records an acknowledge with an error. A core reset
+       that the slave sees within two cycles after the acknowledge still
+       makes it ``DROPPED``, since the reset can clear the error bit before
+       it is read.
+     - run ``test=ahb``: the release-phase time-out of a read and a write, a refused scratch write, and the sweep of 160 restart points across the acknowledge
+   * - FN-3
+     - Bus 2 is short of credits, the splitter's output register holds
+       W(0x1FE) and the skid entry W(0x1FF). A ``COND_EXEC`` on 0x1FF starts,
+       its read's wait clears when W(0x1FE) leaves, and it reads the old
+       value of 0x1FF.
+     - serious
+     - The engine's read counts the writes in the output register and the
+       skid entry at its start and launches after that many have left. The
+       README lists the fault as an erratum of releases 1.0 to 1.3.
+     - run ``test=credits_events``, rounds A and B of case ``shadow_skid``, which fail on release 1.3's RTL (bus 7, write 69) and pass on 1.4's
+   * - FN-4
+     - ``BRIDGE_TIMEOUT`` and ``OPEN`` rise together and ``ahb_irq`` is a
+       level, so a handler clears bit 3 while the outcome is still unknown.
+       As first planned that also cleared the record, and nothing told
+       software when the handshake closed.
+     - serious
+     - Clearing bit 3 clears the interrupt only. ``BRIDGE_CLOSED``
+       (``IRQ_STATUS`` bit 4, with its enable) is set when the recorded
+       handshake closes.
+     - run ``test=ahb``: the handler sequence with both enables, and a second time-out while bit 3 stands
+   * - FN-5
+     - ``fabric_rst_n`` resets ``cp_ahb_regs`` with the rest of the always-on
+       control, so a planned run that expected ``DROPPED`` after it could
+       never pass.
+     - minor
+     - ``DROPPED`` covers a core reset or the commit only, and
+       ``fabric_rst_n`` clears the record with the other always-on
+       registers.
+     - run ``test=ahb``: a time-out cut by ``fabric_rst_n`` with ``OPEN`` set, every field zero after it
+
+The testbench's earlier expectations changed in two places only, both with
+the function: ``ID`` reads 0x43500002, and the monitor counts addresses up to
+0x0020 as always-on registers answered without wait states. Two changes are
+not expectations. The engine's random run gained the shadow registers,
+counters and fences that release 1.4's test list asks for, and the power
+inputs change 50 ps after a fabric edge rather than on it, because Verilator
+applied a non-blocking assignment from a resumed task at once and its
+toggle-coverage build counted one edge more than the other builds (the check
+stays at 19 edges).
