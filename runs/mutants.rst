@@ -262,6 +262,19 @@ power-up and an AHB transfer, under the rules above. So the rules leave
 real behaviour to the first proof and do not make it vacuous. Which of the
 rules the first proof needs was not checked one by one.
 
+Release 1.4 keeps the drop's statement as it was, and both patches were
+written again for its new line. ``timeout_drop_reset`` is proved on the new
+RTL as before. For ``timeout_drop_stale`` the time-out record gave a first
+difference at the ports. With ``core_rst_n`` asserted in the same time step
+as a fabric edge two edges before a time-out, in a development copy of the
+bench only, ``ahb_irq`` with ``BRIDGE_CLOSED`` enabled rose one cycle after
+the transfer ended in the mutant and two cycles after in the design, in
+both simulators. The interface does not give the cycle in which
+``BRIDGE_CLOSED`` is set after a core reset, and it lets a closing domain
+drop the request, so both timings are legal and no test written from the
+interface can fail the mutant on it. It stays listed, out of
+``make check_mutants``, until the interface states that cycle.
+
 The sign-off's rerun
 --------------------
 
