@@ -101,6 +101,7 @@ module cp_ahb_regs (
   logic        handshake_dropped;
   logic [1:0]  handshake_ack_age;
   logic        handshake_close;
+  logic        handshake_drop;
   logic        record_open;
   logic        record_write;
   logic        record_taken;
@@ -334,6 +335,12 @@ module cp_ahb_regs (
   // reset marker takes as long to cross.
   assign handshake_close = timeout_stale && !br_req && !ack_sync;
 
+  // A running core drops its acknowledge at the reset, so the close can come
+  // in the cycle that first sees the reset, and counts that cycle too
+  assign handshake_drop = handshake_dropped
+                          || ((bridge_waiting || timeout_stale) && (core_reset_sync || !switched_open)
+                              && (!handshake_acked || (handshake_ack_age != 2'd2)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handshake_acked <= 1'b0;
@@ -352,8 +359,7 @@ module cp_ahb_regs (
       end else if (handshake_acked && (handshake_ack_age != 2'd2)) begin
         handshake_ack_age <= handshake_ack_age + 2'd1;
       end
-      if ((bridge_waiting || timeout_stale) && (core_reset_sync || !switched_open)
-          && (!handshake_acked || (handshake_ack_age != 2'd2))) begin
+      if (handshake_drop) begin
         handshake_dropped <= 1'b1;
       end
     end
@@ -377,9 +383,9 @@ module cp_ahb_regs (
       record_addr <= br_addr;
     end else if (handshake_close && record_open) begin
       record_open <= 1'b0;
-      record_dropped <= handshake_dropped;
-      record_taken <= !handshake_dropped && handshake_acked && !handshake_ack_error;
-      record_refused <= !handshake_dropped && handshake_acked && handshake_ack_error;
+      record_dropped <= handshake_drop;
+      record_taken <= !handshake_drop && handshake_acked && !handshake_ack_error;
+      record_refused <= !handshake_drop && handshake_acked && handshake_ack_error;
     end
   end
 
