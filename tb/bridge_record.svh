@@ -483,7 +483,9 @@
   // drops br_ack at its first edge in reset, so the handshake can close in
   // the cycle in which the slave sees the reset, and the record then reads
   // TAKEN inside the window.
-  task automatic record_reset_sweep();
+  // The core holds its acknowledge through the reset when held is set, and
+  // runs on through it otherwise, when it drops the acknowledge at the reset
+  task automatic record_reset_sweep(input bit held);
     int dropped = 0;
     int taken = 0;
     for (int point = 0; point < RESET_SWEEP_POINTS; point++) begin
@@ -503,7 +505,9 @@
       target = RECORD_SCRATCH + 16'h200 + 16'(4 * point);
       old_value = 32'h5EED_A000 | 32'(point);
       value = 32'h7E57_A000 | 32'(point);
-      what = $sformatf("write with a core reset %0.2f ns after the restart", offset);
+      what = $sformatf("write with a core reset %0.2f ns after the restart, core_clk %0s", offset,
+                       held ? "stopped after the acknowledge" : "running");
+      target = target + (held ? 16'h0 : 16'h80);
       ahb_write(target, old_value);
       stop_core_clock();
       timed_out_access(1'b1, target, value, what);
@@ -515,8 +519,10 @@
       core_clock_stopped = 1'b0;
       fork
         begin
-          wait (core_cycle >= first + 8);
-          core_clock_stopped = 1'b1;
+          if (held) begin
+            wait (core_cycle >= first + 8);
+            core_clock_stopped = 1'b1;
+          end
         end
         begin
           wait (core_cycle >= first + 7);
@@ -532,9 +538,13 @@
       join
 
       // Reset released with core_clk running
-      wait_fabric(4);
-      start_core_clock();
-      wait_core(4);
+      if (held) begin
+        wait_fabric(4);
+        start_core_clock();
+        wait_core(4);
+      end else begin
+        #(core_reset_minimum());
+      end
       @(posedge core_clk);
       core_rst_n <= 1'b1;
 
@@ -560,7 +570,8 @@
         $display("%0.3f ns: %s: %s, scratch 0x%08x", $realtime, what, record_text(32'(outcome)), scratch);
       end
     end
-    $display("bridge reset sweep: %0d writes dropped and %0d taken", dropped, taken);
+    $display("bridge reset sweep, core_clk %0s: %0d writes dropped and %0d taken",
+             held ? "held" : "running", dropped, taken);
     if (dropped == 0 || taken == 0) begin
       fail("bridge reset sweep: the reset range does not straddle the end of the drop window");
     end
@@ -625,7 +636,8 @@
     record_refused();
     record_dropped_by_core_reset();
     record_taken_before_core_reset();
-    record_reset_sweep();
+    record_reset_sweep(1'b1);
+    record_reset_sweep(1'b0);
     record_dropped_by_power_off();
     record_fabric_reset();
     timeout_sequence = 1'b0;
