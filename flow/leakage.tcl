@@ -181,10 +181,14 @@ while {[worst_slack -max -scene ss] < $setup_target} {
 }
 puts "leakage: [dict size $sped_up] LVT cells on paths under the target took their SLVT twins"
 
+# A path that the speed-up could not bring to the target is left to the hold
+# ECO's setup round, which can resize and buffer on the routed database. The
+# swaps then keep the design's worst slack where it was (R37).
 set before [design_figures]
-if {[dict get $before setup_wns] < $setup_target} {
-  error [format "leakage: setup WNS %.1f ps at SS before any swap, under the target of %.1f ps" \
-    [dict get $before setup_wns] $setup_target]
+set setup_floor [expr {min($setup_target, [dict get $before setup_wns])}]
+if {$setup_floor < $setup_target} {
+  puts [format "leakage: setup WNS %.1f ps at SS before any swap, under the target of %.1f ps; the swaps keep it" \
+    $setup_floor $setup_target]
 }
 set slew_limits [sta::max_slew_violation_count]
 set capacitance_limits [sta::max_capacitance_violation_count]
@@ -337,7 +341,7 @@ while {1} {
       set live $stay
     }
 
-    if {[worst_slack -max -scene ss] < $setup_target ||
+    if {[worst_slack -max -scene ss] < $setup_floor - 0.01 ||
         [worst_slack -min -scene ff] < $hold_floor - 0.01 ||
         [sta::max_slew_violation_count] > $slew_limits ||
         [sta::max_capacitance_violation_count] > $capacitance_limits} {
@@ -362,8 +366,8 @@ while {1} {
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 
 set after [design_figures]
-if {[dict get $after setup_wns] < $setup_target} {
-  error [format "leakage: setup WNS %.1f ps at SS, under the target of %.1f ps" [dict get $after setup_wns] $setup_target]
+if {[dict get $after setup_wns] < $setup_floor - 0.01} {
+  error [format "leakage: setup WNS %.1f ps at SS, under %.1f ps" [dict get $after setup_wns] $setup_floor]
 }
 
 # Figures and report
@@ -377,6 +381,7 @@ foreach key [dict keys $before] {
   puts $figures "${key}_after [figure [dict get $after $key]]"
 }
 puts $figures "setup_target $setup_target"
+puts $figures "setup_floor [figure $setup_floor]"
 puts $figures "sped_up [dict size $sped_up]"
 puts $figures "candidates [dict size $candidates]"
 puts $figures "swaps [dict size $swapped]"
