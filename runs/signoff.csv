@@ -5,46 +5,48 @@ carnation_cp,bench_power_held_cycles,5522
 carnation_cp,bench_power_holds,44
 carnation_cp,bench_power_to_ns,24379
 carnation_cp,bench_power_writes_per_kcycle,504
+carnation_cp,bench_shadow_read_writes_per_kcycle,985
 carnation_cp,bench_steady_from_ns,5225
 carnation_cp,bench_steady_to_ns,12715
 carnation_cp,bench_write_latency_cycles,8
 carnation_cp,bench_writes_per_kcycle,1000
-carnation_cp,cell_area_um2,12286.6
+carnation_cp,cell_area_um2,12383.9
 carnation_cp,core_area_um2,37198.9
 carnation_cp,die_area_um2,38037.6
-carnation_cp,excepted_endpoints,24810
+carnation_cp,excepted_endpoints,19052
 carnation_cp,exceptions,54
-carnation_cp,hold_slack_ns,0.00895
+carnation_cp,hold_slack_ns,0.007405
 carnation_cp,max_delays_ns,18.409
 carnation_cp,period_ns,0.909
-carnation_cp,power_mw,144.787
-carnation_cp,setup_slack_ns,0.103838
-carnation_cp,synth_cells,56126
-carnation_cp,timed_endpoints,129073
-carnation_cp,wire_length_um,539895
+carnation_cp,power_mw,145.008
+carnation_cp,setup_slack_ns,0.103827
+carnation_cp,synth_cells,55788
+carnation_cp,timed_endpoints,129530
+carnation_cp,wire_length_um,569731
 carnation_cp_1200mhz,bench_power_context_changes,44
 carnation_cp_1200mhz,bench_power_from_ns,13296
 carnation_cp_1200mhz,bench_power_held_cycles,5522
 carnation_cp_1200mhz,bench_power_holds,44
 carnation_cp_1200mhz,bench_power_to_ns,22588
 carnation_cp_1200mhz,bench_power_writes_per_kcycle,504
+carnation_cp_1200mhz,bench_shadow_read_writes_per_kcycle,985
 carnation_cp_1200mhz,bench_steady_from_ns,5033
 carnation_cp_1200mhz,bench_steady_to_ns,11897
 carnation_cp_1200mhz,bench_write_latency_cycles,8
 carnation_cp_1200mhz,bench_writes_per_kcycle,1000
-carnation_cp_1200mhz,cell_area_um2,12286.6
+carnation_cp_1200mhz,cell_area_um2,12383.9
 carnation_cp_1200mhz,core_area_um2,37198.9
 carnation_cp_1200mhz,die_area_um2,38037.6
-carnation_cp_1200mhz,excepted_endpoints,24810
+carnation_cp_1200mhz,excepted_endpoints,19052
 carnation_cp_1200mhz,exceptions,54
-carnation_cp_1200mhz,hold_slack_ns,0.00895
+carnation_cp_1200mhz,hold_slack_ns,0.007405
 carnation_cp_1200mhz,max_delays_ns,18.333
 carnation_cp_1200mhz,period_ns,0.833
-carnation_cp_1200mhz,power_mw,157.831
-carnation_cp_1200mhz,setup_slack_ns,0.027838
-carnation_cp_1200mhz,synth_cells,56126
-carnation_cp_1200mhz,timed_endpoints,129073
-carnation_cp_1200mhz,wire_length_um,539895
+carnation_cp_1200mhz,power_mw,158.069
+carnation_cp_1200mhz,setup_slack_ns,0.027827
+carnation_cp_1200mhz,synth_cells,55788
+carnation_cp_1200mhz,timed_endpoints,129530
+carnation_cp_1200mhz,wire_length_um,569731
 carnation_cp_eco,bench_power_context_changes,44
 carnation_cp_eco,bench_power_from_ns,14239
 carnation_cp_eco,bench_power_held_cycles,5522
