@@ -27,7 +27,17 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 TOP := carnation_cp
-BUILD ?= build/$(TOP)
+# Layout: the description of the outline, regions, macros, pins and bumps
+# that every layout stage and check reads. The L (l) is the block's layout,
+# built at the 1.2 GHz grade's constraints; the rectangle (rect) is its
+# derivative, built at 1.1 GHz in a folder of its own.
+LAYOUT_NAME ?= l
+LAYOUT_FILE := layouts/$(LAYOUT_NAME).toml
+export LAYOUT_FILE
+LAYOUT_SUFFIX := $(if $(filter-out l,$(LAYOUT_NAME)),_$(LAYOUT_NAME))
+# Bump feed points of the layout's supply nets, as committed
+LAYOUT_SOURCES := signoff/$(TOP)$(LAYOUT_SUFFIX).sources.toml
+BUILD ?= build/$(TOP)$(LAYOUT_SUFFIX)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -35,7 +45,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # Speed grade of the layout flow. The grade's file sets the core period and
 # is read ahead of each mode's constraints; shift has no core period.
-GRADE ?= 1200mhz
+LAYOUT_GRADE := l=1200mhz rect=1100mhz
+# The configuration that judges the layout alone: the L's at 1.1 GHz, or the
+# rectangle's
+SIGNOFF_CONFIG := $(TOP)$(LAYOUT_SUFFIX)
+GRADE ?= $(patsubst $(LAYOUT_NAME)=%,%,$(filter $(LAYOUT_NAME)=%,$(LAYOUT_GRADE)))
 SDC_GRADE := constraints/grade_$(GRADE).sdc
 SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
 mode_sdc = $(if $(filter shift,$(1)),constraints/shift.sdc,$(SDC_GRADE) constraints/$(1).sdc)
@@ -47,7 +61,7 @@ include tools/checks.mk
 
 STAGES := floorplan pdn scan_swap place_global scan_stitch spares place_detail cts scan_order cts_repair \
 	route_global route_detail leakage hold_eco final
-SETTINGS := flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/gds.py flow/picture.py flow/gap_compare.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
+SETTINGS := $(LAYOUT_FILE) flow/settings.tcl tools/layout.tcl $(filter-out flow/check_flow.py flow/check_floorplan.py flow/gds.py flow/picture.py flow/gap_compare.py flow/handoff_%.py,$(wildcard flow/supplies.tcl flow/*.py))
 MODE_SDCS := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
@@ -87,6 +101,11 @@ define layout
 endef
 
 # Synthesis
+# Both layouts take the one netlist, synthesized at the 1.2 GHz grade's
+# constraints whatever grade the layout is built at.
+SYNTH_SDC_FUNC := constraints/grade_1200mhz.sdc constraints/func.sdc
+$(BUILD)/synth.sig $(BUILD)/synth.v synth_units: SDC_FUNC := $(SYNTH_SDC_FUNC)
+
 $(BUILD)/synth.sig: FORCE
 	$(call signature,synth,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk)
 
@@ -262,7 +281,7 @@ $(BUILD)/report_routed.done: $(BUILD)/report_routed.sig
 
 # Checks
 check_flow: $(BUILD)/report_routed.done
-	python3 flow/check_flow.py --reports $(REPORTS) --pending signoff/pending --design $(TOP)
+	python3 flow/check_flow.py --reports $(REPORTS) --pending signoff/pending --design $(SIGNOFF_CONFIG)
 
 $(BUILD)/synth_words.v: $(BUILD)/synth.v
 
@@ -276,7 +295,8 @@ equiv: $(BUILD)/final_check.v $(BUILD)/synth_words.v
 SIGNOFF_THREADS ?= 4
 
 early: $(BUILD)/place_detail.odb
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --early $(BUILD)/place_detail.def --out build/signoff_early
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_THREADS) --early $(BUILD)/place_detail.def \
+		--out build/signoff_early$(LAYOUT_SUFFIX)
 
 # Power in each of the workload's windows, each in a sign-off run of its own
 POWER_WINDOWS := steady power
@@ -319,7 +339,7 @@ gap_table: $(BUILD)/final.odb
 	python3 flow/gap_compare.py --flow $(REPORTS)/gap.flow --signoff $(REPORTS)/gap.signoff
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
-	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def \
+	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def --layout $(LAYOUT_FILE) \
 		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
 
 # The testbench at each grade's core period, every run in both simulators,
@@ -334,23 +354,47 @@ bench_grades:
 
 # Continuous integration
 # Every step must pass, in this order: the function group of the 1.1 GHz
-# configuration, lock, design and bench of the 1.2 GHz one, then the flow
-# on the 1.2 GHz constraints through the routed reports, equivalence, the
-# early check and the floorplan check.
+# configuration (the RTL and bench are shared, so they run once), lock and
+# design of the 1.2 GHz one, then each layout's flow through the routed
+# reports with its equivalence, early and floorplan checks, the layouts side
+# by side.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run signoff/$(TOP)_1200mhz.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff_ci_1200mhz
+	signoff run signoff/$(TOP)_1200mhz.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff_ci_1200mhz
+	@$(call each_layout,ci_layout)
+
+.PHONY: ci_layout
+ci_layout:
 	$(MAKE) --no-print-directory check_flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check_floorplan
 
+# $(call each_layout,TARGET) makes TARGET for every layout side by side, each
+# in its own build folder with its log under build/, and fails if any fails
+LAYOUTS := l
+define each_layout
+	pids=""; \
+	for layout in $(LAYOUTS); do \
+		echo "$(1) of layout $$layout: build/$(1)_$$layout.log"; \
+		$(MAKE) --no-print-directory LAYOUT_NAME=$$layout BUILD=build/$(TOP)$$( [ $$layout = l ] || echo _$$layout ) \
+			$(1) > build/$(1)_$$layout.log 2>&1 & pids="$$pids $$layout:$$!"; \
+	done; \
+	failed=""; \
+	for entry in $$pids; do wait $${entry#*:} || failed="$$failed $${entry%%:*}"; done; \
+	for layout in $(LAYOUTS); do tail -n 15 build/$(1)_$$layout.log; done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL in layout$$failed"; exit 1; fi
+endef
+
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff mutants abstract_pins
+# The mutants read the RTL alone, so they run with the L's checks only. The
+# rectangle is signed off at 1.1 GHz alone.
+OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff abstract_pins \
+	$(if $(filter l,$(LAYOUT_NAME)),mutants)
 # Core periods of the 1.1 and 1.2 GHz grades for the netlist simulations
-CHECK_PERIODS := 0.909 0.833
+CHECK_PERIODS := 0.909 $(if $(filter l,$(LAYOUT_NAME)),0.833)
 UPF ?= constraints/$(TOP).upf
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 
@@ -378,17 +422,22 @@ check_power_cycle:
 	done; \
 	if [ -n "$$failed" ]; then echo "check_power_cycle: FAIL at$$failed ns"; exit 1; fi
 
-# The outline, the pins and their order held to release 1.3's, from the
-# record that checks/abstract_pins.py wrote from release 1.3's final DEF
+# The outline, the pins and their order. The L is held to release 1.3's,
+# from the record that checks/abstract_pins.py wrote from release 1.3's final
+# DEF, and any other layout to its description and the final netlist's ports.
 check_abstract_pins:
+ifeq ($(LAYOUT_NAME),l)
 	python3 checks/abstract_pins.py check --def $(BUILD)/final.def --record checks/release_1.3_pins.txt
+else
+	python3 checks/abstract_pins.py layout --def $(BUILD)/final.def --layout $(LAYOUT_FILE) --netlist $(BUILD)/final.v
+endif
 
 check_vt_mix:
 	python3 checks/vt_mix.py --build $(BUILD) --limit 0.28
 
 # Every mode at every corner, and the modes with a core period at both
 # grades, each in its own session
-CLOCK_CHECKS := func:1200mhz off:1200mhz func:1100mhz off:1100mhz shift:
+CLOCK_CHECKS := $(if $(filter l,$(LAYOUT_NAME)),func:1200mhz off:1200mhz) func:1100mhz off:1100mhz shift:
 
 check_clock_tree:
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -427,15 +476,26 @@ check_mutants:
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
 		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Sign-off: both grades' configurations on the one build, then the project's
-# own checks, those with a core period at both grades' periods. SIGNOFF_FLAGS
-# takes --record or --release.
+# Sign-off: both layouts' flows side by side, the configurations of each
+# layout on its build, one after the other, then the project's own checks on
+# both layouts. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_CONFIGS := l:$(TOP)_1200mhz l:$(TOP)
 SIGNOFF_FLAGS ?=
-signoff: gds report_routed
-	signoff run signoff/$(TOP)_1200mhz.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-		--out build/signoff/$(TOP)_1200mhz
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory signoff_own
+signoff:
+	@$(call each_layout,signoff_flow)
+	@failed=""; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+		layout=$${entry%%:*}; config=$${entry#*:}; \
+		build=build/$(TOP)$$( [ $$layout = l ] || echo _$$layout ); \
+		echo "signoff run signoff/$$config.toml -D build=$$build -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config"; \
+		signoff run signoff/$$config.toml -D build=$$build -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+			--out build/signoff/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
+	@$(call each_layout,signoff_own)
+
+.PHONY: signoff_flow
+signoff_flow: gds report_routed
 
 # Hand-off views
 # Each session reads the final database. A corner's session reads that
@@ -447,10 +507,13 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_SPEF := $(HANDOFF)/spef/$(TOP).spef
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Constraints and timing models of both grades. Shift reads no core period,
-# so its constraints are written once, without a grade in the name, and
-# serve both grades.
-HANDOFF_GRADES := 1200mhz 1100mhz
+# Constraints and timing models of each grade that the layout is handed
+# off at: the L at both, the rectangle at 1.1 GHz alone. Shift reads no core
+# period, so its constraints are written once, without a grade in the name,
+# and serve every grade.
+HANDOFF_GRADES_l := 1200mhz 1100mhz
+HANDOFF_GRADES_rect := 1100mhz
+HANDOFF_GRADES := $(HANDOFF_GRADES_$(LAYOUT_NAME))
 HANDOFF_CONSTRAINTS := $(foreach grade,$(HANDOFF_GRADES),$(grade)_func $(grade)_off) shift
 # $(call handoff_sources,NAME): the committed files of GRADE_MODE or shift
 handoff_sources = $(strip $(if $(filter shift,$(1)),constraints/shift.sdc,\
@@ -479,6 +542,7 @@ endef
 # older run in the same folder, are removed so that no top picks them up.
 .PHONY: handoff check_handoff
 handoff: $(HANDOFF_VIEWS)
+	@[ -n "$(HANDOFF_GRADES)" ] || { echo "handoff: no hand-off grade for the layout $(LAYOUT_NAME)"; exit 1; }
 	@for file in $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF)/lib/* $(HANDOFF)/sdc/*)); do \
 		echo "handoff: removed $$file, which is no view of this flow"; rm -f $$file; \
 	done
@@ -489,8 +553,8 @@ $(HANDOFF_SPEF) $(HANDOFF)/netlist/$(TOP)_supplies.v $(HANDOFF_WORK)/abstract.le
 		$(BUILD)/final.odb flow/handoff_views.tcl $(SETTINGS)
 	$(call handoff_layout,handoff_views,handoff_views)
 
-$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figures.txt flow/handoff_lef.py
-	python3 flow/handoff_lef.py --abstract $< --figures $(HANDOFF_WORK)/layout_figures.txt -o $@
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/layout_figures.txt flow/handoff_lef.py $(LAYOUT_FILE)
+	python3 flow/handoff_lef.py --abstract $< --figures $(HANDOFF_WORK)/layout_figures.txt --layout $(LAYOUT_FILE) -o $@
 
 # Constraints of each grade and mode at each corner, with plain budgets
 # $(call handoff_sdc,NAME,CORNER)
@@ -560,10 +624,11 @@ HANDOFF_SLACKS := $(foreach kind,committed plain,$(foreach name,$(HANDOFF_CONSTR
 	$(HANDOFF_WORK)/slack_$(kind)_$(name)_$(corner).txt)))
 
 check_handoff: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) $(HANDOFF_SLACKS)
+	@[ -n "$(HANDOFF_GRADES)" ] || { echo "check_handoff: no hand-off grade for the layout $(LAYOUT_NAME)"; exit 1; }
 	python3 checks/handoff_views.py --views $(HANDOFF) --flat $(HANDOFF_WORK) \
 		--grades $(foreach grade,$(HANDOFF_GRADES),$(grade)=constraints/grade_$(grade).sdc) \
 		--corners $(HANDOFF_CORNERS) --flat-corners $(CHECK_CORNERS) --sdc constraints/func.sdc \
-		--def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources signoff/$(TOP).sources.toml \
+		--def $(BUILD)/final.def --tech-lef $(TECH_LEF) --sources $(LAYOUT_SOURCES) --layout $(LAYOUT_FILE) \
 		--slacks $(HANDOFF_WORK) --constraints $(HANDOFF_CONSTRAINTS)
 
 clean:

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""The outline, the pins and their order along each edge, from a DEF, against a release's.
+"""The outline, the pins and their order along each edge, from a DEF, against a release's or a layout's description.
 
 'write' records a DEF's outline and pins; 'check' holds a DEF to such a record
 and fails on any pin added, removed or changed (direction, use, layer,
 shape or place), on a changed outline, and on a changed order of the pins
-along any edge.
+along any edge. 'layout' holds a DEF to a layout's description and the
+netlist's ports: the outline is the described die, every port has exactly
+one pin, of the port's direction, on the side that the description names
+for it, and the pins of each edge stand in the described order.
 """
 
 import argparse
@@ -12,7 +15,14 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import layout as description  # noqa: E402
+from check_floorplan import along, described_notches, described_order, on_side  # noqa: E402
+from pins import edge_of  # noqa: E402
+
 CHECK = "abstract_pins"
+EDGE_SLACK = 0.35
+SUPPLIES = ("VDD_AON", "VDD_SW", "VSS")
 
 
 def fail(message):
@@ -81,14 +91,114 @@ def record(path):
     return lines
 
 
+def read_ports(path):
+    """Ports of the netlist's carnation_cp, bit by bit, with their directions."""
+    if not path.exists():
+        fail(f"no netlist {path}")
+    module = re.search(r"^module carnation_cp\b(.*?)^endmodule", path.read_text(), re.M | re.S)
+    if not module:
+        fail(f"{path} has no module carnation_cp")
+    ports = {}
+    declaration = r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);"
+    for kind, high, low, names in re.findall(declaration, module.group(1), re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if not re.fullmatch(r"\w+", name):
+                fail(f"{path}: port declaration '{name}' unparsed")
+            if high:
+                step = 1 if int(high) >= int(low) else -1
+                for bit in range(int(low), int(high) + step, step):
+                    ports[f"{name}[{bit}]"] = kind.upper()
+            else:
+                ports[name] = kind.upper()
+    if not ports:
+        fail(f"{path}: carnation_cp declares no ports")
+    return ports
+
+
+def pin_box(pin, scale):
+    """The pin's first shape in um; pins stand upright, so the shape is only moved to the pin's place."""
+    x, y, orientation = pin["place"].split()
+    if orientation != "N":
+        return None
+    _, x0, y0, x1, y1 = pin["shapes"].split(";")[0].split()
+    return [(int(x) + int(x0)) / scale, (int(y) + int(y0)) / scale, (int(x) + int(x1)) / scale, (int(y) + int(y1)) / scale]
+
+
+def check_layout(def_path, layout_path, netlist_path):
+    """Faults of a DEF against the layout's description and the netlist's ports, and the count of each edge's pins."""
+    try:
+        layout = description.load(layout_path)
+    except description.DescriptionError as error:
+        fail(str(error))
+    outline, units, pins = read_def(def_path)
+    ports = read_ports(netlist_path)
+    scale = int(units)
+    faults = []
+
+    # Outline: the core and its margin on each side
+    margin = layout["core_margin"]
+    die = [0.0, 0.0, layout["core_width"] + 2 * margin, layout["core_height"] + 2 * margin]
+    expected = " ".join(str(round(value * scale)) for value in die)
+    if outline != expected:
+        faults.append(f"outline {outline}, where the description gives {expected}")
+
+    # Pins against ports
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    faults += [f"port {name} has no pin" for name in sorted(set(ports) - set(signals))]
+    faults += [f"pin {name} is no port of the netlist" for name in sorted(set(signals) - set(ports))]
+    faults += [f"supply pin {name} is no supply of the block" for name, pin in sorted(pins.items())
+               if pin["use"] in ("POWER", "GROUND") and name not in SUPPLIES]
+
+    # Sides and order
+    placed = {}
+    for name in sorted(set(signals) & set(ports)):
+        pin = signals[name]
+        if pin["direction"] != ports[name]:
+            faults.append(f"pin {name} is {pin['direction']}, the port {ports[name]}")
+        box = pin_box(pin, scale)
+        if box is None:
+            faults.append(f"pin {name} is not placed upright ({pin['place']})")
+            continue
+        side = edge_of(layout, name)[0]
+        if not on_side(side, box, die, described_notches(layout), EDGE_SLACK):
+            faults.append(f"pin {name} at {box[0]:.3f} {box[1]:.3f} is not on the {side} edge")
+        placed.setdefault(side, []).append((along(side, box), name))
+    counts = {}
+    for side, order in described_order(layout, sorted(ports)).items():
+        found = [name for _, name in sorted(placed.get(side, []))]
+        counts[side] = len(found)
+        if found != order:
+            first = next((index for index, pair in enumerate(zip(found, order)) if pair[0] != pair[1]),
+                         min(len(found), len(order)))
+            faults.append(f"{side} edge leaves the described order at pin {first}: "
+                          f"{' '.join(found[first:first + 3]) or 'nothing'} where {' '.join(order[first:first + 3]) or 'nothing'}")
+    return faults, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["write", "check"])
+    parser.add_argument("action", choices=["write", "check", "layout"])
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
-    parser.add_argument("--record", type=Path, required=True, help="the release's record")
+    parser.add_argument("--record", type=Path, help="the release's record, for write and check")
     parser.add_argument("--source", default="", help="what the record was written from, for its header")
+    parser.add_argument("--layout", type=Path, help="the layout's description, for layout")
+    parser.add_argument("--netlist", type=Path, help="the netlist whose ports the pins must be, for layout")
     args = parser.parse_args()
 
+    if args.action == "layout":
+        if not args.layout or not args.netlist:
+            fail("layout takes --layout and --netlist")
+        faults, counts = check_layout(args.def_path, args.layout, args.netlist)
+        for fault in faults[:20]:
+            print(f"layout: {fault}")
+        if faults:
+            fail(f"{args.def_path} differs from {args.layout} ({len(faults)} faults)")
+        print(f"{CHECK}: PASS outline, {sum(counts.values())} signal pins, their sides and their order along each "
+              f"edge as {args.layout} describes them ({', '.join(f'{side} {count}' for side, count in counts.items())})")
+        return
+
+    if not args.record:
+        fail(f"{args.action} takes --record")
     lines = record(args.def_path)
     if args.action == "write":
         header = [f"# Generated by checks/abstract_pins.py from {args.source or args.def_path}",

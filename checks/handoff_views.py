@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Hand-off views held to the block: both grades' timing models and stand-alone constraints, and the LEF abstract"""
+"""Hand-off views held to the block: each grade's timing models and stand-alone constraints, and the LEF abstract"""
 
 import argparse
 import re
 import sys
 import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+import layout as description  # noqa: E402
+from pins import edge_of  # noqa: E402
 
 CHECK = "handoff_views"
 SUPPLIES = {"VDD_AON": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"}
@@ -429,7 +433,7 @@ def compare_sdc(views, folder, names, corners, grades, report):
 
 # LEF and DEF
 
-def read_def(path):
+def read_def(path, notch_count):
     text = read(path)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -438,10 +442,12 @@ def read_def(path):
     scale = float(units[1])
     outline = [int(value) / scale for value in die.groups()]
 
-    def section(name):
+    def section(name, needed=True):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
         if not match:
-            fail(f"{path} has no {name} section")
+            if needed:
+                fail(f"{path} has no {name} section")
+            return ""
         return match[1]
 
     pins = {}
@@ -463,10 +469,12 @@ def read_def(path):
             fail(f"{path}: pin {head[1]} has no shape")
         pins[head[1]] = {"direction": head[2], "use": head[3], "shapes": shapes}
 
-    notches = re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", section("BLOCKAGES"), re.M)
-    if len(notches) != 1:
-        fail(f"{path} has {len(notches)} hard placement blockages, where the notch should be the only one")
-    notch = [int(value) / scale for value in notches[0]]
+    # Each notch is one hard placement blockage, and there are no others
+    blockages = re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;",
+                           section("BLOCKAGES", needed=notch_count > 0), re.M)
+    if len(blockages) != notch_count:
+        fail(f"{path} has {len(blockages)} hard placement blockages, where the layout has {notch_count} notches")
+    notches = [[int(value) / scale for value in blockage] for blockage in blockages]
 
     # Top-layer straps of the supply nets, with square ends
     straps = {name: [] for name in SUPPLIES}
@@ -494,7 +502,7 @@ def read_def(path):
         else:
             fail(f"{path}: a slanted strap of {net}")
         straps[net].append(tuple(value / scale for value in box))
-    return outline, notch, pins, straps
+    return outline, notches, pins, straps
 
 
 def read_lef(path):
@@ -588,24 +596,62 @@ def tech_layers(path):
     return [name for name, _ in layers]
 
 
-def side(box, outline, notch):
-    """The edge of the L that a pin touches, within 0.2 um."""
+def notch_label(index, notches):
+    return "notch" if len(notches) == 1 else f"notch {index + 1}"
+
+
+def side(box, outline, notches):
+    """The edge of the outline that a pin touches, within 0.2 um: a die edge where no notch cuts it, or a notch's."""
     x0, y0, x1, y1 = box
     near = 0.2
+    centre = ((x0 + x1) / 2, (y0 + y1) / 2)
     edges = []
-    if x0 <= outline[0] + near:
-        edges.append("west")
-    if y0 <= outline[1] + near:
-        edges.append("south")
-    if x1 >= outline[2] - near and y1 <= notch[1] + near:
-        edges.append("east")
-    if y1 >= outline[3] - near and x0 <= notch[0] + near:
-        edges.append("north")
-    if abs(x1 - notch[0]) <= near and y1 >= notch[1] - near:
-        edges.append("notch west edge")
-    if abs(y1 - notch[1]) <= near and x1 >= notch[0] - near:
-        edges.append("notch south edge")
+    if not any(n[0] < centre[0] < n[2] and n[1] < centre[1] < n[3] for n in notches):
+        if x0 <= outline[0] + near:
+            edges.append("west")
+        if y0 <= outline[1] + near:
+            edges.append("south")
+        if x1 >= outline[2] - near:
+            edges.append("east")
+        if y1 >= outline[3] - near:
+            edges.append("north")
+    for index, (nx0, ny0, nx1, ny1) in enumerate(notches):
+        label = notch_label(index, notches)
+        along_y = y1 >= ny0 - near and y0 <= ny1 + near
+        along_x = x1 >= nx0 - near and x0 <= nx1 + near
+        if nx0 > outline[0] and abs(x1 - nx0) <= near and along_y:
+            edges.append(f"{label} west edge")
+        if ny0 > outline[1] and abs(y1 - ny0) <= near and along_x:
+            edges.append(f"{label} south edge")
+        if nx1 < outline[2] and abs(x0 - nx1) <= near and along_y:
+            edges.append(f"{label} east edge")
+        if ny1 < outline[3] and abs(y0 - ny1) <= near and along_x:
+            edges.append(f"{label} north edge")
     return "+".join(edges) or "inside"
+
+
+def described_side(layout, name, notches):
+    """The edge that the layout's description gives for a port, named as side() names it."""
+    edge = edge_of(layout, name)[0]
+    if edge.startswith("notch_"):
+        return f"{notch_label(0, notches)} {edge[len('notch_'):]} edge"
+    return edge
+
+
+def closed_over(boxes, outline, notches):
+    """Whether the boxes together cover the die less its notches."""
+    xs = sorted({outline[0], outline[2]} | {v for box in boxes + notches for v in (box[0], box[2])})
+    ys = sorted({outline[1], outline[3]} | {v for box in boxes + notches for v in (box[1], box[3])})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            x, y = (left + right) / 2, (bottom + top) / 2
+            if not (outline[0] < x < outline[2] and outline[1] < y < outline[3]):
+                continue
+            if any(n[0] < x < n[2] and n[1] < y < n[3] for n in notches):
+                continue
+            if not any(b[0] < x < b[2] and b[1] < y < b[3] for b in boxes):
+                return False
+    return True
 
 
 def covers(boxes, target):
@@ -628,9 +674,9 @@ def read_bumps(path):
     return sources
 
 
-def compare_lef(lef_path, def_path, tech_path, sources_path, report):
+def compare_lef(lef_path, def_path, tech_path, sources_path, layout, report):
     bumps = read_bumps(sources_path)
-    outline, notch, def_pins, straps = read_def(def_path)
+    outline, notches, def_pins, straps = read_def(def_path, len(layout.get("notch", [])))
     size, lef_pins, obstructions = read_lef(lef_path)
     layers = tech_layers(tech_path)
     faults = []
@@ -653,11 +699,14 @@ def compare_lef(lef_path, def_path, tech_path, sources_path, report):
         if def_shapes != lef_shapes:
             faults.append(f"pin {name}: LEF shapes {lef_shapes}, DEF shapes {def_shapes}")
             continue
-        pin_sides = {side(box, outline, notch) for _, box in lef["shapes"]}
+        pin_sides = {side(box, outline, notches) for _, box in lef["shapes"]}
         if len(pin_sides) != 1 or "inside" in pin_sides:
-            faults.append(f"pin {name} lies on {pin_sides}, not on one edge of the L")
+            faults.append(f"pin {name} lies on {pin_sides}, not on one edge of the outline")
             continue
         edge = pin_sides.pop()
+        expected = described_side(layout, name, notches)
+        if edge != expected:
+            faults.append(f"pin {name} lies on the {edge}, where the layout puts it on the {expected}")
         layer = lef["shapes"][0][0]
         sides.setdefault((edge, layer), []).append(name)
     extra = sorted(set(lef_pins) - set(signals) - set(SUPPLIES))
@@ -691,25 +740,24 @@ def compare_lef(lef_path, def_path, tech_path, sources_path, report):
             if any(overlaps(box, strap) for box in obstructions.get(layer, []) for strap in straps[name]):
                 faults.append(f"supply pin {name} lies under an obstruction on {layer}")
 
-    # The L closed on every layer up to the top supply layer, the notch free
+    # The outline closed on every layer up to the top supply layer, the notches free
     closed = layers[:layers.index(TOP_SUPPLY_LAYER) + 1]
-    south = (outline[0], outline[1], outline[2], notch[1])
-    west = (outline[0], notch[1], notch[0], outline[3])
-    open_layers = [layer for layer in closed
-                   if not (covers(obstructions.get(layer, []), south) and covers(obstructions.get(layer, []), west))]
+    open_layers = [layer for layer in closed if not closed_over(obstructions.get(layer, []), outline, notches)]
     if open_layers:
-        faults.append(f"the L is open on {', '.join(open_layers)}")
-    notch_layers = [layer for layer in layers if any(overlaps(box, notch) for box in obstructions.get(layer, []))]
+        faults.append(f"the outline is open on {', '.join(open_layers)}")
+    notch_layers = [layer for layer in layers
+                    if any(overlaps(box, notch) for box in obstructions.get(layer, []) for notch in notches)]
     if notch_layers:
-        faults.append(f"the notch is obstructed on {', '.join(notch_layers)}")
+        faults.append(f"a notch is obstructed on {', '.join(notch_layers)}")
 
     report.append(f"LEF: {size[0]} by {size[1]} um as the DEF's die; {len(signals)} signal pins as in the DEF:")
     for (edge, layer), names in sorted(sides.items()):
         report.append(f"  {edge:17s} {layer}  {len(names)}")
     report.append("  supply pins on " + TOP_SUPPLY_LAYER + ", straps and bump feed points: " + ", ".join(
         f"{name} {len(lef_pins.get(name, {'shapes': []})['shapes'])} and {len(bumps[name])}" for name in SUPPLIES))
-    report.append(f"  L closed on {len(closed) - len(open_layers)} of {len(closed)} layers up to {TOP_SUPPLY_LAYER}, "
-                  f"notch {notch} free on {len(layers) - len(notch_layers)} of {len(layers)} layers")
+    report.append(f"  outline closed on {len(closed) - len(open_layers)} of {len(closed)} layers up to {TOP_SUPPLY_LAYER}, "
+                  + (f"notches {notches} free on {len(layers) - len(notch_layers)} of {len(layers)} layers"
+                     if notches else "no notch"))
     return faults
 
 
@@ -724,6 +772,7 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--sources", type=Path, required=True, help="the bump feed points of the supply nets")
+    parser.add_argument("--layout", type=Path, required=True, help="the layout's description")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference in ps")
     parser.add_argument("--slacks", type=Path, required=True, help="folder of the port slacks under both constraints")
     parser.add_argument("--constraints", nargs="+", required=True, help="GRADE_MODE of each grade's modes, and shift")
@@ -731,6 +780,10 @@ def main():
 
     report, faults = [], []
     try:
+        try:
+            layout = description.load(args.layout)
+        except description.DescriptionError as error:
+            fail(str(error))
         derates, load = read_sdc_terms(args.sdc)
         report.append(f"Models at the port: ideal drivers, {load} fF on each output, delays derated "
                       f"{derates['early']} early and {derates['late']} late; limit {args.limit} ps")
@@ -750,7 +803,7 @@ def main():
                 faults += compare_timing(grade, period, corner, args.views / "lib" / f"carnation_cp_{grade}_{corner}.lib",
                                          flat, derates, load, args.limit, report)
         faults += compare_sdc(args.views, args.slacks, args.constraints, args.corners, grades, report)
-        faults += compare_lef(args.views / "carnation_cp.lef", args.def_path, args.tech_lef, args.sources, report)
+        faults += compare_lef(args.views / "carnation_cp.lef", args.def_path, args.tech_lef, args.sources, layout, report)
     except Failed as error:
         print("\n".join(report))
         print(f"{CHECK}: FAIL {error}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed carnation_cp DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed carnation_cp DEF and the flow's settings to the layout's description, the floorplan and scan targets."""
 
 import argparse
 import glob
@@ -7,12 +7,13 @@ import os
 import re
 import sys
 
-from pins import edge_of
+import layout as description
+from pins import bit_key, edge_of, rank_of, south_order, west_order
 
 REGION_TOLERANCE = 0.05
-L_TOLERANCE = 0.02
+CORE_TOLERANCE = 0.02
+BOX_TOLERANCE = 1e-3
 PLACED_CEILING = 0.80
-SWITCHED_REGIONS = ("queues", "west", "stream")
 CHAIN_FLOPS = 1400 * 1.05
 EDGE_SLACK = 0.35
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
@@ -35,16 +36,20 @@ def read_sizes(platform):
 
 
 def read_geometry(path):
-    geometry = {"region": {}, "area": {}}
+    geometry = {"region": {}, "area": {}, "notch": [], "ports": []}
     with open(path) as text:
         for line in text:
             words = line.split()
-            if not words or words[0] in ("port", "track"):
+            if not words or words[0] == "track":
                 continue
-            if words[0] == "region":
+            if words[0] == "port":
+                geometry["ports"].append(words[1])
+            elif words[0] == "region":
                 geometry["region"].setdefault(words[1], []).append([float(w) for w in words[2:6]])
             elif words[0] == "area":
                 geometry["area"][words[1]] = float(words[2])
+            elif words[0] == "notch":
+                geometry["notch"].append([float(word) for word in words[1:5]])
             else:
                 geometry[words[0]] = [float(word) for word in words[1:]]
     return geometry
@@ -86,6 +91,10 @@ def read_def(path):
     return design
 
 
+def layout_group(layout, side, index):
+    return next(edge for edge in layout["edge"] if edge["side"] == side)["groups"][index]
+
+
 def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
@@ -99,6 +108,75 @@ def inside(a, boxes, slack=1e-3):
 
 def box_area(boxes):
     return sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+
+
+def shifted(box, margin):
+    return [value + margin for value in box]
+
+
+def same_boxes(found, expected):
+    found = sorted(found)
+    expected = sorted(expected)
+    return len(found) == len(expected) and all(
+        abs(a - b) <= BOX_TOLERANCE for one, other in zip(found, expected) for a, b in zip(one, other))
+
+
+def to_die_edge(box, core, die):
+    """A notch that reaches the core's edge runs on to the die's edge."""
+    return [die[0] if box[0] <= core[0] + 1e-6 else box[0], die[1] if box[1] <= core[1] + 1e-6 else box[1],
+            die[2] if box[2] >= core[2] - 1e-6 else box[2], die[3] if box[3] >= core[3] - 1e-6 else box[3]]
+
+
+def described_notches(layout):
+    """The layout's notches in die coordinates, each run on to the die's edge where it reaches the core's."""
+    margin = layout["core_margin"]
+    width, height = layout["core_width"], layout["core_height"]
+    die = [0.0, 0.0, width + 2 * margin, height + 2 * margin]
+    core = [margin, margin, width + margin, height + margin]
+    return [to_die_edge(shifted(notch["box"], margin), core, die) for notch in layout.get("notch", [])]
+
+
+def described_order(layout, ports):
+    """Ports of each described edge in the order in which pins.py places them along it."""
+    members = {}
+    for port in ports:
+        members.setdefault(edge_of(layout, port), []).append(port)
+    orders = {}
+    for edge in layout["edge"]:
+        ordered = []
+        for index, group in enumerate(edge["groups"]):
+            names = members.get((edge["side"], index), [])
+            if group["order"] == "west":
+                names = west_order(names)
+            elif group["order"] == "buses":
+                names = south_order(names)
+            else:
+                names = sorted(names, key=lambda port, group=group: (rank_of(group, port), bit_key(port)))
+            ordered += names
+        orders[edge["side"]] = ordered
+    return orders
+
+
+def on_side(side, box, die, notches, slack):
+    """Whether a pin's box touches the described side: a die edge clear of the notches, or an edge of the first notch."""
+    if side in ("west", "south", "north"):
+        if any(overlap(box, notch) > 0 for notch in notches):
+            return False
+        return {"west": box[0] <= die[0] + slack, "south": box[1] <= die[1] + slack,
+                "north": box[3] >= die[3] - slack}[side]
+    if not notches:
+        return False
+    notch = notches[0]
+    if side == "notch_south":
+        return abs(box[3] - notch[1]) <= slack and box[0] >= notch[0] and box[2] <= notch[2]
+    if side == "notch_west":
+        return abs(box[2] - notch[0]) <= slack and box[1] >= notch[1] and box[3] <= notch[3]
+    raise SystemExit(f"check_floorplan: no rule for the side {side}")
+
+
+def along(side, box):
+    """A pin's place along its edge: x on a horizontal edge, y on a vertical one."""
+    return (box[1] + box[3]) / 2 if side in ("west", "notch_west") else (box[0] + box[2]) / 2
 
 
 class Checks:
@@ -121,12 +199,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--geometry", required=True, help="floorplan_geometry.txt of the floorplan stage")
+    parser.add_argument("--layout", required=True, help="the layout's description")
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)),
                         help="folder of the flow's scripts")
     parser.add_argument("--chains", help="scan_chains.txt of the stitch stage, where it exists")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 
+    try:
+        layout = description.load(args.layout)
+    except description.DescriptionError as error:
+        sys.exit(f"check_floorplan: {error}")
     sizes = read_sizes(args.platform)
     if not sizes:
         sys.exit(f"check_floorplan: no LEF sizes under {args.platform}")
@@ -153,29 +236,56 @@ def main():
               if design["components"][name][0].startswith("fake")}
 
     # Regions of the floorplan
-    target = geometry["target"][0]
-    regions = dict(geometry["region"])
-    aon = {name: boxes_ for name, boxes_ in design["regions"].items() if name.startswith("AON_")}
-    regions["aon"] = aon.pop("AON_WEST")
-    regions["bands"] = [box for boxes_ in aon.values() for box in boxes_]
+    # The always-on regions of the DEF and the switched areas of the geometry
+    # must be the boxes that the description gives.
     die = geometry["die"]
-    notch = [geometry["notch"][0], geometry["notch"][1], die[2], die[3]]
     core = geometry["core"]
-    l_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap(notch, core)
+    margin = layout["core_margin"]
+    faults = []
+    described_regions = {region["name"]: region for region in layout["region"]}
+    for name, region in described_regions.items():
+        if not same_boxes(design["regions"].get(name, []), [shifted(region["box"], margin)]):
+            faults.append(f"always-on region {name}: DEF {design['regions'].get(name)}, "
+                          f"described {shifted(region['box'], margin)}")
+    for name in sorted(set(design["regions"]) - set(described_regions)):
+        faults.append(f"DEF region {name} is not described")
+    switched = [area["name"] for area in layout["area"]]
+    for area in layout["area"]:
+        expected = [shifted(box, margin) for box in area["boxes"]]
+        if not same_boxes(geometry["region"].get(area["name"], []), expected):
+            faults.append(f"area {area['name']}: geometry {geometry['region'].get(area['name'])}, described {expected}")
+    for name in sorted(set(geometry["region"]) - set(switched)):
+        faults.append(f"geometry region {name} is not described")
+    expected_die = [0.0, 0.0, layout["core_width"] + 2 * margin, layout["core_height"] + 2 * margin]
+    expected_core = [margin, margin, layout["core_width"] + margin, layout["core_height"] + margin]
+    if not same_boxes([die], [expected_die]) or not same_boxes([core], [expected_core]):
+        faults.append(f"die {die} and core {core}, described {expected_die} and {expected_core}")
+    notches = [to_die_edge(box, core, die) for box in geometry["notch"]]
+    if not same_boxes(notches, described_notches(layout)):
+        faults.append(f"notches: geometry {notches}, described {described_notches(layout)}")
+    checks.judge("regions", faults, f"{len(described_regions)} always-on, {len(switched)} switched, "
+                 f"{len(notches)} notches")
+
+    target = geometry["target"][0]
+    regions = {name: geometry["region"].get(name, []) for name in switched}
+    west = next(region["name"] for region in layout["region"] if region["kind"] == "west")
+    regions["aon"] = design["regions"].get(west, [])
+    regions["bands"] = [box for name in described_regions if name != west for box in design["regions"].get(name, [])]
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - sum(overlap(notch, core) for notch in notches)
     region_area = {region: box_area(region_boxes) for region, region_boxes in regions.items()}
-    region_area["L"] = l_area
-    missing = [region for region in region_area if region not in geometry["area"]]
-    if missing or any(region not in regions for region in SWITCHED_REGIONS):
-        sys.exit(f"check_floorplan: the geometry lacks the area or boxes of {', '.join(missing) or 'a region'}")
+    region_area["core"] = core_area
+    missing = [region for region in region_area if region not in geometry["area"] or region_area[region] <= 0]
+    if missing:
+        sys.exit(f"check_floorplan: the geometry or DEF lacks the area or boxes of {', '.join(missing)}")
 
     # Starting utilization: the synthesized area of each region's contents
     # over the region's area at the floorplan
     faults = []
     notes = []
-    for region in ("aon", "bands") + SWITCHED_REGIONS + ("L",):
+    for region in ["aon", "bands"] + switched + ["core"]:
         share = geometry["area"][region] / region_area[region]
         notes.append(f"{region} {100 * share:.1f}%")
-        tolerance = L_TOLERANCE if region == "L" else REGION_TOLERANCE
+        tolerance = CORE_TOLERANCE if region == "core" else REGION_TOLERANCE
         if region not in ("aon", "bands") and abs(share - target) > tolerance:
             faults.append(f"{region} starts at {100 * share:.1f}%, target "
                           f"{100 * target:.0f}% +- {100 * tolerance:.0f}")
@@ -196,19 +306,21 @@ def main():
         notes.append(f"{region} {100 * share:.1f}%")
         if share > PLACED_CEILING:
             faults.append(f"{region} placed at {100 * share:.1f}%, over {100 * PLACED_CEILING:.0f}%")
-    share = sum(overlap(box, core) - overlap(box, notch) for box in counted.values()) / l_area
-    notes.append(f"L {100 * share:.1f}%")
+    share = sum(overlap(box, core) - sum(overlap(box, notch) for notch in notches)
+                for box in counted.values()) / core_area
+    notes.append(f"core {100 * share:.1f}%")
     checks.judge("placed utilization", faults, ", ".join(notes))
 
-    # Keep-outs: the notch, the always-on fences, the SRAM halos
-    faults = [f"{name} in the notch" for name, box in boxes.items() if overlap(box, notch) > 0]
+    # Keep-outs: the notches, the always-on fences, the SRAM halos
+    faults = [f"{name} in the notch at {notch[0]:.2f} {notch[1]:.2f}" for name, box in boxes.items()
+              for notch in notches if overlap(box, notch) > 0]
     members = {}
     for group, (region, names) in design["groups"].items():
         for name in names:
             members[name] = region
             if name in boxes and not inside(boxes[name], design["regions"][region]):
                 faults.append(f"{name} outside its region {region}")
-    aon_boxes = [box for name, b in design["regions"].items() if name.startswith("AON_") for box in b]
+    aon_boxes = [box for b in design["regions"].values() for box in b]
     for name, box in counted.items():
         if name not in members and name not in macros and any(overlap(box, a) > 1e-6 for a in aon_boxes):
             faults.append(f"{name} of the switched domain inside an always-on region")
@@ -221,34 +333,39 @@ def main():
                 faults.append(f"{name} inside the halo of {macro}")
     checks.judge("keep-outs", faults)
 
-    # Pin sides
+    # Pin sides and order
+    # Each signal pin stands on the side that the description gives for its
+    # port, and each edge holds its pins in the described order.
     faults = []
-    notch_x, notch_y = geometry["notch"]
     bus_span = {}
+    placed = {}
     for name, (layer, box) in design["pins"].items():
         if name in ("VDD_SW", "VDD_AON", "VSS"):
             continue
         if box is None:
             faults.append(f"{name} not placed")
             continue
-        edge = edge_of(name)
-        ok = {
-            "west": box[0] <= die[0] + EDGE_SLACK,
-            "south": box[1] <= die[1] + EDGE_SLACK,
-            "notch_h": abs(box[3] - notch_y) <= EDGE_SLACK and box[0] >= notch_x,
-            "notch_v": abs(box[2] - notch_x) <= EDGE_SLACK and box[1] >= notch_y,
-            "corner": abs(box[0] - notch_x) + abs(box[3] - notch_y) <= 2.0,
-        }[edge]
-        if not ok:
-            faults.append(f"{name} at {box[0]:.2f} {box[1]:.2f}, not on the {edge} edge")
-        if edge == "south":
+        side, group = edge_of(layout, name)
+        if not on_side(side, box, die, notches, EDGE_SLACK):
+            faults.append(f"{name} at {box[0]:.2f} {box[1]:.2f}, not on the {side} edge")
+        placed.setdefault(side, []).append((along(side, box), name))
+        if layout_group(layout, side, group)["order"] == "buses":
             bus = int(name[2])
             low, high = bus_span.get(bus, (box[0], box[2]))
             bus_span[bus] = (min(low, box[0]), max(high, box[2]))
     for bus in sorted(bus_span)[:-1]:
         if bus + 1 in bus_span and bus_span[bus][1] >= bus_span[bus + 1][0]:
             faults.append(f"state bus {bus} is not west of bus {bus + 1}")
-    checks.judge("pin sides", faults)
+    missing = sorted(set(geometry["ports"]) - set(design["pins"]))
+    faults += [f"port {name} has no pin" for name in missing]
+    for side, expected in described_order(layout, geometry["ports"]).items():
+        found = [name for _, name in sorted(placed.get(side, []))]
+        if found != expected:
+            first = next((index for index, pair in enumerate(zip(found, expected)) if pair[0] != pair[1]),
+                         min(len(found), len(expected)))
+            faults.append(f"{side} edge out of the described order from pin {first}: "
+                          f"{' '.join(found[first:first + 3])} where {' '.join(expected[first:first + 3])}")
+    checks.judge("pin sides", faults, ", ".join(f"{side} {len(names)}" for side, names in placed.items()))
 
     # Macro orientation: R0 or MY only, so the M4 pins stay on a vertical edge
     faults = [f"{name} is {design['components'][name][1][2]}" for name in macros

@@ -55,7 +55,7 @@ proc tree_nets {port before} {
   return $nets
 }
 
-set west [$block findGroup AON_WEST]
+set west [$block findGroup [dict get $layout fabric_clock_region]]
 set fabric_cells 0
 foreach net [tree_nets fabric_clk $before] {
   set inst [driver_inst $net]
@@ -64,7 +64,7 @@ foreach net [tree_nets fabric_clk $before] {
     incr fabric_cells
   }
 }
-puts "cts: $fabric_cells fabric_clk tree cells in AON_WEST"
+puts "cts: $fabric_cells fabric_clk tree cells in [dict get $layout fabric_clock_region]"
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the

@@ -1,6 +1,7 @@
-# Carnation-CP floorplan: L outline, always-on regions, macros, taps and pins
+# Carnation-CP floorplan: outline, always-on regions, macros, taps and pins of the described layout
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
 
 foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -31,18 +32,15 @@ proc snap {value step} {
 
 # Floorplan targets
 
-set utilization 0.62
+set utilization [dict get $layout utilization]
 set site_width 0.054
 set row_height 0.27
-set band_rows 8
-set band_height [expr {$band_rows * $row_height}]
-set notch_band_width $band_height
 set domain_gap $site_width
-set aspect 1.1
-set west_least 5.4
-set core_margin 1.08
+set core_margin [dict get $layout core_margin]
+set west_region [dict get [lindex [layout_regions west] 0] name]
 
-# Clamps under the pins of the state buses, the command input and the fetch requests
+# Clamps under the pins of the state buses, the command input and the fetch
+# requests, in the region whose patterns their ports match
 
 proc port_driver {bterm} {
   set net [$bterm getNet]
@@ -57,12 +55,15 @@ proc port_driver {bterm} {
   return ""
 }
 
-set band_of_port {
-  {^sb[0-9]_} AON_SOUTH
-  {^cmd_ready$} AON_NOTCH_H
-  {^fetch_req_(valid|addr|dwords|tag)} AON_NOTCH_V
+set band_of_port {}
+foreach region [layout_regions] {
+  if {[dict exists $region ports]} {
+    foreach pattern [dict get $region ports] {
+      lappend band_of_port $pattern [dict get $region name]
+    }
+    set band_insts([dict get $region name]) {}
+  }
 }
-array set band_insts {AON_SOUTH {} AON_NOTCH_H {} AON_NOTCH_V {}}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
@@ -84,8 +85,10 @@ foreach band [array names band_insts] {
   }
   puts "floorplan: [llength $band_insts($band)] clamps for $band"
 }
-if {[llength $band_insts(AON_SOUTH)] == 0 || [llength $band_insts(AON_NOTCH_V)] == 0} {
-  error "floorplan: no clamps found on the state-bus or fetch-request outputs"
+foreach band [array names band_insts] {
+  if {[llength $band_insts($band)] == 0} {
+    error "floorplan: no clamps found for $band"
+  }
 }
 
 # Domains and units of the unnamed cells
@@ -197,11 +200,11 @@ foreach name [array names aon_cell] {
     foreach load [$net getITerms] {
       set load_name [[$load getInst] getName]
       if {$load_name eq $name} continue
-      lappend bands [expr {[info exists in_band($load_name)] ? $in_band($load_name) : "AON_WEST"}]
+      lappend bands [expr {[info exists in_band($load_name)] ? $in_band($load_name) : $west_region}]
     }
   }
   set bands [lsort -unique $bands]
-  if {[llength $bands] == 1 && [lindex $bands 0] ne "AON_WEST"} {
+  if {[llength $bands] == 1 && [lindex $bands 0] ne $west_region} {
     set in_band($name) [lindex $bands 0]
   }
 }
@@ -211,7 +214,8 @@ foreach name [array names aon_cell] {
 # buffer tree. Fenced in the west band with the rest of the sequencer, its
 # tree spanned the whole south edge and was the worst path of the 1.2 GHz
 # grade (R32, R33). The register and the cells of its tree that feed clamps
-# in more than one band stand in the south band, which holds 480 of them.
+# in more than one band stand in the band that the layout names, the south
+# band, which holds 480 of them.
 set enable {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_aon[./]u_power[./]iso_port_q} [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -255,8 +259,9 @@ proc feeds_clamp {inst depth} {
   }
   return 0
 }
+set enable_band [dict get $layout enable_region]
 set enable_inst [$block findInst [lindex $enable 0]]
-set in_band([$enable_inst getName]) AON_SOUTH
+set in_band([$enable_inst getName]) $enable_band
 set cone_moved 0
 set frontier [list $enable_inst]
 set seen [dict create]
@@ -272,13 +277,13 @@ while {[llength $frontier]} {
       dict set seen $name 1
       lappend frontier $next
       if {![info exists in_band($name)]} {
-        set in_band($name) AON_SOUTH
+        set in_band($name) $enable_band
         incr cone_moved
       }
     }
   }
 }
-puts "floorplan: port clamps' enable and $cone_moved cells of its tree in AON_SOUTH"
+puts "floorplan: port clamps' enable and $cone_moved cells of its tree in $enable_band"
 
 proc named_class {name} {
   if {[info exists ::in_band($name)]} {
@@ -372,104 +377,18 @@ foreach class [array names area] {
   puts [format "floorplan: %-7s %9.1f um2 (macros %8.1f)" $class $area($class) $macro_area($class)]
 }
 
-# Outline from the area sums
-#
-# The aspect ratio of the bounding box is fixed, and the notch's lower edge is
-# at half height. The west band keeps at least 5.4 um, room for a grid and a
-# clock tree of its own. For a given utilization of the switched regions, the
-# west band, the queue band and the notch's west edge are solved so that the
-# always-on band, the queue band and the west half each hold their contents
-# at it, and the core height is then found by bisection so that the
-# south-east quarter does too. The always-on regions are nearly empty, so the
-# switched regions run somewhat above the target while the whole L holds it,
-# and their common utilization is found by a second bisection.
-
-proc outline {height u} {
-  upvar #0 area area band_height hb notch_band_width wv domain_gap gap aspect aspect
-  set width [expr {$aspect * $height}]
-  set west [expr {max($::west_least, $area(aon) / ($u * $height))}]
-  set queue [expr {$area(queues) / ($u * ($width - $west - $gap))}]
-  set queue_top [expr {$hb + $queue}]
-  set notch_y [expr {$height / 2.0}]
-  set notch_x [expr {$west + $gap + (($area(shadow) + $area(engine)) / $u \
-    + ($wv + $gap) * ($height - $notch_y + $hb)) / ($height - $queue_top)}]
-  set south_east [expr {($width - $notch_x) * ($notch_y - $hb - $queue_top)}]
-  return [list $width $west $queue_top $notch_x $notch_y \
-    [expr {$south_east - $area(stream) / $u}]]
-}
-
-proc core_height {u} {
-  set low 40.0
-  set high 2000.0
-  for {set step 0} {$step < 60} {incr step} {
-    set middle [expr {($low + $high) / 2.0}]
-    if {[lindex [outline $middle $u] end] < 0} {
-      set low $middle
-    } else {
-      set high $middle
-    }
-  }
-  return $high
-}
-
-proc l_utilization {u} {
-  set height [core_height $u]
-  lassign [outline $height $u] width west queue_top notch_x notch_y
-  set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-  return [expr {$::total_area / $l_area}]
-}
-
-set low $utilization
-set high 0.9
-for {set step 0} {$step < 40} {incr step} {
-  set switched_utilization [expr {($low + $high) / 2.0}]
-  if {[l_utilization $switched_utilization] < $utilization} {
-    set low $switched_utilization
-  } else {
-    set high $switched_utilization
-  }
-}
-set switched_utilization $high
-set core_height [core_height $switched_utilization]
-lassign [outline $core_height $switched_utilization] core_width west_width queue_top notch_x notch_y
-puts [format "floorplan: switched regions sized at %.1f%% for the L at %.1f%%" \
-  [expr {100.0 * $switched_utilization}] [expr {100.0 * $utilization}]]
-
-set pair_height [expr {2 * $row_height}]
-set core_height [snap $core_height $pair_height]
-set core_width [snap $core_width $site_width]
-set west_width [snap $west_width $site_width]
-set queue_top [snap $queue_top $row_height]
-set notch_x [snap $notch_x $site_width]
-set notch_y [snap $notch_y $pair_height]
-puts [format "floorplan: the present netlist would give a core of %.3f x %.3f um, notch corner %.3f %.3f" \
-  $core_width $core_height $notch_x $notch_y]
-
-# The outline was fixed at RTL freeze, and every release keeps it with the
-# regions, the pins and their order and the grid, so that chip integration
-# sees the same abstract. The solve above serves as a report for the present
-# netlist, and the stage stops if the fixed outline leaves a region over 70%.
-set fixed_outline {
-  core_width  202.014
-  core_height 184.140
-  west_width  5.400
-  queue_top   44.280
-  notch_x     138.510
-  notch_y     92.340
-}
-dict for {name value} $fixed_outline {
-  set $name $value
-}
-if {$notch_x >= $core_width - 10 || $notch_y - $band_height <= $queue_top} {
-  error "floorplan: no room for the south-east quarter"
-}
+# Outline
+# The outline was fixed at RTL freeze, and every release keeps each layout's
+# outline with its regions, pins and their order and grid, so that chip
+# integration sees the same abstract. The stage stops if the outline leaves a
+# region of switched units over 70%.
+set core_width [dict get $layout core_width]
+set core_height [dict get $layout core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
   $die_width $die_height $core_width $core_height]
-puts [format "floorplan: notch corner %.3f %.3f, west band %.3f um, queue band top %.3f um" \
-  $notch_x $notch_y $west_width $queue_top]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -484,12 +403,10 @@ proc die_box {x0 y0 x1 y1} {
   return [list [expr {$x0 + $m}] [expr {$y0 + $m}] [expr {$x1 + $m}] [expr {$y1 + $m}]]
 }
 
-set aon_boxes [dict create \
-  AON_WEST [list 0 0 $west_width $core_height] \
-  AON_SOUTH [list $west_width 0 $core_width $band_height] \
-  AON_NOTCH_H [list $notch_x [expr {$notch_y - $band_height}] $core_width $notch_y] \
-  AON_NOTCH_V [list [expr {$notch_x - $notch_band_width}] [expr {$notch_y - $band_height}] \
-    $notch_x $core_height]]
+set aon_boxes [dict create]
+foreach region [layout_regions] {
+  dict set aon_boxes [dict get $region name] [dict get $region box]
+}
 
 # Rows
 #
@@ -501,9 +418,6 @@ set site_master [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
-set notch_band_bottom [expr {$notch_y - $band_height}]
-set switched_west [expr {$west_width + $domain_gap}]
-set switched_east_high [expr {$notch_x - $notch_band_width - $domain_gap}]
 
 proc add_row {name index x0 x1} {
   if {$x1 - $x0 < $::site_width} {
@@ -516,30 +430,63 @@ proc add_row {name index x0 x1} {
     [dbu [expr {$::core_margin + $x0}]] [dbu $y] $orient HORIZONTAL $sites [dbu $::site_width]
 }
 
+# Spans of a row: the core less the notches, and the always-on regions in it,
+# neighbouring regions joined under the first one's row name
+proc row_spans {y} {
+  set spans {}
+  foreach region [layout_regions] {
+    lassign [dict get $region box] x0 y0 x1 y1
+    if {$y >= $y0 && $y < $y1} {
+      lappend spans [list $x0 $x1 [dict get $region row_name]]
+    }
+  }
+  set joined {}
+  foreach span [lsort -real -index 0 $spans] {
+    if {[llength $joined] > 0 && abs([lindex $joined end 1] - [lindex $span 0]) < 1e-6} {
+      lset joined end 1 [lindex $span 1]
+    } else {
+      lappend joined $span
+    }
+  }
+  return $joined
+}
+
+proc core_end {y} {
+  set end $::core_width
+  foreach notch [layout_notches] {
+    lassign [dict get $notch box] x0 y0 x1 y1
+    if {$y >= $y0 && $y < $y1 && $x1 >= $::core_width - 1e-6} {
+      set end [expr {min($end, $x0)}]
+    }
+  }
+  return $end
+}
+
 set row_count [expr {int(round($core_height / $row_height))}]
 for {set index 0} {$index < $row_count} {incr index} {
   set y [expr {$index * $row_height + 1e-6}]
-  if {$y < $band_height} {
-    add_row ROW_AON $index 0 $core_width
-  } elseif {$y < $notch_band_bottom} {
-    add_row ROW_AON $index 0 $west_width
-    add_row ROW_SW $index $switched_west $core_width
-  } elseif {$y < $notch_y} {
-    add_row ROW_AON $index 0 $west_width
-    add_row ROW_SW $index $switched_west $switched_east_high
-    add_row ROW_AON_NOTCH $index [expr {$notch_x - $notch_band_width}] $core_width
-  } else {
-    add_row ROW_AON $index 0 $west_width
-    add_row ROW_SW $index $switched_west $switched_east_high
-    add_row ROW_AON_NOTCH $index [expr {$notch_x - $notch_band_width}] $notch_x
+  set end [core_end $y]
+  set x 0
+  set gap 0
+  foreach span [row_spans $y] {
+    lassign $span x0 x1 name
+    if {$x0 > $x} {
+      add_row ROW_SW $index [expr {$x + $gap}] [expr {$x0 - $::domain_gap}]
+    }
+    add_row $name $index $x0 $x1
+    set x $x1
+    set gap $::domain_gap
+  }
+  if {$x < $end} {
+    add_row ROW_SW $index [expr {$x + $gap}] $end
   }
 }
 
 # Always-on regions
 #
 # Each band is a fence of one box, which the power grid also takes as a
-# voltage domain. The state-bus and notch clamps go to their bands, and the
-# rest of u_aon to the west band.
+# voltage domain. The port clamps go to their bands, and the rest of u_aon
+# to the west band.
 
 dict for {name box} $aon_boxes {
   set region [odb::dbRegion_create $block $name]
@@ -555,25 +502,107 @@ foreach inst [$block getInsts] {
     $group($in_band($name)) addInst $inst
     incr aon_count
   } elseif {[regexp {^u_aon[./]} $name] || [info exists aon_cell($name)]} {
-    $group(AON_WEST) addInst $inst
+    $group($west_region) addInst $inst
     incr aon_count
   }
 }
 puts "floorplan: $aon_count always-on cells fenced"
 
-# Notch for the fetch unit
+# Enable branches
+# A branch of the clamps' enable to a region that only switched core joins to
+# the enable's region gets a driver of its own there and a chain of
+# repeaters through always-on regions, each fixed in size and left alone by
+# repair, so that no net of the branch crosses the switched core at length.
+proc add_buffer {master name input_net output_net region_group} {
+  set inst [odb::dbInst_create $::block $master $name]
+  foreach mterm [$master getMTerms] {
+    switch [$mterm getSigType] {
+      SIGNAL {
+        [$inst findITerm [$mterm getName]] connect \
+          [expr {[$mterm getIoType] eq "INPUT" ? $input_net : $output_net}]
+      }
+      POWER {[$inst findITerm [$mterm getName]] connect [supply_net VDD_AON POWER]}
+      GROUND {[$inst findITerm [$mterm getName]] connect [supply_net VSS GROUND]}
+    }
+  }
+  # A dont_touch cell refuses its supply pins later, so they are joined above
+  $region_group addInst $inst
+  $inst setDoNotTouch 1
+  return $inst
+}
 
-set notch [list [expr {$core_margin + $notch_x}] [expr {$core_margin + $notch_y}] \
-  $die_width $die_height]
-create_blockage -region $notch
+set branches [expr {[dict exists $layout enable_branch] ? [dict get $layout enable_branch] : {}}]
+foreach branch $branches {
+  set far_region [dict get $branch region]
+  set label [string tolower [regsub {^AON_} $far_region {}]]
+  set chain [concat [list [list $enable_band [dict get $branch driver]]] \
+    [lmap repeater [dict get $branch repeaters] {list [dict get $repeater region] [dict get $repeater cell]}]]
+  foreach stage $chain {
+    if {[[ord::get_db] findMaster [lindex $stage 1]] eq "NULL"} {
+      error "floorplan: no master [lindex $stage 1] for the enable branch to $far_region"
+    }
+  }
+  set moved 0
+  foreach name [lsort [array names in_band]] {
+    if {$in_band($name) ne $enable_band} continue
+    set inst [$block findInst $name]
+    if {$inst ne $enable_inst && ![enable_cone_cell $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set far {}
+      foreach load [[$iterm getNet] getITerms] {
+        set load_name [[$load getInst] getName]
+        if {[info exists in_band($load_name)] && $in_band($load_name) eq $far_region} {
+          lappend far $load
+        }
+      }
+      if {[llength $far] == 0} continue
+      set input [$iterm getNet]
+      set index 0
+      set nets {}
+      foreach stage $chain {
+        lassign $stage region cell
+        set prefix u_aon.enable_${label}_${moved}_$index
+        set output [odb::dbNet_create $block ${prefix}_net]
+        set buffer [add_buffer [[ord::get_db] findMaster $cell] $prefix $input $output $group($region)]
+        set in_band($prefix) $region
+        set input $output
+        lappend nets $output
+        incr index
+      }
+      foreach load $far {
+        $load disconnect
+        $load connect $input
+      }
+      foreach net $nets {
+        $net setDoNotTouch 1
+      }
+      puts "floorplan: enable branch from [$inst getName] through [llength $chain] buffers to [llength $far] pins in $far_region"
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    error "floorplan: no enable net reaches $far_region"
+  }
+}
 
-# The routing layers are blocked from 0.1 um inside the notch, so the rails
-# and supply straps on its edges stay whole.
-lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
-set routing_notch [list [expr {$notch_x0 + 0.1}] [expr {$notch_y0 + 0.1}] $notch_x1 $notch_y1]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    create_obstruction -region $routing_notch -layer [$layer getName]
+# Notches
+# A notch that reaches the core's edge runs on to the die's edge. The routing
+# layers are blocked from 0.1 um inside it, so the rails and supply straps on
+# its edges stay whole.
+
+foreach notch [layout_notches] {
+  lassign [dict get $notch box] x0 y0 x1 y1
+  set notch_box [list [expr {$core_margin + $x0}] [expr {$core_margin + $y0}] \
+    [expr {$x1 >= $core_width - 1e-6 ? $die_width : $core_margin + $x1}] \
+    [expr {$y1 >= $core_height - 1e-6 ? $die_height : $core_margin + $y1}]]
+  create_blockage -region $notch_box
+  lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
+  set routing_notch [list [expr {$notch_x0 + 0.1}] [expr {$notch_y0 + 0.1}] $notch_x1 $notch_y1]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      create_obstruction -region $routing_notch -layer [$layer getName]
+    }
   }
 }
 
@@ -674,45 +703,67 @@ proc require {insts count what} {
   return $insts
 }
 
-set shadow [require [macros_of u_shadow fakeram7_256x32] 16 shadow]
-set firmware [require [macros_of u_engine fakeram_256x64] 4 firmware]
-set scratch [require [macros_of u_engine fakeregfile_128x64] 2 scratch]
-set stream [require [macros_of u_stream fakeregfile_128x64] 2 "stream buffer"]
-
-# Shadow: four facing pairs, two banks high, on the queue band
-set shadow_x [expr {$switched_west + $halo_x}]
-set shadow_y [expr {$queue_top + $halo_y}]
-lassign [place_pairs $shadow $shadow_x $shadow_y 2] shadow_width shadow_height
-set shadow_top [expr {$shadow_y + $shadow_height}]
-
-# Engine: firmware in a row along the north edge, scratch at its east end,
-# beside it where the row has room and under it otherwise
-set firmware_height [um [[[lindex $firmware 0] getMaster] getHeight]]
-set scratch_height [um [[[lindex $scratch 0] getMaster] getHeight]]
-set firmware_bottom [expr {$core_height - $firmware_height}]
-lassign [place_pairs $firmware $shadow_x $firmware_bottom 1] firmware_width
-set scratch_width [expr {2 * [um [[[lindex $scratch 0] getMaster] getWidth]] \
-  + [channel_width [[lindex $scratch 0] getMaster]]}]
-set engine_limit [expr {$switched_east_high - $halo_x}]
-if {$shadow_x + $firmware_width + $scratch_width <= $engine_limit} {
-  place_pairs $scratch [expr {$shadow_x + $firmware_width}] \
-    [expr {$core_height - $scratch_height}] 1
-  set engine_bottom $firmware_bottom
-} else {
-  set engine_bottom [expr {$firmware_bottom - 2 * $halo_y - $scratch_height}]
-  place_pairs $scratch [expr {$shadow_x + $firmware_width - $scratch_width}] $engine_bottom 1
-}
-if {$shadow_x + $firmware_width > $engine_limit} {
-  error [format "floorplan: firmware macros reach %.2f um, past the notch band at %.2f um" \
-    [expr {$shadow_x + $firmware_width}] $engine_limit]
-}
-if {$engine_bottom - $halo_y < $shadow_top + 4} {
-  error "floorplan: no room for the engine's logic between its macros and the shadow"
+# Groups in the order described. A group starts at its x, or where the group
+# that it follows ends, and at its y, or with its top rows at y_top.
+set stack_gap [expr {4 * 48 / 1000.0}]
+foreach macro_group [dict get $layout macros] {
+  set name [dict get $macro_group group]
+  set insts [require [macros_of [dict get $macro_group unit] [dict get $macro_group master]] [dict get $macro_group count] $name]
+  set rows [dict get $macro_group rows]
+  set height [um [[[lindex $insts 0] getMaster] getHeight]]
+  if {[dict exists $macro_group x]} {
+    set x [dict get $macro_group x]
+  } else {
+    set after [dict get $macro_group x_after]
+    set x [expr {$group_x($after) + $group_width($after)}]
+  }
+  if {[dict exists $macro_group y]} {
+    set y [dict get $macro_group y]
+  } elseif {$rows == 1} {
+    set y [expr {[dict get $macro_group y_top] - $height}]
+  } else {
+    set y [expr {[dict get $macro_group y_top] - $rows * $height - ($rows - 1) * $stack_gap}]
+  }
+  lassign [place_pairs $insts $x $y $rows] group_width($name) group_height($name)
+  set group_x($name) $x
+  puts [format "floorplan: macro group %-8s %2d x %s at %.3f %.3f, %.2f x %.2f um" $name [llength $insts] \
+    [dict get $macro_group master] $x $y $group_width($name) $group_height($name)]
 }
 
-# Stream buffer: one facing pair under the command pins, at the elbow
-set stream_height [um [[[lindex $stream 0] getMaster] getHeight]]
-place_pairs $stream $notch_x [expr {$notch_band_bottom - $halo_y - $stream_height}] 1
+# Every macro inside the core and clear of the others, and with its halo
+# clear of the always-on regions and the notches. Pairs abut back to back.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}
+}
+set keep_outs [dict values $aon_boxes]
+foreach notch [layout_notches] {
+  lappend keep_outs [dict get $notch box]
+}
+set placed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo_box [list [expr {[um [$box xMin]] - $core_margin - $halo_x}] [expr {[um [$box yMin]] - $core_margin - $halo_y}] \
+    [expr {[um [$box xMax]] - $core_margin + $halo_x}] [expr {[um [$box yMax]] - $core_margin + $halo_y}]]
+  lassign $halo_box x0 y0 x1 y1
+  if {$x0 + $halo_x < -1e-6 || $y0 + $halo_y < -1e-6 || $x1 - $halo_x > $core_width + 1e-6
+    || $y1 - $halo_y > $core_height + 1e-6} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  foreach other $keep_outs {
+    if {[overlaps $halo_box $other]} {
+      error "floorplan: [$inst getName] with its halo meets [format {%.2f %.2f %.2f %.2f} {*}$other]"
+    }
+  }
+  set macro_box [list [expr {$x0 + $halo_x}] [expr {$y0 + $halo_y}] [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}]]
+  foreach other $placed {
+    if {[overlaps $macro_box $other]} {
+      error "floorplan: [$inst getName] overlaps another macro"
+    }
+  }
+  lappend placed $macro_box
+}
 
 foreach box $soft_blockages {
   create_blockage -region [die_box {*}$box] -soft
@@ -731,21 +782,36 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 proc box_area {x0 y0 x1 y1} {
   return [expr {($x1 - $x0) * ($y1 - $y0)}]
 }
-set region_area(aon) [box_area 0 0 $west_width $core_height]
-set region_area(bands) [expr {[box_area {*}[dict get $aon_boxes AON_SOUTH]] \
-  + [box_area {*}[dict get $aon_boxes AON_NOTCH_H]] + [box_area {*}[dict get $aon_boxes AON_NOTCH_V]]}]
-set region_area(queues) [box_area $switched_west $band_height $core_width $queue_top]
-set region_area(west) [expr {[box_area $switched_west $queue_top $notch_x $core_height] \
-  - [box_area $switched_east_high $notch_band_bottom $notch_x $core_height]}]
-set region_area(stream) [box_area $notch_x $queue_top $core_width $notch_band_bottom]
-set region_area(L) [expr {$core_width * $core_height - ($core_width - $notch_x) * ($core_height - $notch_y)}]
+set west_box [dict get $aon_boxes $west_region]
+set region_area(aon) [box_area {*}$west_box]
 set contents(aon) $area(aon)
+set region_area(bands) 0.0
+dict for {name box} $aon_boxes {
+  if {$name ne $west_region} {
+    set region_area(bands) [expr {$region_area(bands) + [box_area {*}$box]}]
+  }
+}
 set contents(bands) $area(band)
-set contents(queues) $area(queues)
-set contents(west) [expr {$area(shadow) + $area(engine)}]
-set contents(stream) $area(stream)
-set contents(L) $total_area
-foreach region {aon bands queues west stream L} {
+set region_names {aon bands}
+foreach unit_area [dict get $layout area] {
+  set name [dict get $unit_area name]
+  set region_area($name) 0.0
+  foreach box [dict get $unit_area boxes] {
+    set region_area($name) [expr {$region_area($name) + [box_area {*}$box]}]
+  }
+  set contents($name) 0.0
+  foreach unit_name [dict get $unit_area units] {
+    set contents($name) [expr {$contents($name) + $area($unit_name)}]
+  }
+  lappend region_names $name
+}
+set region_area(core) [expr {$core_width * $core_height}]
+foreach notch [layout_notches] {
+  set region_area(core) [expr {$region_area(core) - [box_area {*}[dict get $notch box]]}]
+}
+set contents(core) $total_area
+lappend region_names core
+foreach region $region_names {
   puts [format "floorplan: region %-6s %9.1f um2 of %9.1f um2, %5.1f%%" $region \
     $contents($region) $region_area($region) [expr {100.0 * $contents($region) / $region_area($region)}]]
   if {$contents($region) > 0.70 * $region_area($region)} {
@@ -759,17 +825,20 @@ set reports $::env(STAGE_REPORTS)
 set geometry [open $reports/floorplan_geometry.txt w]
 puts $geometry "die 0 0 $die_width $die_height"
 puts $geometry "core [die_box 0 0 $core_width $core_height]"
-puts $geometry "notch [expr {$core_margin + $notch_x}] [expr {$core_margin + $notch_y}]"
-puts $geometry "west_band [expr {$core_margin + $west_width}]"
+foreach notch [layout_notches] {
+  lassign [dict get $notch box] x0 y0 x1 y1
+  puts $geometry "notch [die_box $x0 $y0 $x1 $y1]"
+}
 puts $geometry "target $utilization"
-foreach region {aon bands queues west stream L} {
+foreach region $region_names {
   puts $geometry "area $region $contents($region)"
 }
 puts $geometry "halo $halo_x $halo_y"
-puts $geometry "region queues [die_box $switched_west $band_height $core_width $queue_top]"
-puts $geometry "region west [die_box $switched_west $queue_top $notch_x $notch_band_bottom]"
-puts $geometry "region west [die_box $switched_west $notch_band_bottom $switched_east_high $core_height]"
-puts $geometry "region stream [die_box $notch_x $queue_top $core_width $notch_band_bottom]"
+foreach unit_area [dict get $layout area] {
+  foreach box [dict get $unit_area boxes] {
+    puts $geometry "region [dict get $unit_area name] [die_box {*}$box]"
+  }
+}
 foreach layer {M4 M5 M6 M7} {
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
@@ -786,7 +855,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 close $geometry
-puts [exec $python [file join [file dirname [info script]] pins.py] \
+puts [exec $python [file join [file dirname [info script]] pins.py] $::env(LAYOUT_FILE) \
   $reports/floorplan_geometry.txt $reports/floorplan_pins.tcl]
 source $reports/floorplan_pins.tcl
 

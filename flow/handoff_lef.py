@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Finishes the block's LEF abstract: supply pins on the bump layer, and the L obstructed with the notch left free."""
+"""Finishes the block's LEF abstract: supply pins on the bump layer, and the outline obstructed with its notches left free."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+import layout as description
+from check_floorplan import described_notches
 
 SUPPLIES = {"VDD_AON": "POWER", "VDD_SW": "POWER", "VSS": "GROUND"}
 TOP_SUPPLY_LAYER = "M9"
@@ -15,11 +18,13 @@ def fail(message):
 
 
 def read_figures(path):
-    figures = {"supply": {name: [] for name in SUPPLIES}, "layers": []}
+    figures = {"supply": {name: [] for name in SUPPLIES}, "layers": [], "notches": []}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
-        if words[0] in ("die", "notch") and len(words) == 5:
-            figures[words[0]] = [float(word) for word in words[1:]]
+        if words[0] == "die" and len(words) == 5:
+            figures["die"] = [float(word) for word in words[1:]]
+        elif words[0] == "notch" and len(words) == 5:
+            figures["notches"].append([float(word) for word in words[1:]])
         elif words[0] == "layer" and len(words) == 3:
             figures["layers"].append((words[1], words[2]))
         elif words[0] == "supply" and len(words) == 7 and words[1] in SUPPLIES:
@@ -30,13 +35,31 @@ def read_figures(path):
             continue
         else:
             fail(f"{path}:{number}: unread line '{line}'")
-    for key in ("die", "notch"):
-        if key not in figures:
-            fail(f"{path} gives no {key}")
+    if "die" not in figures:
+        fail(f"{path} gives no die")
     for name, boxes in figures["supply"].items():
         if not boxes:
             fail(f"{path} gives no {TOP_SUPPLY_LAYER} shape of {name}")
     return figures
+
+
+def outline_boxes(die, notches):
+    """The die less its notches as rectangles: bands between the notches' y edges, cut at the notches, then
+    joined upwards where a band continues the one below at the same x."""
+    ys = sorted({die[1], die[3]} | {y for notch in notches for y in (notch[1], notch[3]) if die[1] < y < die[3]})
+    boxes = []
+    for low, high in zip(ys, ys[1:]):
+        cuts = sorted((notch[0], notch[2]) for notch in notches if notch[1] < high and notch[3] > low)
+        x = die[0]
+        for start, end in cuts + [(die[2], die[2])]:
+            if start > x:
+                below = next((box for box in boxes if box[0] == x and box[2] == start and box[3] == low), None)
+                if below:
+                    below[3] = high
+                else:
+                    boxes.append([x, low, start, high])
+            x = max(x, end)
+    return boxes
 
 
 def number(value):
@@ -59,10 +82,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", type=Path, required=True)
     parser.add_argument("--figures", type=Path, required=True)
+    parser.add_argument("--layout", type=Path, required=True, help="the layout's description")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
     figures = read_figures(args.figures)
+    try:
+        layout = description.load(args.layout)
+    except description.DescriptionError as error:
+        fail(str(error))
     lines = args.abstract.read_text().splitlines()
 
     # Macro body
@@ -94,11 +122,11 @@ def main():
         body += supply_pin(name, use, figures["supply"][name])
 
     # Obstructions
-    # Layers up to the top supply layer are closed over the L, as two
-    # rectangles, and left free over the notch, so that the fetch unit's
-    # wires reach the pins on the notch's edges. The layers above are free,
-    # so that the top can drop vias and bumps onto the supply pins. The kit
-    # has no OVERLAP layer to state the L as the macro's true outline.
+    # Layers up to the top supply layer are closed over the die less its
+    # notches, in rectangles, and left free over the notches, so that wires
+    # of the top reach the pins on a notch's edges. The layers above are
+    # free, so that the top can drop vias and bumps onto the supply pins. The
+    # kit has no OVERLAP layer to state a notched outline as the macro's own.
     blocked = {}
     layer = None
     for line in lines[obs + 1:obs_end]:
@@ -116,17 +144,19 @@ def main():
     if TOP_SUPPLY_LAYER not in names:
         fail(f"{args.figures} lists no layer {TOP_SUPPLY_LAYER}")
     below = names[:names.index(TOP_SUPPLY_LAYER) + 1]
-    x0, y0, x1, y1 = figures["die"]
-    notch_x0, notch_y0, notch_x1, notch_y1 = figures["notch"]
-    if abs(notch_x1 - x1) > 1e-3 or abs(notch_y1 - y1) > 1e-3:
-        fail(f"{args.figures}: the notch {figures['notch']} is not the box's north-east corner")
-    l_shape = [[x0, y0, x1, notch_y0], [x0, notch_y0, notch_x0, y1]]
+    die = figures["die"]
+    notches = sorted(figures["notches"])
+    expected = sorted(described_notches(layout))
+    if len(notches) != len(expected) or any(abs(a - b) > 1e-3 for found, wanted in zip(notches, expected)
+                                            for a, b in zip(found, wanted)):
+        fail(f"{args.figures}: notches {notches}, where {args.layout} gives {expected}")
+    outline = outline_boxes(die, notches)
     obstruction = ["  OBS"]
     for name, boxes in blocked.items():
         if name not in names:
             obstruction += [f"    LAYER {name} ;"] + [rect(box, "     ") for box in boxes]
     for name in below:
-        obstruction += [f"    LAYER {name} ;"] + [rect(box, "     ") for box in l_shape]
+        obstruction += [f"    LAYER {name} ;"] + [rect(box, "     ") for box in outline]
     obstruction.append("  END")
 
     text = [f"# Generated by flow/handoff_lef.py from {args.abstract.name} of the final layout"]
@@ -134,7 +164,7 @@ def main():
     text += body + obstruction + lines[obs_end + 1:]
     args.output.write_text("\n".join(text) + "\n")
     print(f"handoff_lef: {sum(1 for line in body if line.startswith('  PIN '))} pins, "
-          f"{len(below)} layers closed over the L, the notch free")
+          f"{len(below)} layers closed over the outline in {len(outline)} rectangles, {len(notches)} notches free")
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ proc um {value} {
 
 # Abstract
 # Every layer that the block uses is closed over the whole box. The supply
-# pins and the notch are finished by flow/handoff_lef.py from the figures
+# pins and any notches are finished by flow/handoff_lef.py from the figures
 # written below.
 write_abstract_lef -bloat_occupied_layers $work/abstract.lef
 
@@ -22,7 +22,9 @@ set figures [open $work/layout_figures.txt w]
 set die [$block getDieArea]
 puts $figures "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
 
-# The notch is the one hard placement blockage
+# Notches
+# Each notch of the layout is one hard placement blockage, and there are no
+# others.
 set notches 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
@@ -30,8 +32,9 @@ foreach blockage [$block getBlockages] {
   puts $figures "notch [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
   incr notches
 }
-if {$notches != 1} {
-  error "handoff_views: $notches hard placement blockages, where the notch should be the only one"
+set described [llength [layout_notches]]
+if {$notches != $described} {
+  error "handoff_views: $notches hard placement blockages, where the layout has $described notches"
 }
 
 foreach layer [[ord::get_db_tech] getLayers] {

@@ -27,11 +27,11 @@ connect_supplies
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
-set aon_regions {AON_WEST AON_SOUTH AON_NOTCH_H AON_NOTCH_V}
-lassign [region_box AON_WEST] west_x0 west_y0 west_x1 west_y1
-lassign [region_box AON_SOUTH] south_x0 south_y0 south_x1 south_y1
-lassign [region_box AON_NOTCH_H] notch_h_x0 notch_h_y0 notch_h_x1 notch_h_y1
-lassign [region_box AON_NOTCH_V] notch_v_x0 notch_v_y0 notch_v_x1 notch_v_y1
+set aon_regions [lmap region [layout_regions] {dict get $region name}]
+set west_region [dict get [lindex [layout_regions west] 0] name]
+set horizontal_regions [lmap region [layout_regions horizontal] {dict get $region name}]
+set vertical_regions [lmap region [layout_regions vertical] {dict get $region name}]
+lassign [region_box $west_region] west_x0 west_y0 west_x1 west_y1
 
 # Mesh pitches
 #
@@ -53,9 +53,30 @@ set wide_space 1.0
 set m8_offset 1.5
 set m9_offset 1.5
 
-set south_strap_y [expr {($south_y0 + $south_y1) / 2}]
-set notch_h_strap_y [expr {($notch_h_y0 + $notch_h_y1) / 2}]
-set notch_v_strap_x [expr {$notch_v_x0 + 0.6}]
+# Each horizontal band has its M8 strap on its centre line. A vertical band
+# has its M9 strap 0.6 um inside its west edge, from the strap of the
+# horizontal band that holds its lower edge up to the core's top.
+set strap_ys {}
+foreach region $horizontal_regions {
+  lassign [region_box $region] x0 y0 x1 y1
+  dict set strap_y $region [expr {($y0 + $y1) / 2}]
+  lappend strap_ys [dict get $strap_y $region]
+}
+foreach region $vertical_regions {
+  lassign [region_box $region] x0 y0 x1 y1
+  dict set strap_x $region [expr {$x0 + 0.6}]
+  set base {}
+  foreach other $horizontal_regions {
+    lassign [region_box $other] hx0 hy0 hx1 hy1
+    if {abs($hy0 - $y0) < 0.001 && $hx0 <= $x1 + 0.001} {
+      set base [dict get $strap_y $other]
+    }
+  }
+  if {$base eq ""} {
+    error "pdn: no horizontal band holds the lower edge of $region"
+  }
+  dict set strap_base $region $base
+}
 lassign [list [um [$core xMax]] [um [$core yMax]]] core_x1 core_y1
 
 # Switched grid
@@ -86,9 +107,9 @@ set blocked {}
 foreach region $aon_regions {
   lassign [region_box $region] x0 y0 x1 y1
   set layers {M6 M7}
-  if {$region eq "AON_NOTCH_V"} {
+  if {$region in $vertical_regions} {
     set layers {M5 M6 M7 M8}
-  } elseif {$region eq "AON_WEST"} {
+  } elseif {$region eq $west_region} {
     set layers {M5 M6 M7 M8 M9}
   }
   foreach layer $layers {
@@ -98,13 +119,16 @@ foreach region $aon_regions {
   }
 }
 set aon_clear [expr {$aon_width / 2 + $wide_space}]
-foreach y [list $south_strap_y $notch_h_strap_y] {
+foreach y $strap_ys {
   lappend blocked [create_obstruction -layer M8 -region [list \
     $core_x0 [expr {$y - $aon_clear}] $core_x1 [expr {$y + $aon_clear}]]]
 }
-lappend blocked [create_obstruction -layer M9 -region [list \
-  [expr {$notch_v_strap_x - 0.4 - $wide_space}] [expr {$notch_h_strap_y - $aon_clear}] \
-  [expr {$notch_v_strap_x + 0.4 + $wide_space}] $core_y1]]
+foreach region $vertical_regions {
+  set x [dict get $strap_x $region]
+  lappend blocked [create_obstruction -layer M9 -region [list \
+    [expr {$x - 0.4 - $wide_space}] [expr {[dict get $strap_base $region] - $aon_clear}] \
+    [expr {$x + 0.4 + $wide_space}] $core_y1]]
+}
 
 define_pdn_grid -name switched -voltage_domains CORE -pins M9
 add_pdn_stripe -grid switched -layer M1 -width 0.018 -followpins
@@ -212,8 +236,9 @@ proc strap {wire layer x0 y0 x1 y1} {
     [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] STRIPE
 }
 set half_aon [expr {$aon_width / 2}]
-foreach y [list $south_strap_y $notch_h_strap_y] {
-  strap $aon_wire M8 $west_x0 [expr {$y - $half_aon}] $notch_h_x1 [expr {$y + $half_aon}]
+foreach region $horizontal_regions {
+  set y [dict get $strap_y $region]
+  strap $aon_wire M8 $west_x0 [expr {$y - $half_aon}] [lindex [region_box $region] 2] [expr {$y + $half_aon}]
 }
 
 # Always-on grids
@@ -248,25 +273,30 @@ foreach region $aon_regions {
 
 set west_width [expr {$west_x1 - $west_x0}]
 set west_mesh [expr {min($mesh_width, floor(($west_width / 2 - 0.2) * 50) / 50)}]
-add_pdn_stripe -grid AON_WEST -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid AON_WEST -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid AON_WEST -layer M7 -width 0.544 -pitch 2.7 -offset 0.9
-add_pdn_stripe -grid AON_WEST -layer M8 -width $mesh_width -pitch $mesh_pitch \
+add_pdn_stripe -grid $west_region -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid $west_region -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid $west_region -layer M7 -width 0.544 -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid $west_region -layer M8 -width $mesh_width -pitch $mesh_pitch \
   -offset [expr {$m8_offset + $mesh_pitch / 2 + $core_y0 - $west_y0}]
-foreach y [list $south_strap_y $notch_h_strap_y] {
-  add_pdn_stripe -grid AON_WEST -layer M8 -width $aon_width -pitch 1000 -number_of_straps 1 \
+# A band along the core's top edge gets a narrower copy, since pdngen wants
+# the offset and the width together inside the grid. It still merges with
+# the drawn strap.
+foreach y $strap_ys {
+  set width [expr {min($aon_width, $west_y1 - $y)}]
+  add_pdn_stripe -grid $west_region -layer M8 -width $width -pitch 1000 -number_of_straps 1 \
     -offset [expr {$y - $west_y0}] -nets VDD_AON
 }
-add_pdn_stripe -grid AON_WEST -layer M9 -width $west_mesh -pitch 100 \
+add_pdn_stripe -grid $west_region -layer M9 -width $west_mesh -pitch 100 \
   -offset [expr {$west_width / 2}] -nets VDD_AON
-add_pdn_connect -grid AON_WEST -layers {M5 M6}
-add_pdn_connect -grid AON_WEST -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid AON_WEST -layers {M7 M8}
-add_pdn_connect -grid AON_WEST -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid $west_region -layers {M5 M6}
+add_pdn_connect -grid $west_region -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid $west_region -layers {M7 M8}
+add_pdn_connect -grid $west_region -layers {M8 M9} -cut_pitch 0.114
 
 # The horizontal bands also get two M6 straps beside the M8 strap, joined to
 # it through short M7 straps between the M5 straps.
-foreach {region x0} [list AON_SOUTH $south_x0 AON_NOTCH_H $notch_h_x0] {
+foreach region $horizontal_regions {
+  set x0 [lindex [region_box $region] 0]
   add_pdn_stripe -grid $region -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 \
     -offset [m5_offset $x0] -starts_with POWER
   foreach offset {0.6 1.56} {
@@ -284,19 +314,21 @@ foreach {region x0} [list AON_SOUTH $south_x0 AON_NOTCH_H $notch_h_x0] {
 # own, one M8 strap every 5.4 um along the band. Its VSS has only the M5
 # strap down to the horizontal band, so that strap is as wide as the band
 # allows.
-set notch_v_m7 [expr {$notch_v_strap_x - $notch_v_x0}]
-add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.216 -pitch 100 -offset 0.5 -nets VDD_AON
-add_pdn_stripe -grid AON_NOTCH_V -layer M5 -width 0.696 -pitch 100 -offset 1.4 -nets VSS
-add_pdn_stripe -grid AON_NOTCH_V -layer M6 -width 0.288 -pitch 5.4 -offset 2.7 -nets VDD_AON
-add_pdn_stripe -grid AON_NOTCH_V -layer M7 -width 0.544 -pitch 100 -offset $notch_v_m7 \
-  -nets VDD_AON
-add_pdn_stripe -grid AON_NOTCH_V -layer M8 -width 1.2 -pitch 5.4 -offset 2.7 -nets VDD_AON
-add_pdn_stripe -grid AON_NOTCH_V -layer M9 -width 0.8 -pitch 100 -offset 0.6 -nets VDD_AON
-add_pdn_connect -grid AON_NOTCH_V -layers {M5 M6}
-add_pdn_connect -grid AON_NOTCH_V -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid AON_NOTCH_V -layers {M7 M8}
-add_pdn_connect -grid AON_NOTCH_V -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid AON_NOTCH_V -layers {M5 M8}
+foreach region $vertical_regions {
+  set m7_offset [expr {[dict get $strap_x $region] - [lindex [region_box $region] 0]}]
+  add_pdn_stripe -grid $region -layer M5 -width 0.216 -pitch 100 -offset 0.5 -nets VDD_AON
+  add_pdn_stripe -grid $region -layer M5 -width 0.696 -pitch 100 -offset 1.4 -nets VSS
+  add_pdn_stripe -grid $region -layer M6 -width 0.288 -pitch 5.4 -offset 2.7 -nets VDD_AON
+  add_pdn_stripe -grid $region -layer M7 -width 0.544 -pitch 100 -offset $m7_offset \
+    -nets VDD_AON
+  add_pdn_stripe -grid $region -layer M8 -width 1.2 -pitch 5.4 -offset 2.7 -nets VDD_AON
+  add_pdn_stripe -grid $region -layer M9 -width 0.8 -pitch 100 -offset 0.6 -nets VDD_AON
+  add_pdn_connect -grid $region -layers {M5 M6}
+  add_pdn_connect -grid $region -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $region -layers {M7 M8}
+  add_pdn_connect -grid $region -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid $region -layers {M5 M8}
+}
 pdngen
 
 # Joins by query
@@ -318,20 +350,23 @@ proc boxes_on {net layer} {
   return $boxes
 }
 
-set notch_v_vias 0
-foreach swire [$vdd_aon getSWires] {
-  foreach sbox [$swire getWires] {
-    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"
-      && [string match via8_9* [[$sbox getBlockVia] getName]]
-      && [um [$sbox xMin]] >= $notch_v_x0 && [um [$sbox xMax]] <= $notch_v_x1} {
-      incr notch_v_vias
+foreach region $vertical_regions {
+  lassign [region_box $region] x0 y0 x1 y1
+  set vias 0
+  foreach swire [$vdd_aon getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL"
+        && [string match via8_9* [[$sbox getBlockVia] getName]]
+        && [um [$sbox xMin]] >= $x0 && [um [$sbox xMax]] <= $x1} {
+        incr vias
+      }
     }
   }
+  if {$vias < 2} {
+    error "pdn: the M9 strap of $region has $vias vias to M8"
+  }
+  puts "pdn: $region strap joined to M8 at $vias places"
 }
-if {$notch_v_vias < 2} {
-  error "pdn: the vertical band's M9 strap has $notch_v_vias vias to M8"
-}
-puts "pdn: vertical band strap joined to M8 at $notch_v_vias places"
 
 set vss_wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 set bridges 0
@@ -377,14 +412,26 @@ if {$even_pieces > 0} {
 # M9 strap of the net under the pad. They are written beside the stage's
 # database as the [power] sources of the sign-off configuration.
 
-set bump_pitch 50.0
-set pad_half 8.0
-set feed_step 2.0
+set bumps_layout [dict get $layout bumps]
+set bump_pitch [dict get $bumps_layout pitch]
+set pad_half [dict get $bumps_layout pad_half]
+set feed_step [dict get $bumps_layout feed_step]
+set aon_columns [dict get $bumps_layout aon_columns]
+set margin [dict get $layout core_margin]
+set notch_boxes [lmap notch [layout_notches] {
+  lassign [dict get $notch box] x0 y0 x1 y1
+  list [expr {$margin + $x0}] [expr {$margin + $y0}] [expr {$margin + $x1}] [expr {$margin + $y1}]
+}]
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set bump_rows [expr {int(($die_height - 2 * $pad_half) / $bump_pitch) + 1}]
 set bump_y0 [expr {$die_height - $pad_half - ($bump_rows - 1) * $bump_pitch}]
+if {[dict exists $bumps_layout row_y0]} {
+  set bump_y0 [dict get $bumps_layout row_y0]
+  set bump_rows [expr {int(($die_height - $pad_half - $bump_y0) / $bump_pitch) + 1}]
+}
+set sw_parity [expr {[dict exists $bumps_layout sw_parity] ? [dict get $bumps_layout sw_parity] : 0}]
 set bump_x0 [expr {($west_x0 + $west_x1) / 2}]
 
 proc pad_points {net x y} {
@@ -408,12 +455,19 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column}
   set x [expr {$bump_x0 + $column * $bump_pitch}]
   for {set row 0} {$row < $bump_rows} {incr row} {
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {$x > $notch_h_x0 && $y > $notch_h_y1} {
+    set over_notch 0
+    foreach box $notch_boxes {
+      lassign $box nx0 ny0 nx1 ny1
+      if {$x > $nx0 && $y > $ny0 && ($x < $nx1 || $nx1 >= $core_x1 - 0.001) && ($y < $ny1 || $ny1 >= $core_y1 - 0.001)} {
+        set over_notch 1
+      }
+    }
+    if {$over_notch} {
       continue
     }
-    if {$column == 0} {
+    if {$column < $aon_columns} {
       set net VDD_AON
-    } elseif {($column + $row) % 2 == 0} {
+    } elseif {($column + $row) % 2 == $sw_parity} {
       set net VDD_SW
     } else {
       set net VSS
@@ -431,7 +485,7 @@ if {$bumps(VDD_AON) < 2} {
 }
 
 set fragment [open [file join [file dirname $::env(STAGE_OUT)] power_sources.toml] w]
-puts $fragment "# Generated by the power-grid stage (flow/pdn.tcl) from the bump array; signoff/carnation_cp.sources.toml is a copy"
+puts $fragment "# Generated by the power-grid stage (flow/pdn.tcl) from the bump array of $::env(LAYOUT_FILE); the layout's committed sources file is a copy"
 puts $fragment "\[power\]"
 foreach net {VDD_SW VDD_AON VSS} {
   set points [lmap point $sources($net) {

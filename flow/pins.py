@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Writes the place_pin commands of carnation_cp from the floorplan's geometry."""
+"""Writes the place_pin commands of carnation_cp from the layout's description and the floorplan's geometry."""
 
 import re
 import sys
 
+import layout as description
+
 PIN_LENGTH = 0.2
 NOTCH_SETBACK = 0.1
 WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
-EDGE_LAYER = {"west": "M4", "south": "M5", "notch_h": "M5", "notch_v": "M4"}
 
 
 def read_geometry(path):
@@ -23,6 +24,8 @@ def read_geometry(path):
                 geometry["ports"].append(words[1])
             elif words[0] == "track":
                 geometry["tracks"][words[1]] = (float(words[3]), float(words[4]))
+            elif words[0] == "notch":
+                geometry.setdefault("notches", []).append([float(word) for word in words[1:]])
             else:
                 geometry[words[0]] = [float(word) for word in words[1:]]
     return geometry
@@ -35,18 +38,17 @@ def bit_key(name):
     return name, -1
 
 
-def edge_of(port):
-    if port == "core_clk":
-        return "corner"
-    if port.startswith("cmd_"):
-        return "notch_h"
-    if port.startswith("fetch_"):
-        return "notch_v"
-    if re.match(r"sb\d_", port):
-        return "south"
-    if re.match(r"(evt_|ahb_|pwr_|scan_)", port) or port in ("fabric_clk", "core_rst_n", "fabric_rst_n"):
-        return "west"
+def edge_of(layout, port):
+    """The side and group index of the edge whose patterns match the port first."""
+    for edge in layout["edge"]:
+        for index, group in enumerate(edge["groups"]):
+            if any(re.search(pattern, port) for pattern in group["ports"]):
+                return edge["side"], index
     raise SystemExit(f"pins.py: no edge for port {port}")
+
+
+def rank_of(group, port):
+    return next(rank for rank, pattern in enumerate(group["ports"]) if re.search(pattern, port))
 
 
 def spread(count, low, high):
@@ -97,51 +99,82 @@ def place(name, layer, x, y, horizontal):
     return f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.4f} {y:.4f}}} -pin_size {{{size}}}"
 
 
-def main():
-    geometry = read_geometry(sys.argv[1])
+def edge_line(side, geometry):
+    """Where an edge's pins stand: the fixed coordinate, the span along the edge and whether the pins lie along x."""
     _, _, die_x1, die_y1 = geometry["die"]
-    core_x0, core_y0, _, core_y1 = geometry["core"]
-    notch_x, notch_y = geometry["notch"]
-    west_band = geometry["west_band"][0]
+    core_x0, core_y0, core_x1, core_y1 = geometry["core"]
+    half = PIN_LENGTH / 2
+    if side == "west":
+        return half, (core_y0 + 1, core_y1 - 1), False
+    if side == "south":
+        return half, (core_x0 + 1, core_x1 - 1), True
+    if side == "north":
+        return die_y1 - half, (core_x0 + 1, core_x1 - 1), True
+    # The notch pins stop short of the notch's obstruction, clear of its spacing
+    notch_x, notch_y = geometry["notches"][0][:2]
+    if side == "notch_south":
+        return notch_y - NOTCH_SETBACK - half, (notch_x + 0.2, die_x1 - 1.5), True
+    return notch_x - NOTCH_SETBACK - half, (notch_y + 1, die_y1 - 1.5), False
+
+
+def main():
+    layout = description.load(sys.argv[1])
+    geometry = read_geometry(sys.argv[2])
+    _, _, die_x1, _ = geometry["die"]
+    core_x0 = geometry["core"][0]
+    west = next(region for region in layout["region"] if region["kind"] == "west")
+    west_band = core_x0 + west["box"][2]
     tracks = geometry["tracks"]
 
-    edges = {"west": [], "south": [], "notch_h": [], "notch_v": [], "corner": []}
+    members = {}
     for port in geometry["ports"]:
-        edges[edge_of(port)].append(port)
+        members.setdefault(edge_of(layout, port), []).append(port)
 
     commands = []
-    half = PIN_LENGTH / 2
+    counts = []
+    for edge in layout["edge"]:
+        side, layer = edge["side"], edge["layer"]
+        fixed, (low, high), along_x = edge_line(side, geometry)
+        ports = []
+        positions = []
+        whole = []
+        for index, group in enumerate(edge["groups"]):
+            names = members.get((side, index), [])
+            if group["order"] == "west":
+                names = west_order(names)
+            elif group["order"] == "buses":
+                names = south_order(names)
+            else:
+                names = sorted(names, key=lambda port: (rank_of(group, port), bit_key(port)))
+            if group["order"] == "buses":
+                # Each bus takes an equal slot of the edge east of the west band
+                buses = sorted({int(port[2]) for port in names})
+                slot = (die_x1 - core_x0 - west_band) / len(buses)
+                for bus in buses:
+                    count = len([port for port in names if int(port[2]) == bus])
+                    start = west_band + bus * slot
+                    positions += spread(count, start + 0.5, start + slot - 0.5)
+            elif "span" in group:
+                start, end = [core_x0 + value for value in group["span"]] if along_x else \
+                    [geometry["core"][1] + value for value in group["span"]]
+                positions += spread(len(names), start, end)
+            else:
+                whole += list(range(len(ports), len(ports) + len(names)))
+                positions += [None] * len(names)
+            ports += names
+        if whole:
+            spread_positions = spread(len(whole), low, high)
+            for slot_index, position in zip(whole, spread_positions):
+                positions[slot_index] = position
+        track = tracks[layer]
+        for port, position in zip(ports, on_tracks(positions, track)):
+            x, y = (position, fixed) if along_x else (fixed, position)
+            commands.append(place(port, layer, x, y, not along_x))
+        counts.append(f"{side} {len(ports)}")
 
-    west = west_order(edges["west"])
-    for port, y in zip(west, on_tracks(spread(len(west), core_y0 + 1, core_y1 - 1), tracks["M4"])):
-        commands.append(place(port, "M4", half, y, True))
-
-    south = south_order(edges["south"])
-    buses = sorted({int(port[2]) for port in south})
-    slot = (die_x1 - core_x0 - west_band) / len(buses)
-    positions = []
-    for bus in buses:
-        members = [port for port in south if int(port[2]) == bus]
-        low = west_band + bus * slot
-        positions += spread(len(members), low + 0.5, low + slot - 0.5)
-    for port, x in zip(south, on_tracks(positions, tracks["M5"])):
-        commands.append(place(port, "M5", x, half, False))
-
-    # The notch pins stop short of the notch's obstruction, clear of its spacing
-    notch_h = edges["corner"] + sorted(edges["notch_h"], key=bit_key)
-    below = notch_y - NOTCH_SETBACK - half
-    for port, x in zip(notch_h, on_tracks(spread(len(notch_h), notch_x + 0.2, die_x1 - 1.5), tracks["M5"])):
-        commands.append(place(port, "M5", x, below, False))
-
-    notch_v = sorted(edges["notch_v"], key=bit_key)
-    beside = notch_x - NOTCH_SETBACK - half
-    for port, y in zip(notch_v, on_tracks(spread(len(notch_v), notch_y + 1, die_y1 - 1.5), tracks["M4"])):
-        commands.append(place(port, "M4", beside, y, True))
-
-    with open(sys.argv[2], "w") as out:
+    with open(sys.argv[3], "w") as out:
         out.write("\n".join(commands) + "\n")
-    print(f"pins.py: {len(commands)} pins, west {len(west)}, south {len(south)}, "
-          f"notch {len(notch_h)} and {len(notch_v)}")
+    print(f"pins.py: {len(commands)} pins, {', '.join(counts)}")
 
 
 if __name__ == "__main__":

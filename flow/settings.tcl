@@ -9,6 +9,22 @@ set python python3
 # Options of the layout tool's own
 source tools/layout.tcl
 
+# Layout description
+# Outline, always-on regions, macro groups, pin edges and bumps of the
+# layout that LAYOUT_FILE describes, as a dictionary
+set layout [exec $python [file join [file dirname [info script]] layout.py] --tcl $::env(LAYOUT_FILE)]
+
+proc layout_regions {{kind ""}} {
+  lmap region [dict get $::layout region] {
+    if {$kind ne "" && [dict get $region kind] ne $kind} continue
+    set region
+  }
+}
+
+proc layout_notches {} {
+  expr {[dict exists $::layout notch] ? [dict get $::layout notch] : {}}
+}
+
 # Views
 # LVT and SLVT are the mapped flavours. RVT holds only the clamp and clock gate
 # cells that the RTL instantiates.
@@ -77,12 +93,14 @@ set clock_max_skew 40
 # kinder than the sign-off in R11, rounded up. The earlier stages get only
 # what the global routes' estimate lacks against the sign-off: R13's worst
 # hold read 15.7 ps on the global routes and 9.1 ps at the sign-off, 6.6 ps
-# apart, so they repair to 7 ps and leave the ECO the last few paths.
+# apart, so they repair to 7 ps and leave the ECO the last few paths. The
+# hold ECO's margin and the clamp enable's guard (below) are measured for
+# each layout and come from its description.
 set setup_margin 25
-set clamp_enable_guard 8
+set clamp_enable_guard [dict get $layout flow clamp_enable_guard]
 set hold_margin_placed 7
 set hold_margin_global 7
-set hold_margin_eco 7
+set hold_margin_eco [dict get $layout flow hold_margin_eco]
 set setup_nearly_met -45
 
 # Fill
@@ -291,6 +309,31 @@ proc switched_loads_of {inst depth} {
   return 1
 }
 
+# The always-on group of the first fenced load that a buffer reaches,
+# through other buffers, or NULL
+proc aon_load_group {inst {depth 0}} {
+  if {$depth > 20} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set next [$load getInst]
+      if {$next eq $inst} continue
+      if {[$next getGroup] ne "NULL"} {
+        return [$next getGroup]
+      }
+      if {[is_buffer $next]} {
+        set group [aon_load_group $next [expr {$depth + 1}]]
+        if {$group ne "NULL"} {
+          return $group
+        }
+      }
+    }
+  }
+  return NULL
+}
+
 proc join_domains {before} {
   set block [ord::get_db_block]
   set added [lmap inst [$block getInsts] {
@@ -342,6 +385,13 @@ proc join_domains {before} {
           if {[[$iterm getInst] getGroup] ne "NULL"} {
             set group [[$iterm getInst] getGroup]
           }
+        }
+        # A buffer on an input port's net that feeds always-on cells, where
+        # nothing always-on sits on the port's net itself, takes their group.
+        # Left switched, placement's buffer on core_rst_n of the rectangle
+        # fed the west band's reset loads from the switched rail (R39, R40).
+        if {$group eq "NULL" && [is_buffer $inst]} {
+          set group [aon_load_group $inst]
         }
       }
       if {$group ne "NULL"} {

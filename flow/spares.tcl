@@ -32,12 +32,11 @@ set island_cells {
 # fabric_clk's leaves lie in that band, and release 1.2's time-out used the
 # one flop of each of its six islands, so at least twelve always-on flops
 # are left within the tree's reach.
-set region_cells {
-  AON_WEST {
-    flop_1  DFFHQNx1_ASAP7_75t_L low
-    flop_2  DFFHQNx1_ASAP7_75t_L high
-  }
-}
+set west_region [dict get [lindex [layout_regions west] 0] name]
+set region_cells [dict create $west_region {
+  flop_1  DFFHQNx1_ASAP7_75t_L low
+  flop_2  DFFHQNx1_ASAP7_75t_L high
+}]
 proc cells_of {region} {
   global island_cells region_cells
   if {[dict exists $region_cells $region]} {
@@ -46,7 +45,7 @@ proc cells_of {region} {
   return $island_cells
 }
 
-foreach {cell master tie} [cells_of AON_WEST] {
+foreach {cell master tie} [cells_of $west_region] {
   if {[$db findMaster $master] eq "NULL"} {
     error "spares: no master $master"
   }
@@ -243,7 +242,10 @@ proc covered {x y} {
 }
 
 set islands {}
-foreach {region count prefix} {AON_WEST 6 west AON_SOUTH 2 south AON_NOTCH_H 1 notch_h AON_NOTCH_V 1 notch_v} {
+set island_counts [concat {*}[lmap region [layout_regions] {
+  list [dict get $region name] [dict get $region spare_islands] [dict get $region spare_prefix]
+}]]
+foreach {region count prefix} $island_counts {
   lassign [dict get $regions $region] bx0 by0 bx1 by1
   set vertical [expr {$by1 - $by0 > $bx1 - $bx0}]
   for {set index 0} {$index < $count} {incr index} {
@@ -262,10 +264,22 @@ foreach {region count prefix} {AON_WEST 6 west AON_SOUTH 2 south AON_NOTCH_H 1 n
 set core [$block getCoreArea]
 set columns 10
 set grid_rows 10
-set grid_x [lindex [dict get $regions AON_WEST] 2]
-set grid_y [lindex [dict get $regions AON_SOUTH] 3]
+# The grid spans the switched core between the west band and the horizontal
+# bands along the core's south and north edges.
+set grid_x [lindex [dict get $regions $west_region] 2]
+set grid_y [$core yMin]
+set grid_top [$core yMax]
+foreach region [layout_regions horizontal] {
+  lassign [dict get $regions [dict get $region name]] x0 y0 x1 y1
+  if {$y0 == [$core yMin]} {
+    set grid_y [expr {max($grid_y, $y1)}]
+  }
+  if {$y1 == [$core yMax]} {
+    set grid_top [expr {min($grid_top, $y0)}]
+  }
+}
 set pitch_x [expr {([$core xMax] - $grid_x) / double($columns)}]
-set pitch_y [expr {([$core yMax] - $grid_y) / double($grid_rows)}]
+set pitch_y [expr {($grid_top - $grid_y) / double($grid_rows)}]
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {round($grid_x + ($column + 0.5) * $pitch_x)}]

@@ -1,17 +1,13 @@
-# Carnation-CP sign-off, the part that both speed grades share: the same
-# RTL, testbench, netlists and final database. Each grade's configuration
-# names its limits, its design file and its grade ($grade), whose file sets
-# the core period ahead of each mode's constraints.
+# Carnation-CP sign-off, the part that every configuration shares: the same
+# RTL, testbench and synthesized netlist. Each configuration names its
+# limits, its design file, its grade ($grade), whose file sets the core
+# period ahead of each mode's constraints, its layout's build folder and
+# its layout's bump feed points.
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
-
-# The bump feed points are written by the power-grid stage
-[[rebuilt]]
-committed = "signoff/carnation_cp.sources.toml"
-built = "$build/power_sources.toml"
 
 [[mode]]
 name = "func"

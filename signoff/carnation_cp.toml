@@ -12,3 +12,7 @@ build = "build/carnation_cp"
 window_from = "steady_from_ns"
 window_to = "steady_to_ns"
 
+# The bump feed points of the L, written by the power-grid stage
+[[rebuilt]]
+committed = "signoff/carnation_cp.sources.toml"
+built = "$build/power_sources.toml"

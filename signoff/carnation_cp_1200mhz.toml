@@ -38,3 +38,8 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_off_FF_ns"
 min = 0.005
+
+# The bump feed points of the L, written by the power-grid stage
+[[rebuilt]]
+committed = "signoff/carnation_cp.sources.toml"
+built = "$build/power_sources.toml"
