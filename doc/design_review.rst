@@ -569,3 +569,79 @@ inputs change 50 ps after a fabric edge rather than on it, because Verilator
 applied a non-blocking assignment from a resumed task at once and its
 toggle-coverage build counted one edge more than the other builds (the check
 stays at 19 edges).
+
+Release 1.5 review
+------------------
+
+The plan for the rectangular derivative was worked through with the
+requirements, the proposed limits, the released flow, the floorplan
+documents and the run records: the outline, the macro groups, the enable
+tree, the sign-off files and the L's rebuild, in numbers. Five findings were
+taken in. The pin edges, the port budgets at 1.1 GHz, the clock entry on the
+north edge, the bump counts, the north band's M8 strap, the spares and the
+scan rules were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DV-1
+     - The outline's width was the L's first estimate, 204.5 um, and a
+       height of 156.7 um is off the row-pair grid. Rounded up, the die is
+       204.552 by 157.14 um, 32,143 um2, over the 32,100 um2 goal, while an
+       area goal alone passes any width.
+     - serious
+     - The die is 204.174 by 157.14 um (574 rows), 32,083.9 um2, with goals
+       on die width (at most 204.18 um) and die area.
+     - the sign-off's ``die_width_um`` and ``die_area_um2`` on the
+       rectangle, R42, R43
+   * - DV-2
+     - No always-on cell may stand between the south band and the north
+       band, and repair's buffers join their driver's fence, so the north
+       branch of the clamps' enable is one 150 um net. R34 read 0.3265 ns of
+       slew on such a net against 0.32 ns.
+     - serious
+     - The branch runs through always-on regions only: a BUFx8 in the south
+       band and a BUFx12f in the west band, fixed in size, with its nets
+       left alone by repair. A strong driver alone read 334 ps in R39.
+     - slew on the branch after global routing (R39, R40: 65 and 183 ps),
+       and the sign-off's electrical check on the rectangle, R40 to R43
+   * - DV-3
+     - Above the queue band the rectangle leaves about 108 by 197 um. The
+       engine over a two-high shadow needs 133 um of height, and the three
+       groups side by side 204 um of width. Only a two-high shadow beside the
+       firmware row with the scratch pair under it fits, and a west region
+       sized by its macros then starts at 69.1%.
+     - serious
+     - The arrangement, the region widths and their starting utilizations
+       are derived in the plan (Rectangular derivative) before the first
+       run. The switched regions together start at 65.3%, so not every one
+       can be held to 65%: the queue band starts at 64.9%, the west part and the
+       front end at 65.4%.
+     - the floorplan stage's region report and the floorplan check's
+       placed utilization, R39, R42, R43
+   * - DV-4
+     - The shared sign-off settings carried the check that the committed
+       bump feed points equal the built ones, with the L's file, and
+       included files cannot override each other, so the rectangle's
+       configuration would hold its bumps to the L's.
+     - serious
+     - Each configuration names its layout's committed sources and their
+       check; the rectangle has ``signoff/carnation_cp_rect.sources.toml``.
+     - ``signoff validate`` and the ``lock`` and ``rebuilt`` checks on each
+       of the three configurations (R41), and each sign-off, R43
+   * - DV-5
+     - The 1.2 GHz grade keeps 2.8 ps over its +25 ps goal, and the record's
+       tolerance at 0.833 ns is 16.7 ps, so an L that differs from 1.4 by a
+       reordered region or pin could pass the record and fail the goal.
+     - serious
+     - The described flow must rebuild the L's final DEF byte-equal to
+       1.4's before derivative work lands, and the L's target is SIGNOFF
+       PASS with the grade's goals.
+     - R38 (byte-equal at every stage compared), and the clean build of
+       R43

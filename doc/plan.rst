@@ -1035,6 +1035,179 @@ the final layout holds 66,266 cells with 21,957 um2 of standard cells. The
 sign-off's figures at both grades are in the integration notes (Speed
 grades).
 
+Rectangular derivative
+----------------------
+
+The second GPU of the family has its fetch unit along the whole north side
+of the command processor, so from release 1.5 the block also comes as a
+rectangle. It is the same RTL and the same synthesized netlist (synthesis
+always reads the 1.2 GHz grade's constraints), laid out a second time and
+signed off at the specification's 1.1 GHz under
+``signoff/carnation_cp_rect.toml``, with the 1.2 GHz grade's margins (+25 ps
+setup at SS, +5 ps hold at FF) as its goals. The L is unchanged.
+
+Layout descriptions
+~~~~~~~~~~~~~~~~~~~
+
+Each layout is described once, in ``layouts/l.toml`` and
+``layouts/rect.toml``: core size and margin, notches, always-on regions with
+the ports whose clamps they hold, the areas used for the starting
+utilization, macro groups, pin edges with their port groups and order, the
+bump array, the enable's region and any branch of it, and the region of the
+``fabric_clk`` tree. The floorplan, grid, spare, tree and pin stages and the
+floorplan, pin and hand-off checks read the description that ``LAYOUT_NAME``
+selects (``l`` or ``rect``). ``flow/layout.py`` checks a description's keys
+and boxes before any stage uses it.
+
+The L's description holds the values its flow used up to release 1.4. With
+it, a build of the L from release 1.4's netlist gave a final DEF byte-equal
+to release 1.4's at 8 threads, and so did each stage's database on the way
+(R38). That matters because the 1.2 GHz grade keeps only 2.8 ps over its goal.
+
+Outline and edges
+~~~~~~~~~~~~~~~~~
+
+The die is as wide as the L's, 204.174 um, since that is the fetch unit's
+side, and as tall as gives the L's area on the row-pair grid. The L's die is
+38,037.6 um2 less the 5,998.6 um2 notch, 32,039 um2, which needs 156.9 um of
+height. The next whole row pair gives a core of 574 rows (154.98 um), a die
+of 204.174 by 157.14 um and 32,083.9 um2, so cells and macros start at 62.3%
+of the core against the L's 62.2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - edge
+     - pins
+     - order
+   * - north
+     - ``fetch_*`` over the engine (x 6 to 80 um of core), then ``core_clk``
+       and ``cmd_*`` over the front end and the stream pair
+     - as on the L's notch edges: each interface by name and bit
+   * - south
+     - the ten state buses with their credits, bus 0 at the west end
+     - as on the L
+   * - west
+     - AHB-Lite, events, power handshake, scan, resets, ``fabric_clk``
+     - as on the L
+
+That is 203 pins on the north edge, 500 on the south and 149 on the west.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+The always-on regions are the L's west band (5.4 um) and south band, and a
+north band of eight rows under the command and fetch pins, which holds the
+clamps of ``cmd_ready`` and the fetch requests. The north band meets the
+west band at the north-west corner, and its ``VDD_AON`` comes from the west
+band's bumps along an M8 strap on its centre line, as the L's notch band
+does. Horizontal boundaries lie on even row edges, so neighbouring rows
+share their VSS rail.
+
+The data flow runs north to south. The L's stacking, the engine above a
+two-high shadow, needs 133 um of height and the rectangle has 108.5 um above
+the queue band, so the rectangle puts the groups side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 24 28
+
+   * - group
+     - macros
+     - size with channels
+     - place (core, lower left)
+   * - firmware
+     - four 256x64 in two facing pairs
+     - 75.1 by 42.2 um
+     - x 6.0, top at the north band less a halo
+   * - scratch
+     - two 128x64 register files, one pair
+     - 22.9 by 33.8 um
+     - x 6.0, under the firmware's west end
+   * - shadow
+     - sixteen 256x32 in four pairs, two high
+     - 83.2 by 84.4 um
+     - x 81.7, on the queue band, a halo east of the firmware
+   * - stream
+     - two 128x64 register files, one pair
+     - 22.9 by 33.8 um
+     - x 178.6, north-east corner
+
+Every macro keeps a 0.54 um halo, and each pair's channel (4.1 um for the
+firmware and shadow, 6.1 um for the register files) leaves room for five
+hold buffers an input. From west to east the groups take 75.1, 0.5 and
+83.2 um, 158.8 um of the 196.6 um of switched width, and the stream pair
+22.9 um more, so a 13.7 um column between the shadow and the stream pair and
+the space under the stream pair hold the front end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - region
+     - box (core, um)
+     - contents
+     - starting utilization
+   * - queue band
+     - x 5.45 to 202.01, y 2.16 to 44.28
+     - 5,372.5 um2
+     - 64.9%
+   * - west part
+     - x 5.45 to 175.12, y 44.28 to 152.82
+     - 12,044.7 um2 (shadow and engine)
+     - 65.4%
+   * - front end
+     - x 175.12 to 202.01, y 44.28 to 152.82
+     - 1,908.6 um2
+     - 65.4%
+   * - core
+     - everything
+     - 19,500.9 um2
+     - 62.3%
+
+Each switched region was to start at 65% at most, but the three together
+hold 19,325.8 um2 in 29,613.7 um2, 65.3%, because the north band takes
+425 um2 of switched rows that the L had. The queue band keeps the L's height
+and its 64.9%, and the west part and front end share the rest equally at
+65.4%, where the L's west half and elbow started at 65.5% and placed well.
+
+Clamps' enable
+~~~~~~~~~~~~~~
+
+The enable register and the shared part of its tree stand in the south band,
+as on the L. The north band's 70 clamps are 150 um away across switched core,
+where no always-on cell may stand. Their branch is driven from the south band
+by a BUFx8 into a BUFx12f in the west band, which drives the north band, so
+the branch runs through always-on regions only. Both are fixed in size and
+left alone by repair, like their nets. A single strong driver in the south
+band read 334 ps of slew at the north clamps on the global routes, over the
+320 ps limit; the chain reads 65 ps on the 145 um net in the west band and
+183 ps at the clamps, under the 304 ps that 5% below the limit allows (R39,
+R40). At 1.1 GHz the north clamps have about 514 ps, so the chain costs no
+timing.
+
+Power, clocks and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain keeps the L's rails, straps and mesh. The bump array has the
+L's 50 um pitch and five columns, the first over the west band for
+``VDD_AON``, three bumps there, and the rest alternating ``VDD_SW`` and
+``VSS``, six of each. Its three rows are centred on the die (y 28.6, 78.6
+and 128.6 um), since pushed north as on the L they left the south-west
+corner's engine logic 45 um from the nearest ``VDD_SW`` bump. The east
+column stands over the die's edge, so its pads are part bumps. The sources
+file ``signoff/carnation_cp_rect.sources.toml`` is the rectangle's own, and
+its configuration checks it against the built one.
+
+``core_clk`` enters on the north edge at the west end of the command pins,
+and ``fabric_clk`` stays in the always-on regions, the west band and the
+enable register in the south band. The sixteen scan chains follow the
+rectangle's own placement, each within one domain and one clock, and the
+spare stage puts six islands in the west band (18 always-on flops within
+reach of ``fabric_clk``), two in each horizontal band and a 10 by 10 grid
+over the switched core.
+
 RTL freeze
 ----------
 
