@@ -355,12 +355,13 @@ bench_grades:
 # Continuous integration
 # Every step must pass, in this order: the function group of the 1.1 GHz
 # configuration (the RTL and bench are shared, so they run once), lock and
-# design of the 1.2 GHz one, then each layout's flow through the routed
-# reports with its equivalence, early and floorplan checks, the layouts side
-# by side.
+# design of the other two, then each layout's flow through the routed
+# reports with its equivalence, early and floorplan checks. The two layouts'
+# flows run side by side.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(TOP)_1200mhz.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff_ci_1200mhz
+	signoff run signoff/$(TOP)_rect.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff_ci_rect
 	@$(call each_layout,ci_layout)
 
 .PHONY: ci_layout
@@ -372,7 +373,7 @@ ci_layout:
 
 # $(call each_layout,TARGET) makes TARGET for every layout side by side, each
 # in its own build folder with its log under build/, and fails if any fails
-LAYOUTS := l
+LAYOUTS := l rect
 define each_layout
 	pids=""; \
 	for layout in $(LAYOUTS); do \
@@ -479,7 +480,7 @@ check_mutants:
 # Sign-off: both layouts' flows side by side, the configurations of each
 # layout on its build, one after the other, then the project's own checks on
 # both layouts. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_CONFIGS := l:$(TOP)_1200mhz l:$(TOP)
+SIGNOFF_CONFIGS := l:$(TOP)_1200mhz l:$(TOP) rect:$(TOP)_rect
 SIGNOFF_FLAGS ?=
 signoff:
 	@$(call each_layout,signoff_flow)
