@@ -777,6 +777,81 @@ foreach box $soft_blockages {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Enable repeaters
+# Each repeater of an enable branch is fixed on the free sites of its region
+# nearest the region that it feeds. Left to the placer, the west band's
+# repeater once stood at the band's south end and drove the north clamps
+# over 150 um of wire, 233 ps late (R43).
+proc touching_point {box far} {
+  lassign $box x0 y0 x1 y1
+  lassign $far fx0 fy0 fx1 fy1
+  set low_x [expr {max($x0, $fx0)}]
+  set high_x [expr {min($x1, $fx1)}]
+  set low_y [expr {max($y0, $fy0)}]
+  set high_y [expr {min($y1, $fy1)}]
+  set x [expr {$low_x <= $high_x ? ($low_x + $high_x) / 2.0 : ($x1 < $fx0 ? $x1 : $x0)}]
+  set y [expr {$low_y <= $high_y ? ($low_y + $high_y) / 2.0 : ($y1 < $fy0 ? $y1 : $y0)}]
+  list $x $y
+}
+
+proc fix_near {inst region_box target} {
+  set box [die_box {*}$region_box]
+  lassign [lmap value $box {dbu $value}] bx0 by0 bx1 by1
+  lassign [lmap value $target {dbu [expr {$value + $::core_margin}]}] tx ty
+  set width [[$inst getMaster] getWidth]
+  set site [dbu $::site_width]
+  set taken {}
+  foreach other [$::block getInsts] {
+    if {![$other isPlaced]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] <= $bx0 || [$obox xMin] >= $bx1 || [$obox yMax] <= $by0 || [$obox yMin] >= $by1} continue
+    lappend taken [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+  }
+  set best {}
+  foreach row [$::block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] < $by0 || [$rbox yMax] > $by1 || [$rbox xMin] < $bx0 || [$rbox xMax] > $bx1} continue
+    if {abs([$rbox yMin] - $ty) > [dbu 20]} continue
+    set y [$rbox yMin]
+    for {set x [$rbox xMin]} {$x + $width <= [$rbox xMax]} {incr x $site} {
+      set free 1
+      foreach other $taken {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x < $ox1 && $x + $width > $ox0 && $y < $oy1 && [$rbox yMax] > $oy0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set distance [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y [expr {[$row getOrient] eq "R0" ? "R0" : "MX"}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no free site for [$inst getName]"
+  }
+  lassign $best distance x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s fixed at %.3f %.3f, %.2f um from its target" [$inst getName] \
+    [um $x] [um $y] [um $distance]]
+}
+
+foreach branch $branches {
+  set far_box [dict get $aon_boxes [dict get $branch region]]
+  set label [string tolower [regsub {^AON_} [dict get $branch region] {}]]
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_aon\\.enable_${label}_(\\d+)_(\\d+)\$" [$inst getName] -> branch_index stage]} continue
+    if {$stage == 0} continue
+    set region [lindex [dict get $branch repeaters] [expr {$stage - 1}]]
+    set region_box [dict get $aon_boxes [dict get $region region]]
+    fix_near $inst $region_box [touching_point $region_box $far_box]
+  }
+}
+
 # Starting utilization by region
 
 proc box_area {x0 y0 x1 y1} {
