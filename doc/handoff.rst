@@ -305,3 +305,45 @@ core idle first.
 
 Since release 1.3 the bridge time-out is ordinary logic of ``cp_ahb_regs``,
 and its flops are on the always-on scan chains like the rest.
+
+Rectangular derivative
+----------------------
+
+From release 1.5 the same block also comes as a rectangle,
+``carnation_cp`` built with ``LAYOUT_NAME=rect`` for a GPU whose fetch unit
+lies along the whole north side. Its function, registers, ports and timing
+arcs are those of the L: the same RTL and the same synthesized netlist, laid
+out again. Only the outline, the pins' places and the layout differ, and it
+is signed off at the specification's 1.1 GHz only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rectangle
+   * - outline
+     - 204.174 by 157.14 um, a plain rectangle; the LEF obstructs all of it
+       on every layer up to M9
+   * - north edge
+     - ``fetch_*`` (x 7 to 81 um), then ``core_clk`` and ``cmd_*`` (x 166
+       to 202 um), on M5
+   * - south edge
+     - the ten state buses, bus 0 at the west end, on M5, as on the L
+   * - west edge
+     - AHB-Lite, events, power handshake, scan, resets and ``fabric_clk``
+       on M4, in the L's order
+   * - supply pins
+     - on M9 as on the L; the bump feed points are
+       ``signoff/carnation_cp_rect.sources.toml``
+   * - timing models and constraints
+     - ``lib/carnation_cp_1100mhz_CORNER.lib``,
+       ``sdc/carnation_cp_1100mhz_MODE_CORNER.sdc`` and the shift
+       constraints; no 1.2 GHz views
+   * - spare cells
+     - 948 in 72 islands, 142 of them always-on (18 flops in the west band)
+
+``make handoff LAYOUT_NAME=rect`` writes these views into
+``build/carnation_cp_rect/handoff``, under the same file names as the L's, so
+the two sets must not share a folder. ``make check_handoff LAYOUT_NAME=rect``
+holds them to the rectangle's own layout and bump feed points.

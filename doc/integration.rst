@@ -544,3 +544,26 @@ ordinary logic, and the ``spares`` stage runs again on the new layout, so
 every spare is free for later ECOs. With three flops in each west-band
 island, 18 always-on flops lie within reach of ``fabric_clk``'s leaves for a
 later always-on change with state.
+
+Rectangular derivative
+----------------------
+
+The rectangle has the L's function, registers and timing arcs, so every
+section above holds for it except where the outline enters. Its die is
+204.174 by 157.14 um. The command input, the fetch requests and
+``core_clk`` sit on the north edge, where the fetch unit lies: the fetch
+requests at x 7 to 81 um, then ``core_clk`` and the command input at x 166
+to 202 um, each interface in the L's order. The state buses keep the south
+edge and the other pins the west edge, as on the L.
+
+The always-on regions are the west band, the south band and a north band
+of eight rows under the north pins, which holds the clamps of ``cmd_ready``
+and the fetch requests. ``VDD_AON`` reaches the north band on an M8 strap
+from the west band. The bump array has three rows, at y 33.57, 83.57 and
+133.57 um, and five columns from x 3.78 um, the first for
+``VDD_AON`` (three bumps) and the others alternating ``VDD_SW`` and ``VSS``.
+The column at x 203.78 um stands over the east edge, so its pads are part
+bumps. The bump feed points are in ``signoff/carnation_cp_rect.sources.toml``.
+
+The rectangle is signed off at 1.1 GHz only, and its hand-off views are
+written apart from the L's (the hand-off notes, Rectangular derivative).

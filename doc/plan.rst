@@ -1120,15 +1120,15 @@ the queue band, so the rectangle puts the groups side by side:
    * - firmware
      - four 256x64 in two facing pairs
      - 75.1 by 42.2 um
-     - x 6.0, top at the north band less a halo
+     - x 16.3, top at the north band less a halo
    * - scratch
      - two 128x64 register files, one pair
      - 22.9 by 33.8 um
-     - x 6.0, under the firmware's west end
+     - x 68.4, under the firmware's east end
    * - shadow
      - sixteen 256x32 in four pairs, two high
      - 83.2 by 84.4 um
-     - x 81.7, on the queue band, a halo east of the firmware
+     - x 91.9, on the queue band, a halo east of the firmware
    * - stream
      - two 128x64 register files, one pair
      - 22.9 by 33.8 um
@@ -1138,8 +1138,14 @@ Every macro keeps a 0.54 um halo, and each pair's channel (4.1 um for the
 firmware and shadow, 6.1 um for the register files) leaves room for five
 hold buffers an input. From west to east the groups take 75.1, 0.5 and
 83.2 um, 158.8 um of the 196.6 um of switched width, and the stream pair
-22.9 um more, so a 13.7 um column between the shadow and the stream pair and
-the space under the stream pair hold the front end.
+22.9 um more, which leaves 14.7 um. The firmware row stands 10.3 um in from
+the west band, where the engine's logic sits beside it, and 3.5 um stay
+between the shadow and the stream pair, so the front end fills the space
+under the stream pair. The first arrangement had the firmware row at the
+west band and the scratch pair under its west end, 45 um from the first
+switched bump column, and the sign-off read 2.64% of drop on ``VDD_SW`` at
+the scratch pair (R42). Of nine arrangements estimated at placement, this
+one read least (R43).
 
 .. list-table::
    :header-rows: 1
@@ -1193,10 +1199,12 @@ Power, clocks and test
 Each domain keeps the L's rails, straps and mesh. The bump array has the
 L's 50 um pitch and five columns, the first over the west band for
 ``VDD_AON``, three bumps there, and the rest alternating ``VDD_SW`` and
-``VSS``, six of each. Its three rows are centred on the die (y 28.6, 78.6
-and 128.6 um), since pushed north as on the L they left the south-west
-corner's engine logic 45 um from the nearest ``VDD_SW`` bump. The east
-column stands over the die's edge, so its pads are part bumps. The sources
+``VSS``, six of each. Its three rows stand at y 33.57, 83.57 and 133.57 um,
+5 um north of the die's centre line. Pushed north as on the L they left the
+south-west corner's engine logic 45 um from the nearest ``VDD_SW`` bump
+(R39), and the 5 um north of centre bring the firmware row and the
+north-east corner nearer a row (R43). The east column stands over the die's
+edge, so its pads are part bumps. The sources
 file ``signoff/carnation_cp_rect.sources.toml`` is the rectangle's own, and
 its configuration checks it against the built one.
 
