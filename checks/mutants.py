@@ -78,6 +78,11 @@ SURVIVORS = [
              relation="!g.u_sw.port_open || m.u_sw.port_open",
              differing=["u_sw.port_open"]),
 
+    # Bank 0's macro takes its accesses half a cycle early, so an access in
+    # the cycle after a read's reaches the read's data. The shadow_banks case
+    # reads every bank with a write to that bank one cycle behind the read.
+    Survivor(20, "run", run="credits_events"),
+
     Survivor(96, "run", run="ahb"),
 
     # The mutant keeps a timed-out request up through a core reset until

@@ -1197,6 +1197,37 @@ def case_shadow_stream():
     case.read(cp.IRQ_STATUS)
     return case
 
+
+def case_shadow_banks():
+    """Register-bus shadow reads of each bank while the splitter writes other
+    rows of that bank in every cycle."""
+    case = Case("shadow_banks", 17)
+    case.bring_up(ring_dwords=8192, latency=2)
+    watched = [[0xE00 + 16 * row + bank for row in (2, 13)] for bank in range(16)]
+    words = []
+    for offsets in watched:
+        for offset in offsets:
+            words += range_write(offset, case.data(1))
+    case.submit(words)
+
+    # One write a cycle to the bank, rotating over the buses. Each read
+    # yields to a write in its bank, holds the splitter for a cycle and
+    # yields once more, then launches with the next write to its bank one
+    # cycle behind it, which must not reach the read's data.
+    for bank in range(16):
+        words = []
+        for j in range(160):
+            words += range_write(window(j % 10) + 16 * ((j // 10) % 16) + bank, case.data(1))
+        first = len(case.model.writes)
+        case.submit(words, wait=False)
+        case.op(OP_WAIT_WRITES, 0, first + 8, 4000)
+        for offset in watched[bank]:
+            case.read(cp.SHADOW_BASE + 4 * offset)
+        case.wait_done()
+    case.read(cp.CORE_STATUS, 0xFF3E)
+    return case
+
+
 CASES = [
     case_workload,
     case_latency,
@@ -1213,6 +1244,7 @@ CASES = [
     case_mixed,
     case_shadow_skid,
     case_shadow_stream,
+    case_shadow_banks,
 ]
 
 

@@ -27,6 +27,10 @@ mutant below adds about two more.
      - all
      - ``rtl/cp_core.sv:210``
      - equivalent in functional mode, proved by Yosys and ABC on the top
+   * - 20
+     - all, 1.2 GHz
+     - ``rtl/cp_sram_1p_256x32.sv:11``, bank 0
+     - caught by the ``credits_events`` run at 0.833 and 0.909 ns
    * - 96
      - control
      - ``rtl/cp_engine.sv:461`` (at ``de0a4aa``)
@@ -305,3 +309,71 @@ listing them as survivors. Their proofs stand in ``make check_mutants``.
 The whole sign-off of run R13, on the decoder change of ``da4a553``, drew the
 same mutants and gave the same counts (28 of 30, and 20 of 20), and
 ``make check_mutants`` on that RTL answered all three again.
+
+Mutant 20: shadow bank 0 clocked on the falling edge
+----------------------------------------------------
+
+The 1.2 GHz configuration's draw inverts the clock at the macro of shadow
+bank 0 alone (``g_bank[0]``). Every input of the bank comes from core flops,
+so at the falling edge the macro sees what it would see at the next rising
+edge, and each access takes effect half a cycle early. That shows only in the
+read data. A read's data now appear in the middle of its launch cycle, and an
+access to the same bank in the next cycle replaces them half a cycle before
+the shadow captures them. The read then returns the old value of the row
+that the next access touched.
+
+The ``opcodes`` case was meant to catch this. Its shadow-only writes
+alternate banks 15 and 0 at one a cycle while ``0xE00`` of bank 0 is read
+five times. A register-bus read that meets a bank-0 write yields, holds the
+splitter for a cycle and launches in that held cycle, so no write follows it.
+Only a read that arrives in a bank-15 cycle launches just ahead of a bank-0
+write, and which of the two it meets depends on the phase of the clocks. At
+0.909 ns four of the five reads launched ahead of a write, and the first of
+them read 0x53BE4721 for 0x600DF00D. At 0.833 ns all five met a bank-0 write
+and launched with nothing behind them. No other run reads bank 0 with an
+access in the next cycle (the engine's seven bank-0 reads in
+``engine_random`` included).
+
+The ``shadow_banks`` case, which the ``credits_events`` and ``shadow_reads``
+runs play after ``shadow_stream``, takes the phase out. For each of the 16
+banks it sends 160 writes to rows of that bank at one a cycle, rotating over
+the buses, and reads two registers of the bank that the stream leaves alone.
+Such a read yields, holds the splitter, yields once more to the write that
+left before the hold and launches in the next cycle, and the splitter's next
+write to the same bank follows it one cycle later. All 32 reads did so at
+both periods. The interface promises the register's value (Shadow reads over
+AHB), and the mutant returns the old value of the row being written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Verilator, 0.833 and 0.909 ns
+     - the simulator, 0.833 and 0.909 ns
+   * - design
+     - pass
+     - pass
+   * - mutant 20 (``checks/mutants/20.patch``)
+     - fails: ``AHB read 0xb880: seen 0x00000000, expected 0x85a0bcc1``
+     - fails, the same read
+
+The mutation is applied by hand to bank 0's instance in ``cp_shadow``, since
+the wrapper serves all sixteen banks. ``make check_mutants`` now runs it
+against the ``credits_events`` run at both periods in both simulators.
+
+All 14 runs of the design pass at both periods in both simulators
+(``make -f tools/bench.mk bench`` at each ``BENCH_PERIOD_NS``). The sign-off's
+``mutants`` check drew the same mutants again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration, draw
+     - before
+     - after
+   * - 1.2 GHz, all modules (at least 26 of 30)
+     - 27 of 30, survivors 12, 17 and 20
+     - 28 of 30, survivors 12 and 17, mutant 20 caught by ``credits_events``
+   * - 1.2 GHz, control logic (at least 14 of 20)
+     - 20 of 20
+     - 20 of 20

@@ -19,22 +19,122 @@
   realtime     shadow_read_start [$];
   realtime     shadow_read_end [$];
 
-  // A read is failed as soon as it outlasts the bound, well before the time-out
+  // The same reads in core_clk edges from the bridge's accept edge to its
+  // acknowledge. The ports show the acknowledge only through the rest of the
+  // handshake, so the bench follows it across the clocks from the edges of
+  // the read. The request rises at the end of data-phase cycle 1, and each
+  // crossing is seen on the third edge after it (two synchronizer flops, then
+  // the edge that acts). The slave raises ahb_hreadyout on the edge after it
+  // has seen the acknowledge low, and the master samples it one edge later.
+  localparam int SHADOW_ACK_FIRST = 4;
+  localparam int SHADOW_ACK_LAST = 6;
+  localparam int SHADOW_ACK_TRIED = 12;
+
+  realtime shadow_core_edges [$];
+  realtime shadow_fabric_edges [$];
+  int      shadow_ack_most = 0;
+  int      shadow_at_bound = 0;
+
+  always @(posedge core_clk) begin
+    if (shadow_phase) begin
+      shadow_core_edges.push_back($realtime);
+    end
+  end
+
+  // The count-th edge after time t, or -1 while it is still to come
+  function automatic realtime core_edge_after(input realtime t, input int count);
+    foreach (shadow_core_edges[k]) begin
+      if (shadow_core_edges[k] > t) begin
+        count--;
+        if (count == 0) begin
+          return shadow_core_edges[k];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic realtime fabric_edge_after(input realtime t, input int count);
+    foreach (shadow_fabric_edges[k]) begin
+      if (shadow_fabric_edges[k] > t) begin
+        count--;
+        if (count == 0) begin
+          return shadow_fabric_edges[k];
+        end
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // The fabric edge that ends the current read if the acknowledge rises on
+  // core edge ack_edge after the accept, or -1 while that edge is to come
+  function automatic realtime shadow_end_for(input int ack_edge);
+    realtime t;
+    t = fabric_edge_after(shadow_start_ns, 1);
+    if (t >= 0.0) t = core_edge_after(t, 3);
+    if (t >= 0.0) t = core_edge_after(t, ack_edge);
+    if (t >= 0.0) t = fabric_edge_after(t, 3);
+    if (t >= 0.0) t = core_edge_after(t, 3);
+    if (t >= 0.0) t = fabric_edge_after(t, 3);
+    if (t >= 0.0) t = fabric_edge_after(t, 2);
+    return t;
+  endfunction
+
+  // Acknowledge edges that end the read at this fabric edge, fewest and most
+  task automatic shadow_ack_edges(output int fewest, output int most);
+    fewest = 0;
+    most = 0;
+    for (int n = 1; n <= SHADOW_ACK_TRIED; n++) begin
+      if (shadow_end_for(n) == $realtime) begin
+        if (fewest == 0) begin
+          fewest = n;
+        end
+        most = n;
+      end
+    end
+  endtask
+
+  // A read is failed at the first fabric edge past the end that an
+  // acknowledge on the sixth core edge would give, and at the fabric-cycle
+  // bound, well before the time-out
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n || !shadow_watch) begin
       shadow_phase = 1'b0;
     end else begin
       if (shadow_phase) begin
+        realtime latest;
+        shadow_fabric_edges.push_back($realtime);
         shadow_cycles++;
+        latest = shadow_end_for(SHADOW_ACK_LAST);
         if (ahb_hresp === 1'b1) begin
           fail($sformatf("shadow read of 0x%04x ended with ERROR in data-phase cycle %0d", shadow_address, shadow_cycles));
         end else if (ahb_hreadyout === 1'b1) begin
+          int fewest;
+          int most;
           shadow_answered++;
           if (shadow_cycles > shadow_longest) begin
             shadow_longest = shadow_cycles;
           end
           shadow_read_start.push_back(shadow_start_ns);
           shadow_read_end.push_back($realtime);
+
+          shadow_ack_edges(fewest, most);
+          if (fewest == 0) begin
+            fail($sformatf("shadow read of 0x%04x ended in data-phase cycle %0d, which no acknowledge within %0d core edges of the accept gives",
+                           shadow_address, shadow_cycles, SHADOW_ACK_TRIED));
+          end else if (most < SHADOW_ACK_FIRST) begin
+            fail($sformatf("shadow read of 0x%04x ended as an acknowledge on core edge %0d to %0d after the accept, before edge %0d",
+                           shadow_address, fewest, most, SHADOW_ACK_FIRST));
+          end
+          if (fewest > shadow_ack_most) begin
+            shadow_ack_most = fewest;
+          end
+          if (most == SHADOW_ACK_LAST) begin
+            shadow_at_bound++;
+          end
+        end else if (latest >= 0.0 && latest <= $realtime) begin
+          fail($sformatf("shadow read of 0x%04x unanswered in data-phase cycle %0d, which an acknowledge on core edge %0d after the accept would end",
+                         shadow_address, shadow_cycles, SHADOW_ACK_LAST));
         end else if (shadow_cycles >= shadow_bound) begin
           fail($sformatf("shadow read of 0x%04x unanswered after %0d fabric cycles of its data phase, bound %0d at %0.3f ns",
                          shadow_address, shadow_cycles, shadow_bound, core_period_ns));
@@ -46,6 +146,8 @@
         shadow_address = ahb_haddr;
         shadow_cycles = 0;
         shadow_start_ns = $realtime;
+        shadow_core_edges.delete();
+        shadow_fabric_edges.delete();
       end
     end
   end
@@ -158,10 +260,18 @@
     run_case("shadow_skid");
     core_reset(20.0);
     shadow_stream_case();
+
+    // Halted through the reset, so the watch program left in the firmware
+    // macros cannot run again and set its context and error code
+    ahb_write(ADDR_CTRL, 32'h1);
+    core_reset(20.0);
+    run_case("shadow_banks");
     shadow_watch = 1'b0;
 
     $display("shadow reads: %0d answered, longest data phase %0d fabric cycles against a bound of %0d",
              shadow_answered, shadow_longest, shadow_bound);
+    $display("shadow reads: every acknowledge by core edge %0d after the accept, the slowest on edge %0d or later, %0d reads where edge %0d would show",
+             SHADOW_ACK_LAST, shadow_ack_most, shadow_at_bound, SHADOW_ACK_LAST + 1);
     if (shadow_answered == 0) begin
       fail("no register-bus shadow read was answered");
     end
