@@ -359,7 +359,9 @@ AHB), and the mutant returns the old value of the row being written.
 
 The mutation is applied by hand to bank 0's instance in ``cp_shadow``, since
 the wrapper serves all sixteen banks. ``make check_mutants`` now runs it
-against the ``credits_events`` run at both periods in both simulators.
+against the ``credits_events`` run at both periods in both simulators, as for
+mutant 96. Alone it took 34 minutes on a shared machine, nearly all of it in
+the four Verilator builds.
 
 All 14 runs of the design pass at both periods in both simulators
 (``make -f tools/bench.mk bench`` at each ``BENCH_PERIOD_NS``). The sign-off's
@@ -377,3 +379,13 @@ All 14 runs of the design pass at both periods in both simulators
    * - 1.2 GHz, control logic (at least 14 of 20)
      - 20 of 20
      - 20 of 20
+   * - 1.1 GHz, all modules
+     - 28 of 30, mutant 20 caught by ``opcodes`` (R37)
+     - 28 of 30, mutant 20 caught by ``opcodes``
+   * - 1.1 GHz, control logic
+     - 20 of 20 (R37)
+     - 20 of 20
+
+The sign-off names the first run in its order that fails, so at 1.1 GHz it
+still names ``opcodes``, whose bank-0 reads catch the mutant at 0.909 ns by
+the phase of the clocks.
