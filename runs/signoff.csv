@@ -70,3 +70,27 @@ carnation_cp_eco,setup_slack_ns,0.030159
 carnation_cp_eco,synth_cells,54705
 carnation_cp_eco,timed_endpoints,129055
 carnation_cp_eco,wire_length_um,540362
+carnation_cp_rect,bench_power_context_changes,44
+carnation_cp_rect,bench_power_from_ns,14239
+carnation_cp_rect,bench_power_held_cycles,5522
+carnation_cp_rect,bench_power_holds,44
+carnation_cp_rect,bench_power_to_ns,24379
+carnation_cp_rect,bench_power_writes_per_kcycle,504
+carnation_cp_rect,bench_shadow_read_writes_per_kcycle,985
+carnation_cp_rect,bench_steady_from_ns,5225
+carnation_cp_rect,bench_steady_to_ns,12715
+carnation_cp_rect,bench_write_latency_cycles,8
+carnation_cp_rect,bench_writes_per_kcycle,1000
+carnation_cp_rect,cell_area_um2,12324.3
+carnation_cp_rect,core_area_um2,31308.1
+carnation_cp_rect,die_area_um2,32083.9
+carnation_cp_rect,excepted_endpoints,19052
+carnation_cp_rect,exceptions,54
+carnation_cp_rect,hold_slack_ns,0.008551
+carnation_cp_rect,max_delays_ns,18.409
+carnation_cp_rect,period_ns,0.909
+carnation_cp_rect,power_mw,144.94
+carnation_cp_rect,setup_slack_ns,0.02974
+carnation_cp_rect,synth_cells,55788
+carnation_cp_rect,timed_endpoints,129530
+carnation_cp_rect,wire_length_um,568717
