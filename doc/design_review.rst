@@ -599,7 +599,7 @@ scan rules were worked through and found sound.
      - The die is 204.174 by 157.14 um (574 rows), 32,083.9 um2, with goals
        on die width (at most 204.18 um) and die area.
      - the sign-off's ``die_width_um`` and ``die_area_um2`` on the
-       rectangle, R42, R43
+       rectangle, R42, R44, R45
    * - DV-2
      - No always-on cell may stand between the south band and the north
        band, and repair's buffers join their driver's fence, so the north
@@ -610,7 +610,8 @@ scan rules were worked through and found sound.
        band and a BUFx12f in the west band, fixed in size, with its nets
        left alone by repair. A strong driver alone read 334 ps in R39.
      - slew on the branch after global routing (R39, R40: 65 and 183 ps),
-       and the sign-off's electrical check on the rectangle, R40 to R43
+       and the sign-off's electrical check on the rectangle, R40 to R42,
+       R44, R45
    * - DV-3
      - Above the queue band the rectangle leaves about 108 by 197 um. The
        engine over a two-high shadow needs 133 um of height, and the three
@@ -624,7 +625,7 @@ scan rules were worked through and found sound.
        can be held to 65%: the queue band starts at 64.9%, the west part and the
        front end at 65.4%.
      - the floorplan stage's region report and the floorplan check's
-       placed utilization, R39, R42, R43
+       placed utilization, R39, R43, R45
    * - DV-4
      - The shared sign-off settings carried the check that the committed
        bump feed points equal the built ones, with the L's file, and
@@ -634,7 +635,7 @@ scan rules were worked through and found sound.
      - Each configuration names its layout's committed sources and their
        check; the rectangle has ``signoff/carnation_cp_rect.sources.toml``.
      - ``signoff validate`` and the ``lock`` and ``rebuilt`` checks on each
-       of the three configurations (R41), and each sign-off, R43
+       of the three configurations (R42), and each sign-off, R45
    * - DV-5
      - The 1.2 GHz grade keeps 2.8 ps over its +25 ps goal, and the record's
        tolerance at 0.833 ns is 16.7 ps, so an L that differs from 1.4 by a
@@ -644,4 +645,4 @@ scan rules were worked through and found sound.
        1.4's before derivative work lands, and the L's target is SIGNOFF
        PASS with the grade's goals.
      - R38 (byte-equal at every stage compared), and the clean build of
-       R43
+       R45
