@@ -13,12 +13,13 @@ BENCH_SEED ?= 1
 BENCH_RUNS := workload latency backpressure opcodes errors ahb bridge_timeout shadow_reads resets_traffic \
               resets_minimum power_cycle power_handshake credits_events engine_random
 
-BENCH_RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL ?= rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_DEFINES ?=
 BENCH_MODELS := $(sort $(wildcard tb/sram/*.sv)) tb/cells/asap7_cells.sv
 BENCH_TB := tb/carnation_cp_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
-BENCH_INCDIR := +incdir+tb
+BENCH_INCDIR := +incdir+tb $(addprefix +define+,$(BENCH_DEFINES))
 BENCH_DATA := $(wildcard tests/cases/*.hex) fw/firmware.hex
 
 # A random start state for the run that applies the shortest resets first

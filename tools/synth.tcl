@@ -59,7 +59,11 @@ if {$by_unit} {
 
 # Reads past the end of an array take a fixed value, which the word-level
 # reference of the equivalence check needs.
-read_rtl -top $top -ignore_assertions -undefined fixed {*}$::env(RTL_FILES)
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+  lappend defines -define $name
+}
+read_rtl -top $top -ignore_assertions -undefined fixed {*}$defines {*}$::env(RTL_FILES)
 # The speed grade's file sets the core period as a variable of this script,
 # which read_sdc sees; the mode's constraints come last.
 set sdc_files $::env(SYNTH_SDC)
