@@ -352,7 +352,11 @@ module cp_core
   );
 
   for (genvar n = 0; n < NUM_BUSES; n++) begin : u_queue
+`ifdef CP_QUEUE_RF
+    cp_sb_queue_rf u_sb (
+`else
     cp_sb_queue u_sb (
+`endif
       .clk          (core_clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
