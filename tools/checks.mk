@@ -21,3 +21,6 @@ MUTANT_SIM = poppy sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS
 MUTANT_EQUIV_WALL_S ?= 3600
 MUTANT_EQUIVALENCE = tools/mutant_equiv.sh {golden} {candidate} {top} {folder} {clocks} {resets} {held} \
 	{reset_cycles} $(CHECK_THREADS) $(MUTANT_EQUIV_WALL_S) {liberty}
+
+# Lockstep of the flop and register-file queues
+QUEUE_LOCKSTEP_SIM = poppy sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS)
