@@ -30,7 +30,9 @@ TOP := carnation_cp
 # Layout: the description of the outline, regions, macros, pins and bumps
 # that every layout stage and check reads. The L (l) is the block's layout,
 # built at the 1.2 GHz grade's constraints; the rectangle (rect) is its
-# derivative, built at 1.1 GHz in a folder of its own.
+# derivative, built at 1.1 GHz in a folder of its own, and so is the compact
+# derivative (rfq), whose state-bus queues keep their entries in register
+# files.
 LAYOUT_NAME ?= l
 LAYOUT_FILE := layouts/$(LAYOUT_NAME).toml
 export LAYOUT_FILE
@@ -42,18 +44,24 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The compact derivative adds the register-file queue of rtl/rfq, which no
+# other layout reads, and its define selects that queue in the core.
+RTL_VARIANT_rfq := $(sort $(wildcard rtl/rfq/*.sv))
+RTL_DEFINES_rfq := CP_QUEUE_RF
+RTL := rtl/cp_pkg.sv $(filter-out rtl/cp_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(RTL_VARIANT_$(LAYOUT_NAME))
+RTL_DEFINES := $(RTL_DEFINES_$(LAYOUT_NAME))
 # Speed grade of the layout flow. The grade's file sets the core period and
 # is read ahead of each mode's constraints; shift has no core period.
-LAYOUT_GRADE := l=1200mhz rect=1100mhz
+LAYOUT_GRADE := l=1200mhz rect=1100mhz rfq=1100mhz
 # The configuration that judges the layout alone: the L's at 1.1 GHz, or the
-# rectangle's
+# derivative's
 SIGNOFF_CONFIG := $(TOP)$(LAYOUT_SUFFIX)
 GRADE ?= $(patsubst $(LAYOUT_NAME)=%,%,$(filter $(LAYOUT_NAME)=%,$(LAYOUT_GRADE)))
 SDC_GRADE := constraints/grade_$(GRADE).sdc
 SDC_FUNC := $(SDC_GRADE) constraints/func.sdc
 mode_sdc = $(if $(filter shift,$(1)),constraints/shift.sdc,$(SDC_GRADE) constraints/$(1).sdc)
-MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+MACROS_rfq := fakeregfile_32x46
+MACROS := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 $(MACROS_$(LAYOUT_NAME))
 
 include tools/flow.mk
 -include tools/bench.mk
@@ -75,11 +83,12 @@ gds: $(BUILD)/final.gds
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
 
 # Signatures
-# $(call signature,STAGE,FILES) hashes the files and the tool versions, and
-# touches the signature only when the hash differs from the last one.
+# $(call signature,STAGE,FILES[,TEXT]) hashes the files, the tool versions and
+# any text given, and touches the signature only when the hash differs from
+# the last one.
 define signature
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) $(THREADS)"; } | sha256sum > $(BUILD)/$(1).sig.new
+	@{ sha256sum $(2); echo "$(TOOL_VERSIONS) $(THREADS)$(if $(3), $(3))"; } | sha256sum > $(BUILD)/$(1).sig.new
 	@cmp -s $(BUILD)/$(1).sig.new $(BUILD)/$(1).sig && rm $(BUILD)/$(1).sig.new || mv $(BUILD)/$(1).sig.new $(BUILD)/$(1).sig
 endef
 
@@ -101,13 +110,14 @@ define layout
 endef
 
 # Synthesis
-# Both layouts take the one netlist, synthesized at the 1.2 GHz grade's
-# constraints whatever grade the layout is built at.
+# Every layout's netlist is synthesized at the 1.2 GHz grade's constraints
+# whatever grade the layout is built at. The L and the rectangle take one
+# netlist; the compact derivative's RTL differs in its queues.
 SYNTH_SDC_FUNC := constraints/grade_1200mhz.sdc constraints/func.sdc
 $(BUILD)/synth.sig $(BUILD)/synth.v synth_units: SDC_FUNC := $(SYNTH_SDC_FUNC)
 
 $(BUILD)/synth.sig: FORCE
-	$(call signature,synth,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk)
+	$(call signature,synth,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/flow.mk,$(RTL_DEFINES))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sig
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -349,17 +359,21 @@ BENCH_PERIODS := 0.909 0.833
 bench_grades:
 	@for period in $(BENCH_PERIODS); do \
 		echo "bench at $$period ns"; \
-		$(MAKE) --no-print-directory -f tools/bench.mk BENCH_PERIOD_NS=$$period BENCH_DIR=build/bench_$$period bench || exit 1; \
+		$(MAKE) --no-print-directory -f tools/bench.mk BENCH_PERIOD_NS=$$period BENCH_DIR=build/bench$(LAYOUT_SUFFIX)_$$period \
+			BENCH_RTL="$(RTL)" BENCH_DEFINES="$(RTL_DEFINES)" bench || exit 1; \
 	done
 
 # Continuous integration
-# Every step must pass, in this order: the function group of the 1.1 GHz
-# configuration (the RTL and bench are shared, so they run once), lock and
-# design of the other two, then each layout's flow through the routed
-# reports with its equivalence, early and floorplan checks. The two layouts'
-# flows run side by side.
+# Every step must pass, in this order: the function group of the L's 1.1 GHz
+# configuration and of the compact derivative's, whose RTL differs in its
+# queues (the L's RTL and bench serve the other two), the lockstep check of
+# the two queues, lock and design of the other two configurations, then each
+# layout's flow through the routed reports with its equivalence, early and
+# floorplan checks. The layouts' flows run side by side.
 ci:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(TOP)_rfq.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci_rfq
+	$(MAKE) --no-print-directory check_queue_lockstep check_queue_lockstep_fault
 	signoff run signoff/$(TOP)_1200mhz.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff_ci_1200mhz
 	signoff run signoff/$(TOP)_rect.toml -j $(SIGNOFF_THREADS) --only lock,design --out build/signoff_ci_rect
 	@$(call each_layout,ci_layout)
@@ -373,7 +387,7 @@ ci_layout:
 
 # $(call each_layout,TARGET) makes TARGET for every layout side by side, each
 # in its own build folder with its log under build/, and fails if any fails
-LAYOUTS := l rect
+LAYOUTS := l rect rfq
 define each_layout
 	pids=""; \
 	for layout in $(LAYOUTS); do \
@@ -390,10 +404,11 @@ endef
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-# The mutants read the RTL alone, so they run with the L's checks only. The
-# rectangle is signed off at 1.1 GHz alone.
+# The mutants' answers read the L's RTL alone, so they run with the L's
+# checks only, and the lockstep of the queues with the compact derivative's.
+# The rectangle and the derivative are signed off at 1.1 GHz alone.
 OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff abstract_pins \
-	$(if $(filter l,$(LAYOUT_NAME)),mutants)
+	$(if $(filter l,$(LAYOUT_NAME)),mutants) $(if $(filter rfq,$(LAYOUT_NAME)),queue_lockstep queue_lockstep_fault)
 # Core periods of the 1.1 and 1.2 GHz grades for the netlist simulations
 CHECK_PERIODS := 0.909 $(if $(filter l,$(LAYOUT_NAME)),0.833)
 UPF ?= constraints/$(TOP).upf
@@ -477,15 +492,52 @@ check_mutants:
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
 		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Sign-off: both layouts' flows side by side, the configurations of each
-# layout on its build, one after the other, then the project's own checks on
-# both layouts. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_CONFIGS := l:$(TOP)_1200mhz l:$(TOP) rect:$(TOP)_rect
+# The register-file queue against the flop queue, output by output in every
+# cycle, on random legal traffic. It reads the RTL alone. The fault run
+# plants the deliberate fault of tests/cases in a copy of the queue and
+# passes only when the check fails on it.
+.PHONY: check_queue_lockstep check_queue_lockstep_fault
+check_queue_lockstep:
+	python3 checks/queue_lockstep.py --simulator '$(QUEUE_LOCKSTEP_SIM)' --work build/queue_lockstep
+
+check_queue_lockstep_fault:
+	@rm -rf build/queue_lockstep_fault && mkdir -p build/queue_lockstep_fault/rtl
+	@cp -r rtl/rfq build/queue_lockstep_fault/rtl/rfq
+	@patch -s -p1 -d build/queue_lockstep_fault < tests/cases/queue_lockstep_fault.patch
+	@if python3 checks/queue_lockstep.py --simulator '$(QUEUE_LOCKSTEP_SIM)' --work build/queue_lockstep_fault/work \
+		--queue-sources build/queue_lockstep_fault/rtl/rfq > build/queue_lockstep_fault/check.log 2>&1; then \
+		echo "check_queue_lockstep_fault: FAIL the check passed on the planted fault"; exit 1; \
+	fi
+	@grep -q '^queue_lockstep: FAIL' build/queue_lockstep_fault/check.log \
+		|| { echo "check_queue_lockstep_fault: FAIL the check ended without its verdict"; tail -n 5 build/queue_lockstep_fault/check.log; exit 1; }
+	@echo "check_queue_lockstep_fault: pass, the check failed on the planted fault"
+	@grep -m 1 '^queue_lockstep: FAIL' build/queue_lockstep_fault/check.log
+
+# Sign-off: the layouts' flows side by side, then the configurations in
+# lanes beside the project's own checks of every layout. A lane signs off
+# its configurations one after the other, each on its layout's build, and
+# two lanes run at once. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_LANES := l:$(TOP)_1200mhz+l:$(TOP) rect:$(TOP)_rect+rfq:$(TOP)_rfq
 SIGNOFF_FLAGS ?=
 signoff:
 	@$(call each_layout,signoff_flow)
+	@lanes=""; index=0; \
+	for lane in $(SIGNOFF_LANES); do \
+		index=$$((index + 1)); \
+		echo "sign-off lane $$index, $$lane: build/signoff_lane_$$index.log"; \
+		$(MAKE) --no-print-directory signoff_lane SIGNOFF_LANE="$$lane" > build/signoff_lane_$$index.log 2>&1 & \
+		lanes="$$lanes $$index:$$!"; \
+	done; \
+	own=""; ( $(call each_layout,signoff_own) ) || own="own checks"; \
+	failed=""; \
+	for entry in $$lanes; do wait $${entry#*:} || failed="$$failed lane $${entry%%:*}"; done; \
+	for entry in $$lanes; do grep -E '^(signoff run|SIGNOFF)' build/signoff_lane_$${entry%%:*}.log; done; \
+	if [ -n "$$failed$$own" ]; then echo "signoff: FAIL in$$failed $$own"; exit 1; fi
+
+.PHONY: signoff_lane
+signoff_lane:
 	@failed=""; \
-	for entry in $(SIGNOFF_CONFIGS); do \
+	for entry in $(subst +, ,$(SIGNOFF_LANE)); do \
 		layout=$${entry%%:*}; config=$${entry#*:}; \
 		build=build/$(TOP)$$( [ $$layout = l ] || echo _$$layout ); \
 		echo "signoff run signoff/$$config.toml -D build=$$build -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config"; \
@@ -493,7 +545,6 @@ signoff:
 			--out build/signoff/$$config || failed="$$failed $$config"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
-	@$(call each_layout,signoff_own)
 
 .PHONY: signoff_flow
 signoff_flow: gds report_routed
@@ -514,6 +565,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # and serve every grade.
 HANDOFF_GRADES_l := 1200mhz 1100mhz
 HANDOFF_GRADES_rect := 1100mhz
+HANDOFF_GRADES_rfq := 1100mhz
 HANDOFF_GRADES := $(HANDOFF_GRADES_$(LAYOUT_NAME))
 HANDOFF_CONSTRAINTS := $(foreach grade,$(HANDOFF_GRADES),$(grade)_func $(grade)_off) shift
 # $(call handoff_sources,NAME): the committed files of GRADE_MODE or shift

@@ -30,7 +30,9 @@ set_load 3 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set typical_only [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_256x32}]
+# Every SRAM and register file of the kit has a typical view only, and each
+# layout loads the ones it places, so one pattern selects them in every session.
+set typical_only [get_lib_cells */fake*]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 

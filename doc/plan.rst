@@ -1216,6 +1216,210 @@ spare stage puts six islands in the west band (18 always-on flops within
 reach of ``fabric_clk``), two in each horizontal band and a 10 by 10 grid
 over the switched core.
 
+Compact derivative
+------------------
+
+A cost-reduced GPU of the family takes the rectangle's place with a shorter
+slot, so from release 1.6 the block also comes as a compact derivative whose
+state-bus queues keep their entries in two-port register files. The function
+at the ports is the rectangle's in every cycle. It is signed off at 1.1 GHz
+under ``signoff/carnation_cp_rfq.toml``, with the 1.2 GHz grade's margins as
+its goals, and its build folder is ``build/carnation_cp_rfq``
+(``LAYOUT_NAME=rfq``). The L and the rectangle are unchanged.
+
+Queue storage
+~~~~~~~~~~~~~
+
+The queue is ``cp_sb_queue_rf`` in ``rtl/rfq``. ``cp_core`` instantiates it
+in place of ``cp_sb_queue`` when ``CP_QUEUE_RF`` is defined, and only
+``design_rfq.json`` and the derivative's make variables define it and read
+``rtl/rfq``, so the other layouts' file lists and netlists stay as they were.
+Credit counting, the send decision and the ``sbN_`` output flops are the flop
+queue's. Each entry keeps 46 bits in one ``fakeregfile_32x46`` and the top
+two context bits in a 32-row array of flops beside it.
+
+The macro reads on its clock edge, so the head waits in a two-entry prefetch
+of flops ahead of the output flops. A write from the map stage goes straight
+into the prefetch when the register file holds no unread row and the
+prefetch has room after this cycle's send and the read that lands in it;
+otherwise it is written to the row at the write pointer. A read is issued
+when a row written at an earlier edge is waiting and the prefetch will hold
+at most one entry after this edge. So the prefetch holds two entries, or one
+and a read in flight, whenever the register file holds any, and a full queue
+with credits sends one write every cycle. The prefetch's entries count
+toward the 28, which 32 rows and two prefetch entries hold with room. No row
+is read in the cycle it is written, and only written rows reach the prefetch,
+so no unknown from the macro reaches a port.
+
+The write port is enabled for every write that might go to the register
+file, before the send decision is known, which keeps the credit compare off
+its enable. Such a write lands on the free row at the write pointer and
+counts only when the entry really goes there; an uncounted row is written
+again by the next one. Each port's clock has its own gate, enabled by that
+port's access and closed while ``scan_en`` is high. ``hold`` blocks sending
+and loads 0 into the output flops and nothing more. A core reset clears the
+pointers, the counts, the prefetch and a read in flight, so rows left from
+before a power-off are never read. Scan reaches every flop of the queue, but
+not the macro rows.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The derivative's netlist, synthesized at the 1.2 GHz grade's constraints as
+the others are, has 42,700 cells and 8,740 registers against the
+rectangle's 55,812 and 20,355. By unit, with the macros at their LEF size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - unit
+     - area (um2)
+     - of which macros
+     - rectangle
+   * - queues (ten)
+     - 2,452.6
+     - 1,021.4
+     - 5,372.5
+   * - address map
+     - 706.4
+     - 0
+     - with the front end
+   * - shadow
+     - 5,800.3
+     - 5,617.9
+     - the same
+   * - engine, events, bridge, fetch
+     - 6,256.6
+     - 3,370.8
+     - the same
+   * - front end (stream, aligner, splitter, decoder)
+     - 1,210.6
+     - 561.8
+     - 1,908.6 with the map
+   * - always-on
+     - 175.9
+     - 0
+     - the same
+   * - total
+     - 16,602.3
+     - 10,571.9
+     - 19,500.9
+
+The queues' logic came to 1,431 um2 against the 826 um2 that the plan of the
+release estimated. Each queue keeps 48 output flops, 96 prefetch flops, 64
+flops of the top bits and its pointers, and the macro's LEF is 102.1 um2
+against 82.4 um2 in its Liberty view.
+
+Outline
+~~~~~~~
+
+The die is as wide as the rectangle's, 204.174 um. At 62% the 16,602.3 um2
+need a core of 26,778 um2, 132.56 um high, and the next whole row pair gives
+246 pairs (132.84 um, 61.9%). The always-on bands then take 1,570 um2 of the
+core with 176 um2 in them, so the switched regions together start at 65.03%
+and one of them would start over 65%. One row pair more gives 247 pairs: a
+core of 202.014 by 133.38 um, a die of 204.174 by 135.54 um and 27,673.7 um2,
+61.6% of the core and 13.7% under the rectangle's die, against a goal of at
+most 28,875 um2. The outline is fixed there.
+
+The edges, pin order, always-on bands and the enable's branch through the
+west band are the rectangle's. The west edge holds its 149 pins in 133 um.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+The ten register files stand in a row at the foot of the queue band, just
+above the south band, each under its own bus's pins. They form five facing
+pairs, each pair's channel on the boundary between its two buses' pins, at a
+pitch of 39.36 um, the pins of two buses on the south edge rounded to the
+M4 track pitch. A pair is 20.49 um wide with its 8.33 um channel, which holds
+five hold buffers for each of the macro's 104 inputs at half density, so
+about 19 um of logic stands between pairs. The band also holds the address
+map, which feeds the queues, and is as tall as its contents need at 65%,
+24.84 um (46 rows), over the 18.4 um that the macros alone need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 24 28
+
+   * - group
+     - macros
+     - size with channels
+     - place (core, lower left)
+   * - queues
+     - ten 32x46 register files in five pairs
+     - 178.0 by 17.0 um
+     - x 14.8, y 2.71
+   * - firmware
+     - four 256x64 in two facing pairs
+     - 75.1 by 42.2 um
+     - x 16.3, top at the north band less a halo
+   * - scratch
+     - two 128x64 register files, one pair
+     - 22.9 by 33.8 um
+     - x 68.4, under the firmware's east end
+   * - shadow
+     - sixteen 256x32 in four pairs, two high
+     - 83.2 by 84.4 um
+     - x 91.9, on the queue band
+   * - stream
+     - two 128x64 register files, one pair
+     - 22.9 by 33.8 um
+     - x 178.6, north-east corner
+
+Above the queue band 104.2 um remain, in which the rectangle's groups keep
+their west-to-east order and x positions: the shadow two high on the band,
+the firmware row under the north band with the scratch pair under its east
+end, and the stream pair in the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - region
+     - box (core, um)
+     - contents
+     - starting utilization
+   * - queue band
+     - x 5.45 to 202.01, y 2.16 to 27.00
+     - 3,159.0 um2 (queues and map)
+     - 64.7%
+   * - west part
+     - x 5.45 to 177.98, y 27.00 to 131.22, and x 177.98 to 202.01,
+       y 27.00 to 53.46
+     - 12,056.9 um2 (shadow and engine)
+     - 64.8%
+   * - front end
+     - x 177.98 to 202.01, y 53.46 to 131.22
+     - 1,210.6 um2
+     - 64.8%
+   * - core
+     - everything
+     - 16,602.3 um2
+     - 61.6%
+
+The front end alone would need only an 18 um column at 65%, narrower than
+the stream pair, so it takes the column over the pair from 53.46 um up and
+the west part takes the corner under it.
+
+Power, clocks and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bump array keeps the 50 um pitch, the ``VDD_AON`` column over the west
+band and the alternating switched columns, in three rows centred on the die
+(y 17.77, 67.77 and 117.77 um), so the first row stands over the register
+files. The ten register files count 1.6 mW each in the IR estimate, 16 mW
+along the south edge. The sources file
+``signoff/carnation_cp_rfq.sources.toml`` is the derivative's own.
+
+The register files' twenty clock pins hang behind their clock gates on the
+``core_clk`` tree. The sixteen scan chains follow the derivative's placement,
+and the spare stage puts six islands in the west band, as on the rectangle.
+The typical-only derate of the constraints selects every kit macro with the
+pattern ``*/fake*``, so the register files take it in this layout's sessions
+and the other layouts' sessions select what they did before.
+
 RTL freeze
 ----------
 

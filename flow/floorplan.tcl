@@ -285,6 +285,15 @@ while {[llength $frontier]} {
 }
 puts "floorplan: port clamps' enable and $cone_moved cells of its tree in $enable_band"
 
+# The address map counts as a unit of its own only where an area names it;
+# elsewhere it stays with the front end.
+set map_unit 0
+foreach unit_area [dict get $layout area] {
+  if {"map" in [dict get $unit_area units]} {
+    set map_unit 1
+  }
+}
+
 proc named_class {name} {
   if {[info exists ::in_band($name)]} {
     return band
@@ -294,6 +303,9 @@ proc named_class {name} {
   }
   if {[regexp {^u_sw[./]u_queue} $name]} {
     return queues
+  }
+  if {$::map_unit && [regexp {^u_sw[./]u_map[./]} $name]} {
+    return map
   }
   if {[regexp {^u_sw[./]u_shadow[./]} $name]} {
     return shadow
@@ -356,7 +368,7 @@ puts "floorplan: unnamed cells assigned to units in $round rounds, [llength $unl
 
 # Area of each region's contents
 
-foreach class {band aon queues shadow engine stream} {
+foreach class {band aon queues map shadow engine stream} {
   set area($class) 0.0
   set macro_area($class) 0.0
 }
@@ -620,7 +632,7 @@ set halo_y 0.54
 proc macros_of {unit master_name} {
   set found {}
   foreach inst $::macros {
-    if {[regexp "^u_sw\[./\]$unit\[./\]" [$inst getName]] \
+    if {[regexp [format {^u_sw[./]%s[./\\[]} $unit] [$inst getName]] \
       && [[$inst getMaster] getName] eq $master_name} {
       lappend found [list [$inst getName] $inst]
     }
@@ -652,7 +664,7 @@ set soft_blockages {}
 # group also moves left until the R0 pins' outer edge sits 20 nm to the right
 # of a track. Pairs are widened to a whole number of pitches, so one shift
 # serves the whole group and neighbouring pairs keep abutting exactly.
-proc place_pairs {insts x y rows} {
+proc place_pairs {insts x y rows pair_pitch} {
   set pitch 48
   set master [[lindex $insts 0] getMaster]
   set width [um [$master getWidth]]
@@ -661,6 +673,12 @@ proc place_pairs {insts x y rows} {
   set pair_nm [expr {round((2 * $width + $channel) * 1000)}]
   set channel [expr {$channel + (($pitch - ($pair_nm % $pitch)) % $pitch) / 1000.0}]
   set pair_width [expr {2 * $width + $channel}]
+  # Pairs spread at a pitch of their own stand that far apart, rounded to
+  # whole track pitches
+  set pair_step $pair_width
+  if {$pair_pitch > $pair_width} {
+    set pair_step [expr {round($pair_pitch * 1000 / $pitch) * $pitch / 1000.0}]
+  }
 
   # Stacked macros keep four pitches apart: abutting, the wire to a lower
   # bank's top pin was too close to the upper bank's obstruction
@@ -676,7 +694,7 @@ proc place_pairs {insts x y rows} {
 
   set index 0
   foreach inst $insts {
-    set left [expr {($index / (2 * $rows)) * $pair_width}]
+    set left [expr {($index / (2 * $rows)) * $pair_step}]
     set bottom [expr {(($index / 2) % $rows) * ($height + $stack_gap)}]
     if {$index % 2 == 0} {
       set orient MY
@@ -693,7 +711,11 @@ proc place_pairs {insts x y rows} {
   }
   set pairs [expr {($index + 2 * $rows - 1) / (2 * $rows)}]
   # One pitch more, since the next group's own shift may move it left
-  return [list [expr {$pairs * $pair_width + $pitch / 1000.0}] [expr {$rows * ($height + $stack_gap)}]]
+  set group_width [expr {$pairs * $pair_width + $pitch / 1000.0}]
+  if {$pair_step != $pair_width} {
+    set group_width [expr {($pairs - 1) * $pair_step + $pair_width + $pitch / 1000.0}]
+  }
+  return [list $group_width [expr {$rows * ($height + $stack_gap)}]]
 }
 
 proc require {insts count what} {
@@ -724,7 +746,8 @@ foreach macro_group [dict get $layout macros] {
   } else {
     set y [expr {[dict get $macro_group y_top] - $rows * $height - ($rows - 1) * $stack_gap}]
   }
-  lassign [place_pairs $insts $x $y $rows] group_width($name) group_height($name)
+  set pair_pitch [expr {[dict exists $macro_group pair_pitch] ? [dict get $macro_group pair_pitch] : 0.0}]
+  lassign [place_pairs $insts $x $y $rows $pair_pitch] group_width($name) group_height($name)
   set group_x($name) $x
   puts [format "floorplan: macro group %-8s %2d x %s at %.3f %.3f, %.2f x %.2f um" $name [llength $insts] \
     [dict get $macro_group master] $x $y $group_width($name) $group_height($name)]

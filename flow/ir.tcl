@@ -32,6 +32,7 @@ array set macro_watts {
   fakeram_256x64 0.002
   fakeregfile_128x64 0.002
   fakeram7_256x32 0.0012
+  fakeregfile_32x46 0.0016
 }
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -9,7 +9,7 @@ import tomllib
 KINDS = ("west", "horizontal", "vertical")
 SIDES = ("west", "south", "north", "notch_south", "notch_west")
 ORDERS = ("west", "buses", "bits")
-UNITS = ("queues", "shadow", "engine", "stream")
+UNITS = ("queues", "map", "shadow", "engine", "stream")
 
 
 class DescriptionError(Exception):
@@ -107,7 +107,7 @@ def load(path):
             raise DescriptionError(f"{where}: give y or y_top")
         if "x_after" in group and group["x_after"] not in groups:
             raise DescriptionError(f"{where}: x_after names no group placed before it")
-        for key in ("x", "y", "y_top"):
+        for key in ("x", "y", "y_top", "pair_pitch"):
             if key in group:
                 group[key] = float(need(group, key, float, where))
         groups.add(name)
