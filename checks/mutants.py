@@ -23,6 +23,13 @@ BENCH = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb" / "sram").gl
     "tb/cells/asap7_cells.sv", "tb/carnation_cp_tb.sv"]
 CELL_MODELS = ROOT / "tb" / "cells" / "asap7_cells.sv"
 
+# The compact derivative adds the register-file queue, which its define
+# selects in the core
+RTL_RFQ = RTL + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "rfq").glob("*.sv"))
+DEFINES_RFQ = ["CP_QUEUE_RF"]
+QUEUE_RF = ["rtl/cp_pkg.sv", "rtl/cp_clock_gate.sv", "rtl/rfq/cp_sb_queue_rf.sv", "rtl/rfq/cp_sram_2p_32x46.sv",
+            "tb/sram/fakeregfile_32x46.sv"]
+
 # Shortest reset of either port, in cycles of its clock
 RESET_CYCLES = 4
 
@@ -62,6 +69,8 @@ class Survivor:
     relation: str = ""
     differing: list = field(default_factory=list)
     interface: bool = False
+    defines: list = field(default_factory=list)
+    macro_models: bool = False
 
 
 SURVIVORS = [
@@ -96,6 +105,34 @@ SURVIVORS = [
 ]
 
 
+# The compact derivative's draw
+RFQ_SURVIVORS = [
+    # The L's proof, on the same module and files
+    Survivor(12, "equivalence", top="cp_power_seq", files=["rtl/cp_sync.sv", "rtl/cp_power_seq.sv"],
+             clocks=["clk"], resets={"rst_n": 0, "clamp_rst_n": 0}),
+
+    # The L's proof, with the register-file queue cut in place of the flop queue
+    Survivor(17, "induction", top="carnation_cp", files=RTL_RFQ, defines=DEFINES_RFQ,
+             cut=[unit if unit != "cp_sb_queue" else "cp_sb_queue_rf" for unit in GATE_UNRELATED],
+             held={"scan_en": 0, "scan_mode": 0},
+             lemma="!(g.u_sw.u_fetch.request_valid || g.u_sw.u_stream.cmd_ready) || g.u_sw.port_open",
+             relation="!g.u_sw.port_open || m.u_sw.port_open",
+             differing=["u_sw.port_open"]),
+
+    # The open gate clocks the macro's read port in every cycle, and the
+    # macro still reads only with ren_in high. The macro runs on its model so
+    # that its rows and read data are registers of both designs. The gate's
+    # latch is the one register that may differ.
+    Survivor(18, "induction", top="cp_sb_queue_rf", files=QUEUE_RF, macro_models=True, held={"scan_en": 0},
+             differing=["u_read_gate.u_icg.enable_latched"]),
+
+    # No bench run sends an entry through queue 5's register file, and the
+    # lockstep of the two queues does
+    Survivor(22, "lockstep"),
+]
+DESIGNS = {"l": (SURVIVORS, PATCHES), "rfq": (RFQ_SURVIVORS, PATCHES / "rfq")}
+
+
 def fail(message):
     print(f"{CHECK}: FAIL {message}")
     sys.exit(1)
@@ -122,6 +159,12 @@ def yosys(script, lines, timeout_s=1800, judged=False):
     return log, status
 
 
+def changed_files(rtl_dir):
+    """Sources under rtl_dir that differ from the design's, relative to rtl/"""
+    return [path.relative_to(rtl_dir) for path in sorted(Path(rtl_dir).rglob("*.sv"))
+            if path.read_bytes() != (ROOT / "rtl" / path.relative_to(rtl_dir)).read_bytes()]
+
+
 def mutated_copy(patch, work):
     """A copy of rtl/ with the mutation applied, under work/rtl"""
     if not patch.is_file():
@@ -132,8 +175,7 @@ def mutated_copy(patch, work):
                  work / "patch.log", 60)
     if status != 0:
         fail(f"patch {patch} does not apply, see {work / 'patch.log'}")
-    changed = [path.name for path in sorted((work / "rtl").glob("*.sv"))
-               if path.read_bytes() != (ROOT / "rtl" / path.name).read_bytes()]
+    changed = changed_files(work / "rtl")
     if not changed:
         fail(f"patch {patch} changes nothing under rtl/")
     return work / "rtl"
@@ -201,14 +243,58 @@ def answer_with_run(survivor, patch, work, args):
     return problems, f"caught by run {survivor.run} at {periods}"
 
 
+# Lockstep of the two queues
+
+def lockstep(sources, work, args):
+    """Runs the lockstep check on the register-file queue in sources; returns its exit status and last verdict"""
+    work.mkdir(parents=True, exist_ok=True)
+    log = work / "check.log"
+    status = run([sys.executable, str(CHECKS / "queue_lockstep.py"), "--simulator", args.lockstep_simulator,
+                  "--work", str(work / "work"), "--queue-sources", str(sources)], log, 3600)
+    verdicts = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("queue_lockstep: ")]
+    return status, verdicts[-1] if verdicts else f"no verdict, see {log}"
+
+
+def answer_with_lockstep(survivor, patch, work, args):
+    if not args.lockstep_simulator:
+        fail("the lockstep answer needs --lockstep-simulator")
+    mutant_rtl = mutated_copy(patch, work / "mutant")
+    outside = [str(path) for path in changed_files(mutant_rtl) if path.parts[0] != "rfq"]
+    if outside:
+        return [f"the patch changes {', '.join(outside)}, which the lockstep check does not read"], ""
+
+    problems = []
+    status, verdict = lockstep(ROOT / "rtl" / "rfq", work / "original", args)
+    print(f"  original: {verdict}")
+    if status != 0 or not verdict.startswith("queue_lockstep: pass"):
+        problems.append("the lockstep check does not pass on the design")
+
+    # Only a mismatch of the outputs counts as caught. A failed build, a
+    # time-out or missing traffic is a failed answer.
+    status, verdict = lockstep(mutant_rtl / "rfq", work / "mutant_check", args)
+    print(f"  mutant:   {verdict}")
+    if status == 0:
+        problems.append("the lockstep check passes on the mutant")
+    elif not re.match(r"queue_lockstep: FAIL seed \d+: \d+ mismatches", verdict):
+        problems.append(f"the lockstep check fails on the mutant without a mismatch, see {work / 'mutant_check'}")
+    return problems, "caught by the lockstep of the flop and register-file queues"
+
+
 # Designs for the proofs
+
+def source(path, rtl_dir):
+    """A survivor's file in the design or mutant under rtl_dir; models outside rtl/ are read as they are"""
+    parts = Path(path).parts
+    return Path(rtl_dir).joinpath(*parts[1:]) if parts[0] == "rtl" else ROOT / path
+
 
 def read_design(survivor, rtl_dir, libraries):
     """Yosys commands that read and flatten the survivor's top, with held inputs tied and cut units as ports"""
     boxes = [f"{unit}*" for unit in survivor.cut]
     lines = [f"read_liberty -lib {library}" for library in libraries]
-    lines.append("read_slang --top {} --keep-hierarchy --single-unit --ignore-assertions {}".format(
-        survivor.top, " ".join(str(Path(rtl_dir) / Path(path).name) for path in survivor.files)))
+    defines = "".join(f"-D {name} " for name in survivor.defines)
+    lines.append("read_slang --top {} --keep-hierarchy --single-unit --ignore-assertions {}{}".format(
+        survivor.top, defines, " ".join(str(source(path, rtl_dir)) for path in survivor.files)))
     lines.append(f"hierarchy -top {survivor.top}")
     if boxes:
         lines.append("blackbox " + " ".join(boxes))
@@ -347,47 +433,51 @@ def answer_with_induction(survivor, patch, work, args):
     work = work.resolve()
     designs = {"gold": ROOT / "rtl", "gate": mutant_rtl}
     for name, rtl_dir in designs.items():
-        lines = [f"read_verilog -sv {CELL_MODELS}", "proc"] + read_design(survivor, rtl_dir, args.macros)
+        libraries = [] if survivor.macro_models else args.macros
+        lines = [f"read_verilog -sv {CELL_MODELS}", "proc"] + read_design(survivor, rtl_dir, libraries)
         yosys(work / f"{name}.ys", lines + [f"rename {survivor.top} {name}", f"write_rtlil {work / name}.il"])
 
     # Lemma: the design alone, property checking by IC3
     names = signals(survivor.lemma, "g")
-    yosys(work / "lemma_design.ys", [f"read_rtlil {work}/gold.il",
-                                     "expose " + " ".join(f"w:{name}" for name in names),
-                                     f"write_rtlil {work}/lemma_design.il", f"write_json {work}/lemma_design.json"])
-    declarations, assumptions = environment() if survivor.interface else ([], [])
-    text = wrapper("lemma_check", [("g", "gold")], ports(work / "lemma_design.json", "gold"),
-                   assumptions + [f"assert({formula(survivor.lemma)});"], declarations)
-    (work / "lemma_check.v").write_text(text)
-    yosys(work / "lemma.ys", [f"read_rtlil {work}/lemma_design.il", f"read_verilog -formal {work}/lemma_check.v",
-                              "hierarchy -top lemma_check", "proc", "flatten", "clk2fflogic", "opt -fast",
-                              "techmap", "opt -fast", "dffunmap", "setundef -undriven -zero",
-                              "setundef -init -zero", "aigmap", "opt_clean", f"write_aiger -zinit {work}/lemma.aig"])
-    start = time.monotonic()
-    fold = "fold; strash; " if survivor.interface else ""
-    status = run(["yosys-abc", "-c", f"read_aiger {work}/lemma.aig; {fold}&get; &scl; &put; print_stats; "
-                  f"pdr -T {args.proof_timeout}; inv_print"], work / "lemma_proof.log", args.proof_timeout + 60)
-    lemma_log = (work / "lemma_proof.log").read_text(errors="replace")
-    proved = status == 0 and "Property proved." in lemma_log
-    print(f"  lemma on the design: {'proved' if proved else 'not proved'} ({time.monotonic() - start:.0f} s)")
-    if not proved:
-        return [f"lemma not proved, see {work / 'lemma_proof.log'}"], ""
+    if survivor.lemma:
+        yosys(work / "lemma_design.ys", [f"read_rtlil {work}/gold.il",
+                                         "expose " + " ".join(f"w:{name}" for name in names),
+                                         f"write_rtlil {work}/lemma_design.il", f"write_json {work}/lemma_design.json"])
+        declarations, assumptions = environment() if survivor.interface else ([], [])
+        text = wrapper("lemma_check", [("g", "gold")], ports(work / "lemma_design.json", "gold"),
+                       assumptions + [f"assert({formula(survivor.lemma)});"], declarations)
+        (work / "lemma_check.v").write_text(text)
+        yosys(work / "lemma.ys", [f"read_rtlil {work}/lemma_design.il", f"read_verilog -formal {work}/lemma_check.v",
+                                  "hierarchy -top lemma_check", "proc", "flatten", "clk2fflogic", "opt -fast",
+                                  "techmap", "opt -fast", "dffunmap", "setundef -undriven -zero",
+                                  "setundef -init -zero", "aigmap", "opt_clean",
+                                  f"write_aiger -zinit {work}/lemma.aig"])
+        start = time.monotonic()
+        fold = "fold; strash; " if survivor.interface else ""
+        status = run(["yosys-abc", "-c", f"read_aiger {work}/lemma.aig; {fold}&get; &scl; &put; print_stats; "
+                      f"pdr -T {args.proof_timeout}; inv_print"], work / "lemma_proof.log", args.proof_timeout + 60)
+        lemma_log = (work / "lemma_proof.log").read_text(errors="replace")
+        proved = status == 0 and "Property proved." in lemma_log
+        print(f"  lemma on the design: {'proved' if proved else 'not proved'} ({time.monotonic() - start:.0f} s)")
+        if not proved:
+            return [f"lemma not proved, see {work / 'lemma_proof.log'}"], ""
 
     # Both designs: every output and register alike but the differing ones,
     # by induction over one step, with the lemma assumed of the design
     for name in designs:
         yosys(work / f"{name}_exposed.ys", [
             f"read_rtlil {work}/{name}.il",
-            "expose -dff w:* " + " ".join(f"w:{register} %d" for register in survivor.differing),
-            "expose " + " ".join(f"w:{signal}" for signal in survivor.differing + names),
-            f"write_rtlil {work}/{name}_exposed.il", f"write_json {work}/{name}_exposed.json"])
+            "expose -dff w:* " + " ".join(f"w:{register} %d" for register in survivor.differing)]
+            + (["expose " + " ".join(f"w:{signal}" for signal in survivor.differing + names)]
+               if survivor.differing + names else [])
+            + [f"write_rtlil {work}/{name}_exposed.il", f"write_json {work}/{name}_exposed.json"])
     port_list = ports(work / "gold_exposed.json", "gold")
     # Yosys may list the exposed registers in another order, and the wrapper
     # connects them by name
     if sorted(port_list) != sorted(ports(work / "gate_exposed.json", "gate")):
         return ["the two designs do not have the same ports once their registers are exposed"], ""
     outputs = [port for port, _, direction in port_list if direction == "output" and port not in survivor.differing]
-    body = [f"assume({formula(survivor.lemma)});"]
+    body = [f"assume({formula(survivor.lemma)});"] if survivor.lemma else []
     body += [f"assert({formula(survivor.relation)});"] if survivor.relation else []
     body += [f"assert({escaped('g_' + port)} == {escaped('m_' + port)});" for port in outputs]
     text = wrapper("alike", [("g", "gold"), ("m", "gate")], port_list, body)
@@ -404,7 +494,8 @@ def answer_with_induction(survivor, patch, work, args):
     if not proved:
         return [f"induction over both designs failed, see {log}"], ""
     held = ", ".join(f"{name} at {value}" for name, value in survivor.held.items())
-    return [], (f"equivalent to the design at {survivor.top} with {len(survivor.cut)} units cut"
+    cut = f" with {len(survivor.cut)} units cut" if survivor.cut else ""
+    return [], (f"equivalent to the design at {survivor.top}{cut}"
                 f"{', ' + held if held else ''}{', under the interface rules' if survivor.interface else ''}")
 
 
@@ -422,19 +513,24 @@ def main():
     parser.add_argument("--core-periods", nargs="+", required=True,
                         help="core periods in ns at which a bench run must catch its mutant")
     parser.add_argument("--proof-timeout", type=int, default=3600)
+    parser.add_argument("--design", choices=sorted(DESIGNS), default="l",
+                        help="the draw to answer: the L's, or the compact derivative's (rfq)")
+    parser.add_argument("--lockstep-simulator", help="simulator command of the queue lockstep check")
     args = parser.parse_args()
 
-    unknown = sorted(set(args.numbers) - {str(survivor.number) for survivor in SURVIVORS})
+    survivors, patches = DESIGNS[args.design]
+    unknown = sorted(set(args.numbers) - {str(survivor.number) for survivor in survivors})
     if unknown:
         fail(f"no survivor named {unknown}")
-    chosen = [survivor for survivor in SURVIVORS if not args.numbers or str(survivor.number) in args.numbers]
+    chosen = [survivor for survivor in survivors if not args.numbers or str(survivor.number) in args.numbers]
     if args.patch and len(chosen) != 1:
         fail("--patch needs exactly one survivor")
-    answers = {"run": answer_with_run, "equivalence": answer_with_equivalence, "induction": answer_with_induction}
+    answers = {"run": answer_with_run, "equivalence": answer_with_equivalence, "induction": answer_with_induction,
+               "lockstep": answer_with_lockstep}
 
     problems = []
     for survivor in chosen:
-        patch = args.patch.resolve() if args.patch else PATCHES / f"{survivor.number}.patch"
+        patch = args.patch.resolve() if args.patch else patches / f"{survivor.number}.patch"
         work = args.build / str(survivor.number)
         work.mkdir(parents=True, exist_ok=True)
         title = patch.read_text().splitlines()[0] if patch.is_file() else str(patch)
