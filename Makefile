@@ -342,10 +342,11 @@ hold_cells: $(BUILD)/$(VIEW).odb
 # Setup slack of each endpoint of the final database under the flow's own
 # parasitics and under a sign-off run's, read in one timer
 GAP_SPEF ?= build/signoff/carnation_cp_1200mhz/parasitics/SS.spef
+GAP_MARGIN ?= 60
 
 gap_table: $(BUILD)/final.odb
 	$(call run_layout,gap_table,STAGE_IN=$(BUILD)/final.odb STAGE_CLOCKS=propagated \
-		GAP_TABLE=$(REPORTS)/gap GAP_MARGIN=60 GAP_SPEF=$(GAP_SPEF))
+		GAP_TABLE=$(REPORTS)/gap GAP_MARGIN=$(GAP_MARGIN) GAP_SPEF=$(GAP_SPEF))
 	python3 flow/gap_compare.py --flow $(REPORTS)/gap.flow --signoff $(REPORTS)/gap.signoff
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
@@ -404,11 +405,12 @@ endef
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-# The mutants' answers read the L's RTL alone, so they run with the L's
-# checks only, and the lockstep of the queues with the compact derivative's.
-# The rectangle and the derivative are signed off at 1.1 GHz alone.
+# The mutants' answers read the RTL alone: the L's run with the L's checks,
+# and the compact derivative's, whose draw differs, with its own, beside the
+# lockstep of the queues. The rectangle shares the L's RTL. The rectangle
+# and the derivative are signed off at 1.1 GHz alone.
 OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff abstract_pins \
-	$(if $(filter l,$(LAYOUT_NAME)),mutants) $(if $(filter rfq,$(LAYOUT_NAME)),queue_lockstep queue_lockstep_fault)
+	$(if $(filter l rfq,$(LAYOUT_NAME)),mutants) $(if $(filter rfq,$(LAYOUT_NAME)),queue_lockstep queue_lockstep_fault)
 # Core periods of the 1.1 and 1.2 GHz grades for the netlist simulations
 CHECK_PERIODS := 0.909 $(if $(filter l,$(LAYOUT_NAME)),0.833)
 UPF ?= constraints/$(TOP).upf
@@ -429,12 +431,16 @@ check_reset_x:
 	done; \
 	if [ -n "$$failed" ]; then echo "check_reset_x: FAIL at$$failed ns"; exit 1; fi
 
+# SRAM macros of each layout's RTL: the compact derivative adds a register
+# file to each of the ten queues
+SRAM_COUNT := $(if $(filter rfq,$(LAYOUT_NAME)),34,24)
+
 check_power_cycle:
 	@[ -n "$(strip $(CHECK_PERIODS))" ] || { echo "check_power_cycle: FAIL no core period in CHECK_PERIODS"; exit 1; }
 	@failed=""; \
 	for period in $(CHECK_PERIODS); do \
 		python3 checks/power_cycle.py --build $(BUILD) --core-period-ns $$period --simulator '$(CHECK_NETLIST_SIM)' \
-			--models $(CELL_MODELS) || failed="$$failed $$period"; \
+			--models $(CELL_MODELS) --macros $(SRAM_COUNT) || failed="$$failed $$period"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check_power_cycle: FAIL at$$failed ns"; exit 1; fi
 
@@ -481,16 +487,18 @@ check_upf:
 		|| { tail -n 5 $(LOGS)/check_upf.log; exit 1; }
 	@grep '^upf:' $(LOGS)/check_upf.log
 
-# Mutants that outlived the testbench, each answered by a bench run that
-# catches it or by a proof that it changes nothing. It reads the RTL alone.
+# Mutants that outlived the testbench, each answered by a bench run or the
+# queues' lockstep check that catches it, or by a proof that it changes
+# nothing. It reads the RTL alone.
 MUTANT_CELL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
 
 .PHONY: check_mutants
 check_mutants:
-	python3 checks/mutants.py --build build/mutants --threads $(CHECK_THREADS) --core-periods $(CHECK_PERIODS) \
+	python3 checks/mutants.py --build build/mutants$(LAYOUT_SUFFIX) --threads $(CHECK_THREADS) --core-periods $(CHECK_PERIODS) \
 		--simulator '$(MUTANT_SIM)' --equivalence '$(MUTANT_EQUIVALENCE)' --cells $(MUTANT_CELL_LIBS) \
-		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+		--macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+		$(if $(filter rfq,$(LAYOUT_NAME)),--design rfq --lockstep-simulator '$(QUEUE_LOCKSTEP_SIM)')
 
 # The register-file queue against the flop queue, output by output in every
 # cycle, on random legal traffic. It reads the RTL alone. The fault run
