@@ -646,3 +646,73 @@ scan rules were worked through and found sound.
        PASS with the grade's goals.
      - R38 (byte-equal at every stage compared), and the clean build of
        R45
+
+Release 1.6 review
+------------------
+
+The plan for the compact derivative was worked through with the
+requirements, the proposed limits, the released queue, stream buffer,
+address map and core, the rectangle's description and floorplan table, the
+constraints, flow and make files, the run records and the kit's register-file
+views: the outline, the regions, the queue's prefetch, hold and resets, the
+macro paths and the IR budget, in numbers. Four findings were taken in. The
+capacity of 32 rows and a two-entry prefetch, the prefetch rule, the macro
+read with its derate, the IR budget, the die against its goal, the cell
+count, the macro groups' fit, the grid over the macros' M4 supply pins and
+the lock with a new SRAM model beside the locked ones were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RQ-1
+     - At 62% the core leaves no legal split of the regions: a queue band
+       holding the queues alone starts near 40% and the part above it over
+       the floorplan stage's 70% stop, against the floorplan check's 62%
+       within 5 points.
+     - serious
+     - The queue band also holds the address map, which feeds the queues,
+       and the region boxes are derived in the plan (Compact derivative)
+       before the first run. With the first synthesis the queues' logic came
+       out larger than estimated, so the band is 24.84 um tall, and one row
+       pair more than 62% alone gives keeps every switched region at 65% or
+       below (64.7, 64.8 and 64.8%).
+     - the floorplan stage's region report and the floorplan check on the
+       derivative, R46, R48
+   * - RQ-2
+     - The typical-only derate in the func, off and shift constraints, the
+       IR estimate's macro figures, the make variables and the sign-off's
+       macro models named only the three released macro types, so the
+       register files would be timed underated and counted at 0 mW.
+     - serious
+     - The derate selects every kit macro by the pattern ``*/fake*``, which
+       matches in every layout's session; the IR estimate counts
+       ``fakeregfile_32x46`` at 1.6 mW; ``MACROS`` and the derivative's
+       configuration name it. The L's and the rectangle's final DEFs stayed
+       byte-equal to R45's after the change.
+     - the sign-off's constraint checks on the derivative (R47, R48), the
+       IR estimate at placement with 34 SRAMs at their figures (R46), and
+       the DEF comparison of the other two layouts (R46)
+   * - RQ-3
+     - Clearing the pointers on ``hold`` would drop up to 28 entries that
+       the flop queue sends once ``hold`` falls.
+     - serious
+     - ``hold`` blocks sending and loads 0 into the output flops and nothing
+       more; pointers, prefetch and a read in flight clear on reset only.
+     - the lockstep check, with ``hold`` raised on full and part-full queues
+       (``make check_queue_lockstep``)
+   * - RQ-4
+     - One module name for both queues cannot hold them in one simulation,
+       and a second file in ``rtl/`` would be read by the L's synthesis.
+     - serious
+     - The new queue is ``cp_sb_queue_rf`` in ``rtl/rfq``, selected by the
+       define ``CP_QUEUE_RF`` that only the derivative sets. CI runs the
+       bench, coverage and mutants on the derivative's design as well.
+     - the lockstep check builds both queues in one simulation; the L's and
+       the rectangle's synthesized netlists byte-equal to R45's (R46); the
+       derivative's function group in ``make ci``

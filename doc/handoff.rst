@@ -347,3 +347,52 @@ is signed off at the specification's 1.1 GHz only.
 ``build/carnation_cp_rect/handoff``, under the same file names as the L's, so
 the two sets must not share a folder. ``make check_handoff LAYOUT_NAME=rect``
 holds them to the rectangle's own layout and bump feed points.
+
+Compact derivative
+------------------
+
+From release 1.6 the block also comes as a compact derivative,
+``carnation_cp`` built with ``LAYOUT_NAME=rfq``, whose ten state-bus queues
+keep their entries in register files. Its function at the ports is the
+rectangle's in every cycle, and so are its registers, ports, pin edges and
+pin order and its timing arcs. What differs is the queues' storage: each
+queue holds 46 bits of its entries in a ``fakeregfile_32x46`` with its two
+ports behind their own clock gates, and scan does not reach those rows. It
+has 34 macros (the rectangle's 24 and the ten register files) on a smaller
+die, and is signed off at the specification's 1.1 GHz only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - compact derivative
+   * - outline
+     - 204.174 by 135.54 um, a plain rectangle; the LEF obstructs all of it
+       on every layer up to M9
+   * - north edge
+     - ``fetch_*`` (x 7 to 81 um), then ``core_clk`` and ``cmd_*`` (x 166
+       to 202 um), on M5, as on the rectangle
+   * - south edge
+     - the ten state buses, bus 0 at the west end, on M5
+   * - west edge
+     - AHB-Lite, events, power handshake, scan, resets and ``fabric_clk``
+       on M4, in the rectangle's order
+   * - macros
+     - the rectangle's 24 SRAMs and register files, and ten
+       ``fakeregfile_32x46`` in a row along the south edge
+   * - supply pins
+     - on M9; the bump feed points are
+       ``signoff/carnation_cp_rfq.sources.toml``
+   * - timing models and constraints
+     - ``lib/carnation_cp_1100mhz_CORNER.lib``,
+       ``sdc/carnation_cp_1100mhz_MODE_CORNER.sdc`` and the shift
+       constraints; no 1.2 GHz views
+   * - spare cells
+     - 662 in 50 islands, 142 of them always-on (18 flops in the west band)
+
+``make handoff LAYOUT_NAME=rfq`` writes these views into
+``build/carnation_cp_rfq/handoff`` under the same file names as the other
+layouts' views, so no two sets may share a folder. ``make check_handoff
+LAYOUT_NAME=rfq`` holds them to the derivative's own layout and bump feed
+points.

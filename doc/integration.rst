@@ -567,3 +567,25 @@ bumps. The bump feed points are in ``signoff/carnation_cp_rect.sources.toml``.
 
 The rectangle is signed off at 1.1 GHz only, and its hand-off views are
 written apart from the L's (the hand-off notes, Rectangular derivative).
+
+Compact derivative
+------------------
+
+The compact derivative has the rectangle's function, registers, ports, pin
+edges and timing arcs, so what holds for the rectangle holds for it except
+where the outline and the queues' storage enter. Its die is 204.174 by
+135.54 um, 22 um lower than the rectangle's, with the same north, south and
+west edges and the same always-on bands. The ten state-bus queues keep 46
+bits of each entry in a two-port register file, so the block has 34 macros.
+A write still leaves 5 cycles after its beat reaches an idle path, a full
+queue with credits still sends one write every cycle, and each queue still
+holds ``QUEUE_DEPTH`` writes. The register files' rows are not on the scan
+chains, like the other macros' rows, and their contents after a power-up
+are never read.
+
+The bump array keeps the 50 um pitch and five columns in three rows, at y
+17.77, 67.77 and 117.77 um, centred on the die, with the ``VDD_AON`` column
+over the west band. The bump feed points are in
+``signoff/carnation_cp_rfq.sources.toml``. The derivative is signed off at
+1.1 GHz only, and its hand-off views are written apart from the other
+layouts' (the hand-off notes, Compact derivative).

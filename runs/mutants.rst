@@ -389,3 +389,62 @@ All 14 runs of the design pass at both periods in both simulators
 The sign-off names the first run in its order that fails, so at 1.1 GHz it
 still names ``opcodes``, whose bank-0 reads catch the mutant at 0.909 ns by
 the phase of the clocks.
+
+The compact derivative's draw
+-----------------------------
+
+The compact derivative's RTL differs from the L's in its queues, so the
+sign-off draws its own mutants there. In R47 and R48 the draw caught 26 of
+30 and 20 of 20 in control logic; mutant 10 (a firmware address bit) was
+set aside by the sign-off's own rule. Four survived, and ``make
+check_mutants LAYOUT_NAME=rfq`` answers them from ``checks/mutants/rfq/``
+(about a minute and a half, under ``build/mutants_rfq/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - place
+     - answer
+   * - 12
+     - ``rtl/cp_power_seq.sv:100``
+     - the L's mutant 12; equivalent, proved by the equivalence checker on
+       ``cp_power_seq``
+   * - 17
+     - ``rtl/cp_core.sv:212``
+     - the L's mutant 17; equivalent in functional mode, proved by Yosys and
+       ABC on the derivative's top with ``CP_QUEUE_RF`` defined and
+       ``cp_sb_queue_rf`` cut in place of ``cp_sb_queue``
+   * - 18
+     - ``rtl/cp_clock_gate.sv:9``, queue 6's read-port gate
+     - equivalent with ``scan_en`` at 0, proved by induction at
+       ``cp_sb_queue_rf`` with the register file's model and the clock
+       gate's cell model read in
+   * - 22
+     - ``rtl/rfq/cp_sram_2p_32x46.sv:13``, queue 5's read enable
+     - caught by the lockstep check of the two queues
+
+Mutant 18 holds the register file's read clock open in every cycle. The
+register file reads only with ``ren_in`` high, which is the gate's own
+enable, so the extra clock edges change nothing. The proof reads the
+register file's behavioural model into both designs, so its 32 rows are
+state of the design, and shows every output and register alike by
+induction, the gate's latch aside; it closes at a length of one step. It
+is made on the queue module with the gate open in every queue, which covers
+queue 6's alone.
+
+Mutant 22 ties queue 5's read enable low, so an entry that goes through the
+register file comes back as the macro's old output. No run of the locked
+testbench catches it, although coverage shows every line of the queue
+reached, since coverage counts a module's instances as one. The testbench is locked for this release, so the answer is the lockstep
+check: with the same change at the queue module it fails on every seed,
+the first at cycle 28 on ``sb_offset``, while it passes on the design in
+the same run.
+
+Each answer was seen to fail on a change that does alter the outputs: the
+proof of mutant 18 does not close on a read address off by one, the
+equivalence of mutant 12 fails on a hold count that ends at 11, the
+induction of mutant 17 does not close on a port flag set from the wrong
+condition, and the lockstep answer fails on mutant 18's change, which alters
+no output.
