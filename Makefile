@@ -9,7 +9,7 @@
 #   make check_flow      the routed reports held to signoff/pending
 #   make equiv           the final netlist proved equal to the RTL
 #   make early           sign-off's early checks on the placed DEF
-#   make ir picture check_floorplan hold_cells gap_table
+#   make ir picture congestion_map check_floorplan hold_cells gap_table
 #   make power_windows   the sign-off's power in each of the workload's windows
 #   make ci              the test run of continuous integration
 #   make signoff         the sign-off of both grades on one build, with the own checks
@@ -73,7 +73,7 @@ SETTINGS := $(LAYOUT_FILE) flow/settings.tcl tools/layout.tcl $(filter-out flow/
 MODE_SDCS := $(SDC_GRADE) constraints/func.sdc constraints/shift.sdc constraints/off.sdc
 
 .PHONY: all synth synth_units place report report_routed gds check_flow equiv early \
-	ir picture check_floorplan hold_cells gap_table ci clean $(STAGES) FORCE
+	ir picture congestion_map check_floorplan hold_cells gap_table ci clean $(STAGES) FORCE
 all: gds report_routed handoff
 synth: $(BUILD)/synth.v
 place: $(BUILD)/report.done
@@ -328,6 +328,19 @@ ir: $(BUILD)/$(VIEW).odb
 picture: $(BUILD)/$(VIEW).odb
 	@mkdir -p $(REPORTS)
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/$(VIEW).def --platform $(PLATFORM_DIR) -o $(REPORTS)/$(VIEW).png
+
+# Global-route congestion over the placed design, as a picture; the area is
+# x0 y0 x1 y1 in um, or the whole die
+CONGESTION_AREA ?=
+congestion_map: $(BUILD)/place_detail.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	env PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" CONGESTION_DEF=$(BUILD)/place_detail.def \
+		CONGESTION_AREA="$(CONGESTION_AREA)" CONGESTION_OUT=$(REPORTS)/congestion.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit flow/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/congestion_map.log; exit 1; }
+	@grep -q "has not been populated" $(LOGS)/congestion_map.log \
+		&& { echo "congestion_map: FAIL the heat map has no data, see $(LOGS)/congestion_map.log"; exit 1; } || true
+	@echo "congestion_map: $(REPORTS)/congestion.png"
 
 # Hold-fix cells by the pins their chains feed, with the tree's clocks once
 # it is built
