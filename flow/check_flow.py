@@ -73,6 +73,11 @@ def main():
                                 ("flow_unmatched_constraints", "unmatched")):
             value = figure(name, figure_key)
             items.append((key, f"{mode} {figure_key} {value:g}", value != 0))
+        # Macro inputs behind shut clock gates: the register files' gates
+        # close in scan shift, and in no other mode
+        value = figure(name, "gated_off_macro_inputs")
+        items.append(("flow_gated_off_macros", f"{mode} gated_off_macro_inputs {value:g}",
+                      value != 0 and mode != "shift"))
         setup = figure(name, "setup_wns")
         items.append((f"{args.design}:slack:setup/{mode}/ss", f"{mode} setup WNS {setup:.1f} ps", setup < 0))
         hold = figure(name, "hold_wns")

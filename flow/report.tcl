@@ -53,7 +53,56 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set file [open $reports/${prefix}_unconstrained.txt]
 set listed [regexp -all -inline -line {^\s+\S+$} [read $file]]
 close $file
+#
+# A macro whose every clock pin hangs behind a clock gate that the mode holds
+# shut has no clock there, so its inputs have no setup check either. They
+# are counted apart, and the flow check allows them in shift alone, where the
+# register files' gates close.
+proc gated_off_macro {pin} {
+  set inst [get_cells -quiet -of_objects $pin]
+  if {[llength $inst] != 1 || [get_property $inst ref_name] ni $::macros} {
+    return 0
+  }
+  set clock_pins [lmap clock_pin [get_pins -of_objects $inst -filter "direction == input"] {
+    expr {[string match *clk [get_property $clock_pin lib_pin_name]] ? $clock_pin : [continue]}
+  }]
+  if {[llength $clock_pins] == 0} {
+    return 0
+  }
+  foreach clock_pin $clock_pins {
+    if {[llength [get_property $clock_pin clocks]] > 0 || ![behind_gate $clock_pin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Back from a pin through the tree's buffers to a clock gate's output
+proc behind_gate {pin} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      return 0
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return 0
+}
+
 set unconstrained {}
+set gated_off {}
 foreach name $listed {
   set name [string trim $name]
   set pin [get_pins -quiet $name]
@@ -66,11 +115,18 @@ foreach name $listed {
   }
   set slack [get_property $pin slack_max]
   if {![string is double -strict $slack] || $slack > 1e29} {
-    lappend unconstrained $name
+    if {[gated_off_macro $pin]} {
+      lappend gated_off $name
+    } else {
+      lappend unconstrained $name
+    }
   }
 }
 set file [open $reports/${prefix}_unconstrained_setup.txt w]
 puts -nonewline $file [join $unconstrained \n]
+close $file
+set file [open $reports/${prefix}_gated_off_macro_inputs.txt w]
+puts -nonewline $file [join $gated_off \n]
 close $file
 
 set file [open $reports/${prefix}_unmatched.txt w]
@@ -83,6 +139,7 @@ puts $figures [format "setup_tns %.1f" [total_negative_slack -max -scene ss]]
 puts $figures [format "hold_wns %.1f" [worst_slack -min -scene ff]]
 puts $figures [format "hold_tns %.1f" [total_negative_slack -min -scene ff]]
 puts $figures "unconstrained [llength $unconstrained]"
+puts $figures "gated_off_macro_inputs [llength $gated_off]"
 puts $figures "unmatched [llength $unmatched]"
 close $figures
 
