@@ -683,7 +683,7 @@ the lock with a new SRAM model beside the locked ones were found sound.
        pair more than 62% alone gives keeps every switched region at 65% or
        below (64.7, 64.8 and 64.8%).
      - the floorplan stage's region report and the floorplan check on the
-       derivative, R46, R48
+       derivative, R46, R48, R49
    * - RQ-2
      - The typical-only derate in the func, off and shift constraints, the
        IR estimate's macro figures, the make variables and the sign-off's
@@ -695,7 +695,7 @@ the lock with a new SRAM model beside the locked ones were found sound.
        ``fakeregfile_32x46`` at 1.6 mW; ``MACROS`` and the derivative's
        configuration name it. The L's and the rectangle's final DEFs stayed
        byte-equal to R45's after the change.
-     - the sign-off's constraint checks on the derivative (R47, R48), the
+     - the sign-off's constraint checks on the derivative (R47 to R49), the
        IR estimate at placement with 34 SRAMs at their figures (R46), and
        the DEF comparison of the other two layouts (R46)
    * - RQ-3
@@ -705,7 +705,8 @@ the lock with a new SRAM model beside the locked ones were found sound.
      - ``hold`` blocks sending and loads 0 into the output flops and nothing
        more; pointers, prefetch and a read in flight clear on reset only.
      - the lockstep check, with ``hold`` raised on full and part-full queues
-       (``make check_queue_lockstep``)
+       (``make check_queue_lockstep``, among the derivative's own checks in
+       R48 and R49)
    * - RQ-4
      - One module name for both queues cannot hold them in one simulation,
        and a second file in ``rtl/`` would be read by the L's synthesis.
@@ -714,5 +715,5 @@ the lock with a new SRAM model beside the locked ones were found sound.
        define ``CP_QUEUE_RF`` that only the derivative sets. CI runs the
        bench, coverage and mutants on the derivative's design as well.
      - the lockstep check builds both queues in one simulation; the L's and
-       the rectangle's synthesized netlists byte-equal to R45's (R46); the
-       derivative's function group in ``make ci``
+       the rectangle's synthesized netlists byte-equal to R45's (R46, R49);
+       the derivative's function group in ``make ci``

@@ -94,3 +94,27 @@ carnation_cp_rect,setup_slack_ns,0.02974
 carnation_cp_rect,synth_cells,55788
 carnation_cp_rect,timed_endpoints,129530
 carnation_cp_rect,wire_length_um,568717
+carnation_cp_rfq,bench_power_context_changes,44
+carnation_cp_rfq,bench_power_from_ns,14239
+carnation_cp_rfq,bench_power_held_cycles,5522
+carnation_cp_rfq,bench_power_holds,44
+carnation_cp_rfq,bench_power_to_ns,24379
+carnation_cp_rfq,bench_power_writes_per_kcycle,504
+carnation_cp_rfq,bench_shadow_read_writes_per_kcycle,985
+carnation_cp_rfq,bench_steady_from_ns,5225
+carnation_cp_rfq,bench_steady_to_ns,12715
+carnation_cp_rfq,bench_write_latency_cycles,8
+carnation_cp_rfq,bench_writes_per_kcycle,1000
+carnation_cp_rfq,cell_area_um2,7324.47
+carnation_cp_rfq,core_area_um2,26944.6
+carnation_cp_rfq,die_area_um2,27673.7
+carnation_cp_rfq,excepted_endpoints,25200
+carnation_cp_rfq,exceptions,54
+carnation_cp_rfq,hold_slack_ns,0.008525
+carnation_cp_rfq,max_delays_ns,18.409
+carnation_cp_rfq,period_ns,0.909
+carnation_cp_rfq,power_mw,160.946
+carnation_cp_rfq,setup_slack_ns,0.030983
+carnation_cp_rfq,synth_cells,42666
+carnation_cp_rfq,timed_endpoints,59148
+carnation_cp_rfq,wire_length_um,435768
