@@ -249,6 +249,7 @@ module cp_core
   cp_stream_buffer u_stream (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .port_enable   (port_open_next),
     .cmd_valid     (port_cmd_valid),
     .cmd_data      (cmd_data),
@@ -380,6 +381,7 @@ module cp_core
   cp_shadow u_shadow (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .split_valid  (split_valid),
     .split_ready  (split_ready),
     .split_skid   (split_skid),
@@ -404,6 +406,7 @@ module cp_core
   cp_engine u_engine (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .engine_halt     (engine_halt_sync),
     .flush           (flush),
     .reg_req         (reg_req),

@@ -7,6 +7,7 @@
 module cp_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        engine_halt,
   input  logic        flush,
 
@@ -107,6 +108,8 @@ module cp_engine (
   // Scratch macros
 
   logic [1:0]  scratch_read;
+  logic [1:0]  scratch_read_clock_enable;
+  logic [1:0]  scratch_write_clock_enable;
   logic [6:0]  scratch_read_row;
   logic [63:0] scratch_rdata [2];
   logic [1:0]  scratch_write;
@@ -309,12 +312,14 @@ module cp_engine (
     assign firmware_enable[bank] = (fetch_pc[12:11] == bank) && (fetch_read || (bus_issue && bus_firmware && (!reg_write || reg_addr[2])));
 
     cp_sram_1p_256x64 u_imem (
-      .clk    (clk),
-      .enable (firmware_enable[bank]),
-      .write  (firmware_write),
-      .addr   (fetch_pc[10:3]),
-      .wdata  (firmware_wdata),
-      .rdata  (firmware_rdata[bank])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .clock_enable (firmware_enable[bank]),
+      .enable       (firmware_enable[bank]),
+      .write        (firmware_write),
+      .addr         (fetch_pc[10:3]),
+      .wdata        (firmware_wdata),
+      .rdata        (firmware_rdata[bank])
     );
   end
 
@@ -611,19 +616,27 @@ module cp_engine (
     end
   end
 
+  // The bank select comes from the address adder, too late for a clock
+  // gate, so while running both banks' clocks follow the execute stage's
+  // load or store alone.
   for (genvar bank = 0; bank < 2; bank++) begin : g_scratch
     assign scratch_read[bank] = (data_address[10] == bank) ? (execute_valid && execute_load && running) : 1'b0;
     assign scratch_write[bank] = running ? (store_scratch && (data_address[10] == bank)) : (bus_issue && bus_scratch && reg_write && (reg_addr[10] == bank));
+    assign scratch_read_clock_enable[bank] = (execute_valid && execute_load && running) || (bus_issue && bus_scratch && !reg_write && (reg_addr[10] == bank));
+    assign scratch_write_clock_enable[bank] = running ? (execute_valid && execute_store) : (bus_issue && bus_scratch && reg_write && (reg_addr[10] == bank));
 
     cp_sram_2p_128x64 u_dmem (
-      .clk   (clk),
-      .write (scratch_write[bank]),
-      .waddr (scratch_write_row),
-      .wdata (scratch_wdata),
-      .wmask (scratch_wmask),
-      .read  (scratch_read[bank] || (bus_issue && bus_scratch && !reg_write && (reg_addr[10] == bank))),
-      .raddr (scratch_read_row),
-      .rdata (scratch_rdata[bank])
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .write_clock_enable (scratch_write_clock_enable[bank]),
+      .write              (scratch_write[bank]),
+      .waddr              (scratch_write_row),
+      .wdata              (scratch_wdata),
+      .wmask              (scratch_wmask),
+      .read_clock_enable  (scratch_read_clock_enable[bank]),
+      .read               (scratch_read[bank] || (bus_issue && bus_scratch && !reg_write && (reg_addr[10] == bank))),
+      .raddr              (scratch_read_row),
+      .rdata              (scratch_rdata[bank])
     );
   end
 

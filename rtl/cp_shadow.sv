@@ -10,6 +10,7 @@
 module cp_shadow (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // splitter transfer
   input  logic        split_valid,
@@ -253,13 +254,17 @@ module cp_shadow (
       end
     end
 
+    // The bank's clock runs exactly in the cycles that it is enabled,
+    // through the whole clear too
     cp_sram_1p_256x32 u_bank (
-      .clk    (clk),
-      .enable (bank_enable[b]),
-      .write  (bank_write[b]),
-      .addr   (bank_addr[b]),
-      .wdata  (bank_wdata),
-      .rdata  (bank_rdata[b])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .clock_enable (bank_enable[b]),
+      .enable       (bank_enable[b]),
+      .write        (bank_write[b]),
+      .addr         (bank_addr[b]),
+      .wdata        (bank_wdata),
+      .rdata        (bank_rdata[b])
     );
   end
 

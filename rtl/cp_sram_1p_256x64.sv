@@ -1,6 +1,8 @@
-// Single-port 256x64 SRAM (fakeram_256x64)
+// Single-port 256x64 SRAM (fakeram_256x64) behind its own clock gate
 module cp_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -8,8 +10,18 @@ module cp_sram_1p_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // clock_enable must be high whenever enable is
+  cp_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

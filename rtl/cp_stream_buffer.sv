@@ -5,6 +5,7 @@
 module cp_stream_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   // command port
@@ -119,26 +120,33 @@ module cp_stream_buffer (
     end
   end
 
+  // Both ports are clocked exactly when they are enabled
   cp_sram_2p_128x64 u_low (
-    .clk   (clk),
-    .write (fifo_write),
-    .waddr (write_pointer),
-    .wdata (port_data[63:0]),
-    .wmask ({64{1'b1}}),
-    .read  (read_issue),
-    .raddr (read_pointer),
-    .rdata (read_data[63:0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (fifo_write),
+    .write              (fifo_write),
+    .waddr              (write_pointer),
+    .wdata              (port_data[63:0]),
+    .wmask              ({64{1'b1}}),
+    .read_clock_enable  (read_issue),
+    .read               (read_issue),
+    .raddr              (read_pointer),
+    .rdata              (read_data[63:0])
   );
 
   cp_sram_2p_128x64 u_high (
-    .clk   (clk),
-    .write (fifo_write),
-    .waddr (write_pointer),
-    .wdata (port_data[127:64]),
-    .wmask ({64{1'b1}}),
-    .read  (read_issue),
-    .raddr (read_pointer),
-    .rdata (read_data[127:64])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (fifo_write),
+    .write              (fifo_write),
+    .waddr              (write_pointer),
+    .wdata              (port_data[127:64]),
+    .wmask              ({64{1'b1}}),
+    .read_clock_enable  (read_issue),
+    .read               (read_issue),
+    .raddr              (read_pointer),
+    .rdata              (read_data[127:64])
   );
 
   // output queue, where a landing read and a direct beat never meet
