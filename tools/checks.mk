@@ -24,3 +24,7 @@ MUTANT_EQUIVALENCE = tools/mutant_equiv.sh {golden} {candidate} {top} {folder} {
 
 # Lockstep of the flop and register-file queues
 QUEUE_LOCKSTEP_SIM = poppy sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS)
+
+# Clock edges of the gated macro pins
+# The workload on the RTL in four states, with the pin monitor bound in
+GATING_SIM = poppy sim -f {files} --top {top} --seed 1 --threads $(CHECK_THREADS)
