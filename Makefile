@@ -418,12 +418,14 @@ endef
 # Checks of the project's own
 # The sign-off command makes none of these. Each reads $(BUILD) and fails on a
 # missing or unreadable input as on a missed limit.
-# The mutants' answers read the RTL alone: the L's run with the L's checks,
-# and the compact derivative's, whose draw differs, with its own, beside the
-# lockstep of the queues. The rectangle shares the L's RTL. The rectangle
-# and the derivative are signed off at 1.1 GHz alone.
+# The mutants' answers, the gate-enable proofs and the gating check read the
+# RTL alone: the L's run with the L's checks, with the fault runs of the
+# last two, and the compact derivative's, whose draw differs, with its own,
+# beside the lockstep of the queues. The rectangle shares the L's RTL. The
+# rectangle and the derivative are signed off at 1.1 GHz alone.
 OWN_CHECKS := scan_shift reset_x vt_mix clock_tree power_cycle upf handoff abstract_pins \
-	$(if $(filter l rfq,$(LAYOUT_NAME)),mutants) $(if $(filter rfq,$(LAYOUT_NAME)),queue_lockstep queue_lockstep_fault)
+	$(if $(filter l rfq,$(LAYOUT_NAME)),mutants gate_enables gating) $(if $(filter l,$(LAYOUT_NAME)),gate_enables_fault gating_fault) \
+	$(if $(filter rfq,$(LAYOUT_NAME)),queue_lockstep queue_lockstep_fault)
 # Core periods of the 1.1 and 1.2 GHz grades for the netlist simulations
 CHECK_PERIODS := 0.909 $(if $(filter l,$(LAYOUT_NAME)),0.833)
 UPF ?= constraints/$(TOP).upf
@@ -533,6 +535,60 @@ check_queue_lockstep_fault:
 		|| { echo "check_queue_lockstep_fault: FAIL the check ended without its verdict"; tail -n 5 build/queue_lockstep_fault/check.log; exit 1; }
 	@echo "check_queue_lockstep_fault: pass, the check failed on the planted fault"
 	@grep -m 1 '^queue_lockstep: FAIL' build/queue_lockstep_fault/check.log
+
+# Every gated macro clock of the three units with SRAMs is open in each
+# cycle that its port is enabled, proved on each unit with stand-ins for the
+# clock gate and the macros. It reads the RTL alone, in a folder of each
+# layout's, because the L's and the derivative's own checks run side by side.
+# The fault run narrows a gate's enable in a copy of the RTL and passes only
+# when the proof fails on that port.
+.PHONY: check_gate_enables check_gate_enables_fault
+check_gate_enables:
+	python3 checks/gate_enables.py --work build/gate_enables$(LAYOUT_SUFFIX) --threads $(CHECK_THREADS)
+
+check_gate_enables_fault:
+	@rm -rf build/gate_enables_fault && mkdir -p build/gate_enables_fault
+	@cp -r rtl build/gate_enables_fault/rtl
+	@patch -s -p1 -d build/gate_enables_fault < tests/cases/gate_enables_fault.patch
+	@if python3 checks/gate_enables.py --rtl build/gate_enables_fault/rtl --work build/gate_enables_fault/work \
+		--threads $(CHECK_THREADS) > build/gate_enables_fault/check.log 2>&1; then \
+		echo "check_gate_enables_fault: FAIL the check passed on the planted fault"; exit 1; \
+	fi
+	@grep -qE '^check_gate_enables: FAIL .*u_engine\.g_scratch\[[01]\]\.u_dmem rclk' build/gate_enables_fault/check.log \
+		|| { echo "check_gate_enables_fault: FAIL the check did not name the planted port"; tail -n 5 build/gate_enables_fault/check.log; exit 1; }
+	@echo "check_gate_enables_fault: pass, the check failed on the planted fault"
+	@grep -m 1 '^check_gate_enables: FAIL' build/gate_enables_fault/check.log
+
+# Clock edges of each gated macro pin in the workload, held to the accesses
+# that its gate may open for, at each core period of the layout. It reads
+# the RTL alone and writes the shadow's clear window for the power figures.
+# The fault run holds the gate of shadow bank 5 open in a copy of the RTL and
+# passes only when the check fails on that pin.
+.PHONY: check_gating check_gating_fault
+check_gating:
+	@[ -n "$(strip $(CHECK_PERIODS))" ] || { echo "check_gating: FAIL no core period in CHECK_PERIODS"; exit 1; }
+	@failed=""; \
+	for period in $(CHECK_PERIODS); do \
+		python3 checks/gating.py --simulator '$(GATING_SIM)' --work build/gating_$(LAYOUT_NAME)_$$period \
+			--core-period-ns $$period --rtl $(RTL) $(addprefix --define ,$(RTL_DEFINES)) || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_gating: FAIL at$$failed ns"; exit 1; fi
+
+GATING_FAULT := build/gating_fault$(LAYOUT_SUFFIX)
+
+check_gating_fault:
+	@rm -rf $(GATING_FAULT) && mkdir -p $(GATING_FAULT)
+	@cp -r rtl $(GATING_FAULT)/rtl
+	@patch -s -p1 -d $(GATING_FAULT) < tests/cases/gating_fault.patch
+	@if python3 checks/gating.py --simulator '$(GATING_SIM)' --work $(GATING_FAULT)/work \
+		--core-period-ns $(firstword $(CHECK_PERIODS)) --rtl $(addprefix $(GATING_FAULT)/,$(RTL)) \
+		$(addprefix --define ,$(RTL_DEFINES)) > $(GATING_FAULT)/check.log 2>&1; then \
+		echo "check_gating_fault: FAIL the check passed on the planted fault"; exit 1; \
+	fi
+	@grep -qE '^gating: FAIL .*u_shadow\.g_bank\[5\]\.u_bank clk' $(GATING_FAULT)/check.log \
+		|| { echo "check_gating_fault: FAIL the check did not name the planted pin"; tail -n 5 $(GATING_FAULT)/check.log; exit 1; }
+	@echo "check_gating_fault: pass, the check failed on the planted fault"
+	@grep -m 1 '^gating: FAIL' $(GATING_FAULT)/check.log
 
 # Sign-off: the layouts' flows side by side, then the configurations in
 # lanes beside the project's own checks of every layout. A lane signs off
