@@ -1,4 +1,4 @@
-# Clock insertion delay, skew and slew at every register and macro clock pin, in one mode at every corner
+# Clock insertion delay, skew and slew at every register and macro clock pin and slew inside the trees, in one mode at every corner
 
 source flow/settings.tcl
 set corners {ss tt ff}
@@ -110,6 +110,31 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
+# Pins inside the trees
+# The clock inputs of every other cell that a clock reaches: the tree's
+# buffers, the clock gates, among them the SRAM clocks' gates, and their
+# buffers. These are held to the slew limit too.
+foreach clock $clocks {
+  set tree_pins($clock) {}
+}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_full_name $cell]
+  if {[info exists clock_pin_of($name)] || [get_property $cell ref_name] in $macros} continue
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] in $clocks} {
+        lappend tree_pins([get_name $clock]) $pin
+      }
+    }
+  }
+}
+foreach clock $clocks {
+  if {[llength $tree_pins($clock)] == 0} {
+    error "clock_tree: no tree cells on $clock"
+  }
+}
+
 # Latencies and slews
 foreach clock $clocks {
   foreach corner $corners {
@@ -117,6 +142,9 @@ foreach clock $clocks {
       set name [get_full_name $pin]
       set arrival($corner,$name) [latency $pin $corner $clock]
       set pin_slew($corner,$name) [slew $pin $corner]
+    }
+    foreach pin $tree_pins($clock) {
+      set pin_slew($corner,[get_full_name $pin]) [slew $pin $corner]
     }
   }
 }
@@ -132,6 +160,11 @@ foreach clock $clocks {
         {*}[lmap corner $corners {format %.1f $arrival($corner,$name)}] \
         {*}[lmap corner $corners {format %.1f $pin_slew($corner,$name)}]] \t]
     }
+  }
+  foreach pin $tree_pins($clock) {
+    set name [get_full_name $pin]
+    puts $table [join [list $clock tree $name {*}[lmap corner $corners {string cat -}] \
+      {*}[lmap corner $corners {format %.1f $pin_slew($corner,$name)}]] \t]
   }
 }
 close $table
@@ -213,15 +246,15 @@ foreach clock $clocks {
   }
 }
 
-# Slew over both clocks' register and macro clock pins
+# Slew over both clocks' register, macro and tree pins
 puts $report ""
 puts $report "Clock-pin slew, worst of rise and fall at the clock pins of [join $clocks { and }]"
 foreach corner $corners {
   set worst 0.0
   set worst_pin ""
-  array set kind_worst {register 0.0 macro 0.0}
+  array set kind_worst {register 0.0 macro 0.0 tree 0.0}
   foreach clock $clocks {
-    foreach kind {register macro} pins [list $registers($clock) $macro_pins($clock)] {
+    foreach kind {register macro tree} pins [list $registers($clock) $macro_pins($clock) $tree_pins($clock)] {
       foreach pin $pins {
         set name [get_full_name $pin]
         set kind_worst($kind) [expr {max($kind_worst($kind), $pin_slew($corner,$name))}]
@@ -232,8 +265,8 @@ foreach corner $corners {
       }
     }
   }
-  set line [format "  %s  registers %5.1f  macros %5.1f  worst %5.1f" $corner \
-    $kind_worst(register) $kind_worst(macro) $worst]
+  set line [format "  %s  registers %5.1f  macros %5.1f  tree %5.1f  worst %5.1f" $corner \
+    $kind_worst(register) $kind_worst(macro) $kind_worst(tree) $worst]
   if {$corner eq $slew_corner} {
     set verdict [expr {$worst <= $slew_limit ? "pass" : "FAIL"}]
     puts $report [format "%s  limit %.1f  %s  (%s)" $line $slew_limit $verdict $worst_pin]
@@ -253,4 +286,4 @@ if {[llength $failures]} {
   error "clock_tree $label: FAIL [join $failures {; }]"
 }
 puts "clock_tree $label: PASS port registers within their limits of each clock's mean at [join $corners {, }],\
-  and clock-pin slew within [format %.0f $slew_limit] ps at $slew_corner"
+  and clock-pin slew within [format %.0f $slew_limit] ps at $slew_corner at [llength [concat {*}[lmap clock $clocks {concat $registers($clock) $macro_pins($clock) $tree_pins($clock)}]]] pins"

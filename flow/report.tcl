@@ -133,6 +133,52 @@ set file [open $reports/${prefix}_unmatched.txt w]
 puts -nonewline $file [join $unmatched \n]
 close $file
 
+# SRAM clock gate enables
+# Each gate's enable must set up ahead of the gate's clock, which leads the
+# macro pin by the gate and its buffer, so its slack is read apart.
+proc drives_sram {cell} {
+  set pins [get_pins -of_objects $cell -filter "direction == output"]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"]
+    set next {}
+    foreach load $loads {
+      set master [get_property [get_cells -of_objects $load] ref_name]
+      if {$master in $::gated_sram_masters} {
+        return 1
+      }
+      if {[string match BUF* $master]} {
+        lappend next {*}[get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+      }
+    }
+    if {[llength $next] == 0} {
+      return 0
+    }
+    set pins $next
+  }
+  return 0
+}
+
+set enables [open $reports/${prefix}_gate_enables.txt w]
+set gate_count 0
+set enable_worst ""
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell ref_name] ne $clock_gate_cell || ![drives_sram $cell]} continue
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  foreach value {setup hold} {
+    if {![string is double -strict [set $value]]} {
+      error "report: no $value slack at [get_full_name $pin]: [set $value]"
+    }
+  }
+  puts $enables [format "%-60s setup %8.1f  hold %8.1f" [get_full_name $cell] $setup $hold]
+  if {$enable_worst eq "" || $setup < $enable_worst} {
+    set enable_worst $setup
+  }
+  incr gate_count
+}
+close $enables
+
 set figures [open $reports/${prefix}_figures.txt w]
 puts $figures [format "setup_wns %.1f" [worst_slack -max -scene ss]]
 puts $figures [format "setup_tns %.1f" [total_negative_slack -max -scene ss]]
@@ -141,6 +187,10 @@ puts $figures [format "hold_tns %.1f" [total_negative_slack -min -scene ff]]
 puts $figures "unconstrained [llength $unconstrained]"
 puts $figures "gated_off_macro_inputs [llength $gated_off]"
 puts $figures "unmatched [llength $unmatched]"
+puts $figures "sram_gates $gate_count"
+if {$gate_count > 0 && $enable_worst < 1e29} {
+  puts $figures [format "sram_gate_enable_wns %.1f" $enable_worst]
+}
 close $figures
 
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]

@@ -77,12 +77,22 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock trees
-# Sign-off holds clock pins to 60 ps of slew at the typical corner. The tree
-# is built at the slow corner, where the same slew limit leaves a margin.
+# The own check holds every pin of the trees to 60 ps of slew at the typical
+# corner. The tree is built at the slow corner with the same limit, and
+# aimed a fifth below it at the registers, since one queue entry's flops
+# behind their gate came to 60.8 ps at TT when aimed at the limit itself
+# (R51). Tree cells stand at most 50 um apart, because the root nets' long
+# wires gave level-2 inputs 86 ps at TT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_slew 60
 set clock_max_skew 40
+set clock_buffer_distance 50
+# SRAM clock gates, which the tree stage gives a buffer each beside the
+# SRAM pin. The compact derivative's queue register files keep their gates
+# as the tree builder leaves them.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set gated_sram_masters {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
 
 # Timing repair after the tree
 # Setup repair aims for 25 ps at the tree and on the global routes, which
