@@ -308,15 +308,83 @@ early: $(BUILD)/place_detail.odb
 	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_THREADS) --early $(BUILD)/place_detail.def \
 		--out build/signoff_early$(LAYOUT_SUFFIX)
 
-# Power in each of the workload's windows, each in a sign-off run of its own
-POWER_WINDOWS := steady power
-.PHONY: power_windows
-power_windows: gds
-	@for window in $(POWER_WINDOWS); do \
-		echo "power window $$window"; \
-		signoff run signoff/$(TOP).toml -D build=$(BUILD) -D window_from=$${window}_from_ns -D window_to=$${window}_to_ns \
-			-j $(SIGNOFF_THREADS) --only power --out build/signoff_power_$$window | grep -E '^(figures|SIGNOFF)'; \
-	done
+# Power in each of the workload's windows, for every configuration on its
+# layout's build and through its own configuration file, each window in a
+# sign-off run of its own: the sustained range writes (steady) and the mixed
+# window (power), which the bench's figures bound, and the shadow's clear
+# after the core reset (clear), whose bounds in ns the gating check writes
+# for each layout and grade. It builds no layout. POWER_CONFIGS and
+# POWER_WINDOWS select a subset, and POWER_JOBS runs go side by side.
+POWER_CONFIGS ?= $(TOP)_1200mhz $(TOP) $(TOP)_rect $(TOP)_rfq
+POWER_WINDOWS ?= steady power clear
+POWER_JOBS ?= 2
+POWER_BUILD_$(TOP) := build/$(TOP)
+POWER_BUILD_$(TOP)_1200mhz := build/$(TOP)
+POWER_BUILD_$(TOP)_rect := build/$(TOP)_rect
+POWER_BUILD_$(TOP)_rfq := build/$(TOP)_rfq
+POWER_CLEAR_$(TOP) := build/gating_l_0.909/clear_window.txt
+POWER_CLEAR_$(TOP)_1200mhz := build/gating_l_0.833/clear_window.txt
+POWER_CLEAR_$(TOP)_rect := build/gating_l_0.909/clear_window.txt
+POWER_CLEAR_$(TOP)_rfq := build/gating_rfq_0.909/clear_window.txt
+POWER_RUNS := $(foreach config,$(POWER_CONFIGS),$(foreach window,$(POWER_WINDOWS),$(config):$(window)))
+
+.PHONY: power_windows power_window
+power_windows:
+	@[ -n "$(POWER_RUNS)" ] || { echo "power_windows: FAIL no configuration or window selected"; exit 1; }
+	@for run in $(POWER_RUNS); do echo "power $${run/:/ }: build/signoff_power_$${run/:/_}.log"; done
+	@printf '%s\n' $(POWER_RUNS) | xargs -P $(POWER_JOBS) -I RUN sh -c \
+		'$(MAKE) --no-print-directory power_window POWER_CONFIG=$${1%%:*} POWER_WINDOW=$${1#*:} \
+		> build/signoff_power_$${1%%:*}_$${1#*:}.log 2>&1' sh RUN || true
+	@failed=""; \
+	for run in $(POWER_RUNS); do \
+		log=build/signoff_power_$${run/:/_}.log; \
+		cat $$log 2>/dev/null || echo "power $${run/:/ }: no log"; echo; \
+		grep -q '^power_window: pass' $$log 2>/dev/null || failed="$$failed $${run/:/ }"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power_windows: FAIL in$$failed"; exit 1; fi
+
+# One run of power_windows, for POWER_CONFIG in POWER_WINDOW. The sign-off
+# reads a -D value as text, so as a figure's name and never as a time, and
+# no file may set a window that an included one has set. The clear's bounds
+# therefore go in as numbers in a copy of the shared part, which a copy of
+# the configuration includes in its place, beside the run's folder.
+power_window:
+	@build="$(POWER_BUILD_$(POWER_CONFIG))"; out=build/signoff_power_$(POWER_CONFIG)_$(POWER_WINDOW); \
+	config=signoff/$(POWER_CONFIG).toml; \
+	[ -n "$$build" ] || { echo "power_window: FAIL no build for the configuration $(POWER_CONFIG)"; exit 1; }; \
+	case "$(POWER_WINDOW)" in \
+	steady|power) \
+		from=$(POWER_WINDOW)_from_ns; to=$(POWER_WINDOW)_to_ns; \
+		window="-D window_from=$$from -D window_to=$$to" ;; \
+	clear) \
+		clear=$(POWER_CLEAR_$(POWER_CONFIG)); \
+		[ -f "$$clear" ] || { echo "power_window: FAIL $(POWER_CONFIG) clear: $$clear is missing"; exit 1; }; \
+		from=$$(awk '$$1 == "clear_from_ns" {print $$2}' $$clear); \
+		to=$$(awk '$$1 == "clear_to_ns" {print $$2}' $$clear); \
+		[[ $$from =~ ^[0-9]+(\.[0-9]+)?$$ && $$to =~ ^[0-9]+(\.[0-9]+)?$$ ]] \
+			|| { echo "power_window: FAIL $$clear has no single clear_from_ns and clear_to_ns in ns"; exit 1; }; \
+		sed -e "s|^from_ns = .*|from_ns = $$from|" -e "s|^to_ns = .*|to_ns = $$to|" \
+			signoff/$(TOP).common.toml > $$out.common.toml; \
+		{ echo 'name = "$(POWER_CONFIG)"'; \
+		  sed 's|"signoff/$(TOP).common.toml"|"'$$out.common.toml'"|' $$config; } > $$out.toml; \
+		grep -qx "from_ns = $$from" $$out.common.toml && grep -qx "to_ns = $$to" $$out.common.toml \
+			&& grep -q "\"$$out.common.toml\"" $$out.toml \
+			|| { echo "power_window: FAIL the clear's bounds did not go into $$out.toml"; exit 1; }; \
+		config=$$out.toml; window="" ;; \
+	*) \
+		echo "power_window: FAIL unknown window $(POWER_WINDOW), not steady, power or clear"; exit 1 ;; \
+	esac; \
+	start=$$(date +%s); status=0; \
+	output=$$(signoff run $$config -D build=$$build $$window -j $(SIGNOFF_THREADS) --only power --out $$out 2>&1) \
+		|| status=1; \
+	mkdir -p $$out && printf '%s\n' "$$output" > $$out/signoff.log; \
+	verdict=$$(grep '^SIGNOFF' <<< "$$output" | tail -n 1); \
+	power=$$(python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$$out/report.json 2>/dev/null) || { power=none; status=1; }; \
+	echo "$(POWER_CONFIG) $(POWER_WINDOW) ($$from to $$to): power_mw $$power, $$(( $$(date +%s) - start )) s, $${verdict:-no verdict, see $$out/signoff.log}"; \
+	python3 flow/power_table.py $$out signoff/$(POWER_CONFIG).toml --csv $$out/power_table.csv || status=1; \
+	if [ $$status -ne 0 ]; then echo "power_window: FAIL $(POWER_CONFIG) $(POWER_WINDOW)"; exit 1; fi; \
+	echo "power_window: pass $(POWER_CONFIG) $(POWER_WINDOW)"
 
 # Views of the other scripts, on the final design unless VIEW names a stage
 VIEW ?= final

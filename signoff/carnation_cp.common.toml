@@ -98,8 +98,9 @@ reason = "both resets are released synchronously to their own clocks, as the int
 # Peak draw is the higher of the workload's two windows. On the layout of
 # release 1.0 the sustained range writes drew 145.0 mW and the mixed window
 # 141.2 mW, since the decoder holds the stream behind each opcode packet and
-# the SRAMs' placeholder views draw the same whether or not the engine
-# fetches. make power_windows measures both on the current layout.
+# the SRAMs' placeholder views drew the same whether or not the engine
+# fetched. make power_windows measures both on every layout, and the
+# shadow's clear after a core reset as well, which the peak leaves out.
 [power]
 workload = "test=workload,seed=1"
 from_ns = "$window_from"
