@@ -16,3 +16,9 @@ window_to = "steady_to_ns"
 [[rebuilt]]
 committed = "signoff/carnation_cp.sources.toml"
 built = "$build/power_sources.toml"
+
+# Goal of release 1.7: the peak power 35% under release 1.6's (145.0 mW,
+# R49), from the gates on the SRAM clocks
+[[goal]]
+figure = "power_mw"
+max = 94.2

@@ -43,3 +43,9 @@ min = 0.005
 [[rebuilt]]
 committed = "signoff/carnation_cp.sources.toml"
 built = "$build/power_sources.toml"
+
+# Goal of release 1.7: the peak power 35% under release 1.6's (158.1 mW,
+# R49), from the gates on the SRAM clocks
+[[goal]]
+figure = "power_mw"
+max = 102.7

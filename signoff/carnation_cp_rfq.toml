@@ -47,3 +47,9 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_off_FF_ns"
 min = 0.005
+
+# Goal of release 1.7: the peak power 35% under release 1.6's (160.9 mW,
+# R49), from the gates on the SRAM clocks
+[[goal]]
+figure = "power_mw"
+max = 104.5
