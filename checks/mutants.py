@@ -27,8 +27,6 @@ CELL_MODELS = ROOT / "tb" / "cells" / "asap7_cells.sv"
 # selects in the core
 RTL_RFQ = RTL + sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "rfq").glob("*.sv"))
 DEFINES_RFQ = ["CP_QUEUE_RF"]
-QUEUE_RF = ["rtl/cp_pkg.sv", "rtl/cp_clock_gate.sv", "rtl/rfq/cp_sb_queue_rf.sv", "rtl/rfq/cp_sram_2p_32x46.sv",
-            "tb/sram/fakeregfile_32x46.sv"]
 
 # Shortest reset of either port, in cycles of its clock
 RESET_CYCLES = 4
@@ -70,7 +68,6 @@ class Survivor:
     differing: list = field(default_factory=list)
     interface: bool = False
     defines: list = field(default_factory=list)
-    macro_models: bool = False
 
 
 SURVIVORS = [
@@ -118,13 +115,6 @@ RFQ_SURVIVORS = [
              lemma="!(g.u_sw.u_fetch.request_valid || g.u_sw.u_stream.cmd_ready) || g.u_sw.port_open",
              relation="!g.u_sw.port_open || m.u_sw.port_open",
              differing=["u_sw.port_open"]),
-
-    # The open gate clocks the macro's read port in every cycle, and the
-    # macro still reads only with ren_in high. The macro runs on its model so
-    # that its rows and read data are registers of both designs. The gate's
-    # latch is the one register that may differ.
-    Survivor(18, "induction", top="cp_sb_queue_rf", files=QUEUE_RF, macro_models=True, held={"scan_en": 0},
-             differing=["u_read_gate.u_icg.enable_latched"]),
 
     # No bench run sends an entry through queue 5's register file, and the
     # lockstep of the two queues does
@@ -433,7 +423,7 @@ def answer_with_induction(survivor, patch, work, args):
     work = work.resolve()
     designs = {"gold": ROOT / "rtl", "gate": mutant_rtl}
     for name, rtl_dir in designs.items():
-        libraries = [] if survivor.macro_models else args.macros
+        libraries = args.macros
         lines = [f"read_verilog -sv {CELL_MODELS}", "proc"] + read_design(survivor, rtl_dir, libraries)
         yosys(work / f"{name}.ys", lines + [f"rename {survivor.top} {name}", f"write_rtlil {work / name}.il"])
 

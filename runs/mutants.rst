@@ -25,7 +25,7 @@ mutant below adds about two more.
      - equivalent, proved by the equivalence checker on ``cp_power_seq``
    * - 17
      - all
-     - ``rtl/cp_core.sv:210``
+     - ``rtl/cp_core.sv:212``
      - equivalent in functional mode, proved by Yosys and ABC on the top
    * - 20
      - all, 1.2 GHz
@@ -396,9 +396,14 @@ The compact derivative's draw
 The compact derivative's RTL differs from the L's in its queues, so the
 sign-off draws its own mutants there. In R47 and R48 the draw caught 26 of
 30 and 20 of 20 in control logic; mutant 10 (a firmware address bit) was
-set aside by the sign-off's own rule. Four survived, and ``make
-check_mutants LAYOUT_NAME=rfq`` answers them from ``checks/mutants/rfq/``
-(about a minute and a half, under ``build/mutants_rfq/``):
+set aside by the sign-off's own rule. Four survived then (12, 17, 18 and
+22). On release 1.7's RTL (R51) the draw caught 27 of 30: its mutant 18 is
+now the clock pin of shadow bank 14's gate stuck at 1, which the
+``opcodes`` run catches, so release 1.6's mutant 18 (queue 6's read-port
+gate held open) is no longer drawn, and its proof has left the check. Three
+survive, and ``make check_mutants LAYOUT_NAME=rfq`` answers them from
+``checks/mutants/rfq/`` (about a minute and a half, under
+``build/mutants_rfq/``):
 
 .. list-table::
    :header-rows: 1
@@ -416,23 +421,9 @@ check_mutants LAYOUT_NAME=rfq`` answers them from ``checks/mutants/rfq/``
      - the L's mutant 17; equivalent in functional mode, proved by Yosys and
        ABC on the derivative's top with ``CP_QUEUE_RF`` defined and
        ``cp_sb_queue_rf`` cut in place of ``cp_sb_queue``
-   * - 18
-     - ``rtl/cp_clock_gate.sv:9``, queue 6's read-port gate
-     - equivalent with ``scan_en`` at 0, proved by induction at
-       ``cp_sb_queue_rf`` with the register file's model and the clock
-       gate's cell model read in
    * - 22
      - ``rtl/rfq/cp_sram_2p_32x46.sv:13``, queue 5's read enable
      - caught by the lockstep check of the two queues
-
-Mutant 18 holds the register file's read clock open in every cycle. The
-register file reads only with ``ren_in`` high, which is the gate's own
-enable, so the extra clock edges change nothing. The proof reads the
-register file's behavioural model into both designs, so its 32 rows are
-state of the design, and shows every output and register alike by
-induction, the gate's latch aside; it closes at a length of one step. It
-is made on the queue module with the gate open in every queue, which covers
-queue 6's alone.
 
 Mutant 22 ties queue 5's read enable low, so an entry that goes through the
 register file comes back as the macro's old output. No run of the locked
@@ -443,8 +434,44 @@ the first at cycle 28 on ``sb_offset``, while it passes on the design in
 the same run.
 
 Each answer was seen to fail on a change that does alter the outputs: the
-proof of mutant 18 does not close on a read address off by one, the
 equivalence of mutant 12 fails on a hold count that ends at 11, the
 induction of mutant 17 does not close on a port flag set from the wrong
-condition, and the lockstep answer fails on mutant 18's change, which alters
-no output.
+condition, and the lockstep check fails on its planted fault
+(``make check_queue_lockstep_fault``). In release 1.6 the proof of the old
+mutant 18 was also seen not to close on a read address off by one.
+
+Release 1.7's draws
+-------------------
+
+Release 1.7 puts a clock gate in front of every SRAM clock pin. The draws
+were run on its RTL before the layouts (R51, ``signoff run ... --only
+lock,design,bench,coverage,mutants``), since the derivative's stood exactly
+at its bar. The new gates and their enables moved the line numbers and a few
+mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration, draw
+     - release 1.6 (R49)
+     - release 1.7 (R51)
+   * - L at 1.1 GHz, all modules (at least 26 of 30)
+     - 28 of 30, survivors 12 and 17
+     - 28 of 30, survivors 12 and 17
+   * - L at 1.2 GHz, all modules
+     - 28 of 30, survivors 12 and 17
+     - 28 of 30, survivors 12 and 17
+   * - derivative, all modules
+     - 26 of 30, survivors 12, 17, 18 and 22
+     - 27 of 30, survivors 12, 17 and 22
+   * - every configuration, control logic (at least 14 of 20)
+     - 20 of 20
+     - 20 of 20
+
+Mutant 20 of the L's draws is now the output of shadow bank 0's gate
+inverted at its macro, and the ``opcodes`` run catches it at both periods.
+``checks/mutants/20.patch`` inverts bank 0's clock at the wrapper's input in
+``cp_shadow``, as before. A gate held open or an enable widened changes power
+and not function, so the locked testbench cannot see it. None was drawn, and
+the gating check (``make check_gating``) stands for that case.
+
