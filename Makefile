@@ -313,8 +313,10 @@ early: $(BUILD)/place_detail.odb
 # sign-off run of its own: the sustained range writes (steady) and the mixed
 # window (power), which the bench's figures bound, and the shadow's clear
 # after the core reset (clear), whose bounds in ns the gating check writes
-# for each layout and grade. It builds no layout. POWER_CONFIGS and
-# POWER_WINDOWS select a subset, and POWER_JOBS runs go side by side.
+# for each layout and grade. The clear's run also takes the static IR drop
+# at its power, for the integration notes. It builds no layout.
+# POWER_CONFIGS and POWER_WINDOWS select a subset, and POWER_JOBS runs go
+# side by side.
 POWER_CONFIGS ?= $(TOP)_1200mhz $(TOP) $(TOP)_rect $(TOP)_rfq
 POWER_WINDOWS ?= steady power clear
 POWER_JOBS ?= 2
@@ -355,7 +357,7 @@ power_window:
 	case "$(POWER_WINDOW)" in \
 	steady|power) \
 		from=$(POWER_WINDOW)_from_ns; to=$(POWER_WINDOW)_to_ns; \
-		window="-D window_from=$$from -D window_to=$$to" ;; \
+		window="-D window_from=$$from -D window_to=$$to"; checks=power ;; \
 	clear) \
 		clear=$(POWER_CLEAR_$(POWER_CONFIG)); \
 		[ -f "$$clear" ] || { echo "power_window: FAIL $(POWER_CONFIG) clear: $$clear is missing"; exit 1; }; \
@@ -370,18 +372,22 @@ power_window:
 		grep -qx "from_ns = $$from" $$out.common.toml && grep -qx "to_ns = $$to" $$out.common.toml \
 			&& grep -q "\"$$out.common.toml\"" $$out.toml \
 			|| { echo "power_window: FAIL the clear's bounds did not go into $$out.toml"; exit 1; }; \
-		config=$$out.toml; window="" ;; \
+		config=$$out.toml; window=""; checks=power,ir ;; \
 	*) \
 		echo "power_window: FAIL unknown window $(POWER_WINDOW), not steady, power or clear"; exit 1 ;; \
 	esac; \
 	start=$$(date +%s); status=0; \
-	output=$$(signoff run $$config -D build=$$build $$window -j $(SIGNOFF_THREADS) --only power --out $$out 2>&1) \
+	output=$$(signoff run $$config -D build=$$build $$window -j $(SIGNOFF_THREADS) --only $$checks --out $$out 2>&1) \
 		|| status=1; \
 	mkdir -p $$out && printf '%s\n' "$$output" > $$out/signoff.log; \
 	verdict=$$(grep '^SIGNOFF' <<< "$$output" | tail -n 1); \
 	power=$$(python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$$out/report.json 2>/dev/null) || { power=none; status=1; }; \
 	echo "$(POWER_CONFIG) $(POWER_WINDOW) ($$from to $$to): power_mw $$power, $$(( $$(date +%s) - start )) s, $${verdict:-no verdict, see $$out/signoff.log}"; \
+	if [ $$checks = power,ir ]; then \
+		python3 -c 'import json, sys; [print(item["name"], item["status"], item["text"]) for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]]' \
+			$$out/report.json || status=1; \
+	fi; \
 	python3 flow/power_table.py $$out signoff/$(POWER_CONFIG).toml --csv $$out/power_table.csv || status=1; \
 	if [ $$status -ne 0 ]; then echo "power_window: FAIL $(POWER_CONFIG) $(POWER_WINDOW)"; exit 1; fi; \
 	echo "power_window: pass $(POWER_CONFIG) $(POWER_WINDOW)"
