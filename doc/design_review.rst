@@ -717,3 +717,94 @@ the lock with a new SRAM model beside the locked ones were found sound.
      - the lockstep check builds both queues in one simulation; the L's and
        the rectangle's synthesized netlists byte-equal to R45's (R46, R49);
        the derivative's function group in ``make ci``
+
+Release 1.7 review
+------------------
+
+The plan to gate the SRAM clocks was worked through with the requirements,
+the released RTL, testbench, constraints, flow, checks and run records, the
+placeholder macros' Liberty and the sign-off's rules on power, timing and
+mutants: the macro clock power, each port's access sources, the gate enables'
+timing, the tree stage, the power measurement and the mutant bars, in
+numbers. Five findings were taken in. The macro clock power (2.96 mW a pin at
+1.1 GHz, 82.9 mW on 28 pins), the savings expected in the sustained window,
+the mixed window staying below the sustained one, every enable source on
+``core_clk`` through flops, the models acting only on an enabled edge and
+holding their read data, hold at a gate's enable, equivalence, reset, the
+power cycle and IR were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PW-1
+     - The gate's clock pin leads the macro pin by the gate and its buffer,
+       and ICGx1 needs 57 to 71 ps of enable setup at SS against the macro's
+       50 ps, so an enable needs about 90 ps more slack than the same signal
+       at the macro pin. The scratch's enables depend on the execute stage's
+       address adder, and a wrapper with only its SRAM pins cannot take a
+       wider term.
+     - serious
+     - Each wrapper takes a gate enable per clock pin and ``scan_en``. The
+       scratch gates take the execute stage's load or store, straight from
+       flops, and every other gate its port's own enable. Each enable's slack
+       was read at placement at 0.833 ns before the terms were settled: the
+       worst, the firmware's, had +172.9 ps with ideal clocks and +84.7 ps
+       routed.
+     - the gate enable reports of each layout's trial (R51) and the
+       sign-off's timing in every configuration (R52)
+   * - PW-2
+     - The tree stage found SRAM clock pins only on the clock port nets, so
+       behind a gate it would build no macro buffer. ICGx1 alone rises in
+       about 203 ps into a 25 fF pin against the 60 ps limit, and a gate
+       taken for a leaf puts its macro pin 45 to 70 ps late at SS.
+     - serious
+     - The stage finds the gates by query and drives each macro pin
+       through a BUFx12f beside it, with the gate placed there too. The tree
+       builder balances the branch behind each gate against the registers,
+       so it hangs the gate above the register leaves. The stage reports
+       each macro pin's arrival against the registers' mean (-3.1 to
+       +10.4 ps at SS on the L).
+     - the tree stage's arrival report and the own clock-tree check, which
+       now holds every pin inside the trees to the slew limit too, on each
+       layout (R51, R52)
+   * - PW-3
+     - A wider term built from the plan's list of access sources would miss
+       the shadow's clear of all sixteen banks, AHB's scratch reads and
+       writes and its firmware read-back, so after a power-up a
+       ``COND_EXEC`` would compare against old contents. With the gates in,
+       the clear draws more than the sustained window.
+     - serious
+     - Each enable is its port's own enable pins, or for the scratch a
+       wider term that the proof shows covers them. The clear's window is
+       measured and given in the integration notes with its IR estimate,
+       and the targets stay at the specification's peak.
+     - ``make check_gate_enables`` with its fault run; the locked
+       testbench's AHB read-backs and the power-cycle check on the final
+       netlists; ``make power_windows`` with the clear's window (R53)
+   * - PW-4
+     - ``make power_windows`` ran the L's 1.1 GHz configuration with only the
+       build folder changed, so on the derivative's build the register files
+       had no model or fixed figure, and the 1.2 GHz grade was never measured
+       at 0.833 ns.
+     - minor
+     - It runs each configuration through its own configuration file on its
+       layout's build, in three windows.
+     - ``make power_windows`` on the three layouts (R53)
+   * - PW-5
+     - Closing the gates in shift with ``!scan_en`` in the enable makes a
+       term that the locked testbench, which holds ``scan_en`` low, cannot
+       test, at a mutant bar with no slack on the derivative (26 of 30).
+     - serious
+     - The gates' test pins take ``scan_en``, as every clock gate of the
+       block does, and the macros are clocked in shift; their contents are
+       not kept across a scan test (integration notes, Scan). The draws ran
+       on the new RTL before the layouts, and the gating check counts each
+       pin's edges against its accesses.
+     - the mutant draws of the four configurations and ``make
+       check_mutants`` (R51, R52); ``make check_gating`` with its fault run

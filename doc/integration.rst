@@ -86,44 +86,77 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The power figure comes from the testbench's workload, simulated on the final
-netlist at 1.1 GHz with extracted parasitics, at the typical corner, in the
-higher of its two windows: the sustained range writes, which draw more than
-the window in which range writes and opcode packets take turns. Run R20
-measured 144.7 mW, 121.3 mW of it in the SRAMs. The SRAM views are
-placeholders with typical timing only, so each SRAM counts its own Liberty
-power (3 to 6 mW) plus the specification's estimate (2.0 mW for each 256x64
-or 128x64 macro and 1.2 mW for each 256x32 macro). The figure is therefore on
-the high side, and it is an estimate like the SRAMs' own. These are release
-1.2's figures at 1.1 GHz, and Speed grades below gives release 1.3's at each
-grade.
+netlist with extracted parasitics at the typical corner, in the higher of
+its two windows: the sustained range writes, which draw more than the
+window in which range writes and opcode packets take turns. From release
+1.7 every SRAM clock pin has a clock gate that opens only in the cycles in
+which its port is enabled, so an SRAM draws clock power only when it is
+accessed. The SRAM views are placeholders with typical timing only, so each
+SRAM counts its own Liberty power plus the specification's estimate (2.0 mW
+for each 256x64 or 128x64 macro and 1.2 mW for each 256x32 macro, scaled by
+1.2/1.1 at the 1.2 GHz grade). The figures are therefore estimates like the
+SRAMs' own. They come from ``make power_windows`` on builds whose final
+DEFs are those of the sign-off run R52 (R53):
+
+.. list-table:: Power by window, mW
+   :header-rows: 1
+
+   * - window
+     - L, 1.2 GHz
+     - L, 1.1 GHz
+     - rectangle
+     - compact derivative
+   * - sustained range writes (the peak)
+     - 73.9
+     - 67.8
+     - 68.8
+     - 83.9
+   * - range writes and opcode packets in turn
+     - 68.7
+     - 63.1
+     - 63.7
+     - 80.8
+   * - the shadow's clear after a core reset
+     - 109.7
+     - 100.7
+     - not measured
+     - 120.3
+
+The shadow's clear clocks all sixteen banks in each of the 256 cycles after
+a core reset, where the sustained window clocks about one, so it draws the
+most. It lasts about 0.23 us after every core reset and power-up, and the
+specification sets the peak at the sustained workload. The GPU's supply
+should still be sized for the clear's current over that time.
 
 The specification allows 3% of static drop per rail at 1.25 times the peak
 power. Because static drop scales with current, that is 2.4% at the
-measured power. The block's own drop in run R20, from the bumps to the
-cells, was:
+measured power. The block's own drop, from the bumps to the cells, was:
 
-.. list-table::
+.. list-table:: Static drop, VDD_SW / VSS / VDD_AON
    :header-rows: 1
 
-   * - rail
-     - drop at the measured power
-     - at 1.25 times
-     - left of 3% for the grid above
-   * - ``VDD_SW``
-     - 2.00% (14.0 mV)
-     - 2.50%
-     - 0.50%
-   * - ``VSS``
-     - 1.66% (11.6 mV)
-     - 2.08%
-     - 0.92%
-   * - ``VDD_AON``
-     - 0.21% (1.5 mV)
-     - 0.27%
-     - 2.73%
+   * - configuration
+     - at the peak (R52)
+     - in the shadow's clear (R53)
+   * - L, 1.2 GHz
+     - 0.91 / 0.82 / 0.20%
+     - 2.02 / 1.68 / 0.05%
+   * - L, 1.1 GHz
+     - 0.84 / 0.75 / 0.19%
+     - 1.85 / 1.54 / 0.05%
+   * - rectangle
+     - 0.98 / 0.80 / 0.19%
+     - not measured
+   * - compact derivative
+     - 1.41 / 0.87 / 0.15%
+     - 1.39 / 0.98 / 0.04%
 
 The drops of the block and of the GPU's grid above it add, so the GPU's
-grid and package must keep their share within the last column.
+grid and package must keep their share within what 3% leaves at 1.25 times
+the peak: 3% less 1.25 times the block's drop, at least 1.2% on every rail
+of every configuration (the derivative's ``VDD_SW``). The rectangle's clear
+window was not measured in this release, because its run was stopped to
+make room for the sign-off's.
 
 Power-down and power-up
 -----------------------
@@ -240,19 +273,19 @@ figures come from the sign-off of both grades on one build, run R30.
        256x32)
      - 2.2 and 1.31 mW
      - 2.0 and 1.2 mW
-   * - power in the peak window
-     - 157.8 mW
-     - 144.8 mW
+   * - power in the peak window (release 1.7, R52)
+     - 73.9 mW
+     - 67.8 mW
    * - worst setup and hold
      - timing table below
      - timing table below
 
 The SRAMs' estimates scale with the clock because their draw is dynamic. At
-the 1.2 GHz peak the static drop on ``VDD_SW`` is 2.18% (VSS 1.88%, ``VDD_AON`` 0.25%), against the
-2.4% that the specification's 3% at 1.25 times the peak allows (the plan
-estimated about 158 mW and 2.2%). The 1.1 GHz grade draws less, so the GPU's
-grid and package must keep their share within what the 1.2 GHz drop leaves
-of that 3%.
+the 1.2 GHz peak of release 1.7 the static drop on ``VDD_SW`` is 0.91% (VSS
+0.82%, ``VDD_AON`` 0.20%), against the 2.4% that the specification's 3% at
+1.25 times the peak allows. The 1.1 GHz grade draws less, so the GPU's grid
+and package must keep their share within what the 1.2 GHz drop leaves of
+that 3%.
 
 ``make handoff`` writes the stand-alone SDC and the timing models of both
 grades. At the 1.1 GHz grade the core clock and every bound of one core
@@ -409,6 +442,13 @@ ASAP7's scan flop has only an inverted output, so a chain inverts once per
 flop. Reset synchronizers are on no chain. In release 1.2 the six flops of the
 bridge time-out were spare flops without a scan input, and from release 1.3
 they are ordinary flops on the always-on chains.
+
+From release 1.7 each SRAM clock pin has a clock gate whose test pin takes
+``scan_en``, as every clock gate of the block does, so the SRAMs are clocked
+during shift and shift can write them. Their contents are not kept across a
+scan test, as they are not across a power-off. After a scan test the core
+must be reset and the firmware loaded again, as after a power-up (Power-down
+and power-up).
 
 .. list-table::
    :header-rows: 1

@@ -749,7 +749,10 @@ writes drew 145.0 mW and the mixed window 141.2 mW, because the macros'
 placeholder views draw about the same whatever their accesses (121.3 mW with
 the specification's 2.0 and 1.2 mW each) and the write path switches more
 logic than the engine. The sign-off therefore takes its power and IR drop
-from the sustained range writes.
+from the sustained range writes. With the SRAM clocks gated from release 1.7
+the engine's fetches cost power in the mixed window, and still the
+sustained writes draw more on every configuration (67.8 against 63.1 mW on
+the L at 1.1 GHz, R53), so the sign-off keeps that window.
 
 Closure
 -------
@@ -771,7 +774,7 @@ before:
    * - ``place_detail``
      - port buffers, repair and legalization
    * - ``cts``
-     - clock trees, with the SRAM clock pins hung on the register tree
+     - clock trees, with a buffer behind each SRAM clock gate
    * - ``scan_order``
      - chains ordered by clock leaf, before any hold repair
    * - ``cts_repair``
@@ -1420,6 +1423,139 @@ The typical-only derate of the constraints selects every kit macro with the
 pattern ``*/fake*``, so the register files take it in this layout's sessions
 and the other layouts' sessions select what they did before.
 
+SRAM clock gating
+-----------------
+
+From release 1.7 every SRAM clock pin sits behind a clock gate of its own.
+The placeholder macros' Liberty charges 1.345 pJ on each edge of a clock pin,
+rise and fall, whether or not the port is enabled, so each of the 28 pins
+drew about 2.96 mW at 1.1 GHz all the time, and the macros drew 121.3 of the
+L's 145.0 mW (R49, R50). In the sustained window at most one shadow
+bank is written per cycle and the engine waits on a packet pop, so most of
+that was spent on idle ports. The function at the ports is unchanged in
+every cycle, because a placeholder and its model do nothing on an edge with
+the port disabled and hold their read data between reads.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+The gate is ``cp_clock_gate`` (ICGx1, the only clock gate that the locked
+cell models hold), one per macro clock pin, inside the SRAM wrappers. Each
+wrapper takes a gate enable for each of its clock pins and ``scan_en`` for
+the gates' test pins. A gate's enable must be high in every cycle in which
+its port is enabled. It is the port's own enable where that arrives in time,
+and otherwise a wider term taken straight from flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Pins
+     - Gate enable
+     - Why
+   * - shadow banks (16)
+     - ``clk``
+     - the bank's ``ce_in`` (``bank_enable``): the clear while
+       ``clear_done`` is low, the registered splitter write, the register
+       bus's read and the engine's read
+     - every term comes from the shadow's own flops through a few gates
+   * - firmware (4)
+     - ``clk``
+     - the macro's ``ce_in`` (``firmware_enable``): the fetch from the PC
+       flop's bank, and the firmware load and read-back over the register
+       bus
+     - the decode hold that stops the fetch is made from flops, and
+       ``fence_met`` is registered in the event unit
+   * - scratch (2)
+     - ``wclk``, ``rclk``
+     - while the engine runs, the execute stage holding a store (write) or
+       a load (read), for both banks; while stopped, the register bus's
+       write or read of that bank
+     - the bank select is bit 10 of the execute stage's address adder, the
+       cone of the worst register-to-macro path of R25, too late for a gate
+   * - stream (2)
+     - ``wclk``, ``rclk``
+     - exactly ``fifo_write`` and ``read_issue``
+     - the aligner's ``beat_take`` is made from flops, and
+       ``stream_flush`` is registered
+
+The gate's clock pin leads the macro pin by the gate and its buffer, and
+ICGx1 needs 57 to 71 ps of enable setup at SS where the macro needs 50 ps,
+so an enable needs about 90 ps more slack than the same signal has at the
+macro pin. At placement on the L at 0.833 ns, with ideal clocks, the worst
+enable of each group had +172.9 ps (firmware), +211.8 ps (shadow), +308.1 ps
+(stream) and +328.8 ps (scratch), so every exact term was kept. The layout
+reports list each gate's enable slack (``*_gate_enables.txt``), and no
+enable has a timing exception.
+
+The compact derivative's register files keep their own gates, whose enables
+already follow their ports (Compact derivative, Queue storage).
+
+Clock tree
+~~~~~~~~~~
+
+Before the tree is built, the tree stage finds the 28 gates as the clock
+gates on ``core_clk`` whose output drives an SRAM clock pin. The gate alone
+would rise in about 200 ps into the 25 fF pin, so each gate drives its pin
+through a BUFx12f, and both are placed beside the pin. The tree builder
+balances a branch behind a gate against the rest of the tree, so it takes
+the gate's clock pin as a sink about 70 ps deep at SS and hangs it higher
+than the register leaves, and the macro pin arrives with the registers. The
+stage writes each macro pin's arrival against the registers' mean to
+``cts_sram_arrival.txt``. On the L the pins come between -3.1 and +10.4 ps
+of the mean at SS, against -4.2 to +26.5 ps before the gates (R49).
+
+A first trial took the gates off the clock net and hung each by hand on the
+net above the nearest leaf buffer's input, one level higher where its pin
+came more than 20 ps late. Its pins came between -9.6 and +23.3 ps of the
+mean, but the long branches to the gates raised the slew at the gates' clock
+pins to 70 ps at TT, so the tree builder's own balance replaced it. The own
+clock-tree check now reads every pin inside the trees as well, and the first
+tree of that kind had 86 ps at TT at the inputs of its second level, where
+the root's nets ran across the die, and 60.8 ps at one queue entry's flops.
+Tree cells therefore stand at most 50 um apart, and the builder aims a fifth
+under the 60 ps limit at the registers (R51).
+
+Scan
+~~~~
+
+The gates' test pins take ``scan_en``, as every clock gate of the block does,
+so the macros are clocked in scan shift and shift can write them. Their
+contents are not kept across a scan test, as across a power-off, so a core
+reset and the firmware load must follow it (integration notes). The macros'
+inputs stay timed in shift.
+
+Power windows
+~~~~~~~~~~~~~
+
+With the gates in, the shadow's clear after each core reset clocks all
+sixteen banks for 256 cycles, where the sustained window clocks about one.
+The specification sets the peak at the sustained workload, so the targets
+stay there. ``make power_windows`` measures every configuration on its
+layout's build in three windows: the sustained range writes, the mixed
+window and the clear, whose start and end the gating check takes from the
+workload run. Each configuration's sign-off takes the higher of the first
+two.
+
+Test
+~~~~
+
+The locked testbench runs unchanged on the L's and the derivative's RTL. A
+gate held open or an enable widened changes power and not function, so the
+testbench cannot see it, and two checks of the project's own stand beside it:
+
+- ``make check_gate_enables`` proves for each of the 28 macro ports that its
+  gate is open in every cycle in which the port is enabled, on the shadow,
+  the engine and the stream buffer with stand-ins for the gate and the
+  macros, from any state and with every input free. Its fault run narrows
+  the scratch read term and sees the proof fail.
+- ``make check_gating`` runs the workload with a monitor that counts each
+  gated pin's edges against its accesses, taken at the ungated clock from
+  the port's enable pins, or for the scratch from the execute stage and the
+  register bus, and fails where a pin is clocked more than its term allows
+  or less than its port is enabled. Its fault run holds shadow bank 5's gate
+  open and sees the check fail.
+
 RTL freeze
 ----------
 
@@ -1437,3 +1573,11 @@ carries its time-out sequence. Its reason is the hang of a switched access on
 a stopped ``core_clk`` that the section on always-on control describes. The
 1.2 GHz grade needed no RTL change for speed, because R26's trial table
 has no path short of the margin (Speed grade of 1.2 GHz, Trials).
+
+Release 1.7 changes the RTL a second time after the freeze, to gate the SRAM
+clocks (SRAM clock gating). Its reason is the sign-off's power report by
+instance on release 1.6's build (R50), in which the SRAMs' clock pins drew
+82.9 of the L's 145.0 mW at 1.1 GHz whether or not their ports were
+enabled. The change is in the SRAM wrappers, ``cp_shadow``, ``cp_engine``,
+``cp_stream_buffer`` and ``cp_core``, and the function at the ports is
+unchanged in every cycle, so the locked testbench passes as it stands.
