@@ -1,7 +1,10 @@
-// Dword aligner between the stream buffer and the decoder. It holds up to six
-// dwords and shows the first two as the decoder's window. From the queue of
-// request lengths it knows how many dwords each beat carries, so a short last
-// beat is followed directly by the next request's first dword.
+// Dword aligner between the stream buffer and the decoder. It holds up to
+// eight dwords and shows the first two as the decoder's window. From the queue
+// of request lengths it knows how many dwords each beat carries, so a short
+// last beat is followed directly by the next request's first dword. A beat is
+// taken while at most four dwords are held, which leaves room for a whole beat
+// before the decoder's consume is known, so the window still holds two dwords
+// after a cycle that consumed two.
 module cp_aligner (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,14 +28,14 @@ module cp_aligner (
   output logic         idle
 );
 
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 8;
   localparam int LENGTHS = 4;
 
   logic [31:0] slot [SLOTS];
   logic [31:0] slot_next [SLOTS];
   logic [31:0] shifted [3][SLOTS];
-  logic [2:0]  count;
-  logic [2:0]  count_filled;
+  logic [3:0]  count;
+  logic [3:0]  count_filled;
   logic [31:0] beat_word [4];
 
   logic [19:0] length_queue [LENGTHS];
@@ -49,7 +52,7 @@ module cp_aligner (
   // request in progress
   assign beat_last = (request_left <= 20'd4);
   assign beat_dwords = beat_last ? request_left[2:0] : 3'd4;
-  assign beat_take = beat_valid & request_active & (count <= 3'd2) & ~stream_flush;
+  assign beat_take = beat_valid & request_active & (count <= 4'd4) & ~stream_flush;
   assign queue_pop = (queue_count != 3'd0) & (~request_active | (beat_take & beat_last)) & ~stream_flush;
 
   always_ff @(posedge clk) begin
@@ -138,20 +141,20 @@ module cp_aligner (
     end
   end
 
-  assign count_filled = beat_take ? count + beat_dwords : count;
+  assign count_filled = beat_take ? count + {1'b0, beat_dwords} : count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 3'd0;
+      count <= 4'd0;
     end else if (stream_flush) begin
-      count <= 3'd0;
+      count <= 4'd0;
     end else begin
-      count <= count_filled - {1'b0, consume};
+      count <= count_filled - {2'd0, consume};
     end
   end
 
-  assign window_valid = {count >= 3'd2, count != 3'd0};
+  assign window_valid = {count >= 4'd2, count != 4'd0};
   assign window_data = {slot[1], slot[0]};
-  assign idle = (count == 3'd0) & ~request_active & (queue_count == 3'd0);
+  assign idle = (count == 4'd0) & ~request_active & (queue_count == 3'd0);
 
 endmodule

@@ -72,7 +72,7 @@ module cp_shadow (
   logic [1:0]  bus_yields;
   logic        bus_start;
   logic        bus_launch;
-  logic        bus_write_error;
+  logic        bus_write_ignored;
   logic [31:0] bus_data;
   logic        window_hit;
 
@@ -181,9 +181,9 @@ module cp_shadow (
     if (!rst_n) begin
       bus_state <= READ_IDLE;
       bus_yields <= '0;
-      bus_write_error <= 1'b0;
+      bus_write_ignored <= 1'b0;
     end else begin
-      bus_write_error <= window_hit && reg_write;
+      bus_write_ignored <= window_hit && reg_write;
       case (bus_state)
         READ_IDLE: begin
           if (bus_start) begin
@@ -220,8 +220,9 @@ module cp_shadow (
     end
   end
 
-  assign reg_ack = (bus_state == READ_ANSWER) || bus_write_error;
-  assign reg_err = bus_write_error;
+  // The window is read-only, so a write is acknowledged and dropped
+  assign reg_ack = (bus_state == READ_ANSWER) || bus_write_ignored;
+  assign reg_err = 1'b0;
   assign reg_rdata = (bus_state == READ_ANSWER) ? bus_data : '0;
 
   assign idle = clear_done && !write_valid && (engine_state == READ_IDLE) && (bus_state == READ_IDLE);
