@@ -50,7 +50,11 @@ module carnation_cp_tb;
   localparam logic [15:0] ADDR_DOORBELL_STATUS = 16'h0018;
   localparam logic [15:0] ADDR_MAP = 16'h1100;
   localparam logic [15:0] ADDR_CREDIT_LIMIT = 16'h1200;
+  localparam logic [15:0] ADDR_RING_BASE_LO = 16'h1000;
+  localparam logic [15:0] ADDR_RING_BASE_HI = 16'h1004;
+  localparam logic [15:0] ADDR_RING_SIZE = 16'h1008;
   localparam logic [15:0] ADDR_RING_RPTR = 16'h100C;
+  localparam logic [15:0] ADDR_RING_CONTROL = 16'h1018;
   localparam logic [15:0] ADDR_CORE_CONTROL = 16'h1010;
   localparam logic [15:0] ADDR_CORE_STATUS = 16'h1014;
   localparam logic [15:0] ADDR_FIRMWARE = 16'h2000;
@@ -255,8 +259,24 @@ module carnation_cp_tb;
   bit    script_ended = 1'b0;
   bit    abort_case = 1'b0;
 
-  task automatic load_case(input string name);
+  // Each expected write's successor on its own bus, and each bus's first
+  function automatic void link_writes();
     int last [10];
+    for (int b = 0; b < 10; b++) begin
+      last[b] = -1;
+    end
+    for (int i = write_count; i >= 1; i--) begin
+      int bus;
+      bus = int'(expected_write[i][63:60]);
+      next_same_bus[i] = last[bus];
+      last[bus] = i;
+    end
+    for (int b = 0; b < 10; b++) begin
+      bus_next[b] = last[b];
+    end
+  endfunction
+
+  task automatic load_case(input string name);
     case_name = name;
     for (int i = 0; i < MEMORY_DWORDS; i++) begin
       memory[i] = 32'hDEAD_BEEF;
@@ -276,18 +296,7 @@ module carnation_cp_tb;
     if (script[0] === '0 && write_count == 0 && fetch_count == 0) begin
       fail({"case ", name, " has no script"});
     end
-    for (int b = 0; b < 10; b++) begin
-      last[b] = -1;
-    end
-    for (int i = write_count; i >= 1; i--) begin
-      int bus;
-      bus = int'(expected_write[i][63:60]);
-      next_same_bus[i] = last[bus];
-      last[bus] = i;
-    end
-    for (int b = 0; b < 10; b++) begin
-      bus_next[b] = last[b];
-    end
+    link_writes();
     writes_seen = 0;
     fetches_seen = 0;
     script_pc = 0;
@@ -1701,6 +1710,210 @@ module carnation_cp_tb;
     ahb_read_check(ADDR_DOORBELL_STATUS, 32'h0);
   endtask
 
+  // Streams written by the bench itself
+
+  // After a run's own cases, the bench puts packets straight into the memory
+  // image on a ring of its own and expects each doorbell to fetch all of
+  // them as one request of the open stream. Every write goes to DIRECT_BUS.
+  localparam int DIRECT_RING = 32768;
+  localparam int DIRECT_RING_DWORDS = 4096;
+  localparam logic [45:0] DIRECT_RING_ADDRESS = MEMORY_BASE + 46'(DIRECT_RING);
+  localparam int DIRECT_BUS = 6;
+
+  int  direct_rptr = 0;
+  int  direct_wptr = 0;
+  bit  direct_tag_known = 1'b0;
+
+  // Cycles of two writes, by number in the case. Sampled on the falling edge,
+  // once the consumers have counted the writes of the rising one.
+  int     span_first = -1;
+  int     span_last = -1;
+  longint span_first_cycle = -1;
+  longint span_last_cycle = -1;
+
+  always @(negedge core_clk) begin
+    if (span_first > 0 && span_first_cycle < 0 && writes_seen >= span_first) begin
+      span_first_cycle = core_cycle;
+    end
+    if (span_last > 0 && span_last_cycle < 0 && writes_seen >= span_last) begin
+      span_last_cycle = core_cycle;
+    end
+  end
+
+  function automatic void span_watch(input int first, input int last);
+    span_first = first;
+    span_last = last;
+    span_first_cycle = -1;
+    span_last_cycle = -1;
+  endfunction
+
+  // Cycles from the first write to the last, both counted, or -1 if either was missed
+  function automatic longint span_cycles();
+    longint cycles;
+    cycles = span_first_cycle >= 0 && span_last_cycle >= 0 ? span_last_cycle - span_first_cycle + 1 : -1;
+    span_first = -1;
+    span_last = -1;
+    return cycles;
+  endfunction
+
+  // The engine is halted through a core reset, so the context stays at its
+  // reset value of 0 and no firmware has to be loaded. Limits of 63, credits
+  // back 1 to 2 cycles after each write and the first beat in the cycle after
+  // the request's transfer keep the path fed.
+  task automatic direct_bring_up();
+    logic [47:0] ring_byte;
+    ahb_write(ADDR_CTRL, 32'h1);
+    core_reset(20.0);
+    wait_core_ready("bench-written stream");
+
+    ring_byte = {DIRECT_RING_ADDRESS, 2'b00};
+    ahb_write(ADDR_RING_BASE_LO, ring_byte[31:0]);
+    ahb_write(ADDR_RING_BASE_HI, 32'(ring_byte[47:32]));
+    ahb_write(ADDR_RING_SIZE, 32'(DIRECT_RING_DWORDS));
+    ahb_write(ADDR_MAP, {1'b1, 3'b000, 4'(DIRECT_BUS), 12'hFFF, 12'h000});
+    for (int b = 0; b < 10; b++) begin
+      ahb_write(ADDR_CREDIT_LIMIT + 16'(4 * b), 32'd63);
+      consumer_mode[b] = 1;
+      consumer_latency[b] = 2;
+    end
+    ahb_write(ADDR_RING_CONTROL, 32'h1);
+
+    fetch_ready_mode = 0;
+    fetch_latency = 0;
+    fetch_gap = 0;
+    no_traffic = 1'b0;
+    direct_rptr = 0;
+    direct_wptr = 0;
+    direct_tag_known = 1'b0;
+  endtask
+
+  task automatic direct_case_begin(input string name);
+    case_name = name;
+    write_count = 0;
+    fetch_count = 0;
+    direct_rptr = direct_wptr;
+  endtask
+
+  function automatic void direct_range_write(input logic [11:0] base, input int count);
+    if (direct_wptr + count + 1 >= DIRECT_RING_DWORDS) begin
+      fail($sformatf("case %s does not fit the bench's ring", case_name));
+      return;
+    end
+    memory[DIRECT_RING + direct_wptr] = {2'b00, 14'(count), 4'h0, base};
+    direct_wptr++;
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] data;
+      data = $urandom;
+      memory[DIRECT_RING + direct_wptr] = data;
+      write_count++;
+      expected_write[write_count] = {32'(DIRECT_RING + direct_wptr), 4'(DIRECT_BUS), 4'h0, 12'h000, base + 12'(k), data};
+      direct_wptr++;
+    end
+  endfunction
+
+  // The first request after the reset sets the stream's tag, and later
+  // doorbells continue the ring under the same tag
+  task automatic direct_case_submit();
+    bit tag_from_request;
+    tag_from_request = !direct_tag_known;
+    link_writes();
+    fetch_count = 1;
+    expected_fetch[1] = {27'd0, tag_from_request, 2'd0, 20'(direct_wptr - direct_rptr), DIRECT_RING_ADDRESS + 46'(direct_rptr)};
+    direct_tag_known = 1'b1;
+    writes_seen = 0;
+    fetches_seen = 0;
+    abort_case = 1'b0;
+    case_active = 1'b1;
+    ahb_write(ADDR_DOORBELL, 32'(direct_wptr));
+    wait_done(write_count, fetch_count, 32, 20000);
+    finish_case();
+  endtask
+
+  // Short range writes at one write per cycle
+
+  localparam int SHORT_WRITES = 200;
+
+  // A lead range write of lead dwords puts the first one-dword header in slot (lead + 1) % 4
+  task automatic one_dword_stream(input int lead, output longint cycles);
+    direct_case_begin($sformatf("one-dword range writes behind %0d dwords", lead));
+    direct_range_write(12'h400, lead);
+    for (int j = 0; j < SHORT_WRITES; j++) begin
+      direct_range_write(12'(16 * j + lead), 1);
+    end
+    span_watch(lead + 1, lead + SHORT_WRITES);
+    direct_case_submit();
+    cycles = span_cycles();
+  endtask
+
+  task automatic short_range_write_tests();
+    string slow;
+    longint cycles;
+    direct_bring_up();
+
+    // One-dword stream from each slot
+    slow = "";
+    for (int lead = 100; lead <= 103; lead++) begin
+      one_dword_stream(lead, cycles);
+      $display("one-dword range writes from slot %0d: %0d writes in %0d cycles", (lead + 1) % 4, SHORT_WRITES, cycles);
+      if (cycles != SHORT_WRITES) begin
+        slow = {slow, $sformatf(", %0d cycles from slot %0d", cycles, (lead + 1) % 4)};
+      end
+    end
+    if (slow != "") begin
+      fail($sformatf("%0d one-dword range writes, not one write per cycle%0s", SHORT_WRITES, slow));
+      return;
+    end
+
+    // 40, 1, 1 and 8 dwords, headers in slots 0, 1, 3 and 1
+    direct_case_begin("range writes of 40, 1, 1 and 8 dwords");
+    direct_range_write(12'h100, 40);
+    direct_range_write(12'h300, 1);
+    direct_range_write(12'h310, 1);
+    direct_range_write(12'h500, 8);
+    span_watch(1, write_count);
+    direct_case_submit();
+    cycles = span_cycles();
+    $display("range writes of 40, 1, 1 and 8 dwords: %0d writes in %0d cycles", write_count, cycles);
+    if (cycles != write_count) begin
+      fail($sformatf("range writes of 40, 1, 1 and 8 dwords: %0d writes in %0d cycles, not one write per cycle", write_count, cycles));
+    end
+  endtask
+
+  // Write to the shadow window
+
+  // The window is read-only, so the write must end with OKAY and leave the
+  // register as the stream wrote it
+  task automatic shadow_window_write_test();
+    logic [11:0] register = 12'h222;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] seen;
+    int seq;
+    bit ended;
+    bit response;
+    address = 16'h8000 + {2'b00, register, 2'b00};
+    direct_bring_up();
+    direct_case_begin("shadow registers for the window write");
+    direct_range_write(register - 12'd1, 3);
+    value = expected_write[2][31:0];
+    direct_case_submit();
+    ahb_read_check(address, value);
+
+    seq = ahb_push(HTRANS_NONSEQ, 1'b1, address, ~value);
+    ahb_wait(seq, ended);
+    if (!ended || ahb_response[seq[7:0]]) begin
+      fail($sformatf("AHB write to the read-only shadow window at 0x%04x ended with ERROR after %0d data-phase cycles, not ignored with OKAY",
+                     address, ahb_cycles(seq)));
+      return;
+    end
+
+    ahb_access(1'b0, address, 32'h0, response, seen);
+    if (response || seen != value) begin
+      fail($sformatf("shadow register 0x%03x after an AHB write of 0x%08x: %s 0x%08x, expected OKAY 0x%08x as before the write",
+                     register, ~value, response ? "ERROR" : "OKAY", seen, value));
+    end
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -2126,6 +2339,7 @@ module carnation_cp_tb;
     ahb_tests();
     bridge_timeout_tests();
     bridge_record_tests();
+    shadow_window_write_test();
   endtask
 
   // Bridge time-out sequence. core_clk is stopped without a core reset
@@ -2470,6 +2684,7 @@ module carnation_cp_tb;
       "latency": begin
         start_clean();
         run_case("latency");
+        short_range_write_tests();
       end
       "backpressure": begin
         start_clean();
