@@ -74,6 +74,14 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
+# Always-on reset
+# The AHB slave, the doorbell and the sequencer take fabric_rst_n as their
+# synchronous reset, so that a transfer is taken in the first cycle after its
+# release. The fabric logic that drives AHB-Lite releases it, so it has the
+# same budget.
+set_input_delay {*}$fabric -max 1100 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
+
 # Crossings between the clocks
 # The clocks are asynchronous and every crossing passes a two-flop synchronizer
 # or a handshake that holds its data, so only a bound of one core period
@@ -87,16 +95,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Resets and power handshake
-# The resets assert asynchronously and are released by the reset
-# synchronizers, so the ports need a bound of one period of the clock they
-# reach and no hold check.
+# The core reset asserts asynchronously and reaches its flops through reset
+# synchronizers, so the port needs a bound of one core period and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Asynchronous input, bounded above
 set_false_path -hold -from [get_ports core_rst_n]
-# Bound of one fabric period into the always-on reset synchronizer
-set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
-# Asynchronous input, bounded above
-set_false_path -hold -from [get_ports fabric_rst_n]
 # The power controller is asynchronous and its inputs pass two-flop
 # synchronizers in the always-on domain
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {pwr_off_req pwr_rail_good}]

@@ -75,8 +75,16 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # Resets and power handshake
-# The resets and the power controller are asynchronous to both clocks and are
-# held steady during shift, so they are bounded by one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n pwr_off_req pwr_rail_good}]
+# The core reset and the power controller are asynchronous to both clocks and
+# are held steady during shift, so they are bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n pwr_off_req pwr_rail_good}]
 # Asynchronous inputs, bounded above
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n pwr_off_req pwr_rail_good}]
+set_false_path -hold -from [get_ports {core_rst_n pwr_off_req pwr_rail_good}]
+
+# Always-on reset
+# fabric_rst_n is a synchronous input of fabric_clk, so it keeps its
+# functional budget and its hold check in this mode too.
+source /opt/signoff/sdc.tcl
+set fabric [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric -max 1100 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]

@@ -222,7 +222,8 @@ between the launching register and the reference register, so an output's
 slack can only fall. On release 1.4's layout it falls by up to 16 ps in
 setup and 39 ps in hold, both at SS in ``func``, and no output's slack under
 the hand-off files is below +30 ps in setup or +29 ps in hold at any corner
-of either grade. The ``shift`` mode has no budgets.
+of either grade. The ``shift`` mode has no budget but that of
+``fabric_rst_n``.
 
 Check
 -----

@@ -311,20 +311,25 @@ next to their pins.
      - ``core_clk`` 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz),
        ``fabric_clk`` 2.5 ns
      - ``cmd_`` and ``fetch_`` 360 ps, state buses and credits 500 ps,
-       ``evt_pulse`` 450 ps, AHB-Lite 1.1 ns, in and out
+       ``evt_pulse`` 450 ps, AHB-Lite 1.1 ns, in and out, and
+       ``fabric_rst_n`` 1.1 ns
    * - ``shift``
      - both at 10 ns, ``scan_mode`` and ``scan_en`` high
-     - every port bounded by 5 ns, ``scan_in`` and ``scan_out`` included
+     - every port bounded by 5 ns, ``scan_in`` and ``scan_out`` included,
+       except ``fabric_rst_n`` at 1.1 ns on ``fabric_clk``
    * - ``off``
      - ``fabric_clk`` 2.5 ns, ``core_clk`` 833 ps or 909 ps as in ``func``,
        the clamps active
-     - AHB-Lite 1.1 ns. The switched domain's inputs reach nothing powered
-       and are bounded by one core period.
+     - AHB-Lite and ``fabric_rst_n`` 1.1 ns. The switched domain's inputs
+       reach nothing powered and are bounded by one core period.
 
 The core period is the grade's, and the budgets are the same at both grades,
-because they are the neighbours' delays and the flight across the GPU. The
-resets and the power handshake ports have no budget and are bounded by
-``set_max_delay`` alone. ``make handoff`` writes the three modes' SDC with
+because they are the neighbours' delays and the flight across the GPU.
+``fabric_rst_n`` is the synchronous reset of the AHB slave, the doorbell and
+the sequencer, so its release is timed like an AHB-Lite input, setup and hold,
+and must come from the fabric logic that drives AHB-Lite. ``core_rst_n`` and
+the power handshake ports have no budget and are bounded by ``set_max_delay``
+alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
 The block's timing from the sign-off with extracted parasitics and 5% OCV,

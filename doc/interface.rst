@@ -31,7 +31,7 @@ Ports
      - fabric clock, 2.5 ns, asynchronous to ``core_clk``
    * - ``fabric_rst_n``
      - in
-     - async
+     - fabric
      - fabric reset, active low
    * - ``cmd_valid``, ``cmd_data[127:0]``, ``cmd_tag[1:0]``
      - in
@@ -137,7 +137,10 @@ The power controller must restart its handshake (``pwr_off_req`` low) when
 
 Both reset ports are asserted asynchronously and must be released
 synchronously to their own clock. The always-on logic takes a transfer in the
-first ``fabric_clk`` cycle after ``fabric_rst_n`` rises. No port accepts a
+first ``fabric_clk`` cycle after ``fabric_rst_n`` rises, because it uses the
+port as its synchronous reset. Its release therefore has the AHB-Lite inputs'
+budget (1.1 ns after the ``fabric_clk`` edge, with a hold check) in every
+mode. No port accepts a
 transfer while the logic behind it is in reset: ``cmd_ready`` is low, credits
 and event pulses are ignored, and switched AHB addresses end with ERROR.
 ``core_clk`` and ``fabric_clk`` must both run during any reset. The power-up sequence also needs ``core_clk`` running

@@ -91,8 +91,8 @@ reason = "the bridge answer is held while br_ack is high and is taken behind its
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-reason = "both resets are released synchronously to their own clocks, as the interface requires, and have no port budget, so they are bounded by set_max_delay alone; fabric_rst_n is the always-on logic's synchronous reset, and core_rst_n reaches the core's flops only through the scan-mode reset select, which case analysis holds at the synchronized reset outside scan mode, and sets the always-on flag of a core reset asynchronously"
+from = ["core_rst_n"]
+reason = "core_rst_n is released synchronously to core_clk, as the interface requires, and has no port budget, so it is bounded by set_max_delay alone; it reaches the core's flops only through the scan-mode reset select, which case analysis holds at the synchronized reset outside scan mode, and sets the always-on flag of a core reset asynchronously"
 
 # Power at the peak
 # Peak draw is the higher of the workload's two windows. On the layout of
