@@ -97,8 +97,12 @@ until none of its tag is owed, so a late beat of an old stream is never taken
 under a tag that came round again, and after a flush every owed beat is
 dropped.
 
-The aligner keeps a six-dword buffer and presents a window of two consecutive
-dwords. It knows how many dwords each beat carries from a four-entry queue of
+The aligner keeps an eight-dword buffer and presents a window of two
+consecutive dwords. It takes a beat while it holds four dwords or fewer,
+before the decoder's consume is known, so a whole beat always fits and the
+window holds two dwords again after a cycle that consumed two. The take is
+decided from flops alone, because it feeds the stream buffer's queue and the
+macros' clock-gate enables behind it. It knows how many dwords each beat carries from a four-entry queue of
 request lengths that fetch control fills as it sends requests, so a short last
 beat of one request is followed directly by the first dword of the next. Fetch
 control sends a continuation request only while that queue has room, two
