@@ -301,8 +301,8 @@ buses. A read returns the shadow as it stands, without the register writes
 still in the splitter. Counted from the ``core_clk`` edge at which the core
 takes the read, its acknowledge rises on the sixth edge at the most, so it
 never times out behind a consumer that withholds credits. Software that
-needs a given write in the answer waits until ``POWER_STATUS`` shows the
-core idle first.
+needs a given write in the answer waits until ``DOORBELL_STATUS`` reads 0
+and then until ``POWER_STATUS`` shows the core idle.
 
 Since release 1.3 the bridge time-out is ordinary logic of ``cp_ahb_regs``,
 and its flops are on the always-on scan chains like the rest.

@@ -216,10 +216,14 @@ Outputs while the switched rail is off
 --------------------------------------
 
 Every output of the switched domain passes a clamp on ``VDD_AON``. Isolation
-is raised at the commit and dropped at the end of the power-up, and the core
-holds its outputs at the clamp values until it has seen isolation drop, so no
-output changes while isolation is raised or released. The table gives each
-output from the commit until the rail is good again.
+is raised at the commit and dropped at the end of the power-up. At the commit,
+``cmd_ready`` and the data outputs fall to their clamp values at the
+``fabric_clk`` edge that raises isolation, since the idle core drives
+``cmd_ready`` high and the data outputs hold their last values. Every valid is
+low then, and ``pwr_sw_rst_n`` falls at the same edge, which resets the fetch
+unit and the consumers. The core holds its outputs at the clamp values until
+it has seen isolation drop, so no output moves when isolation is released.
+The table gives each output from the commit until the rail is good again.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +408,8 @@ Shadow reads over AHB no longer wait for the command stream's register
 writes, so they need no drained state buses and never time out behind a
 consumer that withholds credits. A read returns the shadow as it stands,
 without the writes still in the splitter. Software that needs a given write
-in the answer waits until ``POWER_STATUS`` shows the core idle first. Each
+in the answer waits until ``DOORBELL_STATUS`` reads 0 and then until
+``POWER_STATUS`` shows the core idle. Each
 such read costs the command stream at most one cycle of write rate.
 
 Pins and the notch

@@ -171,7 +171,9 @@ a new stream: its request carries the next tag (modulo 4), and from the cycle
 in which that request's ``fetch_req_valid`` rises, beats with any other tag are
 accepted and dropped. The same request flushes every beat of the old stream
 that the command processor holds. A request that continues the current stream
-(more of the ring after a doorbell) keeps the tag and flushes nothing.
+(more of the ring after a doorbell) keeps the tag and flushes nothing. The
+first ring request after a flush, or after a return that found no ring dword
+left, carries the next tag.
 
 ``cmd_ready`` is a register. It is high only while at least three entries of
 the 128-entry stream buffer are free, counting the port register and the beat
@@ -191,7 +193,8 @@ A packet is a 32-bit header followed by its payload dwords.
      - fields
    * - 0
      - range write
-     - [29:16] count N, 1 to 16,383; [15:12] zero; [11:0] base offset. The
+     - [29:16] count N, 1 to 16,383; [15:12] ignored, written as zero;
+       [11:0] base offset. The
        N payload dwords go to registers base to base + N - 1.
    * - 1
      - opcode packet
@@ -237,7 +240,7 @@ arrives with no write outstanding, or during reset, is ignored.
 The first write of a beat that reaches an idle path leaves 5 cycles after the
 beat is accepted. Every write of such a beat leaves within 9 cycles when its
 bus has credit and its queue is empty. Each queue holds ``QUEUE_DEPTH``
-writes, so a range write of that many dwords to one stalled bus is taken in
+writes (28), so a range write of that many dwords to one stalled bus is taken in
 without ``cmd_ready`` falling. Sustained range writes leave at one write per
 cycle.
 
@@ -249,11 +252,14 @@ Counter N (64 bits) adds 1 in the cycle after each cycle in which
 ``EVT_HI[N]``, which loads all 64 bits at once. A pulse in the cycle of the
 load is lost, and pulses between the two writes count on the old value. A
 read of ``EVT_LO[N]`` returns the live low word and latches the high word for
-the next ``EVT_HI[N]`` read, so a carry between the two reads is not seen. The
-engine and AHB have separate latches. One staging register serves every
+the next ``EVT_HI`` read, so a carry between the two reads is not seen. The
+engine and AHB have a latch each, and one latch serves every counter, so an
+``EVT_HI`` read returns the high word latched by the last ``EVT_LO`` read of
+any counter on the same side. One staging register serves every
 counter, so the two writes of a preload must follow each other with no other
-``EVT_LO`` write between them. Pulses that arrive while the domain is off or in
-reset are lost.
+``EVT_LO`` write between them. Every counter is 0 after a reset of the
+switched domain, and pulses that arrive while the domain is off or in reset
+are lost.
 
 AHB-Lite
 --------
@@ -365,7 +371,7 @@ must be written again after every power-up.
      - ``RING_RPTR``
      - RW
      - [19:0] next ring dword that will be requested; written only while the
-       ring is disabled, to resume a ring after power-up
+       ring is disabled, at or before the pointer of every pending doorbell
    * - 0x1018
      - ``RING_CONTROL``
      - RW
@@ -382,7 +388,8 @@ must be written again after every power-up.
      - ``CORE_STATUS``
      - R
      - [0] idle, [1] stream error, [2] engine error, [3] stack error,
-       [5:4] return-stack depth, [15:8] engine error code
+       [5:4] return-stack depth, [15:8] engine error code, the first since the
+       last flush
    * - 0x1100 + 4i
      - ``MAP[i]``, i < 24
      - RW
@@ -418,7 +425,9 @@ A map write takes effect for writes that reach the map stage after it.
 Writes already past that stage keep their bus, so the order of a map change
 against writes in flight is free. The ring registers must be written only while
 ``RING_CONTROL.ENABLE`` is 0. Reads of write-only registers return 0, and
-writes to read-only registers are ignored.
+writes to read-only registers are ignored. A firmware or scratch access that
+follows a ``CTRL`` write is answered under the ``ENGINE_HALT`` that the write
+set.
 
 Bridge time-out
 ~~~~~~~~~~~~~~~
@@ -531,6 +540,10 @@ A handler for ``BRIDGE_TIMEOUT``:
    ``DROPPED`` write did not, and may be written again once the domain
    answers. A timed-out read's data is lost in every case.
 
+The handler makes no switched access between steps 1 and 2, since once the
+handshake has closed a further time-out finds bit 3 clear and replaces the
+record.
+
 With ``core_clk`` at or above the lowest frequency that the integration notes
 give, every switched register answers within the count, shadow registers
 included (see Shadow reads over AHB), so a time-out means a stopped or far
@@ -543,7 +556,9 @@ A read of the shadow window (0x8000 to 0xBFFF) returns the shadow as it
 stands: every register write that has left the splitter before the read takes
 its bank is included, and writes still in the splitter or held behind a state
 bus without credits are not waited for. Software that needs a given write in
-the answer waits until ``POWER_STATUS`` shows the core idle first.
+the answer waits until ``DOORBELL_STATUS`` reads 0 and then until
+``POWER_STATUS`` shows the core idle, since a doorbell that the core has not
+yet taken is not part of the core's idle.
 
 The read has its own state in the shadow, apart from the engine's shadow
 reads, and shares only the banks with them; where both take one bank in the
@@ -570,18 +585,31 @@ The switched registers, the ring's among them, are lost at every power-off and
 core reset, while a pending doorbell is kept. After a power-up, software writes
 the ring registers, sets ``RING_RPTR`` to the last write pointer that it had
 rung before the power-off (the commit needs every rung dword to have been
-read), and then sets ``RING_CONTROL.ENABLE``.
+read), and then sets ``RING_CONTROL.ENABLE``. After a core reset alone,
+software sets ``RING_RPTR`` at or before the pointer of every doorbell still
+pending, for example the last pointer that it rang before ``DOORBELL_STATUS``
+last read 0, since each kept pointer is requested from ``RING_RPTR`` in turn.
+A ``RING_RPTR`` past a pending pointer is read as a nearly full ring.
 
 Fetch control sends a request only while the aligner's four-entry queue of
-request lengths has room for it, a wrapped ring request counting as two.
+request lengths has room for it, a wrapped ring request counting as two, so
+at most five requests have beats still to come, four queued and the one being
+aligned.
 
 Microcode engine
 ----------------
 
 The engine is an RV32I core (no ``FENCE``, ``ECALL``, ``EBREAK`` or CSR
 instructions) that starts at instruction address 0 whenever
-``CTRL.ENGINE_HALT`` falls, after a flush, and after a switched reset.
-Instruction memory is the 8 KB firmware and is not readable as data.
+``CTRL.ENGINE_HALT`` falls, after a flush, and after a switched reset. These
+and every encoding outside RV32I run as no-ops, and a CSR instruction writes
+no register. Instruction memory is the 8 KB firmware and is not
+readable as data. The program counter wraps at 8 KB, and ``JAL`` and ``JALR``
+link the wrapped address, so a link from 0x1FFC is 0.
+
+Software sets ``ENGINE_HALT`` only while the core is idle, or writes
+``CORE_CONTROL.FLUSH`` after the engine starts again, since an engine halted
+with a packet in hand leaves the decoder waiting for its ``RELEASE``.
 
 .. list-table::
    :header-rows: 1
@@ -610,7 +638,8 @@ Instruction memory is the 8 KB firmware and is not readable as data.
    * - 0xFFFFF80C
      - ``CONTEXT``
      - RW
-     - [3:0] context sent with later register writes
+     - [3:0] context sent with later register writes; reset 0, and cleared by
+       a flush
    * - 0xFFFFF810
      - ``SHADOW_INDEX``
      - W

@@ -72,7 +72,7 @@ reason = "the switched reset joins core_rst_n at the core's reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["u_aon.u_power.iso_port_q"]
-reason = "the port clamp enable reaches the core through the two-flop synchronizer of iso_hold, and the clamps, whose outputs are ports that the core holds at 0 while the enable changes"
+reason = "the port clamp enable reaches the core through the two-flop synchronizer of iso_hold, and the clamps, whose outputs are ports; at the commit cmd_ready and the data outputs fall to their clamp values at the fabric_clk edge that raises the enable, with every valid low and pwr_sw_rst_n falling at the same edge, which resets the fetch unit and the consumers, and when the enable is released the core holds every output at 0 until it has seen the release"
 
 [[crossing]]
 scheme = "qualified"
