@@ -44,6 +44,16 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave serves NONSEQ and SEQ alike and answers IDLE and BUSY alike, so only ahb_htrans[1] decides"
 
+# Budget of the always-on reset
+# fabric_rst_n is the synchronous reset of the AHB slave, the doorbell and the
+# sequencer, released by the fabric logic that drives AHB-Lite, so it takes
+# the AHB-Lite inputs' budget in every mode. The specification names no
+# budget for the resets, so this one is the project's own.
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func", "shift", "off"]
+input_ns = [0.0, 1.100]
+
 # Clock-domain crossings
 # In the off mode the switched domain has no supply. Its port inputs are
 # bounded by set_max_delay only, since the specification gives them no budget
