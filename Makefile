@@ -665,9 +665,11 @@ check_gating_fault:
 	@grep -m 1 '^gating: FAIL' $(GATING_FAULT)/check.log
 
 # Sign-off: the layouts' flows side by side, then the configurations in
-# lanes beside the project's own checks of every layout. A lane signs off
-# its configurations one after the other, each on its layout's build, and
-# two lanes run at once. SIGNOFF_FLAGS takes --record or --release.
+# lanes, then the project's own checks of every layout. A lane signs off its
+# configurations one after the other, each on its layout's build, and two
+# lanes run at once. The own checks wait for the lanes, because beside them
+# the 48 GB machine ran out of memory and the kernel killed a lane's sign-off
+# (R52, R55). SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_LANES := l:$(TOP)_1200mhz+l:$(TOP) rect:$(TOP)_rect+rfq:$(TOP)_rfq
 SIGNOFF_FLAGS ?=
 signoff:
@@ -679,10 +681,10 @@ signoff:
 		$(MAKE) --no-print-directory signoff_lane SIGNOFF_LANE="$$lane" > build/signoff_lane_$$index.log 2>&1 & \
 		lanes="$$lanes $$index:$$!"; \
 	done; \
-	own=""; ( $(call each_layout,signoff_own) ) || own="own checks"; \
 	failed=""; \
 	for entry in $$lanes; do wait $${entry#*:} || failed="$$failed lane $${entry%%:*}"; done; \
 	for entry in $$lanes; do grep -E '^(signoff run|SIGNOFF)' build/signoff_lane_$${entry%%:*}.log; done; \
+	own=""; ( $(call each_layout,signoff_own) ) || own="own checks"; \
 	if [ -n "$$failed$$own" ]; then echo "signoff: FAIL in$$failed $$own"; exit 1; fi
 
 .PHONY: signoff_lane
