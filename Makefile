@@ -664,13 +664,13 @@ check_gating_fault:
 	@echo "check_gating_fault: pass, the check failed on the planted fault"
 	@grep -m 1 '^gating: FAIL' $(GATING_FAULT)/check.log
 
-# Sign-off: the layouts' flows side by side, then the configurations in
-# lanes, then the project's own checks of every layout. A lane signs off its
-# configurations one after the other, each on its layout's build, and two
-# lanes run at once. The own checks wait for the lanes, because beside them
-# the 48 GB machine ran out of memory and the kernel killed a lane's sign-off
-# (R52, R55). SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_LANES := l:$(TOP)_1200mhz+l:$(TOP) rect:$(TOP)_rect+rfq:$(TOP)_rfq
+# Sign-off: the layouts' flows side by side, then the configurations in one
+# lane, one after the other, each on its layout's build, then the project's
+# own checks of every layout. Two sign-off runs side by side ran out of the
+# machine's 48 GB, and the kernel killed one of them (R52, R55, R56).
+# SIGNOFF_LANES may still split them into lanes that run at once.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_LANES ?= l:$(TOP)_1200mhz+l:$(TOP)+rect:$(TOP)_rect+rfq:$(TOP)_rfq
 SIGNOFF_FLAGS ?=
 signoff:
 	@$(call each_layout,signoff_flow)
