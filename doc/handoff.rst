@@ -307,6 +307,21 @@ and then until ``POWER_STATUS`` shows the core idle.
 Since release 1.3 the bridge time-out is ordinary logic of ``cp_ahb_regs``,
 and its flops are on the always-on scan chains like the rest.
 
+Release 1.8 for software and integration
+----------------------------------------
+
+A write to the shadow window (0x8000 to 0xBFFF) ends with OKAY and changes
+nothing, where releases 1.0 to 1.7 ended it with ERROR. Range writes of one
+or a few dwords now leave at one write per cycle from any dword slot of a
+beat.
+
+``fabric_rst_n`` is the synchronous reset of the always-on registers and now
+has the AHB-Lite inputs' budget, 1.1 ns after the ``fabric_clk`` edge with a
+hold check, in every mode. The hand-off SDC carries it, and the timing
+models hold its setup and hold arcs against ``fabric_clk``, so the top must
+release it from the fabric logic that drives AHB-Lite. Every pin, its place
+and its order stay as in release 1.7.
+
 Rectangular derivative
 ----------------------
 

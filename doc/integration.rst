@@ -95,8 +95,9 @@ accessed. The SRAM views are placeholders with typical timing only, so each
 SRAM counts its own Liberty power plus the specification's estimate (2.0 mW
 for each 256x64 or 128x64 macro and 1.2 mW for each 256x32 macro, scaled by
 1.2/1.1 at the 1.2 GHz grade). The figures are therefore estimates like the
-SRAMs' own. They come from ``make power_windows`` on builds whose final
-DEFs are those of the sign-off run R52 (R53):
+SRAMs' own. The peak is the sign-off's of release 1.8 (R57). The other two
+windows come from ``make power_windows`` on release 1.7's layouts (R53),
+whose aligner held two dwords fewer, and were not measured again:
 
 .. list-table:: Power by window, mW
    :header-rows: 1
@@ -107,10 +108,10 @@ DEFs are those of the sign-off run R52 (R53):
      - rectangle
      - compact derivative
    * - sustained range writes (the peak)
-     - 73.9
-     - 67.8
-     - 68.8
-     - 83.9
+     - 74.5
+     - 68.4
+     - 68.4
+     - 84.0
    * - range writes and opcode packets in turn
      - 68.7
      - 63.1
@@ -136,27 +137,26 @@ measured power. The block's own drop, from the bumps to the cells, was:
    :header-rows: 1
 
    * - configuration
-     - at the peak (R52)
-     - in the shadow's clear (R53)
+     - at the peak (R57)
+     - in the shadow's clear (R53, release 1.7)
    * - L, 1.2 GHz
-     - 0.91 / 0.82 / 0.20%
+     - 0.88 / 0.91 / 0.21%
      - 2.02 / 1.68 / 0.05%
    * - L, 1.1 GHz
-     - 0.84 / 0.75 / 0.19%
+     - 0.81 / 0.83 / 0.20%
      - 1.85 / 1.54 / 0.05%
    * - rectangle
-     - 0.98 / 0.80 / 0.19%
+     - 0.92 / 0.85 / 0.17%
      - not measured
    * - compact derivative
-     - 1.41 / 0.87 / 0.15%
+     - 1.41 / 0.88 / 0.13%
      - 1.39 / 0.98 / 0.04%
 
 The drops of the block and of the GPU's grid above it add, so the GPU's
 grid and package must keep their share within what 3% leaves at 1.25 times
 the peak: 3% less 1.25 times the block's drop, at least 1.2% on every rail
 of every configuration (the derivative's ``VDD_SW``). The rectangle's clear
-window was not measured in this release, because its run was stopped to
-make room for the sign-off's.
+window was not measured.
 
 Power-down and power-up
 -----------------------
@@ -277,16 +277,16 @@ figures come from the sign-off of both grades on one build, run R30.
        256x32)
      - 2.2 and 1.31 mW
      - 2.0 and 1.2 mW
-   * - power in the peak window (release 1.7, R52)
-     - 73.9 mW
-     - 67.8 mW
+   * - power in the peak window (release 1.8, R57)
+     - 74.5 mW
+     - 68.4 mW
    * - worst setup and hold
      - timing table below
      - timing table below
 
 The SRAMs' estimates scale with the clock because their draw is dynamic. At
-the 1.2 GHz peak of release 1.7 the static drop on ``VDD_SW`` is 0.91% (VSS
-0.82%, ``VDD_AON`` 0.20%), against the 2.4% that the specification's 3% at
+the 1.2 GHz peak of release 1.8 the static drop on ``VDD_SW`` is 0.88% (VSS
+0.91%, ``VDD_AON`` 0.21%), against the 2.4% that the specification's 3% at
 1.25 times the peak allows. The 1.1 GHz grade draws less, so the GPU's grid
 and package must keep their share within what the 1.2 GHz drop leaves of
 that 3%.
@@ -337,30 +337,33 @@ alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
 The block's timing from the sign-off with extracted parasitics and 5% OCV,
-for release 1.3 at each grade, from the run named above, and for release 1.2
-(R24):
+for release 1.8 (R57):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - 1.2 GHz grade
-     - 1.1 GHz grade
-     - release 1.2, 1.1 GHz
+     - L, 1.2 GHz grade
+     - L, 1.1 GHz grade
+     - rectangle, 1.1 GHz
+     - compact derivative, 1.1 GHz
    * - setup at SS, every mode
-     - +27.8 ps
-     - +103.8 ps
-     - +30.2 ps
+     - +30.9 ps
+     - +106.9 ps
+     - +32.2 ps
+     - +32.1 ps
    * - hold at FF, every mode
-     - +9.0 ps
-     - +9.0 ps
-     - +8.2 ps
+     - +8.7 ps
+     - +8.7 ps
+     - +9.6 ps
+     - +8.4 ps
 
 The 1.2 GHz grade is held to at least +25 ps of setup at SS and +5 ps of hold
 at FF in every mode, the margins that release 1.2 kept at 1.1 GHz.
 
 Hold inside a block has read 4 to 6 ps worse in a top's flat timing than
-the block alone on this kit, which release 1.2's +8.2 ps covered. Paths into
+the block alone on this kit, which the hold of +8.4 ps or more in every
+configuration covers. Paths into
 and out of the SRAMs rest on typical-only views, derated by 10% either way,
 and are estimates.
 

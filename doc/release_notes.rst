@@ -4,8 +4,9 @@ Carnation-CP release notes
 Carnation-CP is the command processor of a GPU's graphics front end. Its
 netlist is laid out as the L from release 1.0 and also as a rectangle from
 release 1.5, and from release 1.6 a compact derivative keeps its state-bus
-queues in register files. Release 1.7 gates the SRAMs' clocks. Each release below was signed off by the run that
-the table names. The present figures are in the block's README
+queues in register files. Release 1.7 gates the SRAMs' clocks, and release
+1.8 mends three faults of 1.7. Each release below was signed off by the run
+that the table names. The present figures are in the block's README
 (Carnation-CP, Targets).
 
 .. list-table::
@@ -16,6 +17,12 @@ the table names. The present figures are in the block's README
      - commit
      - run
      - what changed
+   * - 1.8
+     - ``bb02e27``
+     - R57
+     - one register write per cycle for short range writes, shadow-window
+       writes ignored with OKAY, and ``fabric_rst_n`` timed as a
+       synchronous input
    * - 1.7
      - ``db451ff``
      - R52
@@ -67,7 +74,8 @@ under ``CP_QUEUE_RF``, which only the compact derivative defines; the L's
 and the rectangle's netlists are unchanged. Release 1.7 changes the three
 SRAM wrappers and ``cp_shadow``, ``cp_engine``, ``cp_stream_buffer`` and
 ``cp_core`` by wiring and the scratch's gate enables, with the sign-off's
-power report by instance as its reason (R50).
+power report by instance as its reason (R50). Release 1.8 changes
+``cp_aligner`` and ``cp_shadow``.
 
 Rebuilding a release
 --------------------
@@ -76,8 +84,11 @@ Each release is rebuilt from its own commit, in a checkout that has beside
 it the locked files as they stood at that release, or none, in which case the
 sign-off's lock check compares nothing. The present locked files hold
 release 1.6's four limits files (the L's two, the rectangle's and the
-compact derivative's), which release 1.7 keeps, and release 1.5's testbench, whose locked pending
-list of one row ``*`` lets ``tb/pending`` list any item. Release 1.5 is
+compact derivative's), which releases 1.7 and 1.8 keep, and release 1.5's
+testbench but its top file, whose locked pending list of one row ``*`` lets
+``tb/pending`` list any item. The top file ``tb/carnation_cp_tb.sv`` left
+the locked files at release 1.8 to take that release's tests; each earlier
+commit holds the top file that was locked at its release. Release 1.5 is
 rebuilt with the locked files as they stood at 1.5, its three limits files
 and no testbench, release 1.4 with them as they stood at 1.4, the L's two
 limits files alone, release 1.3 with them as they stood at 1.3, its
@@ -90,6 +101,10 @@ testbench among them, and earlier releases with theirs.
    * - release
      - configuration
      - rebuilt by
+   * - 1.8
+     - the four configurations of 1.7
+     - ``make signoff`` on a clean checkout, empty build folder, the four
+       configurations now in one lane and the own checks after them
    * - 1.7
      - the L's two, ``signoff/carnation_cp_rect.toml`` on the rectangle,
        ``signoff/carnation_cp_rfq.toml`` on the compact derivative, each
@@ -126,6 +141,48 @@ testbench among them, and earlier releases with theirs.
    * - 1.0
      - ``signoff/carnation_cp.toml``
      - ``make signoff`` on a clean checkout, empty build folder
+
+Release 1.8
+-----------
+
+Release 1.8 is commit ``bb02e27``, signed off by run R57. It mends three
+faults of release 1.7 and adds no function. Every outline, region, macro
+place and pin stays where it was, and the three layouts were run again from
+synthesis.
+
+- Short range writes left one cycle in three empty. The aligner took a beat
+  only while it held two dwords or fewer, before the decoder's consume was
+  known, so with one-dword range writes and an odd count it ran 3, 1, 5, 3,
+  1, and at 1 no range header could start. It now holds eight dwords and
+  takes a beat while it holds four or fewer, so the window holds two dwords
+  after every cycle that consumed two. The take still comes from flops,
+  because it feeds the stream buffer's queue and the SRAM clock-gate enables
+  behind it.
+- A write to the shadow window (0x8000 to 0xBFFF) ended with ERROR. The
+  shadow now acknowledges it without the error and drops it, as the
+  interface has always said of read-only registers.
+- ``fabric_rst_n`` had only a 2.5 ns bound that ignored clock latency and no
+  hold check, although the always-on registers take it as their synchronous
+  reset. It now has the AHB-Lite inputs' budget of 1.1 ns on ``fabric_clk``
+  in every mode, setup and hold, in the constraints, the hand-off SDC and
+  the sign-off configuration, and the sign-off takes it as a synchronous
+  input instead of an unverified crossing.
+
+The testbench, which has left the locked files, gained three tests of the
+first two faults at the end of the ``latency`` and ``ahb`` runs. Each fails
+on release 1.7's RTL and passes on this one (Runs, R54). The third fault is
+shown by the sign-off's timing, which now checks ``fabric_rst_n``'s setup
+and hold in every mode and corner. The interface also states what
+release 1.7 left open, among them the wait before a shadow read, the ring's
+resume after a core reset and the clamp edge at the commit.
+
+The L's synthesized netlist grew by 272 cells. Setup at 1.2 GHz went from
++29.1 to +30.9 ps and hold from +9.1 to +8.7 ps, peak power from 73.9 to
+74.5 mW, and every other target held. ``make signoff`` now runs the four
+configurations one after the other and the own checks after them, since
+with two sign-off runs side by side the out-of-memory killer took the
+rectangle's run in R52, R55 and R56. The figures before and after are in the run
+record (Runs, R57).
 
 Release 1.7
 -----------
