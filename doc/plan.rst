@@ -378,7 +378,9 @@ The AHB slave uses ``fabric_rst_n`` directly as a synchronous reset, because
 the port is released synchronously and a transfer may start in the first
 cycle after it. Only the isolation and switched-reset flops take it
 asynchronously, through a reset synchronizer, so they assert at once even
-without a clock edge.
+without a clock edge. The port is therefore a synchronous input of
+``fabric_clk``, and the constraints give it the AHB-Lite inputs' budget of
+1.1 ns, with a hold check, in every mode.
 
 Bridge time-out
 ~~~~~~~~~~~~~~~
