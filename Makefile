@@ -438,7 +438,7 @@ gap_table: $(BUILD)/final.odb
 
 check_floorplan: $(BUILD)/$(FLOORPLAN_VIEW).odb
 	python3 flow/check_floorplan.py $(BUILD)/$(FLOORPLAN_VIEW).def --layout $(LAYOUT_FILE) \
-		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt
+		--geometry $(REPORTS)/floorplan_geometry.txt --chains $(REPORTS)/scan_chains.txt --pending signoff/pending
 
 # The testbench at each grade's core period, every run in both simulators,
 # the time-out sequence's own run among them

@@ -2,12 +2,14 @@
 """Holds a placed carnation_cp DEF and the flow's settings to the layout's description, the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
 import sys
 
 import layout as description
+from check_flow import read_pending
 from pins import bit_key, edge_of, rank_of, south_order, west_order
 
 REGION_TOLERANCE = 0.05
@@ -180,19 +182,33 @@ def along(side, box):
 
 
 class Checks:
-    def __init__(self):
+    # A failed item whose key (floorplan_ and its name) stands in
+    # signoff/pending is open and fails nothing
+    def __init__(self, pending):
         self.passed = 0
+        self.open = 0
         self.failed = 0
+        self.pending = [row for row in pending if row.startswith("floorplan_")]
+        self.used = set()
 
     def judge(self, name, faults, note=""):
-        if faults:
+        key = "floorplan_" + re.sub(r"\W+", "_", name)
+        rows = [row for row in self.pending if fnmatch.fnmatchcase(key, row)]
+        if faults and rows:
+            self.open += 1
+            self.used.update(rows)
+            print(f"open {name} ({key} in signoff/pending): {len(faults)} fault(s){'; ' + note if note else ''}")
+        elif faults:
             self.failed += 1
             print(f"FAIL {name}: {len(faults)} fault(s){'; ' + note if note else ''}")
-            for fault in faults[:10]:
-                print(f"     {fault}")
         else:
             self.passed += 1
             print(f"pass {name}{': ' + note if note else ''}")
+        for fault in faults[:10]:
+            print(f"     {fault}")
+
+    def unused(self):
+        return [row for row in self.pending if row not in self.used]
 
 
 def main():
@@ -203,6 +219,7 @@ def main():
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)),
                         help="folder of the flow's scripts")
     parser.add_argument("--chains", help="scan_chains.txt of the stitch stage, where it exists")
+    parser.add_argument("--pending", required=True, help="signoff/pending, whose floorplan_ rows are open items")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -217,7 +234,9 @@ def main():
     design = read_def(args.def_file)
     if not design["components"] or not design["pins"] or not design["regions"]:
         sys.exit("check_floorplan: the DEF has no components, pins or regions")
-    checks = Checks()
+    if not os.path.isfile(args.pending):
+        sys.exit(f"check_floorplan: no pending list {args.pending}")
+    checks = Checks(read_pending(args.pending))
 
     boxes = {}
     unplaced = []
@@ -412,7 +431,9 @@ def main():
         checks.judge("scan chains", faults, f"{len(rows)} chains, longest "
                      f"{max(int(row[3]) for row in rows) if rows else 0}")
 
-    print(f"check_floorplan: {checks.passed} passed, {checks.failed} failed")
+    for row in checks.unused():
+        print(f"note: nothing fails under the pending row {row}")
+    print(f"check_floorplan: {checks.passed} passed, {checks.open} open, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 
 
