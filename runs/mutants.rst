@@ -475,3 +475,14 @@ inverted at its macro, and the ``opcodes`` run catches it at both periods.
 and not function, so the locked testbench cannot see it. None was drawn, and
 the gating check (``make check_gating``) stands for that case.
 
+
+Release 1.8's draws
+-------------------
+
+Release 1.8 changes the aligner and the shadow's answer to a write and adds
+three tests to the testbench. The draws of R57 are release 1.7's in count
+and survivors: 28 of 30 on the L at both grades and on the rectangle, with
+12 and 17 surviving, 27 of 30 on the derivative, with 12, 17 and 22, and 20
+of 20 in control logic everywhere. Mutant 1 lies in the aligner's shift
+(``position < kept``) and the ``latency`` run catches it. The answers of
+``make check_mutants`` passed on the L and the derivative.
