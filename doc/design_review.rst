@@ -621,11 +621,11 @@ scan rules were worked through and found sound.
      - serious
      - The arrangement, the region widths and their starting utilizations
        are derived in the plan (Rectangular derivative) before the first
-       run. The switched regions together start at 65.3%, so not every one
-       can be held to 65%: the queue band starts at 64.9%, the west part and the
-       front end at 65.4%.
+       run. The switched regions together start at 65.4% with release 1.8's
+       synthesized areas, so not every one can be held to 65%: the queue
+       band starts at 64.7%, the west part and the front end at 65.7%.
      - the floorplan stage's region report and the floorplan check's
-       placed utilization, R39, R43, R45
+       placed utilization, R39, R43, R45, R58
    * - DV-4
      - The shared sign-off settings carried the check that the committed
        bump feed points equal the built ones, with the L's file, and

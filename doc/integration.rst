@@ -95,7 +95,7 @@ accessed. The SRAM views are placeholders with typical timing only, so each
 SRAM counts its own Liberty power plus the specification's estimate (2.0 mW
 for each 256x64 or 128x64 macro and 1.2 mW for each 256x32 macro, scaled by
 1.2/1.1 at the 1.2 GHz grade). The figures are therefore estimates like the
-SRAMs' own. The peak is the sign-off's of release 1.8 (R57). The other two
+SRAMs' own. The peak is the sign-off's of release 1.8 (R58). The other two
 windows come from ``make power_windows`` on release 1.7's layouts (R53),
 whose aligner held two dwords fewer, and were not measured again:
 
@@ -137,7 +137,7 @@ measured power. The block's own drop, from the bumps to the cells, was:
    :header-rows: 1
 
    * - configuration
-     - at the peak (R57)
+     - at the peak (R58)
      - in the shadow's clear (R53, release 1.7)
    * - L, 1.2 GHz
      - 0.88 / 0.91 / 0.21%
@@ -277,7 +277,7 @@ figures come from the sign-off of both grades on one build, run R30.
        256x32)
      - 2.2 and 1.31 mW
      - 2.0 and 1.2 mW
-   * - power in the peak window (release 1.8, R57)
+   * - power in the peak window (release 1.8, R58)
      - 74.5 mW
      - 68.4 mW
    * - worst setup and hold
@@ -337,7 +337,7 @@ alone. ``make handoff`` writes the three modes' SDC with
 every budget as a plain number, at each corner.
 
 The block's timing from the sign-off with extracted parasitics and 5% OCV,
-for release 1.8 (R57):
+for release 1.8 (R58):
 
 .. list-table::
    :header-rows: 1

@@ -698,20 +698,31 @@ so they read 6 to 10%, and the three switched regions share the rest at 65%.
    :header-rows: 1
 
    * - region
+     - box (core, um)
      - contents
      - starting utilization
-   * - queue band (y 3.2 to 45.1 um)
-     - ten queues
-     - 64.8%
+   * - queue band
+     - x 5.45 to 202.01, y 2.16 to 44.28
+     - ten queues, 5,355.5 um2
+     - 64.7%
    * - west half
-     - shadow banks in four facing pairs two high, engine with its six macros
-     - 65.1%
+     - x 5.45 to 136.30, y 44.28 to 184.14
+     - shadow banks in four facing pairs two high, engine with its six
+       macros, 12,060.3 um2
+     - 65.9%
    * - south-east quarter at the elbow
-     - stream buffer pair, aligner, decoder, splitter, map
-     - 64.8%
+     - x 136.30 to 202.01, y 44.28 to 90.18
+     - stream buffer pair, aligner, decoder, splitter, map, 1,963.7 um2
+     - 65.1%
    * - the L
      - everything
-     - 61.8%
+     - 19,554.2 um2
+     - 62.3%
+
+The figures are release 1.8's synthesized areas. The regions are the
+floorplan's budget for each unit and fence no cell, so a boundary moves with
+the units' areas without moving any placement: the elbow's west edge lies
+2.2 um west of the stream pair, in line with the west half's notch edge.
 
 Macros keep R0 or MY, so their pins face the channel between a pair. Each
 group of macros is moved onto the 48 nm grid of the M4 pins' tracks, with no
@@ -1166,26 +1177,27 @@ one read least (R43).
      - starting utilization
    * - queue band
      - x 5.45 to 202.01, y 2.16 to 44.28
-     - 5,372.5 um2
-     - 64.9%
+     - 5,355.5 um2
+     - 64.7%
    * - west part
-     - x 5.45 to 175.12, y 44.28 to 152.82
-     - 12,044.7 um2 (shadow and engine)
-     - 65.4%
+     - x 5.45 to 174.47, y 44.28 to 152.82
+     - 12,060.3 um2 (shadow and engine)
+     - 65.7%
    * - front end
-     - x 175.12 to 202.01, y 44.28 to 152.82
-     - 1,908.6 um2
-     - 65.4%
+     - x 174.47 to 202.01, y 44.28 to 152.82
+     - 1,963.7 um2
+     - 65.7%
    * - core
      - everything
-     - 19,500.9 um2
-     - 62.3%
+     - 19,554.2 um2
+     - 62.5%
 
 Each switched region was to start at 65% at most, but the three together
-hold 19,325.8 um2 in 29,613.7 um2, 65.3%, because the north band takes
+hold 19,379.5 um2 in 29,613.7 um2, 65.4%, because the north band takes
 425 um2 of switched rows that the L had. The queue band keeps the L's height
-and its 64.9%, and the west part and front end share the rest equally at
-65.4%, where the L's west half and elbow started at 65.5% and placed well.
+and its 64.7%, and the west part and front end share the rest equally at
+65.7%, as the L's west half and elbow start at 65.9 and 65.1%. The figures
+are release 1.8's synthesized areas.
 
 Clamps' enable
 ~~~~~~~~~~~~~~
@@ -1392,25 +1404,26 @@ end, and the stream pair in the north-east corner.
      - starting utilization
    * - queue band
      - x 5.45 to 202.01, y 2.16 to 27.00
-     - 3,159.0 um2 (queues and map)
-     - 64.7%
+     - 3,154.3 um2 (queues and map)
+     - 64.6%
    * - west part
      - x 5.45 to 177.98, y 27.00 to 131.22, and x 177.98 to 202.01,
-       y 27.00 to 53.46
-     - 12,056.9 um2 (shadow and engine)
-     - 64.8%
+       y 27.00 to 50.76
+     - 12,061.4 um2 (shadow and engine)
+     - 65.0%
    * - front end
-     - x 177.98 to 202.01, y 53.46 to 131.22
-     - 1,210.6 um2
-     - 64.8%
+     - x 177.98 to 202.01, y 50.76 to 131.22
+     - 1,260.4 um2
+     - 65.2%
    * - core
      - everything
-     - 16,602.3 um2
-     - 61.6%
+     - 16,651.3 um2
+     - 61.8%
 
-The front end alone would need only an 18 um column at 65%, narrower than
-the stream pair, so it takes the column over the pair from 53.46 um up and
-the west part takes the corner under it.
+The front end alone would need only a 19 um column at 65%, narrower than
+the stream pair, so it takes the column over the pair from 50.76 um up and
+the west part takes the corner under it. The figures are release 1.8's
+synthesized areas.
 
 Power, clocks and test
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,8 +18,8 @@ that the table names. The present figures are in the block's README
      - run
      - what changed
    * - 1.8
-     - ``bb02e27``
-     - R57
+     - ``c1b5609``
+     - R58
      - one register write per cycle for short range writes, shadow-window
        writes ignored with OKAY, and ``fabric_rst_n`` timed as a
        synchronous input
@@ -145,10 +145,14 @@ testbench among them, and earlier releases with theirs.
 Release 1.8
 -----------
 
-Release 1.8 is commit ``bb02e27``, signed off by run R57. It mends three
-faults of release 1.7 and adds no function. Every outline, region, macro
-place and pin stays where it was, and the three layouts were run again from
-synthesis.
+Release 1.8 is commit ``c1b5609``, signed off by run R58. It mends three
+faults of release 1.7 and adds no function. Every outline, always-on region,
+macro place and pin stays where it was, and the three layouts were run again
+from synthesis. The boundary between the stream and west areas, the
+floorplan's budget for each unit, moved by 2.2 um on the L, 0.6 um on the
+rectangle and 2.7 um on the compact derivative, since the aligner's larger
+area put the stream area's starting utilization over the floorplan check's
+band; the areas fence no cell, so no placement moved.
 
 - Short range writes left one cycle in three empty. The aligner took a beat
   only while it held two dwords or fewer, before the decoder's consume was
@@ -182,7 +186,7 @@ The L's synthesized netlist grew by 272 cells. Setup at 1.2 GHz went from
 configurations one after the other and the own checks after them, since
 with two sign-off runs side by side the out-of-memory killer took the
 rectangle's run in R52, R55 and R56. The figures before and after are in the run
-record (Runs, R57).
+record (Runs, R57, R58).
 
 Release 1.7
 -----------
