@@ -95,9 +95,8 @@ accessed. The SRAM views are placeholders with typical timing only, so each
 SRAM counts its own Liberty power plus the specification's estimate (2.0 mW
 for each 256x64 or 128x64 macro and 1.2 mW for each 256x32 macro, scaled by
 1.2/1.1 at the 1.2 GHz grade). The figures are therefore estimates like the
-SRAMs' own. The peak is the sign-off's of release 1.8 (R58). The other two
-windows come from ``make power_windows`` on release 1.7's layouts (R53),
-whose aligner held two dwords fewer, and were not measured again:
+SRAMs' own. The peak is the sign-off's of release 1.8 (R58), and the other
+two windows come from ``make power_windows`` on the same builds (R59):
 
 .. list-table:: Power by window, mW
    :header-rows: 1
@@ -113,14 +112,14 @@ whose aligner held two dwords fewer, and were not measured again:
      - 68.4
      - 84.0
    * - range writes and opcode packets in turn
-     - 68.7
-     - 63.1
-     - 63.7
+     - 69.2
+     - 63.5
+     - 63.4
      - 80.8
    * - the shadow's clear after a core reset
-     - 109.7
-     - 100.7
-     - not measured
+     - 110.1
+     - 101.0
+     - 100.8
      - 120.3
 
 The shadow's clear clocks all sixteen banks in each of the 256 cycles after
@@ -138,25 +137,24 @@ measured power. The block's own drop, from the bumps to the cells, was:
 
    * - configuration
      - at the peak (R58)
-     - in the shadow's clear (R53, release 1.7)
+     - in the shadow's clear (R59)
    * - L, 1.2 GHz
      - 0.88 / 0.91 / 0.21%
-     - 2.02 / 1.68 / 0.05%
+     - 1.96 / 1.67 / 0.04%
    * - L, 1.1 GHz
      - 0.81 / 0.83 / 0.20%
-     - 1.85 / 1.54 / 0.05%
+     - 1.80 / 1.53 / 0.04%
    * - rectangle
      - 0.92 / 0.85 / 0.17%
-     - not measured
+     - 0.95 / 0.86 / 0.05%
    * - compact derivative
      - 1.41 / 0.88 / 0.13%
-     - 1.39 / 0.98 / 0.04%
+     - 1.39 / 0.94 / 0.04%
 
 The drops of the block and of the GPU's grid above it add, so the GPU's
 grid and package must keep their share within what 3% leaves at 1.25 times
 the peak: 3% less 1.25 times the block's drop, at least 1.2% on every rail
-of every configuration (the derivative's ``VDD_SW``). The rectangle's clear
-window was not measured.
+of every configuration (the derivative's ``VDD_SW``).
 
 Power-down and power-up
 -----------------------

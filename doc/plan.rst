@@ -768,8 +768,8 @@ the specification's 2.0 and 1.2 mW each) and the write path switches more
 logic than the engine. The sign-off therefore takes its power and IR drop
 from the sustained range writes. With the SRAM clocks gated from release 1.7
 the engine's fetches cost power in the mixed window, and still the
-sustained writes draw more on every configuration (67.8 against 63.1 mW on
-the L at 1.1 GHz, R53), so the sign-off keeps that window.
+sustained writes draw more on every configuration (68.4 against 63.5 mW on
+the L at 1.1 GHz, R58 and R59), so the sign-off keeps that window.
 
 Closure
 -------
